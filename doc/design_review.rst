@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan of the sonar receive block was reviewed against the requirements before any design
+work. The reviewers worked concrete cases through it and recomputed its budgets. Rows 1 to 11
+come from the first review, rows 12 to 16 from a second review of the plan, and row 17 is a
+change that the design made beyond the plan. A row is serious when its case gives wrong data, a
+lost transfer or a missed target, and minor when it leaves behavior unstated or a layout step
+unplanned.
+
+The bench runs are listed in the specification, section Verification. The rows covered by
+layout runs name a run that comes later in the flow and has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Tile words were addressed by r mod 32. With the first tile at range sample 5, samples 32
+       to 36 land in words 0 to 2 and every beam comes out rotated.
+     - serious
+     - The range sample is counted within the tile, t = r - r0 - 32n, for both the word and the
+       half.
+     - Bench run ``skew`` (r0 not a multiple of 32) and ``ping`` (r0 settings).
+   * - 2
+     - One gain entry was held for each range sample. With slice 3 running 90 cycles behind
+       slice 0, the slices need entries r and r+1 at once for about 50 cycles, and about three
+       beams get the wrong gain.
+     - serious
+     - The gain SRAM is looked up for each slice output (row 17).
+     - Bench run ``skew``, which checks the gain of every beam.
+   * - 3
+     - The history was read newest first. With three lanes, lane 1 captures its oldest tap
+       x[r-27] one edge after the write that should store it has been launched, so lane 2 uses a
+       stale sample. With two lanes the schedule works only through an unregistered wire of
+       about 400 um.
+     - serious
+     - Every lane reads slots r-14 up to r-1, oldest first, and lane 0 takes its newest tap from
+       the dump store in the first cycle.
+     - Bench run ``workload`` at ``MAC_LANES`` 1, 2 and 3, through the make target for all lane
+       counts, since the sign-off run uses only the default of 2.
+   * - 4
+     - The dump buffer held only 32 entries. Frame 4r+3 at cycles 98 to 129 of its microsecond
+       followed by frame 4r+7 at cycles 0 to 31 overwrites elements 30 and 31 before the FIR has
+       read them.
+     - serious
+     - Two dump banks of 32 entries, chosen by the parity of r. The tolerated timing is given in
+       the specification, section Dump store.
+     - Bench run ``skew`` (frames alternately at the latest and earliest placement, back to
+       back).
+   * - 5
+     - Each slice applied new settings at its own next ping mark. A write that lands between
+       two slices' marks gives beams 0 to 31 other settings than beams 32 to 127, and a
+       coefficient update of 28 writes can straddle a ping.
+     - serious
+     - Shadow registers and a commit, which the top sends to all four slices in the same cycle
+       after every slice has reported the current ping mark.
+     - Bench run ``commit``.
+   * - 6
+     - The first transfer after a reset was lost. An AHB write in the first cycle after
+       ``ahb_hresetn`` rises ended OKAY while the logic behind the slave was still in reset, and
+       a pass-through word in the first cycle after ``sonar_rst_n`` rises was dropped by a reset
+       valid stage.
+     - serious
+     - The bus-facing registers take ``ahb_hresetn`` directly and hold ``ahb_hreadyout`` low
+       until the logic behind them is out of reset. The pass-through stages have no reset.
+     - Bench runs ``sonar_reset`` and ``fabric_reset``.
+   * - 7
+     - Every slice port was registered, the reset, ``scan_en`` and ``scan_mode`` included. In
+       shift the reset register passes chain data and clears the slice, and ``scan_en`` follows
+       the chain, so all 16 slice chains fail.
+     - serious
+     - ``scan_en`` and ``scan_mode`` enter the slice unregistered, and ``scan_mode`` bypasses
+       the slice's reset stage.
+     - Scan shift simulation through every chain of the slice and of the top, on the stitched
+       netlists. It has not run yet.
+   * - 8
+     - The outline figures did not follow the utilizations. A slice of 790 x 1,550 um is at
+       56.5%, a band of 0.6 mm puts the top at 59%, and two bank rows need 3.22 mm of die width,
+       not 3.19 mm. The corrected die lies only about 2% inside the aspect limit.
+     - serious
+     - The outline is derived with halos and delay cells (specification, section Floorplan).
+       Two or three bank rows are decided at the trial floorplan from measured areas.
+     - ``scripts/check_floorplan``, which reports each level's utilization, the aspect and the
+       die width, at the trial floorplan and at RTL freeze. It has not run yet.
+   * - 9
+     - The SRAM data and mask pins need 1.05 ns of hold at the slow corner, not 0.85 ns. With
+       the 0.6 ns clock advance about 2,100 pins miss hold by 0.16 ns at the slow corner and
+       0.05 ns at the fast corner. The advance must stay, because without it the read margin is
+       0.25 ns.
+     - serious
+     - One delay cell (``sg13g2_dlygate4sd3_1``) on each data and mask pin, budgeted in cells
+       and area.
+     - Placed and routed timing runs of both levels at the slow and fast corners, with the SRAM
+       input hold endpoints listed in the run record. They have not run yet.
+   * - 10
+     - The slice SRAMs are turned, so their Metal4 supply bars run parallel to Metal5, and Metal5
+       straps cannot connect them.
+     - minor
+     - Vertical TopMetal1 straps with stacked vias to the bars, at least one over each SRAM's
+       short VDD strip, and VDDARRAY tied to VDD.
+     - Sign-off run of the slice, its grid, macros and ir checks. It has not run yet.
+   * - 11
+     - The outcome of an AHB access in flight when ``sonar_rst_n`` is asserted was not stated,
+       nor how long after release accesses still fail.
+     - minor
+     - The access ends with ERROR and a write is not performed. The window after release is
+       given in the interface document, section Reset of one domain alone.
+     - Bench run ``sonar_reset``.
+   * - 12
+     - The top could not tell two pings apart. In a ping of exactly one tile with slice 0
+       leading slice 3 by 130 cycles, slice 0's first output of the next ping abandoned the tile
+       although all its input had arrived. Two held gain entries could not serve r = 31 of one
+       ping and r = 0 of the next either.
+     - serious
+     - Every slice output carries a ping bit (``out_ping``), the gain is looked up for each
+       output, and tile progress is kept per slice. A tile is abandoned only when a slice moves
+       to the new ping before it has delivered the tile's last range sample.
+     - Bench run ``ping``.
+   * - 13
+     - A commit that crosses a ping mark on its way reaches a leading slice after that mark and
+       a lagging slice before it, so the beams change at two different pings.
+     - serious
+     - The top sends the commit one cycle after the fourth slice has reported the current ping
+       mark, and a later request waits for the fourth mark of the next ping. A ping must last at
+       least 8 frames.
+     - Bench run ``commit``.
+   * - 14
+     - New coefficients were applied at the ping mark while the FIR was still filtering the
+       last range sample of the previous ping, so the last outputs of that ping used the new
+       values.
+     - serious
+     - The NCO takes its new setting at the input mark. The coefficients, the FIR shift and the
+       run bit change when the FIR reaches the first dump entry of the new ping.
+     - Bench run ``commit``.
+   * - 15
+     - Writes made after a commit leaked into the update that was still waiting for its ping.
+     - serious
+     - ``COMMIT.PENDING`` stays 1 until every slice has applied the update. Meanwhile a write to
+       a shadow register or to ``COMMIT`` gets an ERROR response and changes nothing.
+     - Bench run ``commit``.
+   * - 16
+     - After a skipped tile the image processor could not tell which range samples the next
+       tile covers.
+     - serious
+     - ``video_tuser`` is 16 bits wide and carries the tile number (bits 7:1) and the ping
+       number modulo 256 (bits 15:8) on every beat.
+     - Bench run ``backpressure``.
+   * - 17
+     - The plan held two gain entries for each slice stream. They serve only two consecutive
+       range samples, which is the wrong pair when two slices are on different pings (row 12).
+     - serious
+     - The gain SRAM is looked up once for each slice output. A slice gives at most one output
+       in 15 cycles, so the four lookups and an AHB slot fit, and any skew or ping change is
+       served without held entries.
+     - Bench runs ``skew`` (gain of every beam), ``ping`` (slices on different pings) and
+       ``registers`` (gain curve accessed while the data path uses it).
