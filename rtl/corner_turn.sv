@@ -1,0 +1,145 @@
+// Corner-turn reader
+
+module corner_turn (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Full sets from the writer
+  input  logic             full_valid,
+  input  logic             full_set,
+  input  logic [1:0][6:0]  set_tile,
+  input  logic [1:0][7:0]  set_ping,
+  output logic [1:0]       set_release,
+
+  // Bank reads
+  input  logic             read_allow,
+  output logic             read_issue,
+  output logic [7:0]       read_valid,
+  output logic [8:0]       read_addr,
+  input  logic [7:0][63:0] read_data,
+
+  // Beats towards the video output
+  output logic             beat_valid,
+  output logic [63:0]      beat_data,
+  output logic             beat_last,
+  output logic [15:0]      beat_user
+);
+
+  logic        queue_head;
+  logic        queue_tail;
+  logic [1:0]  queue_count;
+  logic        active;
+  logic        current_set;
+  logic [6:0]  tile_number;
+  logic [7:0]  ping_number;
+  logic [6:0]  beam;
+  logic [3:0]  beat;
+  logic [1:0]  bank_in_set;
+  logic        last_read;
+  logic        start;
+
+  logic [2:0]  tag_valid;
+  logic [2:0]  tag_bank [3];
+  logic [2:0]  tag_last;
+  logic [15:0] tag_user [3];
+
+  // Queue full sets in completion order
+  assign start = !active && (queue_count != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      if (full_valid && start) begin
+        queue_head <= (queue_count == 2'd2) ? queue_tail : full_set;
+        queue_tail <= full_set;
+      end else if (start) begin
+        queue_head  <= queue_tail;
+        queue_count <= queue_count - 2'd1;
+      end else if (full_valid) begin
+        if (queue_count == 2'd0) begin
+          queue_head <= full_set;
+        end else begin
+          queue_tail <= full_set;
+        end
+        queue_count <= queue_count + 2'd1;
+      end
+    end
+  end
+
+  // Walk beams and beats of the current set
+  assign read_issue  = active && read_allow;
+  assign last_read   = (&beam) && (&beat);
+  assign bank_in_set = beam[1:0] + beam[6:5];
+  assign read_addr   = {beam[6:2], beat};
+
+  for (genvar b = 0; b < 8; b++) begin : g_read
+    assign read_valid[b] = read_issue && ({current_set, bank_in_set} == 3'(b));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      current_set <= 1'b0;
+      tile_number <= '0;
+      ping_number <= '0;
+      beam        <= '0;
+      beat        <= '0;
+      set_release <= '0;
+    end else begin
+      set_release <= '0;
+      if (start) begin
+        active      <= 1'b1;
+        current_set <= queue_head;
+        tile_number <= set_tile[queue_head];
+        ping_number <= set_ping[queue_head];
+        beam        <= '0;
+        beat        <= '0;
+      end else if (read_issue) begin
+        {beam, beat} <= {beam, beat} + 11'd1;
+        if (last_read) begin
+          active                   <= 1'b0;
+          set_release[current_set] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Follow each read to the capture registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[1:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_bank[0] <= {current_set, bank_in_set};
+    tag_last[0] <= &beat;
+    tag_user[0] <= {ping_number, tile_number, (beam == 7'd0) && (beat == 4'd0)};
+    for (int k = 1; k < 3; k++) begin
+      tag_bank[k] <= tag_bank[k-1];
+      tag_last[k] <= tag_last[k-1];
+      tag_user[k] <= tag_user[k-1];
+    end
+  end
+
+  // Select the bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= tag_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= read_data[tag_bank[2]];
+    beat_last <= tag_last[2];
+    beat_user <= tag_user[2];
+  end
+
+endmodule

@@ -1,0 +1,150 @@
+// Gain SRAM control
+
+module gain_ctrl (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [2:0]       gain_shift,
+
+  // Slice outputs, one word per slice
+  input  logic [3:0]       in_valid,
+  input  logic [3:0][11:0] in_range,
+
+  // Register file access to the gain curve
+  input  logic             host_start,
+  input  logic             host_write,
+  input  logic [7:0]       host_index,
+  input  logic [31:0]      host_wdata,
+  output logic             host_done,
+  output logic [31:0]      host_rdata,
+  output logic             host_written,
+
+  // Looked-up entries, one slice at a time
+  output logic [3:0]       lookup_valid,
+  output logic [31:0]      lookup_entry
+);
+
+  logic [3:0]       pending;
+  logic [3:0][7:0]  index;
+  logic             host_pending;
+  logic [3:0]       grant;
+  logic             host_grant;
+  logic [7:0]       grant_index;
+  logic             sram_enable;
+  logic             sram_write;
+  logic [7:0]       sram_addr;
+  logic [31:0]      sram_wdata;
+  logic [31:0]      sram_rdata;
+  logic [3:0]       tag_slice;
+  logic             tag_host;
+  logic [3:0]       read_slice;
+  logic             read_host;
+
+  // Note each output's gain index
+  for (genvar s = 0; s < 4; s++) begin : g_hold
+    logic [11:0] shifted;
+
+    assign shifted = in_range[s] >> gain_shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending[s] <= 1'b0;
+        index[s]   <= '0;
+      end else if (in_valid[s]) begin
+        pending[s] <= 1'b1;
+        index[s]   <= (|shifted[11:8]) ? 8'hff : shifted[7:0];
+      end else if (grant[s]) begin
+        pending[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Serve the lowest slice first, the bus last
+  always_comb begin
+    grant       = '0;
+    grant_index = host_index;
+    if (pending[0]) begin
+      grant[0]    = 1'b1;
+      grant_index = index[0];
+    end else if (pending[1]) begin
+      grant[1]    = 1'b1;
+      grant_index = index[1];
+    end else if (pending[2]) begin
+      grant[2]    = 1'b1;
+      grant_index = index[2];
+    end else if (pending[3]) begin
+      grant[3]    = 1'b1;
+      grant_index = index[3];
+    end
+  end
+
+  assign host_grant = host_pending && !(|pending);
+
+  // Track the bus request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_pending <= 1'b0;
+    end else if (host_start) begin
+      host_pending <= 1'b1;
+    end else if (host_grant) begin
+      host_pending <= 1'b0;
+    end
+  end
+
+  // Register the SRAM inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write  <= 1'b0;
+      sram_addr   <= '0;
+      tag_slice   <= '0;
+      tag_host    <= 1'b0;
+    end else begin
+      sram_enable <= (|grant) || host_grant;
+      sram_write  <= host_grant && host_write;
+      sram_addr   <= grant_index;
+      tag_slice   <= grant;
+      tag_host    <= host_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_grant) begin
+      sram_wdata <= host_wdata;
+    end
+  end
+
+  sram_256x32 u_sram (
+    .clk   (clk),
+    .enable(sram_enable),
+    .write (sram_write),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata)
+  );
+
+  // Flag the edge at which the macro takes a bus write
+  assign host_written = sram_enable && sram_write;
+
+  // Follow each access to its capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slice   <= '0;
+      read_host    <= 1'b0;
+      lookup_valid <= '0;
+      host_done    <= 1'b0;
+    end else begin
+      read_slice   <= tag_slice;
+      read_host    <= tag_host;
+      lookup_valid <= read_slice;
+      host_done    <= read_host;
+    end
+  end
+
+  // Capture the read data at the macro pins
+  always_ff @(posedge clk) begin
+    lookup_entry <= sram_rdata;
+  end
+
+  assign host_rdata = lookup_entry;
+
+endmodule

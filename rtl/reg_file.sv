@@ -1,0 +1,292 @@
+// Sonar register file
+
+module reg_file (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Accesses from the bridge
+  input  logic             access,
+  input  logic             write,
+  input  logic [9:0]       addr,
+  input  logic [31:0]      wdata,
+  output logic             done,
+  output logic             error,
+  output logic [31:0]      rdata,
+
+  // Slice configuration and commit
+  output logic             cfg_write_valid,
+  output logic [6:0]       cfg_write_addr,
+  output logic [15:0]      cfg_write_data,
+  output logic             commit_request,
+  input  logic             commit_pending,
+  input  logic [7:0]       ping_count,
+  input  logic [3:0]       frame_error,
+
+  // Gain curve
+  output logic             gain_start,
+  output logic             gain_write,
+  output logic [7:0]       gain_index,
+  output logic [31:0]      gain_wdata,
+  input  logic             gain_done,
+  input  logic [31:0]      gain_rdata,
+  output logic [2:0]       gain_shift,
+
+  // Tile store
+  output logic [11:0]      tile_first,
+  output logic [7:0]       tile_count,
+  output logic             count_clear,
+  input  logic [15:0]      tile_skips,
+  input  logic [15:0]      tile_abandons,
+  input  logic             skip_event,
+  input  logic             abandon_event,
+
+  // Interrupt
+  output logic             irq_level
+);
+
+  localparam int COEF_COUNT = 42;
+
+  localparam logic [9:0] ADDR_CTRL          = 10'd0;
+  localparam logic [9:0] ADDR_COMMIT        = 10'd1;
+  localparam logic [9:0] ADDR_NCO_FREQ      = 10'd2;
+  localparam logic [9:0] ADDR_GAIN_SHIFT    = 10'd3;
+  localparam logic [9:0] ADDR_TILE_FIRST    = 10'd4;
+  localparam logic [9:0] ADDR_TILE_COUNT    = 10'd5;
+  localparam logic [9:0] ADDR_IRQ_STATUS    = 10'd6;
+  localparam logic [9:0] ADDR_IRQ_ENABLE    = 10'd7;
+  localparam logic [9:0] ADDR_TILE_SKIPS    = 10'd8;
+  localparam logic [9:0] ADDR_TILE_ABANDONS = 10'd9;
+  localparam logic [9:0] ADDR_FRAME_ERRORS  = 10'd10;
+  localparam logic [9:0] ADDR_PING_COUNT    = 10'd11;
+  localparam logic [9:0] ADDR_COUNT_CLEAR   = 10'd12;
+
+  localparam logic [6:0] CFG_NCO_LOW  = 7'd96;
+  localparam logic [6:0] CFG_NCO_HIGH = 7'd97;
+  localparam logic [6:0] CFG_CONTROL  = 7'd98;
+
+  typedef enum logic [1:0] {
+    STEP_IDLE,
+    STEP_SECOND,
+    STEP_GAIN
+  } step_t;
+
+  step_t            step;
+  logic             run;
+  logic [4:0]       fir_shift;
+  logic [31:0]      nco_freq;
+  logic [2:0]       irq_status;
+  logic [2:0]       irq_enable;
+  logic [31:0]      coef [COEF_COUNT];
+  logic [3:0][7:0]  frame_errors;
+  logic [6:0]       second_addr;
+  logic [15:0]      second_data;
+
+  logic             is_coef;
+  logic [5:0]       coef_index;
+  logic             is_gain;
+  logic             is_shadow;
+  logic             blocked;
+  logic [31:0]      read_value;
+
+  // Decode the access
+  assign coef_index = addr[5:0];
+  assign is_coef    = (addr[9:6] == 4'b0001) && (coef_index < 6'(COEF_COUNT));
+  assign is_gain    = (addr[9:8] == 2'b01);
+  assign is_shadow  = (addr == ADDR_CTRL) || (addr == ADDR_COMMIT) || (addr == ADDR_NCO_FREQ) || is_coef;
+  assign blocked    = write && is_shadow && commit_pending;
+
+  // Select read data
+  always_comb begin
+    read_value = '0;
+    case (addr)
+      ADDR_CTRL:          read_value = {19'd0, fir_shift, 7'd0, run};
+      ADDR_COMMIT:        read_value = {31'd0, commit_pending};
+      ADDR_NCO_FREQ:      read_value = nco_freq;
+      ADDR_GAIN_SHIFT:    read_value = {29'd0, gain_shift};
+      ADDR_TILE_FIRST:    read_value = {20'd0, tile_first};
+      ADDR_TILE_COUNT:    read_value = {24'd0, tile_count};
+      ADDR_IRQ_STATUS:    read_value = {29'd0, irq_status};
+      ADDR_IRQ_ENABLE:    read_value = {29'd0, irq_enable};
+      ADDR_TILE_SKIPS:    read_value = {16'd0, tile_skips};
+      ADDR_TILE_ABANDONS: read_value = {16'd0, tile_abandons};
+      ADDR_FRAME_ERRORS:  read_value = frame_errors;
+      ADDR_PING_COUNT:    read_value = {24'd0, ping_count};
+      default: begin
+        if (is_coef) begin
+          read_value = coef[coef_index];
+        end
+      end
+    endcase
+  end
+
+  // Run each access to completion
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step            <= STEP_IDLE;
+      done            <= 1'b0;
+      error           <= 1'b0;
+      rdata           <= '0;
+      cfg_write_valid <= 1'b0;
+      cfg_write_addr  <= '0;
+      cfg_write_data  <= '0;
+      commit_request  <= 1'b0;
+      count_clear     <= 1'b0;
+      gain_start      <= 1'b0;
+      gain_write      <= 1'b0;
+      gain_index      <= '0;
+      gain_wdata      <= '0;
+      second_addr     <= '0;
+      second_data     <= '0;
+      run             <= 1'b0;
+      fir_shift       <= 5'd15;
+      nco_freq        <= '0;
+      gain_shift      <= '0;
+      tile_first      <= '0;
+      tile_count      <= '0;
+      irq_enable      <= '0;
+    end else begin
+      done            <= 1'b0;
+      cfg_write_valid <= 1'b0;
+      commit_request  <= 1'b0;
+      count_clear     <= 1'b0;
+      gain_start      <= 1'b0;
+
+      case (step)
+        STEP_IDLE: begin
+          if (access) begin
+            error <= 1'b0;
+            rdata <= read_value;
+            if (is_gain) begin
+              gain_start <= 1'b1;
+              gain_write <= write;
+              gain_index <= addr[7:0];
+              gain_wdata <= wdata;
+              step       <= STEP_GAIN;
+            end else if (blocked) begin
+              error <= 1'b1;
+              done  <= 1'b1;
+            end else if (!write) begin
+              done <= 1'b1;
+            end else begin
+              done <= 1'b1;
+              case (addr)
+                ADDR_CTRL: begin
+                  run             <= wdata[0];
+                  fir_shift       <= wdata[12:8];
+                  cfg_write_valid <= 1'b1;
+                  cfg_write_addr  <= CFG_CONTROL;
+                  cfg_write_data  <= {3'd0, wdata[12:8], 7'd0, wdata[0]};
+                end
+                ADDR_COMMIT: begin
+                  commit_request <= wdata[0];
+                end
+                ADDR_NCO_FREQ: begin
+                  nco_freq        <= wdata;
+                  cfg_write_valid <= 1'b1;
+                  cfg_write_addr  <= CFG_NCO_LOW;
+                  cfg_write_data  <= wdata[15:0];
+                  second_addr     <= CFG_NCO_HIGH;
+                  second_data     <= wdata[31:16];
+                  done            <= 1'b0;
+                  step            <= STEP_SECOND;
+                end
+                ADDR_GAIN_SHIFT: begin
+                  gain_shift <= wdata[2:0];
+                end
+                ADDR_TILE_FIRST: begin
+                  tile_first <= wdata[11:0];
+                end
+                ADDR_TILE_COUNT: begin
+                  tile_count <= wdata[7:0];
+                end
+                ADDR_IRQ_ENABLE: begin
+                  irq_enable <= wdata[2:0];
+                end
+                ADDR_COUNT_CLEAR: begin
+                  count_clear <= wdata[0];
+                end
+                default: begin
+                  if (is_coef) begin
+                    cfg_write_valid <= 1'b1;
+                    cfg_write_addr  <= {coef_index, 1'b0};
+                    cfg_write_data  <= wdata[15:0];
+                    second_addr     <= {coef_index, 1'b1};
+                    second_data     <= wdata[31:16];
+                    done            <= 1'b0;
+                    step            <= STEP_SECOND;
+                  end
+                end
+              endcase
+            end
+          end
+        end
+
+        STEP_SECOND: begin
+          cfg_write_valid <= 1'b1;
+          cfg_write_addr  <= second_addr;
+          cfg_write_data  <= second_data;
+          done            <= 1'b1;
+          step            <= STEP_IDLE;
+        end
+
+        default: begin
+          if (gain_done) begin
+            rdata <= gain_rdata;
+            done  <= 1'b1;
+            step  <= STEP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Store the coefficients
+  for (genvar k = 0; k < COEF_COUNT; k++) begin : g_coef
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coef[k] <= '0;
+      end else if ((step == STEP_IDLE) && access && write && !commit_pending && is_coef
+                   && (coef_index == 6'(k))) begin
+        coef[k] <= wdata;
+      end
+    end
+  end
+
+  // Collect interrupt causes, set ahead of clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq_level  <= 1'b0;
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        if ((step == STEP_IDLE) && access && write && (addr == ADDR_IRQ_STATUS) && wdata[b]) begin
+          irq_status[b] <= 1'b0;
+        end
+      end
+      if (skip_event) begin
+        irq_status[0] <= 1'b1;
+      end
+      if (abandon_event) begin
+        irq_status[1] <= 1'b1;
+      end
+      if (|frame_error) begin
+        irq_status[2] <= 1'b1;
+      end
+      irq_level <= |(irq_status & irq_enable);
+    end
+  end
+
+  // Count frame errors per slice
+  for (genvar s = 0; s < 4; s++) begin : g_frame_errors
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_errors[s] <= '0;
+      end else if (count_clear) begin
+        frame_errors[s] <= '0;
+      end else if (frame_error[s] && !(&frame_errors[s])) begin
+        frame_errors[s] <= frame_errors[s] + 8'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,319 @@
+// Tile store control
+
+module tile_store_ctrl (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Settings
+  input  logic [11:0]      tile_first,
+  input  logic [7:0]       tile_count,
+  input  logic [7:0]       ping_count,
+  input  logic             count_clear,
+
+  // Gained slice outputs
+  input  logic [3:0]       in_valid,
+  input  logic [3:0]       in_ping,
+  input  logic [3:0][11:0] in_range,
+  input  logic [3:0][4:0]  in_elem,
+  input  logic [3:0][15:0] in_i,
+  input  logic [3:0][15:0] in_q,
+
+  // Bank writes, one per slice
+  output logic [3:0]       write_valid,
+  output logic [3:0][2:0]  write_bank,
+  output logic [3:0][8:0]  write_addr,
+  output logic [3:0]       write_half,
+  output logic [3:0][31:0] write_data,
+
+  // Sets towards the reader
+  output logic             full_valid,
+  output logic             full_set,
+  input  logic [1:0]       set_release,
+  output logic [1:0][6:0]  set_tile,
+  output logic [1:0][7:0]  set_ping,
+
+  // Counters and events
+  output logic [15:0]      tile_skips,
+  output logic [15:0]      tile_abandons,
+  output logic             skip_event,
+  output logic             abandon_event
+);
+
+  localparam logic [1:0] SET_FREE    = 2'd0;
+  localparam logic [1:0] SET_FILLING = 2'd1;
+  localparam logic [1:0] SET_FULL    = 2'd2;
+
+  // Writes land in the banks within seven cycles of a delivery, so the reader
+  // hears of a full set only after this many cycles.
+  localparam int FULL_DELAY = 8;
+
+  // Stage A positions
+  logic [3:0]       a_valid;
+  logic [3:0]       a_in_tile;
+  logic [3:0][7:0]  a_ping;
+  logic [3:0][7:0]  a_index;
+  logic [3:0][6:0]  a_tile;
+  logic [3:0][4:0]  a_sample;
+  logic [3:0][4:0]  a_elem;
+  logic [3:0][31:0] a_data;
+
+  // Slice state
+  logic [3:0]       cur_valid;
+  logic [3:0][7:0]  cur_ping;
+  logic [3:0][6:0]  cur_tile;
+  logic [3:0]       pos_valid;
+  logic [3:0][7:0]  pos_ping;
+  logic [3:0][7:0]  pos_index;
+
+  // Set state
+  logic [1:0][1:0]  set_state;
+  logic [1:0][3:0]  delivered;
+  logic [1:0][3:0]  passed;
+  logic             next_set;
+  logic             skip_valid;
+  logic [7:0]       skip_ping;
+  logic [6:0]       skip_tile;
+
+  // Stage B decisions
+  logic [3:0]       same_cur;
+  logic [3:0][1:0]  match_set;
+  logic [3:0]       match_skip;
+  logic [3:0]       need_alloc;
+  logic [3:0]       take;
+  logic [3:0]       alloc_go;
+  logic             alloc_any;
+  logic [1:0]       alloc_ping_sel;
+  logic             alloc_free;
+  logic [7:0]       alloc_ping;
+  logic [6:0]       alloc_tile;
+  logic [3:0]       joins;
+  logic [3:0]       join_set;
+  logic [1:0]       full_ready;
+  logic [1:0]       full_now;
+  logic [1:0]       abandon_count;
+  logic [1:0]       abandon_now;
+  logic [FULL_DELAY-1:0] full_pipe_valid;
+  logic [FULL_DELAY-1:0] full_pipe_set;
+
+  // Locate each output within the tiles
+  for (genvar s = 0; s < 4; s++) begin : g_stage_a
+    logic signed [12:0] offset;
+    logic               early;
+
+    assign offset = $signed({1'b0, in_range[s]}) - $signed({1'b0, tile_first});
+    assign early = offset[12];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a_valid[s] <= 1'b0;
+      end else if (in_valid[s]) begin
+        a_valid[s] <= 1'b1;
+      end else if (take[s]) begin
+        a_valid[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_valid[s]) begin
+        a_in_tile[s] <= !early && ({1'b0, offset[11:5]} < tile_count);
+        a_ping[s]    <= (ping_count[0] == in_ping[s]) ? ping_count : ping_count - 8'd1;
+        a_index[s]   <= early ? 8'd0 : {1'b0, offset[11:5]} + 8'd1;
+        a_tile[s]    <= offset[11:5];
+        a_sample[s]  <= offset[4:0];
+        a_elem[s]    <= in_elem[s];
+        a_data[s]    <= {in_q[s], in_i[s]};
+      end
+    end
+  end
+
+  // Compare each output with the slice's tile, the sets and the skipped tile
+  for (genvar s = 0; s < 4; s++) begin : g_match
+    assign same_cur[s] = cur_valid[s] && (cur_ping[s] == a_ping[s]) && (cur_tile[s] == a_tile[s]);
+    for (genvar x = 0; x < 2; x++) begin : g_set
+      assign match_set[s][x] = (set_state[x] == SET_FILLING) && (set_ping[x] == a_ping[s])
+                               && (set_tile[x] == a_tile[s]);
+    end
+    assign match_skip[s] = skip_valid && (skip_ping == a_ping[s]) && (skip_tile == a_tile[s]);
+    assign need_alloc[s] = a_valid[s] && a_in_tile[s] && !same_cur[s] && !(|match_set[s])
+                           && !match_skip[s];
+  end
+
+  // Let one slice a cycle start a tile, the lowest first
+  assign alloc_go[0] = need_alloc[0];
+  assign alloc_go[1] = need_alloc[1] && !need_alloc[0];
+  assign alloc_go[2] = need_alloc[2] && !(|need_alloc[1:0]);
+  assign alloc_go[3] = need_alloc[3] && !(|need_alloc[2:0]);
+  assign alloc_any   = |need_alloc;
+  assign take        = a_valid & ~(need_alloc & ~alloc_go);
+  assign alloc_free  = (set_state[next_set] == SET_FREE);
+
+  always_comb begin
+    alloc_ping_sel = 2'd0;
+    alloc_ping     = a_ping[0];
+    alloc_tile     = a_tile[0];
+    if (alloc_go[1]) begin
+      alloc_ping_sel = 2'd1;
+    end else if (alloc_go[2]) begin
+      alloc_ping_sel = 2'd2;
+    end else if (alloc_go[3]) begin
+      alloc_ping_sel = 2'd3;
+    end
+    alloc_ping = a_ping[alloc_ping_sel];
+    alloc_tile = a_tile[alloc_ping_sel];
+  end
+
+  // Pick the set each taken output is written to
+  for (genvar s = 0; s < 4; s++) begin : g_join
+    assign joins[s]    = take[s] && a_in_tile[s]
+                         && ((|match_set[s]) || (alloc_go[s] && alloc_free));
+    assign join_set[s] = alloc_go[s] ? next_set : match_set[s][1];
+  end
+
+  // Track each slice's tile and position
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cur_valid[s]   <= 1'b0;
+        cur_ping[s]    <= '0;
+        cur_tile[s]    <= '0;
+        pos_valid[s]   <= 1'b0;
+        pos_ping[s]    <= '0;
+        pos_index[s]   <= '0;
+      end else if (take[s]) begin
+        pos_valid[s] <= 1'b1;
+        pos_ping[s]  <= a_ping[s];
+        pos_index[s] <= a_index[s];
+        if (a_in_tile[s] && !same_cur[s]) begin
+          cur_valid[s]   <= 1'b1;
+          cur_ping[s]    <= a_ping[s];
+          cur_tile[s]    <= a_tile[s];
+        end
+      end
+    end
+  end
+
+  // Issue the bank writes
+  for (genvar s = 0; s < 4; s++) begin : g_write
+    logic [1:0] bank_in_set;
+
+    assign bank_in_set = a_elem[s][1:0] + 2'(s);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_valid[s] <= 1'b0;
+      end else begin
+        write_valid[s] <= joins[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      write_bank[s] <= {join_set[s], bank_in_set};
+      write_addr[s] <= {2'(s), a_elem[s][4:2], a_sample[s][4:1]};
+      write_half[s] <= a_sample[s][0];
+      write_data[s] <= a_data[s];
+    end
+  end
+
+  // Decide whether each filling set is complete or lost
+  for (genvar x = 0; x < 2; x++) begin : g_set_check
+    for (genvar s = 0; s < 4; s++) begin : g_passed
+      logic [7:0] ping_ahead;
+
+      assign ping_ahead = pos_ping[s] - set_ping[x];
+      assign passed[x][s] = pos_valid[s]
+                            && ((ping_ahead != 8'd0) ? !ping_ahead[7]
+                                                     : (pos_index[s] > ({1'b0, set_tile[x]} + 8'd1)));
+    end
+    assign full_ready[x]  = (set_state[x] == SET_FILLING) && (&delivered[x]);
+    assign abandon_now[x] = (set_state[x] == SET_FILLING) && !(&delivered[x])
+                            && (&(delivered[x] | passed[x]));
+  end
+
+  // Send one full set a cycle, set A first
+  assign full_now[0] = full_ready[0];
+  assign full_now[1] = full_ready[1] && !full_ready[0];
+
+  // Update the sets
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_state  <= '0;
+      delivered  <= '0;
+      set_ping   <= '0;
+      set_tile   <= '0;
+      next_set   <= 1'b0;
+      skip_valid <= 1'b0;
+      skip_ping  <= '0;
+      skip_tile  <= '0;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        if (full_now[x]) begin
+          set_state[x] <= SET_FULL;
+        end else if (abandon_now[x]) begin
+          set_state[x] <= SET_FREE;
+        end else if ((set_state[x] == SET_FULL) && set_release[x]) begin
+          set_state[x] <= SET_FREE;
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (joins[s] && (join_set[s] == 1'(x)) && (&a_sample[s]) && (&a_elem[s])) begin
+            delivered[x][s] <= 1'b1;
+          end
+        end
+      end
+
+      if (alloc_any && alloc_free) begin
+        set_state[next_set] <= SET_FILLING;
+        delivered[next_set] <= '0;
+        set_ping[next_set]  <= alloc_ping;
+        set_tile[next_set]  <= alloc_tile;
+        next_set            <= !next_set;
+      end else if (alloc_any) begin
+        skip_valid <= 1'b1;
+        skip_ping  <= alloc_ping;
+        skip_tile  <= alloc_tile;
+      end
+    end
+  end
+
+  // Tell the reader once the last writes are in the banks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_pipe_valid <= '0;
+      full_pipe_set   <= '0;
+    end else begin
+      full_pipe_valid <= {full_pipe_valid[FULL_DELAY-2:0], |full_now};
+      full_pipe_set   <= {full_pipe_set[FULL_DELAY-2:0], full_now[1]};
+    end
+  end
+
+  assign full_valid = full_pipe_valid[FULL_DELAY-1];
+  assign full_set   = full_pipe_set[FULL_DELAY-1];
+
+  // Count skipped and abandoned tiles
+  assign abandon_count = {1'b0, abandon_now[0]} + {1'b0, abandon_now[1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_skips    <= '0;
+      tile_abandons <= '0;
+      skip_event    <= 1'b0;
+      abandon_event <= 1'b0;
+    end else begin
+      skip_event    <= alloc_any && !alloc_free;
+      abandon_event <= |abandon_now;
+      if (count_clear) begin
+        tile_skips    <= '0;
+        tile_abandons <= '0;
+      end else begin
+        if (alloc_any && !alloc_free && !(&tile_skips)) begin
+          tile_skips <= tile_skips + 16'd1;
+        end
+        if (17'(tile_abandons) + 17'(abandon_count) > 17'hffff) begin
+          tile_abandons <= 16'hffff;
+        end else begin
+          tile_abandons <= tile_abandons + 16'(abandon_count);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,108 @@
+// Tile bank crossbar
+
+module tile_xbar (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0]       in_valid,
+  input  logic [3:0][2:0]  in_bank,
+  input  logic [3:0][8:0]  in_addr,
+  input  logic [3:0]       in_half,
+  input  logic [3:0][31:0] in_data,
+
+  output logic [7:0]       bank_valid,
+  output logic [7:0][8:0]  bank_addr,
+  output logic [7:0]       bank_half,
+  output logic [7:0][31:0] bank_data
+);
+
+  typedef struct packed {
+    logic        set;
+    logic [6:0]  addr;
+    logic        half;
+    logic [31:0] data;
+  } word_t;
+
+  // A slice fills one set at a time, so each queue serves bank k of both sets.
+  // The top two address bits are the slice number and are not stored.
+  word_t            head [4][4];
+  word_t            tail [4][4];
+  logic [3:0][3:0]  has_head;
+  logic [3:0][3:0]  has_tail;
+  logic [3:0][3:0]  push;
+  logic [3:0][3:0]  pop;
+  logic [3:0][7:0]  offer;
+  logic [3:0][7:0]  serve;
+  word_t [3:0]      incoming;
+
+  // Steer each slice's word to its bank queue
+  for (genvar s = 0; s < 4; s++) begin : g_push
+    assign incoming[s] = '{set: in_bank[s][2], addr: in_addr[s][6:0], half: in_half[s], data: in_data[s]};
+    for (genvar k = 0; k < 4; k++) begin : g_bank
+      assign push[s][k] = in_valid[s] && (in_bank[s][1:0] == 2'(k));
+    end
+  end
+
+  // Offer each queue head to its bank
+  for (genvar s = 0; s < 4; s++) begin : g_offer
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign offer[s][b] = has_head[s][b % 4] && (head[s][b % 4].set == 1'(b / 4));
+    end
+  end
+
+  // Serve the lowest slice first at each bank
+  for (genvar b = 0; b < 8; b++) begin : g_arbiter
+    assign serve[0][b] = offer[0][b];
+    assign serve[1][b] = offer[1][b] && !offer[0][b];
+    assign serve[2][b] = offer[2][b] && !(offer[0][b] || offer[1][b]);
+    assign serve[3][b] = offer[3][b] && !(offer[0][b] || offer[1][b] || offer[2][b]);
+
+    always_comb begin
+      bank_valid[b] = |{serve[3][b], serve[2][b], serve[1][b], serve[0][b]};
+      bank_addr[b]  = {2'd0, head[0][b % 4].addr};
+      bank_half[b]  = head[0][b % 4].half;
+      bank_data[b]  = head[0][b % 4].data;
+      for (int s = 1; s < 4; s++) begin
+        if (serve[s][b]) begin
+          bank_addr[b] = {2'(s), head[s][b % 4].addr};
+          bank_half[b] = head[s][b % 4].half;
+          bank_data[b] = head[s][b % 4].data;
+        end
+      end
+    end
+  end
+
+  // Keep two words per slice and bank
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    for (genvar k = 0; k < 4; k++) begin : g_queue
+      assign pop[s][k] = serve[s][k] || serve[s][k + 4];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          has_head[s][k] <= 1'b0;
+          has_tail[s][k] <= 1'b0;
+        end else begin
+          if (pop[s][k]) begin
+            has_head[s][k] <= has_tail[s][k] || push[s][k];
+            has_tail[s][k] <= has_tail[s][k] && push[s][k];
+          end else if (push[s][k]) begin
+            has_head[s][k] <= 1'b1;
+            has_tail[s][k] <= has_head[s][k];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (pop[s][k]) begin
+          head[s][k] <= has_tail[s][k] ? tail[s][k] : incoming[s];
+        end else if (push[s][k] && !has_head[s][k]) begin
+          head[s][k] <= incoming[s];
+        end
+        if (push[s][k] && ((has_head[s][k] && !pop[s][k]) || (has_tail[s][k] && pop[s][k]))) begin
+          tail[s][k] <= incoming[s];
+        end
+      end
+    end
+  end
+
+endmodule
