@@ -1,0 +1,106 @@
+# Sonar receive block
+
+THREADS ?= 8
+BUILD := build
+LEVELS := channel_slice sonar_rx
+export THREADS
+
+include tools/tools.mk
+
+.PHONY: all $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) views-$(level)) clean FORCE
+all: place-sonar_rx
+
+rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# Refresh a stamp only when the hash of its inputs changes, so that stages follow content rather than dates
+STAMP = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+FLOW_COMMON := flow/libraries.tcl flow/wires.tcl
+
+# Stages of one level
+define level_rules
+$(BUILD)/$(1)/synth.stamp: $(call rtl_files,$(1)) tools/synth.tcl constraints/$(1)_func.sdc $(2) FORCE
+	@$$(STAMP)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(call rtl_files,$(1)) > $$(@D)/files.txt
+	@echo "synth: $(1)"
+	$$(SYNTH) $(1) $$(@D) constraints/$(1)_func.sdc $$(@D)/files.txt "$(3)" $$(THREADS) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	@grep -E 'FLOW-040' $$(@D)/synth.log
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
+		flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(FLOW_COMMON) $(4) FORCE
+	@$$(STAMP)
+
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	@echo "floorplan: $(1)"
+	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/1_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/grid.tcl $(FLOW_COMMON) FORCE
+	@$$(STAMP)
+
+$(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/grid.stamp
+	@echo "grid: $(1)"
+	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/2_grid.log flow/power_grid.tcl > /dev/null
+
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/2_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+		constraints/$(1)_func.sdc constraints/$(1)_scan.sdc $(FLOW_COMMON) FORCE
+	@$$(STAMP)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.stamp
+	@echo "place: $(1)"
+	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/3_place.log flow/place.tcl > /dev/null
+	@grep -E '^(worst slack|tns)' $(BUILD)/$(1)/reports/place_slack.rpt
+	LEVEL=$(1) MODE=scan $$(PNR) $(BUILD)/$(1)/3_place_scan.log flow/report_timing.tcl > /dev/null
+	@sed 's/^/scan: /' $(BUILD)/$(1)/reports/place_scan_slack.rpt
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(BUILD)/$(1)/2_grid.odb
+place-$(1): $(BUILD)/$(1)/3_place.odb
+endef
+
+# The top reads the slice's abstract and placed timing views
+SLICE_VIEWS := $(BUILD)/channel_slice/views/channel_slice.lef \
+	$(foreach corner,slow typ fast,$(BUILD)/channel_slice/views/channel_slice_$(corner).lib)
+
+$(eval $(call level_rules,channel_slice,,,))
+$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/views/channel_slice_slow.lib,channel_slice,$(SLICE_VIEWS)))
+
+# Slice views, one session a corner
+$(BUILD)/channel_slice/views.stamp: $(BUILD)/channel_slice/3_place.odb flow/views.tcl constraints/channel_slice_func.sdc $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(SLICE_VIEWS) &: $(BUILD)/channel_slice/views.stamp
+	@mkdir -p $(BUILD)/channel_slice/views
+	@for corner in slow typ fast; do \
+		echo "views: channel_slice $$corner"; \
+		LEVEL=channel_slice CORNER=$$corner $(PNR) $(BUILD)/channel_slice/views/$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+views-channel_slice: $(SLICE_VIEWS)
+views-sonar_rx:
+	@echo "views: sonar_rx is the top and has no views of its own"
+
+clean:
+	rm -rf $(BUILD)/channel_slice $(BUILD)/sonar_rx
+
+# Floorplan and scan check of the placed design
+.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) early-$(level)) check-floorplan-bad
+$(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/3_place.odb scripts/check_floorplan.tcl
+	LEVEL=$* $(PNR) $(BUILD)/$*/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || (grep '^check:' $(BUILD)/$*/check_floorplan.log; exit 1)
+	@grep '^check:' $(BUILD)/$*/check_floorplan.log
+
+# The check must refuse a slice with a turned SRAM, a stray pin, an open chain and a layer too many
+check-floorplan-bad: $(BUILD)/channel_slice/3_place.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad_slice.tcl
+	@if LEVEL=channel_slice CASE=tests/cases/floorplan_bad_slice.tcl $(PNR) $(BUILD)/channel_slice/check_floorplan_bad.log \
+		scripts/check_floorplan.tcl > /dev/null; then \
+		grep '^check:' $(BUILD)/channel_slice/check_floorplan_bad.log; echo "check-floorplan-bad: the broken case passed"; exit 1; \
+	elif grep -Eq '^check: [1-9][0-9]* failed' $(BUILD)/channel_slice/check_floorplan_bad.log; then \
+		grep '^check:' $(BUILD)/channel_slice/check_floorplan_bad.log; echo "check-floorplan-bad: refused as it should be"; \
+	else tail -3 $(BUILD)/channel_slice/check_floorplan_bad.log; echo "check-floorplan-bad: the check did not run"; exit 1; fi
+
+# Constraint and tap checks of the sign-off command on the placed DEF
+$(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/flow/early_$*

@@ -1,0 +1,124 @@
+# Sonar receive top outline and macros
+
+# Find the slices, tile banks and gain SRAM by master
+set slices {}
+set banks {}
+set gain {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        channel_slice { lappend slices $inst }
+        RM_IHPSG13_1P_512x64_c2_bm_bist { lappend banks $inst }
+        RM_IHPSG13_1P_256x32_c2_bm_bist { lappend gain $inst }
+    }
+}
+set by_name {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}}
+set slices [lsort -command $by_name $slices]
+set banks [lsort -command $by_name $banks]
+if {[llength $slices] != 4 || [llength $banks] != 8 || [llength $gain] != 1} {
+    error "floorplan: expected 4 slices, 8 banks and 1 gain SRAM"
+}
+set gain [lindex $gain 0]
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+lassign [size_of [lindex $slices 0]] slice_width slice_height
+lassign [size_of [lindex $banks 0]] bank_length bank_depth
+lassign [size_of $gain] gain_length gain_depth
+
+# Set the width by the row of slices
+set site_width 0.48
+set row_height 3.78
+set slice_pitch [snap [expr {$slice_width + $slice_channel}] $site_width]
+set core_width [snap [expr {3 * $slice_pitch + $slice_width}] $site_width]
+set bank_span [expr {4 * $bank_length + 2 * $bank_gap + 2 * $halo}]
+set middle_gap [expr {$core_width - $bank_span}]
+if {$middle_gap < $bank_gap} {
+    error [format "floorplan: two rows of four banks need %.0f um, the slices give %.0f um" $bank_span $core_width]
+}
+
+# Set the height by the cell area over the core left free of slices, banks and halos
+set blocked [expr {$core_width * ($slice_height + $halo) \
+    + 4 * ($bank_length + 2 * $halo) * ($bank_depth + 2 * $halo) \
+    + 4 * ($bank_length + 2 * $halo) * ($bank_depth + $halo) \
+    + ($gain_length + 2 * $halo) * ($gain_depth + 2 * $halo)}]
+set core_height [snap [expr {($cell_area / $utilization + $blocked) / $core_width}] $row_height]
+set core_x [snap $core_margin $site_width]
+set core_y [snap $core_margin $row_height]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, %.2f mm2, aspect %.3f" \
+    $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+
+# Stand the slices in a row on the south edge, slice 0 at the west
+set x $core_x
+foreach inst $slices {
+    place_macro -macro_name [$inst getName] -location [list $x $core_y] -orientation R0 -exact
+    set x [expr {$x + $slice_pitch}]
+}
+
+# Lay the south bank row above the slices, pins facing north
+# Banks 0 to 3 (set A) go west and 4 to 7 (set B) east, two of each set in every row, so each set sits near all four slices.
+set south_y [expr {$core_y + [snap [expr {$slice_height + 2 * $halo}] $row_height]}]
+set north_y [expr {$core_y + $core_height - $bank_depth}]
+set west_x [snap [expr {$core_x + $halo}] $site_width]
+set columns [list $west_x \
+    [snap [expr {$west_x + $bank_length + $bank_gap}] $site_width] \
+    [snap [expr {$core_x + $core_width - $halo - 2 * $bank_length - $bank_gap}] $site_width] \
+    [snap [expr {$core_x + $core_width - $halo - $bank_length}] $site_width]]
+set order {0 1 4 5}
+foreach column $columns bank $order {
+    place_macro -macro_name [[lindex $banks $bank] getName] -location [list $column $south_y] -orientation MX -exact
+}
+
+# Lay the north bank row along the north edge, pins facing south
+foreach column $columns bank {2 3 6 7} {
+    place_macro -macro_name [[lindex $banks $bank] getName] -location [list $column $north_y] -orientation R0 -exact
+}
+
+# Put the gain SRAM at the west end of the logic channel, clear of the west pins
+set channel_low [expr {$south_y + $bank_depth + $halo}]
+set channel_high [expr {$north_y - $halo}]
+set gain_x [snap [expr {$core_x + 150.0}] $site_width]
+set gain_y [expr {$channel_low + [snap [expr {$halo}] $row_height]}]
+place_macro -macro_name [$gain getName] -location [list $gain_x $gain_y] -orientation MX -exact
+puts [format "floorplan: logic channel %.1f um high, middle bank gap %.1f um" [expr {$channel_high - $channel_low}] $middle_gap]
+
+# Fix the macros and keep cells off them and their halos
+foreach inst [concat $slices $banks [list $gain]] {
+    $inst setPlacementStatus FIRM
+}
+foreach inst [concat $banks [list $gain]] {
+    block_placement $inst $halo
+}
+
+# Keep cells out of the slice row and its plain channels
+set dbu [$block getDbUnitsPerMicron]
+odb::dbBlockage_create $block [expr {round($core_x * $dbu)}] [expr {round($core_y * $dbu)}] \
+    [expr {round(($core_x + $core_width) * $dbu)}] [expr {round(($core_y + $slice_height + $halo) * $dbu)}]
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Hold the two pass-through stages at one third and two thirds of the width
+proc fence {name x_center width low high} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round(($x_center - $width / 2) * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round(($x_center + $width / 2) * $dbu)}] [expr {round($high * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "$name.*" [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "floorplan: $count cells of $name at x = [format %.0f $x_center] um"
+}
+fence u_pt_stage1 [expr {$die_width / 3}] 60.0 $channel_low $channel_high
+fence u_pt_stage2 [expr {2 * $die_width / 3}] 60.0 $channel_low $channel_high
