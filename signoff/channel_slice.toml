@@ -22,3 +22,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; scan_mode only bypasses the reset stage"
+
+# Port budgets of the slice, derived from the top floorplan for the worst of the four positions
+[[timing.port]]
+name = ["elem_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["cfg_*", "sonar_rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["out_*", "status_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

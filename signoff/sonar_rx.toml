@@ -31,3 +31,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; scan_mode only bypasses the reset synchronizers"
+
+# Scan ports in functional mode: the scan mux inputs and chain ends of both clocks
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.85]
+output_ns = [0.0, 3.85]
