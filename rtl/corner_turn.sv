@@ -142,4 +142,10 @@ module corner_turn (
     beat_user <= tag_user[2];
   end
 
+  // Check the read pipeline depth. The bench cannot see the bank address, so
+  // this and the checks in tile_bank and video_out bound the read path to four
+  // cycles from the bank address register to the video_tdata register.
+  read_depth : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(read_issue, 4) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) |-> beat_valid);
+
 endmodule

@@ -63,4 +63,8 @@ module tile_bank (
     read_data <= sram_rdata;
   end
 
+  // Check that a read loads the address register in the next cycle
+  read_address : assert property (@(posedge clk) disable iff (!rst_n)
+    read_valid && !write_valid |=> sram_enable && !sram_write && (sram_addr == $past(read_addr)));
+
 endmodule

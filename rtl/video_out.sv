@@ -104,4 +104,8 @@ module video_out (
     end
   end
 
+  // Check that a beat meeting an empty skid buffer loads the port register next
+  beat_to_port : assert property (@(posedge clk) disable iff (!rst_n)
+    beat_valid && (skid_count == 3'd0) && load_port |=> video_tvalid && (video_tdata == $past(beat_data)));
+
 endmodule
