@@ -72,7 +72,7 @@
       "+test=commit",
       "+test=sonar_reset",
       "+test=fabric_reset",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=backpressure",
       "+test=ping",
       "+test=frame_error",

@@ -22,10 +22,6 @@ mapfile -t bench_files < <(python3 -c '
 import json, sys
 print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 
-# The read latency probes bind into the design, which the sign-off bench refuses, so they are optional
-if [[ "${READ_LATENCY:-0}" == 1 ]]; then
-  bench_files=(tb/read_latency_check.sv "${bench_files[@]}")
-fi
 mapfile -t runs < <(python3 -c '
 import json, sys
 print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
@@ -75,12 +71,12 @@ for lanes in $LANES; do
     start=$(date +%s%N)
     # shellcheck disable=SC2086
     "$work/obj/sim" $run "+mac_lanes=$lanes" "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
-    seconds=$(( ($(date +%s%N) - start) / 1000000 ))
+    elapsed_ms=$(( ($(date +%s%N) - start) / 1000000 ))
     verdict=$(tail -n 20 "$log" | grep -E "^BENCH (PASS|FAIL)$" | tail -n 1 || true)
     if [[ "$verdict" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
-      printf '  %-20s pass  %6d ms\n' "$name" "$seconds"
+      printf '  %-20s pass  %6d ms\n' "$name" "$elapsed_ms"
     else
-      printf '  %-20s FAIL  %6d ms  %s\n' "$name" "$seconds" "$(grep -m 1 "MISS\|%Error" "$log" || echo "no verdict")"
+      printf '  %-20s FAIL  %6d ms  %s\n' "$name" "$elapsed_ms" "$(grep -m 1 "MISS\|%Error" "$log" || echo "no verdict")"
       failed+=("$lanes:$name")
     fi
   done

@@ -1,0 +1,1602 @@
+// Sonar receive testbench
+
+module sonar_rx_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sonar_model_pkg::*;
+
+  // Register map
+  localparam logic [11:0] CTRL          = 12'h000;
+  localparam logic [11:0] COMMIT        = 12'h004;
+  localparam logic [11:0] NCO_FREQ      = 12'h008;
+  localparam logic [11:0] GAIN_SHIFT    = 12'h00C;
+  localparam logic [11:0] TILE_FIRST    = 12'h010;
+  localparam logic [11:0] TILE_COUNT    = 12'h014;
+  localparam logic [11:0] IRQ_STATUS    = 12'h018;
+  localparam logic [11:0] IRQ_ENABLE    = 12'h01C;
+  localparam logic [11:0] TILE_SKIPS    = 12'h020;
+  localparam logic [11:0] TILE_ABANDONS = 12'h024;
+  localparam logic [11:0] FRAME_ERRORS  = 12'h028;
+  localparam logic [11:0] PING_COUNT    = 12'h02C;
+  localparam logic [11:0] COUNT_CLEAR   = 12'h030;
+  localparam logic [11:0] COEF_BASE     = 12'h100;
+  localparam logic [11:0] GAIN_BASE     = 12'h400;
+
+  localparam int FRAME_CYCLES = 130;
+  localparam int TILE_BEATS = 2048;
+
+  // Frame layouts
+  localparam int FIXED = 0;
+  localparam int EARLIEST = 1;
+  localparam int LATEST = 2;
+  localparam int SPREAD = 3;
+  localparam int ALTERNATE = 4;
+
+  // Ports
+  logic         sonar_clk;
+  logic         fabric_clk;
+  logic         sonar_rst_n;
+  logic         ahb_hresetn;
+  logic [3:0]   elem_valid;
+  logic [15:0]  elem_data [4];
+  logic [63:0]  video_tdata;
+  logic         video_tvalid;
+  logic         video_tready;
+  logic         video_tlast;
+  logic [15:0]  video_tuser;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         fabric_irq;
+  logic [127:0] pt_in_data;
+  logic [15:0]  pt_in_side;
+  logic         pt_in_valid;
+  logic [127:0] pt_out_data;
+  logic [15:0]  pt_out_side;
+  logic         pt_out_valid;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  sonar_rx dut (
+    .sonar_clk     (sonar_clk),
+    .fabric_clk    (fabric_clk),
+    .sonar_rst_n   (sonar_rst_n),
+    .ahb_hresetn   (ahb_hresetn),
+    .elem0_valid   (elem_valid[0]),
+    .elem0_data    (elem_data[0]),
+    .elem1_valid   (elem_valid[1]),
+    .elem1_data    (elem_data[1]),
+    .elem2_valid   (elem_valid[2]),
+    .elem2_data    (elem_data[2]),
+    .elem3_valid   (elem_valid[3]),
+    .elem3_data    (elem_data[3]),
+    .video_tdata   (video_tdata),
+    .video_tvalid  (video_tvalid),
+    .video_tready  (video_tready),
+    .video_tlast   (video_tlast),
+    .video_tuser   (video_tuser),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .fabric_irq    (fabric_irq),
+    .pt_in_data    (pt_in_data),
+    .pt_in_side    (pt_in_side),
+    .pt_in_valid   (pt_in_valid),
+    .pt_out_data   (pt_out_data),
+    .pt_out_side   (pt_out_side),
+    .pt_out_valid  (pt_out_valid),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Bench state
+  string test_name;
+  int mac_lanes;
+  int seed;
+  sonar_model model;
+  int misses;
+  longint cycle;
+
+  function automatic void miss(string text);
+    misses++;
+    if (misses <= 20) $display("MISS at %0.3f ns: %s", $realtime, text);
+    if (misses == 21) $display("further misses not printed");
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f us] %s: %s", $realtime / 1000.0, test_name, text);
+  endfunction
+
+  // Clocks
+  real sonar_half;
+
+  initial begin
+    real period;
+    period = 7.692;
+    void'($value$plusargs("period_ns=%f", period));
+    sonar_half = period / 2.0;
+    sonar_clk = 0;
+    forever #(sonar_half) sonar_clk = ~sonar_clk;
+  end
+
+  // Start the bus clock off the data path edges to keep the domains apart
+  initial begin
+    fabric_clk = 0;
+    #3.1;
+    forever #10 fabric_clk = ~fabric_clk;
+  end
+
+  // Reset tracking
+  bit sonar_ready;
+  bit sonar_was_reset;
+  bit fabric_ready;
+  bit fabric_was_reset;
+  int sonar_high_edges;
+  int sonar_low_edges;
+  int fabric_low_edges;
+
+  // Element stream schedule
+  typedef struct {
+    longint cycle;
+    logic [15:0] word;
+  } word_event_t;
+
+  word_event_t schedule [4][$];
+  longint plan_slot;
+  longint planned_marks [$];
+  longint planned_last_marks [$];
+  int skew [4];
+  int fixed_offset;
+  int layout_count;
+  int extreme_percent;
+
+  // Received video tiles
+  class received_tile;
+    int ping_mod;
+    int number;
+    logic [63:0] data [TILE_BEATS];
+  endclass
+
+  received_tile receiving;
+  int receive_beats;
+  received_tile received [$];
+  realtime tile_end_times [$];
+  int tiles_checked;
+  int tiles_undefined;
+  longint last_tile_key;
+
+  // Model input queue, held while a commit is being placed
+  localparam int EVENT_WORD = 0;
+  localparam int EVENT_GAIN = 1;
+  localparam int EVENT_GAIN_SHIFT = 2;
+  localparam int EVENT_TILE_FIRST = 3;
+  localparam int EVENT_TILE_COUNT = 4;
+
+  typedef struct {
+    int kind;
+    int index;
+    logic [31:0] value;
+  } model_event_t;
+
+  model_event_t model_queue [$];
+  bit model_hold;
+
+  // Marks seen at the inputs
+  int raw_marks [4];
+  longint first_mark_cycle [int];
+  longint last_mark_cycle [int];
+
+  function automatic int raw_ping();
+    int count = 0;
+    foreach (raw_marks[s]) if (raw_marks[s] > count) count = raw_marks[s];
+    return count;
+  endfunction
+
+  function automatic void drain_model();
+    model_event_t item;
+    while (!model_hold && model_queue.size() > 0) begin
+      item = model_queue.pop_front();
+      case (item.kind)
+        EVENT_WORD:       model.push_word(item.index, item.value[15:0]);
+        EVENT_GAIN:       model.gain[item.index] = item.value;
+        EVENT_GAIN_SHIFT: model.gain_shift = int'(item.value[2:0]);
+        EVENT_TILE_FIRST: model.tile_first = int'(item.value[11:0]);
+        EVENT_TILE_COUNT: model.tile_count = int'(item.value[7:0]);
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic void queue_model(int kind, int index, logic [31:0] value);
+    model_event_t item;
+    item.kind = kind;
+    item.index = index;
+    item.value = value;
+    model_queue.push_back(item);
+    drain_model();
+  endfunction
+
+  function automatic void reset_model();
+    check_received(0);
+    received.delete();
+    last_tile_key = -1;
+    model_queue.delete();
+    model_hold = 0;
+    model.reset();
+    foreach (raw_marks[s]) raw_marks[s] = 0;
+    first_mark_cycle.delete();
+    last_mark_cycle.delete();
+  endfunction
+
+  // Sonar clock: stimulus, model feed, video and pass-through checks
+  logic [144:0] pt_history [2];
+  int pt_edges;
+  logic [63:0] held_tdata;
+  logic [15:0] held_tuser;
+  logic held_tlast;
+  bit held_pending;
+  bit rst_since_edge;
+  bit random_ready;
+  int ready_percent;
+
+  always @(negedge sonar_rst_n) rst_since_edge = 1;
+
+  always @(posedge sonar_clk) begin
+    cycle++;
+
+    // Track the data path reset
+    if (!sonar_rst_n) begin
+      sonar_low_edges++;
+      if (sonar_low_edges == 1) begin
+        reset_model();
+        receiving = null;
+      end
+      sonar_was_reset = 1;
+      sonar_high_edges = 0;
+      sonar_ready = 0;
+    end else begin
+      sonar_low_edges = 0;
+      sonar_high_edges++;
+      if (sonar_high_edges == 4 && sonar_was_reset) sonar_ready = 1;
+    end
+
+    // Feed accepted words to the model
+    for (int s = 0; s < 4; s++) begin
+      if (sonar_ready && elem_valid[s] === 1'b1) begin
+        if (elem_data[s][15] && elem_data[s][14]) begin
+          raw_marks[s]++;
+          if (!first_mark_cycle.exists(raw_marks[s])) first_mark_cycle[raw_marks[s]] = cycle;
+          if (raw_marks[0] >= raw_marks[s] && raw_marks[1] >= raw_marks[s] &&
+              raw_marks[2] >= raw_marks[s] && raw_marks[3] >= raw_marks[s])
+            last_mark_cycle[raw_marks[s]] = cycle;
+        end
+        queue_model(EVENT_WORD, s, {16'h0, elem_data[s]});
+      end
+    end
+
+    // Pass-through, two edges late in every cycle
+    if (pt_edges >= 2 && {pt_out_valid, pt_out_side, pt_out_data} !== pt_history[1])
+      miss($sformatf("pass-through: expected %h, got %h", pt_history[1],
+                     {pt_out_valid, pt_out_side, pt_out_data}));
+    pt_history[1] = pt_history[0];
+    pt_history[0] = {pt_in_valid, pt_in_side, pt_in_data};
+    if (pt_edges < 2) pt_edges++;
+
+    // Video valid falls once the reset is seen
+    if (sonar_low_edges >= 2 && video_tvalid !== 1'b0)
+      miss("video_tvalid not low during sonar_rst_n");
+
+    // AXI4-Stream: a stalled beat holds
+    if (sonar_ready && held_pending && !rst_since_edge) begin
+      if (video_tvalid !== 1'b1)
+        miss("video_tvalid fell before video_tready");
+      else if (video_tdata !== held_tdata || video_tuser !== held_tuser || video_tlast !== held_tlast)
+        miss($sformatf("stalled beat changed: tdata %h -> %h, tuser %h -> %h",
+                       held_tdata, video_tdata, held_tuser, video_tuser));
+    end
+    held_pending = sonar_ready && video_tvalid === 1'b1 && video_tready === 1'b0;
+    held_tdata = video_tdata;
+    held_tuser = video_tuser;
+    held_tlast = video_tlast;
+    rst_since_edge = !sonar_rst_n;
+
+    // Collect video beats
+    if (sonar_ready && video_tvalid === 1'b1 && video_tready === 1'b1) take_beat();
+
+    // Drive element streams
+    for (int s = 0; s < 4; s++) begin
+      if (schedule[s].size() > 0 && schedule[s][0].cycle <= cycle) begin
+        if (schedule[s][0].cycle < cycle) miss($sformatf("stream %0d stimulus late", s));
+        elem_valid[s] <= 1'b1;
+        elem_data[s] <= schedule[s][0].word;
+        void'(schedule[s].pop_front());
+      end else begin
+        elem_valid[s] <= 1'b0;
+        elem_data[s] <= 16'($urandom);
+      end
+    end
+
+    // Drive the pass-through and video_tready
+    pt_in_data <= {$urandom, $urandom, $urandom, $urandom};
+    pt_in_side <= 16'($urandom);
+    pt_in_valid <= 1'($urandom);
+    if (random_ready) video_tready <= ($urandom % 100) < ready_percent;
+
+    if (cycle % 512 == 0) check_received(0);
+  end
+
+  function automatic void take_beat();
+    int beat;
+    if (video_tuser[0]) begin
+      if (receiving != null)
+        miss($sformatf("tile %0d of ping %0d cut short after %0d beats",
+                       receiving.number, receiving.ping_mod, receive_beats));
+      receiving = new();
+      receiving.ping_mod = int'(video_tuser[15:8]);
+      receiving.number = int'(video_tuser[7:1]);
+      receive_beats = 0;
+    end else if (receiving == null) begin
+      miss($sformatf("video beat outside a tile, tuser %h", video_tuser));
+      return;
+    end
+
+    beat = receive_beats;
+    if (video_tuser[15:8] !== 8'(receiving.ping_mod) || video_tuser[7:1] !== 7'(receiving.number))
+      miss($sformatf("tuser %h changed within tile at beat %0d", video_tuser, beat));
+    if (video_tlast !== (beat % 16 == 15))
+      miss($sformatf("video_tlast %b at beat %0d", video_tlast, beat));
+    receiving.data[beat] = video_tdata;
+    receive_beats++;
+
+    if (receive_beats == TILE_BEATS) begin
+      received.push_back(receiving);
+      tile_end_times.push_back($realtime);
+      receiving = null;
+    end
+  endfunction
+
+  // Compare received tiles with the model; at the end every one must resolve
+  function automatic void check_received(bit final_check);
+    received_tile rx;
+    tile_model expected;
+    longint key;
+    int wrong;
+
+    while (received.size() > 0) begin
+      rx = received[0];
+      expected = model.find(rx.ping_mod, rx.number);
+
+      if (expected != null && model.ping_undefined(expected.ping)) begin
+        tiles_undefined++;
+        model.tiles.delete(longint'(expected.ping) * 256 + expected.number);
+        void'(received.pop_front());
+        continue;
+      end
+
+      if (expected == null && model.ping_undefined_mod(rx.ping_mod)) begin
+        tiles_undefined++;
+        void'(received.pop_front());
+        continue;
+      end
+
+      if (expected == null || !expected.complete) begin
+        if (!final_check) break;
+        miss($sformatf("tile %0d of ping %0d sent but not complete in the model",
+                       rx.number, rx.ping_mod));
+        void'(received.pop_front());
+        continue;
+      end
+
+      key = longint'(expected.ping) * 256 + expected.number;
+      if (key <= last_tile_key)
+        miss($sformatf("tile %0d of ping %0d out of order", rx.number, rx.ping_mod));
+      last_tile_key = key;
+
+      wrong = 0;
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        for (int j = 0; j < 16; j++) begin
+          if (rx.data[beam * 16 + j] !== expected.beat(beam, j)) begin
+            if (wrong == 0)
+              miss($sformatf("tile %0d of ping %0d beam %0d beat %0d: expected %h, got %h",
+                             rx.number, rx.ping_mod, beam, j, expected.beat(beam, j),
+                             rx.data[beam * 16 + j]));
+            wrong++;
+          end
+        end
+      end
+      if (wrong > 0) $display("  %0d of %0d beats differ in that tile", wrong, TILE_BEATS);
+
+      tiles_checked++;
+      model.tiles.delete(key);
+      void'(received.pop_front());
+    end
+  endfunction
+
+  // Complete model tiles that were never sent
+  function automatic int unsent_tiles();
+    int count = 0;
+    foreach (model.tiles[key])
+      if (model.tiles[key].complete && !model.ping_undefined(model.tiles[key].ping)) count++;
+    return count;
+  endfunction
+
+  // Bus clock: AHB-Lite response rules
+  logic prev_readyout;
+  logic prev_resp;
+  bit prev_idle;
+  bit prev_reset;
+
+  always @(posedge fabric_clk) begin
+    if (!ahb_hresetn) begin
+      fabric_low_edges++;
+      fabric_ready = 0;
+      fabric_was_reset = 1;
+    end else begin
+      fabric_low_edges = 0;
+      fabric_ready = fabric_was_reset;
+    end
+
+    if (fabric_low_edges >= 2) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        miss($sformatf("AHB outputs during reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      if (fabric_irq !== 1'b0) miss("fabric_irq high during ahb_hresetn");
+    end
+
+    if (fabric_ready && !prev_reset && ahb_hresetn) begin
+      if (prev_resp === 1'b1 && prev_readyout === 1'b0 && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+        miss("ERROR response not two cycles");
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !(prev_resp === 1'b1 && prev_readyout === 1'b0))
+        miss("ERROR response without its first cycle");
+      if (prev_idle && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0))
+        miss("idle transfer without a zero-wait OKAY");
+      if (ahb_hreadyout === 1'bx || ahb_hresp === 1'bx) miss("AHB response unknown");
+    end
+
+    prev_readyout = ahb_hreadyout;
+    prev_resp = ahb_hresp;
+    prev_idle = ahb_hready === 1'b1 && (!ahb_hsel || !ahb_htrans[1]);
+    prev_reset = !ahb_hresetn;
+  end
+
+  // AHB master
+  bit ahb_abandoned;
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                            input bit aligned = 0);
+    int waits;
+
+    if (!aligned) begin
+      @(posedge fabric_clk);
+      #1;
+    end
+    ahb_abandoned = 0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+
+    // Address phase
+    do @(posedge fabric_clk); while (ahb_hready !== 1'b1 && ahb_hresetn);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? wdata : 32'($urandom);
+
+    // Data phase
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+      if (!ahb_hresetn) ahb_abandoned = 1;
+    end while (ahb_hready !== 1'b1 && !ahb_abandoned && waits < 400);
+    if (waits >= 400) miss($sformatf("AHB access to %h never ended", address));
+
+    error = ahb_hresp === 1'b1;
+    rdata = ahb_hrdata;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1, address, data, 3'd2, unused, error);
+    if (error || ahb_abandoned) miss($sformatf("write %h to %h got ERROR", data, address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_access(0, address, 32'h0, 3'd2, data, error);
+    if (error || ahb_abandoned) miss($sformatf("read of %h got ERROR", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      miss($sformatf("register %h: expected %h, got %h", address, expected & mask, data & mask));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size = 3'd2);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(write, address, data, size, unused, error);
+    if (!error) miss($sformatf("%s of %h with size %0d got OKAY, expected ERROR",
+                               write ? "write" : "read", address, size));
+  endtask
+
+  // Register writes mirrored into the model
+  task automatic write_gain(int entry, logic [31:0] value);
+    ahb_write(GAIN_BASE + 12'(4 * entry), value);
+    queue_model(EVENT_GAIN, entry, value);
+  endtask
+
+  task automatic write_geometry(int first, int count, int shift);
+    ahb_write(TILE_FIRST, 32'(first));
+    ahb_write(TILE_COUNT, 32'(count));
+    ahb_write(GAIN_SHIFT, 32'(shift));
+    queue_model(EVENT_TILE_FIRST, 0, 32'(first));
+    queue_model(EVENT_TILE_COUNT, 0, 32'(count));
+    queue_model(EVENT_GAIN_SHIFT, 0, 32'(shift));
+  endtask
+
+  task automatic write_ctrl(bit run, int shift);
+    logic [31:0] value;
+    value = {19'h0, 5'(shift), 7'h0, run};
+    ahb_write(CTRL, value);
+    model.write_ctrl(value);
+  endtask
+
+  task automatic write_frequency(logic [31:0] value);
+    ahb_write(NCO_FREQ, value);
+    model.write_frequency(value);
+  endtask
+
+  task automatic write_coef(int k, logic [31:0] value);
+    ahb_write(COEF_BASE + 12'(4 * k), value);
+    model.write_coef(k, value);
+  endtask
+
+  // Load a gain curve of moderate values with some left shifts
+  task automatic load_gain(int first, int last);
+    logic [31:0] value;
+    for (int j = first; j <= last; j++) begin
+      value = (32'($urandom_range(4095, 0)) << 20) | (32'($urandom_range(1, 0)) << 16) |
+              32'($urandom_range(40000, 12000));
+      write_gain(j, value);
+    end
+  endtask
+
+  // Load random taps scaled to keep most outputs in range
+  task automatic load_taps(int scale);
+    logic [15:0] re, im;
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      re = 16'($signed($urandom_range(2 * scale, 0)) - scale);
+      im = 16'($signed($urandom_range(2 * scale, 0)) - scale);
+      write_coef(k, {im, re});
+    end
+  endtask
+
+  // Stimulus planning
+  function automatic longint add_frame(int s, longint slot, int layout, bit mark, int count);
+    int offset;
+    int position;
+    int needed;
+    longint first;
+    logic [15:0] word;
+    word_event_t item;
+
+    case (layout)
+      EARLIEST: offset = 0;
+      LATEST:   offset = FRAME_CYCLES - count;
+      SPREAD:   offset = 0;
+      default:  offset = fixed_offset;
+    endcase
+
+    needed = count;
+    position = offset;
+    for (int i = 0; i < count; i++) begin
+      if (layout == SPREAD) begin
+        while ($urandom_range(FRAME_CYCLES - position - 1, 0) >= needed) position++;
+      end
+      if ($urandom_range(99, 0) < extreme_percent) word[13:0] = $urandom_range(1, 0) ? 14'h2000 : 14'h1FFF;
+      else word[13:0] = 14'($urandom);
+      word[15] = (i == 0);
+      word[14] = (i == 0) ? mark : 1'($urandom);
+      item.cycle = slot + position;
+      item.word = word;
+      schedule[s].push_back(item);
+      if (i == 0) first = item.cycle;
+      position++;
+      needed--;
+    end
+    return first;
+  endfunction
+
+  function automatic void start_plan();
+    if (plan_slot < cycle + 40) plan_slot = cycle + 40;
+  endfunction
+
+  // Plan frames on all streams; errors[s] lists frame indices with a word count other than 32
+  function automatic void plan_ping(int frames, int layout, int short_frame [4] = '{-1, -1, -1, -1},
+                                    int long_frame [4] = '{-1, -1, -1, -1}, bit mark = 1);
+    int count;
+    int this_layout;
+    longint first;
+    longint earliest;
+    longint latest;
+    start_plan();
+    for (int f = 0; f < frames; f++) begin
+      this_layout = layout;
+      if (layout == ALTERNATE) this_layout = (layout_count % 2 == 0) ? LATEST : EARLIEST;
+      earliest = -1;
+      latest = -1;
+      for (int s = 0; s < 4; s++) begin
+        count = 32;
+        if (f == short_frame[s]) count = 30;
+        if (f == long_frame[s]) count = 33;
+        first = add_frame(s, plan_slot + skew[s], this_layout, mark && f == 0, count);
+        if (earliest < 0 || first < earliest) earliest = first;
+        if (first > latest) latest = first;
+      end
+      if (mark && f == 0) begin
+        planned_marks.push_back(earliest);
+        planned_last_marks.push_back(latest);
+      end
+      layout_count++;
+      plan_slot += FRAME_CYCLES;
+    end
+  endfunction
+
+  function automatic longint plan_end();
+    longint last = 0;
+    foreach (schedule[s])
+      if (schedule[s].size() > 0 && schedule[s][$].cycle > last) last = schedule[s][$].cycle;
+    return last;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge sonar_clk);
+  endtask
+
+  task automatic wait_us(real us);
+    #(us * 1000.0);
+  endtask
+
+  task automatic wait_stream();
+    while (schedule[0].size() > 0 || schedule[1].size() > 0 ||
+           schedule[2].size() > 0 || schedule[3].size() > 0)
+      @(posedge sonar_clk);
+  endtask
+
+  // Wait for every slice to see the mark of a ping
+  task automatic wait_round(int ping);
+    while (raw_marks[0] < ping || raw_marks[1] < ping || raw_marks[2] < ping || raw_marks[3] < ping)
+      @(posedge sonar_clk);
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_mark(int ping);
+    while (raw_ping() < ping) @(posedge sonar_clk);
+  endtask
+
+  // Wait until a tile is part way out of the video port
+  task automatic wait_video(int beats);
+    for (int count = 0; count < 300000; count++) begin
+      if (video_tvalid === 1'b1 && receiving != null && receive_beats > beats) break;
+      @(posedge sonar_clk);
+    end
+    if (receiving == null) miss("no tile on the video port");
+  endtask
+
+  // Wait until the video port has sent every tile the model completed
+  task automatic drain_video(int timeout_us = 200);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    wait_cycles(700);
+    while ($realtime < limit) begin
+      check_received(0);
+      if (unsent_tiles() == 0 && receiving == null && received.size() == 0) break;
+      wait_cycles(64);
+    end
+    check_received(1);
+  endtask
+
+  // Commits
+  settings_t commit_snapshot;
+  longint commit_start;
+  longint commit_end;
+  int commit_ping;
+  int commit_rounds;
+
+  // Hold the model before the write, since the commit may land on a mark already queued
+  task automatic request_commit();
+    model_hold = 1;
+    commit_snapshot = model.shadow.copy();
+    commit_start = cycle;
+    ahb_write(COMMIT, 32'h1);
+    commit_end = cycle;
+    commit_ping = raw_ping();
+  endtask
+
+  // Find the ping of a commit from the time PENDING clears, then release the model
+  task automatic await_commit(output int target, input int expected = -1);
+    logic [31:0] value;
+    longint clear_cycle;
+    bit clear;
+    int rounds;
+    int near_round;
+    int polls;
+
+    clear = 0;
+    for (polls = 0; polls < 3000 && !clear; polls++) begin
+      wait_cycles(100);
+      ahb_read(COMMIT, value);
+      clear = value[0] == 1'b0;
+    end
+    clear_cycle = cycle;
+
+    target = 0;
+    foreach (first_mark_cycle[p]) if (first_mark_cycle[p] + 390 <= clear_cycle) target = p;
+
+    // A request is served by the next round of four marks and applies at the ping after it
+    rounds = 0;
+    near_round = 0;
+    foreach (last_mark_cycle[p]) begin
+      if (last_mark_cycle[p] + 40 < commit_start) rounds = p;
+      else if (last_mark_cycle[p] <= commit_end) near_round = p;
+    end
+
+    if (!clear) begin
+      miss("COMMIT.PENDING never cleared");
+      target = (expected >= 0) ? expected : rounds + 2;
+    end else if (expected >= 0 && target != expected) begin
+      miss($sformatf("commit requested in ping %0d applied at ping %0d, expected ping %0d",
+                     commit_ping, target, expected));
+      target = expected;
+    end else if (near_round == 0 && target != rounds + 2) begin
+      miss($sformatf("commit requested after round %0d applied at ping %0d, expected ping %0d",
+                     rounds, target, rounds + 2));
+    end else if (near_round > 0 && target != near_round + 1 && target != near_round + 2) begin
+      miss($sformatf("commit at the last mark of ping %0d applied at ping %0d", near_round, target));
+    end
+
+    note($sformatf("commit requested in ping %0d applies at ping %0d", commit_ping, target));
+    model.commit(target, commit_snapshot);
+    model_hold = 0;
+    drain_model();
+  endtask
+
+  task automatic commit_now(int expected = -1);
+    int target;
+    request_commit();
+    await_commit(target, expected);
+  endtask
+
+  // Resets
+  task automatic reset_both(realtime sonar_ns = 200.0, int fabric_cycles = 8);
+    fork
+      begin
+        sonar_rst_n = 1'b0;
+        #(sonar_ns);
+        @(posedge sonar_clk);
+        #1;
+        sonar_rst_n = 1'b1;
+      end
+      begin
+        @(posedge fabric_clk);
+        #1;
+        ahb_hresetn = 1'b0;
+        repeat (fabric_cycles) @(posedge fabric_clk);
+        #1;
+        ahb_hresetn = 1'b1;
+      end
+    join
+
+    // Stay clear of the ERROR window after the data path reset
+    repeat (8) @(posedge fabric_clk);
+  endtask
+
+  // Common set-up: a run of processed pings after one warm-up ping
+  task automatic set_up(int first, int count, int gain_shift, int fir_shift, int tap_scale);
+    int last_entry;
+    last_entry = (first + 32 * count) >> gain_shift;
+    if (last_entry > 255) last_entry = 255;
+    load_gain(0, last_entry);
+    load_taps(tap_scale);
+    write_frequency($urandom);
+    write_ctrl(1, fir_shift);
+    write_geometry(first, count, gain_shift);
+  endtask
+
+  task automatic warm_up(int layout);
+    plan_ping(10, layout);
+  endtask
+
+  task automatic read_counters(output logic [31:0] skips, output logic [31:0] abandons,
+                               output logic [31:0] errors);
+    ahb_read(TILE_SKIPS, skips);
+    ahb_read(TILE_ABANDONS, abandons);
+    ahb_read(FRAME_ERRORS, errors);
+  endtask
+
+  // Test: workload
+  task automatic test_workload();
+    int target;
+    logic [31:0] skips, abandons, errors;
+    real msps;
+    int tiles;
+
+    skew = '{0, 7, 13, 21};
+    fixed_offset = 40;
+    extreme_percent = 3;
+    set_up(0, 4, 2, 16, 12000);
+    note("settings loaded");
+
+    request_commit();
+    warm_up(FIXED);
+    plan_ping(4 * 128 + 8, FIXED);
+    await_commit(target, 2);
+
+    note("streaming four tiles of ping 2");
+    wait_stream();
+    drain_video();
+
+    tiles = tile_end_times.size();
+    if (tiles_checked != 4) miss($sformatf("%0d tiles checked, expected 4", tiles_checked));
+    if (tiles >= 2) begin
+      msps = real'((tiles - 1) * BEAMS * TILE_RANGES) /
+             ((tile_end_times[tiles - 1] - tile_end_times[0]) / 1000.0);
+      $display("FIGURE video_msps %0.3f", msps);
+      if (msps < 32.0) miss($sformatf("video rate %0.3f below 32 samples per microsecond", msps));
+    end else begin
+      miss("too few tiles for the video rate");
+    end
+
+    read_counters(skips, abandons, errors);
+    if (skips != 0 || abandons != 0 || errors != 0)
+      miss($sformatf("counters %0d skips, %0d abandons, frame errors %h", skips, abandons, errors));
+    expect_read(PING_COUNT, 32'd2, 32'hFF);
+  endtask
+
+  // Test: skew
+  task automatic test_skew();
+    int target;
+    skew = '{0, 130, 65, 100};
+    extreme_percent = 25;
+    set_up(5, 2, 0, 15, 12000);
+
+    // Make every gain entry distinct so a wrong entry shows
+    for (int j = 0; j < 80; j++) write_gain(j, {12'h0, 4'(j % 2), 16'(16000 + 331 * j)});
+    note("gain curve with distinct entries loaded");
+
+    request_commit();
+    warm_up(ALTERNATE);
+    plan_ping((5 + 64) * 4 + 4, ALTERNATE);
+    await_commit(target, 2);
+    note("streams skewed by 0, 130, 65 and 100 cycles, frames at latest and earliest placement");
+
+    wait_stream();
+    drain_video();
+    if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
+    expect_read(FRAME_ERRORS, 32'h0);
+    expect_read(TILE_ABANDONS, 32'h0);
+  endtask
+
+  // Test: commit
+  task automatic test_commit();
+    int target;
+    logic [31:0] ctrl_value;
+    logic [31:0] frequency;
+    longint mark;
+
+    skew = '{0, 40, 90, 130};
+    set_up(0, 1, 0, 15, 8000);
+
+    // Pings 3 and 6 end on the last range sample of their tile
+    request_commit();
+    warm_up(SPREAD);
+    plan_ping(28, SPREAD);
+    plan_ping(128, SPREAD);
+    plan_ping(128, SPREAD);
+    plan_ping(28, SPREAD);
+    plan_ping(128, SPREAD);
+    plan_ping(128, SPREAD);
+    plan_ping(12, SPREAD);
+    await_commit(target, 2);
+    note("pings 2 and 3 run with the first settings");
+
+    // Load new settings after the round of ping 2, then try to change them while pending
+    wait_round(2);
+    load_taps(16000);
+    frequency = $urandom;
+    write_frequency(frequency);
+    write_ctrl(1, 17);
+    ctrl_value = {19'h0, 5'd17, 7'h0, 1'b1};
+    request_commit();
+    note("commit waits through ping 3 while the FIR closes its tile");
+
+    expect_error(1, CTRL, 32'h0000_0500);
+    expect_error(1, NCO_FREQ, ~frequency);
+    expect_error(1, COEF_BASE + 12'd8, 32'h1234_5678);
+    expect_error(1, COMMIT, 32'h1);
+    expect_read(CTRL, ctrl_value, 32'h0000_1F01);
+    expect_read(NCO_FREQ, frequency);
+    expect_read(COEF_BASE + 12'd8, {16'(model.shadow.coef_im[2]), 16'(model.shadow.coef_re[2])});
+    expect_read(COMMIT, 32'h1, 32'h1);
+    await_commit(target, 4);
+
+    // Land a commit on the last mark of ping 5
+    load_taps(6000);
+    write_frequency($urandom);
+    write_ctrl(1, 14);
+    mark = planned_last_marks[4];
+    while (cycle + 4 < mark) @(posedge fabric_clk);
+    request_commit();
+    await_commit(target);
+    note($sformatf("commit at the last mark of ping 5 took effect at ping %0d", target));
+
+    // Stop processing at ping 8
+    if (target == 6) begin
+      wait_round(6);
+      write_ctrl(0, 16);
+      request_commit();
+      await_commit(target, 8);
+    end
+
+    wait_stream();
+    drain_video();
+    if (tiles_checked != 4) miss($sformatf("%0d tiles checked, expected 4", tiles_checked));
+    expect_read(TILE_ABANDONS, 32'h2, 32'hFFFF);
+  endtask
+
+  // Test: sonar_reset
+  task automatic test_sonar_reset();
+    int target;
+    logic [31:0] old_gain, data;
+    bit error;
+
+    skew = '{0, 20, 40, 60};
+    fixed_offset = 10;
+    set_up(0, 2, 0, 16, 12000);
+    write_gain(200, 32'h0001_2345);
+    old_gain = 32'h0001_2345;
+
+    request_commit();
+    warm_up(FIXED);
+    plan_ping(2 * 128 + 8, FIXED);
+    await_commit(target, 2);
+
+    wait_video(300);
+    note("tile 0 on the video port, asserting sonar_rst_n with a GAIN write in flight");
+
+    fork
+      begin
+        ahb_access(1, GAIN_BASE + 12'(4 * 200), 32'h000F_FFFF, 3'd2, data, error);
+        if (!error) miss("GAIN write in flight at sonar reset got OKAY");
+      end
+      begin
+        @(posedge fabric_clk);
+        @(posedge fabric_clk);
+        #3.7;
+        sonar_rst_n = 1'b0;
+      end
+    join
+
+    // Access while the sonar domain is in reset
+    expect_error(0, CTRL, 32'h0);
+    expect_error(1, TILE_FIRST, 32'h0000_0011);
+    wait_us(0.2);
+
+    // Release; the pass-through is checked in every cycle across it
+    sonar_window(1, 1);
+    sonar_window(4, 1);
+    sonar_window(5, 0);
+    note("ERROR window after release checked");
+
+    // The write in flight was not performed and the gain curve was kept
+    expect_read(GAIN_BASE + 12'(4 * 200), old_gain);
+    expect_read(TILE_FIRST, 32'h0, 32'hFFF);
+    expect_read(TILE_COUNT, 32'h0, 32'hFF);
+    expect_read(PING_COUNT, 32'h0, 32'hFF);
+    expect_read(COMMIT, 32'h0, 32'h1);
+
+    // Recover with a fresh ping
+    tiles_checked = 0;
+    schedule_reset();
+    set_up(3, 1, 0, 16, 12000);
+    request_commit();
+    warm_up(FIXED);
+    plan_ping((3 + 32) * 4 + 4, FIXED);
+    await_commit(target, 2);
+    wait_stream();
+    drain_video();
+    if (tiles_checked != 1) miss($sformatf("%0d tiles checked after reset, expected 1", tiles_checked));
+  endtask
+
+  // Release sonar_rst_n just after a bus edge and start a read at the given bus edge after the domain leaves reset
+  task automatic sonar_window(int edge_index, bit expect_fail);
+    logic [31:0] data;
+    bit error;
+
+    if (sonar_rst_n) begin
+      @(posedge sonar_clk);
+      #1.1;
+      sonar_rst_n = 1'b0;
+      #200.0;
+    end
+
+    // The domain leaves reset within 16 ns, before the next bus edge
+    @(posedge fabric_clk);
+    #1.0;
+    sonar_rst_n = 1'b1;
+    repeat (edge_index - 1) @(posedge fabric_clk);
+    if (edge_index > 1) #1;
+    ahb_access(0, CTRL, 32'h0, 3'd2, data, error, 1);
+    if (error != expect_fail)
+      miss($sformatf("access at bus edge %0d after sonar reset got %s", edge_index, error ? "ERROR" : "OKAY"));
+    if (!error && (data & 32'h1F01) !== 32'h0F00)
+      miss($sformatf("CTRL after sonar reset: %h", data));
+  endtask
+
+  // Drop the stimulus still planned, so a new ping starts clean
+  function automatic void schedule_reset();
+    foreach (schedule[s]) schedule[s].delete();
+    planned_marks.delete();
+    planned_last_marks.delete();
+    plan_slot = 0;
+  endfunction
+
+  // Test: fabric_reset
+  task automatic test_fabric_reset();
+    int target;
+    logic [31:0] old_value, new_value, data;
+    bit error;
+    int entry;
+
+    skew = '{0, 10, 20, 30};
+    fixed_offset = 50;
+    set_up(0, 2, 0, 16, 12000);
+    for (int k = 0; k < 12; k++) write_gain(200 + k, 32'(k));
+    ahb_write(IRQ_ENABLE, 32'h4);
+
+    // A long frame in the warm-up sets FRAME_ERROR for the interrupt
+    request_commit();
+    plan_ping(10, FIXED, '{-1, -1, -1, -1}, '{3, -1, -1, -1});
+    plan_ping(2 * 128 + 8, FIXED);
+    await_commit(target, 2);
+    if (fabric_irq !== 1'b1) miss("fabric_irq low with FRAME_ERROR enabled");
+
+    // Reset the bus in each cycle of a GAIN write while video runs
+    wait_video(100);
+    for (int k = 0; k < 12; k++) begin
+      entry = 200 + k;
+      old_value = 32'(k);
+      new_value = 32'hABC0_0000 | 32'(k * 4099);
+      fork
+        ahb_access(1, GAIN_BASE + 12'(4 * entry), new_value, 3'd2, data, error);
+        begin
+          repeat (k) @(posedge fabric_clk);
+          #1;
+          ahb_hresetn = 1'b0;
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+        end
+      join
+      repeat (4) @(posedge fabric_clk);
+      #1;
+      ahb_hresetn = 1'b1;
+
+      // Read back in the first cycle after release
+      ahb_access(0, GAIN_BASE + 12'(4 * entry), 32'h0, 3'd2, data, error, 1);
+      if (error) miss("first access after ahb_hresetn got ERROR");
+      if (data !== old_value && data !== new_value)
+        miss($sformatf("GAIN[%0d] after bus reset: %h, expected %h or %h", entry, data, old_value, new_value));
+      queue_model(EVENT_GAIN, entry, data);
+    end
+    if (receiving == null) miss("video stopped during the bus resets");
+    note("bus reset in each cycle of an access while tile 0 is sent");
+
+    // A write in the first cycle after release is performed
+    @(posedge fabric_clk);
+    #1;
+    ahb_hresetn = 1'b0;
+    repeat (4) @(posedge fabric_clk);
+    #1;
+    ahb_hresetn = 1'b1;
+    ahb_access(1, GAIN_BASE + 12'(4 * 220), 32'h0005_5AA5, 3'd2, data, error, 1);
+    if (error) miss("write in the first cycle after ahb_hresetn got ERROR");
+    queue_model(EVENT_GAIN, 220, 32'h0005_5AA5);
+    expect_read(GAIN_BASE + 12'(4 * 220), 32'h0005_5AA5);
+
+    // Settings stay and the interrupt comes back
+    expect_read(IRQ_ENABLE, 32'h4, 32'h7);
+    expect_read(TILE_COUNT, 32'h2, 32'hFF);
+    wait_cycles(20);
+    if (fabric_irq !== 1'b1) miss("fabric_irq did not return after ahb_hresetn");
+
+    wait_stream();
+    drain_video();
+    if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
+  endtask
+
+  // Test: reset_min
+  task automatic test_reset_min();
+    int target;
+    string outcomes;
+    string outcome;
+    bit abandoned;
+    logic [31:0] data, old_value, new_value;
+    bit error;
+    int entry;
+
+    // Minimum pulses from the power-up state, together
+    wait_cycles(10);
+    fork
+      begin
+        sonar_rst_n = 1'b0;
+        #120.0;
+        sonar_rst_n = 1'b1;
+      end
+      begin
+        @(posedge fabric_clk);
+        #1;
+        ahb_hresetn = 1'b0;
+        repeat (4) @(posedge fabric_clk);
+        #1;
+        ahb_hresetn = 1'b1;
+      end
+    join
+    wait_cycles(12);
+    note("both resets at minimum length from the power-up state");
+    expect_read(CTRL, 32'h0000_0F00, 32'h0000_1F01);
+    expect_read(COMMIT, 32'h0, 32'h1);
+    expect_read(IRQ_STATUS, 32'h0, 32'h7);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(FRAME_ERRORS, 32'h0);
+    expect_read(PING_COUNT, 32'h0, 32'hFF);
+    if (video_tvalid !== 1'b0) miss("video_tvalid high after reset");
+    if (fabric_irq !== 1'b0) miss("fabric_irq high after reset");
+
+    for (int j = 0; j < 72; j++) write_gain(100 + j, 32'(j));
+
+    // Assert each reset at steps of a third of a bus cycle, about one data path cycle, across a transfer
+    for (int which = 0; which < 3; which++) begin
+      outcomes = "";
+      for (int k = 0; k < 24; k++) begin
+        entry = 100 + 24 * which + k;
+        old_value = 32'(24 * which + k);
+        new_value = 32'h0F00_0000 | 32'(k * 777 + which);
+        error = 0;
+        fork
+          ahb_access(1, GAIN_BASE + 12'(4 * entry), new_value, 3'd2, data, error);
+          begin
+            @(posedge fabric_clk);
+            #(2.9 + k * 20.0 / 3.0);
+            if (which != 1) begin
+              sonar_rst_n = 1'b0;
+              fork
+                begin
+                  #120.0;
+                  sonar_rst_n = 1'b1;
+                end
+              join_none
+            end
+            if (which != 0) begin
+              @(posedge fabric_clk);
+              #1;
+              ahb_hresetn = 1'b0;
+              ahb_hsel = 1'b0;
+              ahb_htrans = 2'b00;
+              repeat (4) @(posedge fabric_clk);
+              #1;
+              ahb_hresetn = 1'b1;
+            end
+          end
+        join
+        abandoned = ahb_abandoned;
+        wait (sonar_rst_n === 1'b1);
+
+        // Wait out the ERROR window before the check
+        #(2 * 2.0 * sonar_half);
+        repeat (6) @(posedge fabric_clk);
+        ahb_read(GAIN_BASE + 12'(4 * entry), data);
+        if (which == 0 && error && data !== old_value)
+          miss($sformatf("GAIN[%0d] written by an access that got ERROR (sonar_rst_n %0.1f ns into it): expected %h, got %h",
+                         entry, 2.9 + k * 20.0 / 3.0, old_value, data));
+        if (which == 0 && !error && data !== new_value)
+          miss($sformatf("GAIN[%0d] not written by an access that got OKAY: expected %h, got %h",
+                         entry, new_value, data));
+        if (data !== old_value && data !== new_value)
+          miss($sformatf("GAIN[%0d] after reset: %h, expected %h or %h", entry, data, old_value, new_value));
+        queue_model(EVENT_GAIN, entry, data);
+
+        // Log E for ERROR, O for OKAY, A for abandoned; lower case when the write was performed
+        outcome = abandoned ? "A" : error ? "E" : "O";
+        outcomes = {outcomes, data === new_value ? outcome.tolower() : outcome};
+      end
+      note($sformatf("%s at 24 steps across a GAIN write: %s",
+                     which == 0 ? "sonar_rst_n" : which == 1 ? "ahb_hresetn" : "both resets", outcomes));
+    end
+    note("minimum resets in each cycle of a bridge transfer");
+
+    // The data path still works
+    skew = '{0, 5, 10, 15};
+    fixed_offset = 30;
+    set_up(0, 1, 0, 16, 12000);
+    request_commit();
+    warm_up(FIXED);
+    plan_ping(128 + 4, FIXED);
+    await_commit(target, 2);
+    wait_stream();
+    drain_video();
+    if (tiles_checked != 1) miss($sformatf("%0d tiles checked, expected 1", tiles_checked));
+  endtask
+
+  // Test: backpressure
+  task automatic test_backpressure();
+    int target;
+    logic [31:0] skips, data;
+    int unsent;
+
+    skew = '{0, 30, 60, 90};
+    fixed_offset = 20;
+    set_up(0, 4, 2, 16, 12000);
+    ahb_write(IRQ_ENABLE, 32'h1);
+
+    video_tready = 1'b0;
+    request_commit();
+    warm_up(FIXED);
+    plan_ping(4 * 128 + 8, FIXED);
+    await_commit(target, 2);
+    note("video_tready low until tile 2 has been skipped");
+
+    // Release between the start of tile 2 and the start of tile 3
+    wait_mark(2);
+    wait_cycles(300 * FRAME_CYCLES);
+    ahb_read(TILE_SKIPS, skips);
+    if (skips[15:0] != 16'd1) miss($sformatf("TILE_SKIPS %0d, expected 1", skips[15:0]));
+    ahb_read(IRQ_STATUS, data);
+    if (data[0] !== 1'b1) miss("IRQ_STATUS.SKIP not set");
+    if (fabric_irq !== 1'b1) miss("fabric_irq low with SKIP enabled");
+
+    note("video_tready random from here");
+    ready_percent = 60;
+    random_ready = 1;
+    wait_stream();
+    drain_video(400);
+    random_ready = 0;
+    video_tready = 1'b1;
+
+    unsent = unsent_tiles();
+    if (tiles_checked != 3 || unsent != 1)
+      miss($sformatf("%0d tiles checked and %0d skipped, expected 3 and 1", tiles_checked, unsent));
+
+    // Clear the interrupt
+    ahb_write(IRQ_STATUS, 32'h1);
+    expect_read(IRQ_STATUS, 32'h0, 32'h7);
+    wait_cycles(20);
+    if (fabric_irq !== 1'b0) miss("fabric_irq high after clearing SKIP");
+  endtask
+
+  // Test: ping
+  task automatic test_ping();
+    int target;
+    logic [31:0] data;
+
+    skew = '{0, 43, 87, 130};
+    fixed_offset = 70;
+    set_up(0, 2, 0, 16, 12000);
+    ahb_write(IRQ_ENABLE, 32'h2);
+
+    // Ping 2 abandons tile 1; ping 3 is one tile with slice 0 leading slice 3 by 130 cycles
+    request_commit();
+    warm_up(FIXED);
+    plan_ping(4 * 42, FIXED);
+    plan_ping(128, FIXED);
+    plan_ping(12, FIXED);
+    plan_ping(16, FIXED);
+    plan_ping(12, FIXED);
+    plan_ping(4 * (7 + 32) + 4, FIXED);
+    plan_ping(12, FIXED);
+    await_commit(target, 2);
+
+    wait_round(3);
+    wait_cycles(30 * FRAME_CYCLES);
+    ahb_read(TILE_ABANDONS, data);
+    if (data[15:0] != 16'd1) miss($sformatf("TILE_ABANDONS %0d after the short ping, expected 1", data[15:0]));
+    ahb_read(IRQ_STATUS, data);
+    if (data[1] !== 1'b1) miss("IRQ_STATUS.ABANDON not set");
+    if (fabric_irq !== 1'b1) miss("fabric_irq low with ABANDON enabled");
+    ahb_write(IRQ_STATUS, 32'h2);
+    note("short ping abandoned tile 1 of ping 2");
+
+    // Stop at ping 5, requested in ping 3
+    write_ctrl(0, 16);
+    request_commit();
+    await_commit(target, 5);
+
+    // New geometry while nothing is processed, for ping 7
+    wait_cycles(8 * FRAME_CYCLES);
+    write_geometry(7, 1, 1);
+    write_ctrl(1, 15);
+    request_commit();
+    await_commit(target, 7);
+    note("pings 5 and 6 not processed, ping 7 with r0 7 and one tile");
+
+    wait_stream();
+    drain_video();
+
+    if (tiles_checked != 3) miss($sformatf("%0d tiles checked, expected 3", tiles_checked));
+    expect_read(TILE_ABANDONS, 32'h2, 32'hFFFF);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(PING_COUNT, 32'd8, 32'hFF);
+  endtask
+
+  // Test: frame_error
+  task automatic test_frame_error();
+    int target;
+    logic [31:0] data;
+
+    skew = '{0, 25, 50, 75};
+    fixed_offset = 5;
+    set_up(0, 1, 0, 16, 12000);
+    ahb_write(IRQ_ENABLE, 32'h4);
+
+    // Short and long frames on every stream in ping 2, stream 2 also short before ping 3
+    request_commit();
+    warm_up(FIXED);
+    plan_ping(24, FIXED, '{4, 5, 6, 7}, '{9, 10, 11, 12});
+    fixed_offset = 90;
+    plan_ping(1, FIXED, '{-1, -1, -1, -1}, '{-1, -1, -1, -1}, 0);
+    schedule[2].pop_back();
+    fixed_offset = 5;
+    plan_ping(128 + 4, FIXED);
+    await_commit(target, 2);
+
+    wait_round(3);
+    ahb_read(FRAME_ERRORS, data);
+    if (data !== 32'h02_03_02_02) miss($sformatf("FRAME_ERRORS %h, expected 02030202", data));
+    ahb_read(IRQ_STATUS, data);
+    if (data[2] !== 1'b1) miss("IRQ_STATUS.FRAME_ERROR not set");
+    if (fabric_irq !== 1'b1) miss("fabric_irq low with FRAME_ERROR enabled");
+    note("frame errors counted per slice");
+
+    ahb_write(IRQ_STATUS, 32'h4);
+    expect_read(IRQ_STATUS, 32'h0, 32'h7);
+    wait_cycles(20);
+    if (fabric_irq !== 1'b0) miss("fabric_irq high after clearing FRAME_ERROR");
+
+    wait_stream();
+    drain_video();
+    if (tiles_checked != 1) miss($sformatf("%0d tiles checked after recovery, expected 1", tiles_checked));
+    expect_read(FRAME_ERRORS, 32'h02_03_02_02);
+
+    ahb_write(COUNT_CLEAR, 32'h1);
+    expect_read(FRAME_ERRORS, 32'h0);
+    expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
+  endtask
+
+  // Test: registers
+  task automatic test_registers();
+    logic [31:0] value, data;
+    int target;
+    logic [11:0] unused_address [6];
+
+    // Reset values
+    expect_read(CTRL, 32'h0000_0F00, 32'h0000_1F01);
+    expect_read(COMMIT, 32'h0, 32'h1);
+    expect_read(NCO_FREQ, 32'h0);
+    expect_read(GAIN_SHIFT, 32'h0, 32'h7);
+    expect_read(TILE_FIRST, 32'h0, 32'hFFF);
+    expect_read(TILE_COUNT, 32'h0, 32'hFF);
+    expect_read(IRQ_STATUS, 32'h0, 32'h7);
+    expect_read(IRQ_ENABLE, 32'h0, 32'h7);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
+    expect_read(FRAME_ERRORS, 32'h0);
+    expect_read(PING_COUNT, 32'h0, 32'hFF);
+    for (int k = 0; k < MAX_TAPS; k++) expect_read(COEF_BASE + 12'(4 * k), 32'h0);
+    note("reset values read");
+
+    // Read-write registers
+    for (int pass = 0; pass < 2; pass++) begin
+      value = pass ? 32'hAAAA_5555 : 32'h5555_AAAA;
+      ahb_write(CTRL, value);
+      expect_read(CTRL, value, 32'h0000_1F01);
+      ahb_write(NCO_FREQ, value);
+      expect_read(NCO_FREQ, value);
+      ahb_write(GAIN_SHIFT, value);
+      expect_read(GAIN_SHIFT, value, 32'h7);
+      ahb_write(TILE_FIRST, value);
+      expect_read(TILE_FIRST, value, 32'hFFF);
+      ahb_write(TILE_COUNT, pass ? 32'd128 : 32'd85);
+      expect_read(TILE_COUNT, pass ? 32'd128 : 32'd85, 32'hFF);
+      ahb_write(IRQ_ENABLE, value);
+      expect_read(IRQ_ENABLE, value, 32'h7);
+    end
+    for (int k = 0; k < MAX_TAPS; k++) write_coef(k, 32'hC0DE_0000 | 32'(k * 1237));
+    for (int k = 0; k < MAX_TAPS; k++) expect_read(COEF_BASE + 12'(4 * k), 32'hC0DE_0000 | 32'(k * 1237));
+    for (int j = 0; j < 256; j++) write_gain(j, 32'h1234_0000 ^ 32'(j * 40503));
+    for (int j = 0; j < 256; j++) expect_read(GAIN_BASE + 12'(4 * j), 32'h1234_0000 ^ 32'(j * 40503));
+    note("read-write registers, taps and gain curve");
+
+    // Read-only registers ignore writes
+    ahb_write(TILE_SKIPS, 32'hFFFF_FFFF);
+    ahb_write(TILE_ABANDONS, 32'hFFFF_FFFF);
+    ahb_write(FRAME_ERRORS, 32'hFFFF_FFFF);
+    ahb_write(PING_COUNT, 32'hFFFF_FFFF);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
+    expect_read(FRAME_ERRORS, 32'h0);
+    expect_read(PING_COUNT, 32'h0, 32'hFF);
+
+    // Unmapped addresses read 0 and ignore writes
+    unused_address = '{12'h034, 12'h0FC, 12'h1A8, 12'h3FC, 12'h800, 12'hFFC};
+    foreach (unused_address[i]) begin
+      ahb_write(unused_address[i], 32'hFFFF_FFFF);
+      expect_read(unused_address[i], 32'h0);
+    end
+
+    // Byte and halfword accesses get ERROR and write nothing
+    ahb_write(TILE_FIRST, 32'h0000_0123);
+    expect_error(1, TILE_FIRST, 32'h0000_0456, 3'd0);
+    expect_error(1, TILE_FIRST, 32'h0000_0789, 3'd1);
+    expect_error(0, TILE_FIRST, 32'h0, 3'd0);
+    expect_error(0, TILE_FIRST, 32'h0, 3'd1);
+    expect_error(1, GAIN_BASE + 12'd8, 32'hFFFF_FFFF, 3'd1);
+    expect_read(TILE_FIRST, 32'h0000_0123, 32'hFFF);
+    expect_read(GAIN_BASE + 12'd8, 32'h1234_0000 ^ 32'(2 * 40503));
+    note("read-only, unmapped, byte and halfword accesses");
+
+    // Commit with no traffic stays pending and locks the shadow registers
+    skew = '{0, 33, 66, 99};
+    fixed_offset = 45;
+    set_up(0, 1, 0, 16, 12000);
+    request_commit();
+    wait_us(5.0);
+    expect_read(COMMIT, 32'h1, 32'h1);
+    expect_error(1, CTRL, 32'h0);
+    expect_error(1, NCO_FREQ, 32'h0);
+    expect_error(1, COEF_BASE + 12'h0A4, 32'h0);
+    expect_error(1, COMMIT, 32'h1);
+    expect_read(CTRL, 32'h0000_1001, 32'h0000_1F01);
+    note("PENDING holds off shadow writes");
+
+    plan_ping(10, FIXED);
+    plan_ping(128 + 4, FIXED);
+    await_commit(target, 2);
+
+    // Rewrite the gain curve while the data path uses it
+    wait_mark(2);
+    wait_cycles(20 * FRAME_CYCLES);
+    for (int j = 0; j < 256; j++) begin
+      ahb_read(GAIN_BASE + 12'(4 * j), data);
+      if (j >= 40) data = data ^ 32'h5A5A_0101;
+      write_gain(j, data);
+    end
+    for (int j = 0; j < 256; j++) expect_read(GAIN_BASE + 12'(4 * j), model.gain[j]);
+    note("gain curve rewritten during processing");
+
+    // Interrupt enables and counter clear
+    ahb_write(IRQ_ENABLE, 32'h7);
+    ahb_write(IRQ_STATUS, 32'h7);
+    expect_read(IRQ_STATUS, 32'h0, 32'h7);
+    if (fabric_irq !== 1'b0) miss("fabric_irq high with IRQ_STATUS clear");
+    ahb_write(COUNT_CLEAR, 32'h1);
+    expect_read(PING_COUNT, 32'd2, 32'hFF);
+
+    wait_stream();
+    drain_video();
+    if (tiles_checked != 1) miss($sformatf("%0d tiles checked, expected 1", tiles_checked));
+  endtask
+
+  // Run one test
+  initial begin
+    realtime limit_us;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("mac_lanes=%d", mac_lanes)) mac_lanes = 2;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new(mac_lanes);
+
+    misses = 0;
+    cycle = 0;
+    last_tile_key = -1;
+    ready_percent = 100;
+    random_ready = 0;
+    plan_slot = 0;
+    elem_valid = '0;
+    foreach (elem_data[s]) elem_data[s] = '0;
+    video_tready = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = '0;
+    ahb_hprot = '0;
+    ahb_hwdata = '0;
+    pt_in_data = '0;
+    pt_in_side = '0;
+    pt_in_valid = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    $display("sonar_rx_tb: test %s, MAC_LANES %0d, seed %0d", test_name, mac_lanes, seed);
+
+    if (test_name == "reset_min") begin
+      sonar_rst_n = 1'b1;
+      ahb_hresetn = 1'b1;
+    end else begin
+      sonar_rst_n = 1'b0;
+      ahb_hresetn = 1'b0;
+      wait_cycles(2);
+      reset_both();
+    end
+
+    case (test_name)
+      "workload":     test_workload();
+      "skew":         test_skew();
+      "commit":       test_commit();
+      "sonar_reset":  test_sonar_reset();
+      "fabric_reset": test_fabric_reset();
+      "reset_min":    test_reset_min();
+      "backpressure": test_backpressure();
+      "ping":         test_ping();
+      "frame_error":  test_frame_error();
+      "registers":    test_registers();
+      default:        miss({"unknown test ", test_name});
+    endcase
+
+    check_received(1);
+    note($sformatf("%0d tiles checked, %0d of undefined pings, %0d FIR and %0d gain saturations, %0d misses",
+                   tiles_checked, tiles_undefined, fir_saturations, gain_saturations, misses));
+    finish_bench();
+  end
+
+  // Watchdog
+  initial begin
+    #20ms;
+    miss("watchdog expired");
+    finish_bench();
+  end
+
+  function automatic void finish_bench();
+    if (misses == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+endmodule
