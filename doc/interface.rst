@@ -46,12 +46,15 @@ Reset of one domain alone
 ``sonar_rst_n`` alone clears the whole data path: the slices, the settings in the register
 file, the gain multipliers, the tile store state, the corner-turn reader, the video output and
 the counters. Every register in the sonar domain returns to its reset value, and the gain
-curve in the gain SRAM is kept. ``video_tvalid`` falls in the cycle after the assertion is seen
-(a tile in progress on the video port is cut off, and no further beat of it is sent). The
+curve in the gain SRAM is kept. ``video_tvalid`` falls as soon as the reset is asserted, since the
+sonar domain's reset synchronizer asserts asynchronously (a tile in progress on the video port
+is cut off, and no further beat of it is sent). The
 pass-through stages have no reset and keep moving data. The AHB slave stays in service: any
 access that is in flight when the sonar domain enters reset, that starts while it is in
 reset, or that starts in the first 4 ``fabric_clk`` cycles after the sonar domain has left
-reset, ends with a two-cycle ERROR response, and a write is not performed. The sonar domain
+reset, ends with a two-cycle ERROR response, and a write that ends so is not performed. A
+``GAIN[j]`` write whose word had already reached the gain SRAM when the reset came ends OKAY,
+since the gain curve is kept through the reset. The sonar domain
 leaves reset 2 ``sonar_clk`` cycles after ``sonar_rst_n`` rises, and the slices one cycle later.
 An access that starts 4 or more ``fabric_clk`` cycles after that ends normally.
 
@@ -450,10 +453,19 @@ pulses ``status_applied``, and ``PENDING`` clears when all four slices have done
 
 While ``PENDING`` is 1, a write to ``CTRL``, ``NCO_FREQ``, ``COEF[k]`` or ``COMMIT`` gets an ERROR
 response and changes nothing, so an update that is waiting cannot take later writes. Reads are
-always served.
+always served. A write to a read-only register ends OKAY and changes nothing, and
+``ahb_hrdata`` is 0 in the data phase of a write. When software sets and hardware clears a bit
+of ``IRQ_STATUS`` in the same cycle, the bit stays set.
 
-A ping begins when the first slice reports its mark. ``PING_COUNT`` counts these. A slice that
-misses a mark stops commits until the next complete round of four marks.
+A ping begins when the first slice reports its mark while no round of marks is open, or when
+a slice reports a second mark before the open round is complete. ``PING_COUNT`` counts these,
+and the first ping after reset is ping 1. A round that is not complete 512 cycles after its
+first mark is dropped, so a slice that misses a mark stops commits only until the next complete
+round. An output's ping number is ``PING_COUNT`` if its ``out_ping`` equals the count's lowest
+bit, else ``PING_COUNT`` - 1.
+
+Because a commit waits for a complete round, the first commit after reset is applied at ping 2,
+and ping 1 always runs with the reset settings (``RUN`` = 0).
 
 Run bit
 ~~~~~~~

@@ -48,7 +48,11 @@ Element input
 
 Each accepted word gives element index e (0 for a word with bit 15 set, then counting up) and
 sample x = bits 13:0 as a signed 14-bit value. Frame f of a ping is counted from 0 at the ping
-mark. Words with e above 31 are dropped (a frame error).
+mark. A frame that runs past 32 words counts one frame error, at its 33rd word, and the
+extra words are dropped. A word with bit 15 that comes after fewer than 32 words of the frame
+before counts one error. A frame whose first word lacks bit 15 is read as extra words of the
+frame before. Words before the first ping mark after reset are dropped without an error. Two
+errors in one cycle give two ``status_frame_error`` pulses in consecutive cycles.
 
 NCO
 ~~~
@@ -62,6 +66,9 @@ The cosine c and sine s of phi come from a 16-step CORDIC in rotation mode:
 3. For i = 0 to 15: if z >= 0, then x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i];
    otherwise x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i].
 4. c = sat(x), s = sat(y), where sat limits to -32767 to 32767. If ``negate``, c = -c and s = -s.
+
+Phase 0 gives c = 32767 and s = -1. Frame 0 of a ping uses this constant, because the mark word
+can arrive before the CORDIC could start.
 
 A[i] = round(atan(2^-i) / 2 pi x 2^32):
 
@@ -102,8 +109,14 @@ range r+1 can be dumped while the FIR still works on range r. The store tolerate
 placement of frames within their microseconds: the FIR needs 480 cycles for one range sample
 and range r+2 starts at least 3 frames (390 cycles) after range r's last word plus the 130
 cycles of frame 4r+7, so a bank is always free again before it is written. A write to an entry
-that the FIR has not yet read is an overrun: it is counted as a frame error, and the entry is
-overwritten.
+that the FIR has not yet read, and does not read in the same cycle, is an overrun: it is
+counted as a frame error, and the entry is overwritten.
+
+The FIR takes entry (r mod 2, e) when it is unread, belongs to the current ping and is not the
+first of a ping. Otherwise it starts the next ping at bank 0, element 0, if that entry is
+flagged first of a ping, and drops every unread entry of the ping before without counting an
+overrun. An entry of a ping that is not processed takes one cycle and no SRAM access. The first
+output of an entry leaves the slice 25 cycles after the FIR takes it.
 
 FIR
 ~~~
@@ -113,7 +126,7 @@ The FIR has T = 14 x ``MAC_LANES`` complex taps h[k] = hr[k] + j hi[k] (Q1.15). 
 .. code-block:: text
 
    acc  = sum over k = 0 .. T-1 of h[k] * x[r-k]     (complex, exact, 40-bit accumulator)
-   x[n] = 0 for n < 0 (before the ping start)
+   x[n] = 0 for n < 0 (before the ping start), so tap k of output r is 0 for k > r
    yi   = sat16((Re(acc) + R) >>> S)
    yq   = sat16((Im(acc) + R) >>> S)
 
@@ -144,7 +157,12 @@ Commit in the slice
 ``cfg_commit`` marks the shadow registers as pending. At the next ping mark the slice starts the
 NCO with the shadow frequency and records the shadow run bit as that ping's run bit. It flags
 the first dump entry of the ping. When the FIR takes that entry, it copies the shadow
-coefficients and shift into its working set and pulses ``status_applied``. Without a pending
+coefficients and shift into its working set and pulses ``status_applied``, also when the new run
+bit is 0. A commit that arrives in the cycle after a mark word is applied at the mark after. If
+a frame error loses the flagged entry, the update moves to the next ping, so ``PENDING`` always
+clears. After reset the shadow registers hold coefficients 0, frequency 0, run bit 0 and shift
+15. Halves of the history SRAMs that no lane reads are written as zero, and SRAM 1 runs the same
+schedule with one lane. Without a pending
 commit, a ping takes the run bit and settings of the ping before.
 
 Time-varied gain
@@ -180,7 +198,11 @@ Each slice keeps the tile that it is currently writing. When a slice's output be
 another tile than its current one, the slice has passed its current tile, and it joins the new
 tile: in the set that is already filling with that tile, else in the next set in turn, which
 then starts filling. If that set is not free, the tile is skipped: the outputs of every slice for
-that tile are dropped, and ``TILE_SKIPS`` counts the tile once.
+that tile are dropped, and ``TILE_SKIPS`` counts the tile once. The next set in turn
+alternates with every set that starts filling. A slice has passed a tile when any of its
+outputs, inside the tiles or not, carries a later range sample or a later ping; only outputs
+inside the tiles start or join a tile. The two-word queues serve a bank position (bank k of
+either set), since a slice fills one set at a time.
 
 A filling set becomes full when every slice has delivered the tile's last range sample
 (t = 31, e = 31). It is abandoned, freed and counted in ``TILE_ABANDONS`` when every slice has
@@ -192,8 +214,10 @@ sent intact even while a leading slice already writes the next ping.
 Corner turn and video
 ~~~~~~~~~~~~~~~~~~~~~
 
-The reader takes full sets in the order in which they became full, and frees each set after its
-last read. It sends beams 0 to 127, beam b as 16 beats, beat j from word (b div 4) x 16 + j of
+The reader takes full sets in the order in which they became full (set A first when both
+become full in the same cycle). A set is offered to the reader 8 cycles after its last
+delivery, so that every queued word is in the banks, and is freed in the cycle after its last
+read is issued. It sends beams 0 to 127, beam b as 16 beats, beat j from word (b div 4) x 16 + j of
 bank ((b mod 32) + (b div 32)) mod 4 of the set. The read pipeline is the address register, the
 SRAM clock edge, the capture register at the bank pins, the bank-select register and the
 ``video_tdata`` register: four cycles from read address to port register. A skid buffer holds
