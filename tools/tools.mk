@@ -1,7 +1,10 @@
 # Tool commands
 
-# Synthesis: $(SYNTH) TOP OUT_DIR SDC FILE_LIST BLACKBOXES THREADS
+# Synthesis: $(SYNTH) TOP OUT_DIR SDC FILE_LIST BLACKBOXES THREADS gating|plain
 SYNTH = gatesyn tools/synth.tcl
+
+# Summary line of a synthesis log
+SYNTH_SUMMARY = FLOW-040
 
 # Place and route: $(PNR) LOG SCRIPT
 PNR = laypnr -exit -no_splash -threads $(THREADS) -log
