@@ -7,19 +7,20 @@ export THREADS
 
 include tools/tools.mk
 
-.PHONY: all $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) views-$(level)) clean FORCE
-all: place-sonar_rx
+.PHONY: all $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) groute-$(level) views-$(level)) clean FORCE
+all: groute-channel_slice groute-sonar_rx
 
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
 # Refresh a stamp only when the hash of its inputs changes, so that stages follow content rather than dates
-STAMP = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
+STAMP = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo "$(STAMP_NOTE)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 
 FLOW_COMMON := flow/libraries.tcl flow/wires.tcl
 
 # Stages of one level
 define level_rules
+$(BUILD)/$(1)/synth.stamp: private STAMP_NOTE = clock gates: $(5)
 $(BUILD)/$(1)/synth.stamp: $(call rtl_files,$(1)) tools/synth.tcl constraints/$(1)_func.sdc $(2) FORCE
 	@$$(STAMP)
 
@@ -27,8 +28,9 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $$(@D)
 	@printf '%s\n' $(call rtl_files,$(1)) > $$(@D)/files.txt
 	@echo "synth: $(1)"
-	$$(SYNTH) $(1) $$(@D) constraints/$(1)_func.sdc $$(@D)/files.txt "$(3)" $$(THREADS) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
-	@grep -E 'FLOW-040' $$(@D)/synth.log
+	@rm -rf $$(@D)/stages $$(@D)/hints
+	$$(SYNTH) $(1) $$(@D) constraints/$(1)_func.sdc $$(@D)/files.txt "$(3)" $$(THREADS) $(5) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	@grep -E '$$(SYNTH_SUMMARY)' $$(@D)/synth.log
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
 		flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(FLOW_COMMON) $(4) FORCE
@@ -56,17 +58,30 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.stamp
 	LEVEL=$(1) MODE=scan $$(PNR) $(BUILD)/$(1)/3_place_scan.log flow/report_timing.tcl > /dev/null
 	@sed 's/^/scan: /' $(BUILD)/$(1)/reports/place_scan_slack.rpt
 
+$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/3_place.odb flow/global_route.tcl flow/$(1)/settings.tcl \
+		constraints/$(1)_func.sdc $(FLOW_COMMON) FORCE
+	@$$(STAMP)
+
+$(BUILD)/$(1)/4_groute.odb: $(BUILD)/$(1)/groute.stamp
+	@echo "groute: $(1)"
+	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/4_groute.log flow/global_route.tcl > /dev/null
+	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/$(1)/4_groute.log > $(BUILD)/$(1)/reports/groute_layers.rpt
+	@cat $(BUILD)/$(1)/reports/groute_layers.rpt
+	@grep -E '^(worst slack|tns)' $(BUILD)/$(1)/reports/groute_slack.rpt
+
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/2_grid.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
+groute-$(1): $(BUILD)/$(1)/4_groute.odb
 endef
 
 # The top reads the slice's abstract and placed timing views
 SLICE_VIEWS := $(BUILD)/channel_slice/views/channel_slice.lef \
 	$(foreach corner,slow typ fast,$(BUILD)/channel_slice/views/channel_slice_$(corner).lib)
 
-$(eval $(call level_rules,channel_slice,,,))
-$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/views/channel_slice_slow.lib,channel_slice,$(SLICE_VIEWS)))
+# Neither level takes inferred clock gates, since they saved no area or slack once placed
+$(eval $(call level_rules,channel_slice,,,,plain))
+$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/views/channel_slice_slow.lib,channel_slice,$(SLICE_VIEWS),plain))
 
 # Slice views, one session a corner
 $(BUILD)/channel_slice/views.stamp: $(BUILD)/channel_slice/3_place.odb flow/views.tcl constraints/channel_slice_func.sdc $(FLOW_COMMON) FORCE
@@ -100,6 +115,13 @@ check-floorplan-bad: $(BUILD)/channel_slice/3_place.odb scripts/check_floorplan.
 	elif grep -Eq '^check: [1-9][0-9]* failed' $(BUILD)/channel_slice/check_floorplan_bad.log; then \
 		grep '^check:' $(BUILD)/channel_slice/check_floorplan_bad.log; echo "check-floorplan-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/check_floorplan_bad.log; echo "check-floorplan-bad: the check did not run"; exit 1; fi
+
+# Layout picture after global route
+.PHONY: $(foreach level,$(LEVELS),picture-$(level))
+$(foreach level,$(LEVELS),picture-$(level)): picture-%: $(BUILD)/%/4_groute.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$(BUILD)/$*/4_groute.def PICTURE=$(BUILD)/$*/reports/layout.png \
+		openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -3 $(BUILD)/$*/picture.log; exit 1)
+	@grep '^picture:' $(BUILD)/$*/picture.log
 
 # Constraint and tap checks of the sign-off command on the placed DEF
 $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb

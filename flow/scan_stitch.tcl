@@ -57,7 +57,8 @@ proc snake_order {members} {
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $inst]
     }
-    lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] { lindex $entry 2 }
+    # Sort by position, then by row, as lsort keeps the order of equal keys
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 # Connect a port to a net, removing a tie cell that held it

@@ -9,10 +9,38 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set open_items 0
 
+# Read the known misses of this level
+# A row is a key and its reason. Keys with a colon belong to the sign-off command and are skipped.
+set pending [dict create]
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*(\S+)\s*(.*)$} $line -> key reason] || [string match "#*" $key]} continue
+        if {[string match "check_floorplan.$level.*" $key] && [string first : $key] < 0} {
+            dict set pending $key [string trim $reason]
+        }
+    }
+    close $handle
+}
+puts "check: [dict size $pending] items of check_floorplan.$level.* listed in signoff/pending"
+
+# Report one item, holding a listed miss open
 proc verdict {name ok text} {
-    puts [format "check: %-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
-    if {!$ok} { incr ::failures }
+    set key check_floorplan.$::level.[string trim [regsub -all {[^a-z0-9]+} [string tolower $name] _] _]
+    if {$ok} {
+        set state PASS
+        if {[dict exists $::pending $key]} { puts "check: note $key passes but is listed in signoff/pending" }
+    } elseif {[dict exists $::pending $key]} {
+        set state OPEN
+        incr ::open_items
+        set text "$text (pending: [dict get $::pending $key])"
+    } else {
+        set state FAIL
+        incr ::failures
+    }
+    puts [format "check: %-4s %-48s %s" $state $key $text]
 }
 
 proc microns {value} { expr {double($value) / $::dbu} }
@@ -336,6 +364,29 @@ if {$level eq "channel_slice"} {
         "$chains chains, $stitched of $flop_count scan flops stitched, $plain_flops plain flops, $mixed mixing clocks, $ends ending on a first stage"
 }
 
+# Follow scan_en through buffers to the clock gates
+proc enable_loads {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin getIoType] ne "INPUT"} continue
+        set inst [$pin getInst]
+        set type [[$inst getMaster] getName]
+        if {$type eq "sg13g2_slgcp_1" && [[$pin getMTerm] getName] eq "SCE"} {
+            lappend loads $inst
+        } elseif {[string match "sg13g2_buf_*" $type]} {
+            lappend loads {*}[enable_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    return $loads
+}
+
+set gates 0
+foreach inst $cells {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { incr gates }
+}
+set reached [llength [lsort -unique [enable_loads [[$block findBTerm scan_en] getNet]]]]
+verdict "clock gates" [expr {$reached == $gates}] "scan_en reaches the test enable of $reached of $gates clock gates"
+
 # Routing layers against the limits
 verdict "routing layers" [expr {$max_layer eq $limit_layer}] "signals up to $max_layer, limit $limit_layer"
 set supply_layers {}
@@ -347,5 +398,5 @@ foreach name {VDD VSS} {
 set supply_layers [lsort -unique $supply_layers]
 verdict "supply pins" [expr {$supply_layers eq [list $limit_supply_layer]}] "on $supply_layers, limit $limit_supply_layer"
 
-puts "check: $failures failed"
+puts "check: $failures failed, $open_items open"
 exit [expr {$failures ? 1 : 0}]

@@ -14,6 +14,9 @@ set max_layer TopMetal1
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 
+# Global route
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
 # Scan
 set chain_count 3
 set chain_base 16
