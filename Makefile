@@ -123,6 +123,28 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%: $(BUILD)/%/4_groute.odb 
 		openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -3 $(BUILD)/$*/picture.log; exit 1)
 	@grep '^picture:' $(BUILD)/$*/picture.log
 
+# Pictures for the run record, drawn from the global-route DEF
+.PHONY: run-pictures
+run-pictures: $(BUILD)/channel_slice/4_groute.odb $(BUILD)/sonar_rx/4_groute.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=channel_slice DEF=$(BUILD)/channel_slice/4_groute.def WIDTH=480 \
+		PICTURE=runs/channel_slice_groute.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/run_pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEVEL=sonar_rx DEF=$(BUILD)/sonar_rx/4_groute.def WIDTH=900 \
+		PICTURE=runs/sonar_rx_groute.png openroad -exit -no_splash scripts/layout_picture.tcl >> $(BUILD)/run_pictures.log 2>&1
+
 # Constraint and tap checks of the sign-off command on the placed DEF
 $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/flow/early_$*
+
+# Function checks of the sign-off command: lock, design, bench and mutants
+.PHONY: $(foreach level,$(LEVELS),function-$(level)) lanes ci
+$(foreach level,$(LEVELS),function-$(level)): function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function_$*
+
+# Bench and model at one, two and three MAC lanes
+lanes:
+	JOBS=$(THREADS) scripts/run_lanes.sh
+
+# Everything that CI runs on a landing
+ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
+		check-floorplan-bad early-channel_slice early-sonar_rx lanes
+	@echo "ci: every check passed or is listed in signoff/pending"

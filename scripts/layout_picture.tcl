@@ -16,5 +16,9 @@ if {$level eq "sonar_rx"} {
 read_def $::env(DEF)
 
 # Draw cells, macros and the grid, without the power nets
-save_image -width 1000 -display_option {Nets/Power false} $::env(PICTURE)
+set width 1000
+if {[info exists ::env(WIDTH)]} {
+    set width $::env(WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} $::env(PICTURE)
 puts "picture: written $::env(PICTURE)"

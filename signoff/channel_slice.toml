@@ -17,6 +17,10 @@ sdc = ["constraints/channel_slice_scan.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The gain SRAM stands only in the top's RTL, which the slice's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

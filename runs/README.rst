@@ -1,0 +1,76 @@
+Runs
+====
+
+Each run that decided something has a record here. The table gives the figures at the last
+stage that each run reached, at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, ideal clocks before the clock tree. Hold is the worst hold slack
+in functional mode. Overflow is the global router's count of overfull edges. No run has
+reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `trial synthesis <trial_synthesis.rst>`_
+     - a3f2b71
+     - ``channel_slice``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 591,688
+   * - `trial placement <trial_placement.rst>`_
+     - e381299
+     - ``channel_slice``
+     - placement
+     - +0.27
+     - 0
+     - -0.69
+     - 183,582 (trial global route)
+     - not run
+     - 705,891
+   * - `trial placement <trial_placement.rst>`_
+     - e381299
+     - ``sonar_rx``
+     - placement
+     - +0.10
+     - 0
+     - -0.68
+     - 9 (trial global route)
+     - not run
+     - 662,227
+   * - `chain order <chain_order.rst>`_
+     - 0c6fca3
+     - ``channel_slice``
+     - global route
+     - +0.29
+     - 0
+     - -0.66
+     - 0
+     - not run
+     - 705,891
+   * - `chain order <chain_order.rst>`_
+     - 0c6fca3
+     - ``sonar_rx``
+     - global route
+     - 0.00
+     - 0
+     - -0.68
+     - 17
+     - not run
+     - 662,555
+
+Cell area counts standard cells with scan flops and without macros, except for the trial
+synthesis, which is before the scan flop swap. The pictures ``channel_slice_groute.png`` and
+``sonar_rx_groute.png`` are drawn from the global-route DEF by ``make run-pictures``.
