@@ -14,3 +14,6 @@ SIM = poppy sim
 
 # Equivalence: $(EQUIV) JOB
 EQUIV = eqcheck --config
+
+# Simulator options for gate-level netlists
+SIM_NETLIST_OPTIONS = -nospecify --threads 4
