@@ -135,6 +135,28 @@ run-pictures: $(BUILD)/channel_slice/4_groute.odb $(BUILD)/sonar_rx/4_groute.odb
 $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/flow/early_$*
 
+# Scan shift simulation through every chain, and the four-state reset simulation
+.PHONY: scan-shift-channel_slice scan-shift-sonar_rx scan-shift-bad four-state four-state-bad
+export SIM_NETLIST_OPTIONS
+scan-shift-channel_slice: $(BUILD)/channel_slice/3_place.odb
+	scripts/scan_shift.sh channel_slice
+scan-shift-sonar_rx: $(BUILD)/channel_slice/3_place.odb $(BUILD)/sonar_rx/3_place.odb
+	scripts/scan_shift.sh sonar_rx
+four-state: $(BUILD)/channel_slice/3_place.odb $(BUILD)/sonar_rx/3_place.odb
+	scripts/four_state.sh
+
+# Each check must refuse its broken case with exit 1, since 2 means that it could not run
+scan-shift-bad: $(BUILD)/channel_slice/3_place.odb
+	@CASE=tests/cases/scan_open_link.tcl scripts/scan_shift.sh channel_slice; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "scan-shift-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "scan-shift-bad: the broken case passed"; exit 1; \
+	else echo "scan-shift-bad: the check did not run"; exit 1; fi
+four-state-bad: $(BUILD)/channel_slice/3_place.odb $(BUILD)/sonar_rx/3_place.odb
+	@CASE=tests/cases/four_state_no_reset.tcl scripts/four_state.sh; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "four-state-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "four-state-bad: the broken case passed"; exit 1; \
+	else echo "four-state-bad: the check did not run"; exit 1; fi
+
 # Function checks of the sign-off command: lock, design, bench and mutants
 .PHONY: $(foreach level,$(LEVELS),function-$(level)) lanes ci
 $(foreach level,$(LEVELS),function-$(level)): function-%:
@@ -146,5 +168,6 @@ lanes:
 
 # Everything that CI runs on a landing
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
-		check-floorplan-bad early-channel_slice early-sonar_rx lanes
+		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
+		scan-shift-bad four-state four-state-bad lanes
 	@echo "ci: every check passed or is listed in signoff/pending"
