@@ -592,10 +592,16 @@ the video port keeps the AXI4-Stream rules and that the AHB-Lite responses keep 
        unmapped addresses, and the gain curve written and read over AHB while the data path
        uses the gain SRAM.
 
+The bound of four cycles from the bank read address to the ``video_tdata`` register cannot be
+seen at the ports, so three assertions in the RTL hold it in every run: a read loads the bank's
+address register in the next cycle (``tile_bank``), reaches the bank-select register four cycles
+after it is issued (``corner_turn``), and enters the video register in the next cycle when the
+skid buffer is empty (``video_out``).
+
 The sign-off command runs the testbench on the RTL and on the netlists, with coverage and
-mutants, at the default ``MAC_LANES`` of 2. A make target of its own runs every bench run at
-``MAC_LANES`` 1, 2 and 3 in turn, because the history schedule differs at each size and the
-sign-off run sees only one.
+mutants, at the default ``MAC_LANES`` of 2. The target ``make lanes`` runs every bench run at
+``MAC_LANES`` 1, 2 and 3 in turn, on a copy of the RTL with only the default changed, because the
+history schedule differs at each size and the sign-off run sees only one.
 
 Own checks
 ~~~~~~~~~~
@@ -611,14 +617,17 @@ The project's own scripts cover what the sign-off command does not measure.
      - On the placed design of each level and the flow's settings: utilization, aspect, die
        area, channel widths, pin sides and order, macro orientation, routing layers and scan
        chains. It runs in CI.
-   * - scan shift simulation
-     - A pattern shifted through every chain of each level on the stitched netlist.
-   * - four-state simulation
-     - No control output is unknown after reset.
-   * - flat timing
+   * - scan shift simulation (``scripts/scan_shift.sh``)
+     - A marked pattern shifted through every chain of each level on the stitched netlist, with
+       the length and inversions traced from the netlist. At the top the slice chains pass
+       through the slice netlists. It runs in CI.
+   * - four-state simulation (``scripts/four_state.sh``)
+     - Both resets released at their minimum lengths, then 400 cycles with idle inputs: no
+       control output of the top or of a slice is unknown. It runs in CI.
+   * - flat timing (not written yet)
      - The top with four extracted slices, at the slow and fast corners and in both modes,
        against every timing target.
-   * - clock skew and insertion delay
+   * - clock skew and insertion delay (not written yet)
      - Across both levels, with the SRAM clock advance reported.
-   * - DC current density
+   * - DC current density (not written yet)
      - Every supply segment against the technology LEF's limits.
