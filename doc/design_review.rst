@@ -8,8 +8,10 @@ change that the design made beyond the plan. A row is serious when its case give
 lost transfer or a missed target, and minor when it leaves behavior unstated or a layout step
 unplanned.
 
-The bench runs are listed in the specification, section Verification. The rows covered by
-layout runs name a run that comes later in the flow and has not run yet.
+The bench runs are listed in the specification, section Verification. Every bench run named
+below passes, and so do the scan shift simulation and the floorplan check on the placed layouts
+(run record Trial placement). Rows 9 and 10 need the clock tree, routing and a sign-off run of
+the slice, which have not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +80,7 @@ layout runs name a run that comes later in the flow and has not run yet.
      - ``scan_en`` and ``scan_mode`` enter the slice unregistered, and ``scan_mode`` bypasses
        the slice's reset stage.
      - Scan shift simulation through every chain of the slice and of the top, on the stitched
-       netlists. It has not run yet.
+       netlists, which passes on the placed layouts of both levels.
    * - 8
      - The outline figures did not follow the utilizations. A slice of 790 x 1,550 um is at
        56.5%, a band of 0.6 mm puts the top at 59%, and two bank rows need 3.22 mm of die width,
@@ -87,7 +89,8 @@ layout runs name a run that comes later in the flow and has not run yet.
      - The outline is derived with halos and delay cells (specification, section Floorplan).
        Two or three bank rows are decided at the trial floorplan from measured areas.
      - ``scripts/check_floorplan``, which reports each level's utilization, the aspect and the
-       die width, at the trial floorplan and at RTL freeze. It has not run yet.
+       die width, at the trial floorplan and at RTL freeze. At the trial floorplan the die is
+       8.76 mm2, over the 7 mm2 limit, which stays open until RTL freeze.
    * - 9
      - The SRAM data and mask pins need 1.05 ns of hold at the slow corner, not 0.85 ns. With
        the 0.6 ns clock advance about 2,100 pins miss hold by 0.16 ns at the slow corner and
