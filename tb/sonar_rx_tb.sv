@@ -175,6 +175,9 @@ module sonar_rx_tb;
   int layout_count;
   int extreme_percent;
 
+  // First of four frames of a ping in which every sample is -8192; -1 for none
+  int pinned_frame = -1;
+
   // Received video tiles
   class received_tile;
     int ping_mod;
@@ -596,18 +599,20 @@ module sonar_rx_tb;
     end
   endtask
 
-  // Load random taps scaled to keep most outputs in range
-  task automatic load_taps(int scale);
+  // Load random taps scaled to keep most outputs in range; taps from count on are zero
+  task automatic load_taps(int scale, int count = MAX_TAPS);
     logic [15:0] re, im;
     for (int k = 0; k < MAX_TAPS; k++) begin
       re = 16'($signed($urandom_range(2 * scale, 0)) - scale);
       im = 16'($signed($urandom_range(2 * scale, 0)) - scale);
+      if (k >= count) {im, re} = '0;
       write_coef(k, {im, re});
     end
   endtask
 
   // Stimulus planning
-  function automatic longint add_frame(int s, longint slot, int layout, bit mark, int count);
+  function automatic longint add_frame(int s, longint slot, int layout, bit mark, int count,
+                                      bit pinned = 0);
     int offset;
     int position;
     int needed;
@@ -630,6 +635,7 @@ module sonar_rx_tb;
       end
       if ($urandom_range(99, 0) < extreme_percent) word[13:0] = $urandom_range(1, 0) ? 14'h2000 : 14'h1FFF;
       else word[13:0] = 14'($urandom);
+      if (pinned) word[13:0] = 14'h2000;
       word[15] = (i == 0);
       word[14] = (i == 0) ? mark : 1'($urandom);
       item.cycle = slot + position;
@@ -646,9 +652,10 @@ module sonar_rx_tb;
     if (plan_slot < cycle + 40) plan_slot = cycle + 40;
   endfunction
 
-  // Plan frames on all streams; errors[s] lists frame indices with a word count other than 32
+  // Plan frames on all streams; short_frame[s] and long_frame[s] pick a frame of short_words or 33 words
   function automatic void plan_ping(int frames, int layout, int short_frame [4] = '{-1, -1, -1, -1},
-                                    int long_frame [4] = '{-1, -1, -1, -1}, bit mark = 1);
+                                    int long_frame [4] = '{-1, -1, -1, -1}, bit mark = 1,
+                                    int short_words = 30);
     int count;
     int this_layout;
     longint first;
@@ -662,9 +669,10 @@ module sonar_rx_tb;
       latest = -1;
       for (int s = 0; s < 4; s++) begin
         count = 32;
-        if (f == short_frame[s]) count = 30;
+        if (f == short_frame[s]) count = short_words;
         if (f == long_frame[s]) count = 33;
-        first = add_frame(s, plan_slot + skew[s], this_layout, mark && f == 0, count);
+        first = add_frame(s, plan_slot + skew[s], this_layout, mark && f == 0, count,
+                          pinned_frame >= 0 && f >= pinned_frame && f < pinned_frame + 4);
         if (earliest < 0 || first < earliest) earliest = first;
         if (first > latest) latest = first;
       end
@@ -860,7 +868,12 @@ module sonar_rx_tb;
     fixed_offset = 40;
     extreme_percent = 3;
     set_up(0, 4, 2, 16, 12000);
-    note("settings loaded");
+
+    // Step the phase so slowly that frames 292 to 295 lie near half a turn, where the cosine
+    // is -32767 or -32766. With every sample -8192 there, the I sums of range 73 reach +32768.
+    write_frequency(32'd7313910);
+    pinned_frame = 292;
+    note("settings loaded, range 73 at the positive limit of the integrator");
 
     request_commit();
     warm_up(FIXED);
@@ -895,9 +908,10 @@ module sonar_rx_tb;
     extreme_percent = 25;
     set_up(5, 2, 0, 15, 12000);
 
-    // Make every gain entry distinct so a wrong entry shows
-    for (int j = 0; j < 80; j++) write_gain(j, {12'h0, 4'(j % 2), 16'(16000 + 331 * j)});
-    note("gain curve with distinct entries loaded");
+    // Make every gain entry distinct so a wrong entry shows. Left shifts up to 11 with the
+    // mantissa scaled down bring the low bits of the product into the rounding.
+    for (int j = 0; j < 80; j++) write_gain(j, {12'h0, 4'(j % 12), 16'((16000 + 331 * j) >> (j % 12))});
+    note("gain curve with distinct entries and left shifts 0 to 11 loaded");
 
     request_commit();
     warm_up(ALTERNATE);
@@ -1017,16 +1031,15 @@ module sonar_rx_tb;
     expect_error(1, TILE_FIRST, 32'h0000_0011);
     wait_us(0.2);
 
-    // Release; the pass-through is checked in every cycle across it
-    sonar_window(1, 1);
-    sonar_window(4, 1);
-    sonar_window(5, 0);
-    note("ERROR window after release checked");
+    // Release and open every tile with the first access that may pass. The data path was
+    // cut off mid-output, so any work it resumes after the reset would now reach a tile.
+    sonar_window(5, 0, 1);
+    note("sonar_rst_n released, TILE_COUNT written at the first bus edge out of the ERROR window");
 
     // The write in flight was not performed and the gain curve was kept
     expect_read(GAIN_BASE + 12'(4 * 200), old_gain);
     expect_read(TILE_FIRST, 32'h0, 32'hFFF);
-    expect_read(TILE_COUNT, 32'h0, 32'hFF);
+    expect_read(TILE_COUNT, 32'd128, 32'hFF);
     expect_read(PING_COUNT, 32'h0, 32'hFF);
     expect_read(COMMIT, 32'h0, 32'h1);
 
@@ -1041,10 +1054,22 @@ module sonar_rx_tb;
     wait_stream();
     drain_video();
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked after reset, expected 1", tiles_checked));
+
+    // Check for stray tiles
+    expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    note("recovered, no tile skipped or abandoned");
+
+    // Check the ERROR window; the pass-through is checked in every cycle across it
+    sonar_window(1, 1);
+    sonar_window(4, 1);
+    sonar_window(5, 0);
+    note("ERROR window after release checked");
   endtask
 
-  // Release sonar_rst_n just after a bus edge and start a read at the given bus edge after the domain leaves reset
-  task automatic sonar_window(int edge_index, bit expect_fail);
+  // Release sonar_rst_n just after a bus edge and start an access at the given bus edge after the
+  // domain leaves reset: a read of CTRL, or a write of 128 to TILE_COUNT
+  task automatic sonar_window(int edge_index, bit expect_fail, bit open_tiles = 0);
     logic [31:0] data;
     bit error;
 
@@ -1061,10 +1086,15 @@ module sonar_rx_tb;
     sonar_rst_n = 1'b1;
     repeat (edge_index - 1) @(posedge fabric_clk);
     if (edge_index > 1) #1;
-    ahb_access(0, CTRL, 32'h0, 3'd2, data, error, 1);
+    if (open_tiles) begin
+      ahb_access(1, TILE_COUNT, 32'd128, 3'd2, data, error, 1);
+      if (!error) queue_model(EVENT_TILE_COUNT, 0, 32'd128);
+    end else begin
+      ahb_access(0, CTRL, 32'h0, 3'd2, data, error, 1);
+    end
     if (error != expect_fail)
       miss($sformatf("access at bus edge %0d after sonar reset got %s", edge_index, error ? "ERROR" : "OKAY"));
-    if (!error && (data & 32'h1F01) !== 32'h0F00)
+    if (!open_tiles && !error && (data & 32'h1F01) !== 32'h0F00)
       miss($sformatf("CTRL after sonar reset: %h", data));
   endtask
 
@@ -1270,21 +1300,22 @@ module sonar_rx_tb;
 
     skew = '{0, 30, 60, 90};
     fixed_offset = 20;
-    set_up(0, 4, 2, 16, 12000);
+    set_up(0, 5, 2, 16, 12000);
     ahb_write(IRQ_ENABLE, 32'h1);
 
     video_tready = 1'b0;
     request_commit();
     warm_up(FIXED);
-    plan_ping(4 * 128 + 8, FIXED);
+    plan_ping(5 * 128 + 8, FIXED);
     await_commit(target, 2);
-    note("video_tready low until tile 2 has been skipped");
+    note("video_tready low until tiles 2 and 3 have been skipped");
 
-    // Release between the start of tile 2 and the start of tile 3
+    // Release between the start of tile 3 and the start of tile 4. Slice 0 skips tile 3
+    // while the later slices still deliver to skipped tile 2, and each tile counts once.
     wait_mark(2);
-    wait_cycles(300 * FRAME_CYCLES);
+    wait_cycles(440 * FRAME_CYCLES);
     ahb_read(TILE_SKIPS, skips);
-    if (skips[15:0] != 16'd1) miss($sformatf("TILE_SKIPS %0d, expected 1", skips[15:0]));
+    if (skips[15:0] != 16'd2) miss($sformatf("TILE_SKIPS %0d, expected 2", skips[15:0]));
     ahb_read(IRQ_STATUS, data);
     if (data[0] !== 1'b1) miss("IRQ_STATUS.SKIP not set");
     if (fabric_irq !== 1'b1) miss("fabric_irq low with SKIP enabled");
@@ -1298,8 +1329,9 @@ module sonar_rx_tb;
     video_tready = 1'b1;
 
     unsent = unsent_tiles();
-    if (tiles_checked != 3 || unsent != 1)
-      miss($sformatf("%0d tiles checked and %0d skipped, expected 3 and 1", tiles_checked, unsent));
+    if (tiles_checked != 3 || unsent != 2)
+      miss($sformatf("%0d tiles checked and %0d skipped, expected 3 and 2", tiles_checked, unsent));
+    expect_read(TILE_SKIPS, 32'h2, 32'hFFFF);
 
     // Clear the interrupt
     ahb_write(IRQ_STATUS, 32'h1);
@@ -1340,18 +1372,19 @@ module sonar_rx_tb;
     ahb_write(IRQ_STATUS, 32'h2);
     note("short ping abandoned tile 1 of ping 2");
 
-    // Stop at ping 5, requested in ping 3
+    // Stop at ping 5, requested in ping 3; two small taps for ping 7 go with it
+    load_taps(1, 2);
     write_ctrl(0, 16);
     request_commit();
     await_commit(target, 5);
 
-    // New geometry while nothing is processed, for ping 7
+    // New geometry and FIR shift 0 while nothing is processed, for ping 7
     wait_cycles(8 * FRAME_CYCLES);
     write_geometry(7, 1, 1);
-    write_ctrl(1, 15);
+    write_ctrl(1, 0);
     request_commit();
     await_commit(target, 7);
-    note("pings 5 and 6 not processed, ping 7 with r0 7 and one tile");
+    note("pings 5 and 6 not processed, ping 7 with r0 7, one tile and FIR shift 0");
 
     wait_stream();
     drain_video();
@@ -1372,9 +1405,12 @@ module sonar_rx_tb;
     set_up(0, 1, 0, 16, 12000);
     ahb_write(IRQ_ENABLE, 32'h4);
 
-    // Short and long frames on every stream in ping 2, stream 2 also short before ping 3
+    // Stop stream 1 after element 20 in the first dump of the unprocessed ping 1. The FIR skips
+    // each entry of that ping as it comes, so the dump of range 2 finds its entries read: no overrun.
     request_commit();
-    warm_up(FIXED);
+    plan_ping(12, FIXED, '{-1, 3, -1, -1}, '{-1, -1, -1, -1}, 1, 21);
+
+    // Short and long frames on every stream in ping 2, stream 2 also short before ping 3
     plan_ping(24, FIXED, '{4, 5, 6, 7}, '{9, 10, 11, 12});
     fixed_offset = 90;
     plan_ping(1, FIXED, '{-1, -1, -1, -1}, '{-1, -1, -1, -1}, 0);
@@ -1385,11 +1421,19 @@ module sonar_rx_tb;
 
     wait_round(3);
     ahb_read(FRAME_ERRORS, data);
-    if (data !== 32'h02_03_02_02) miss($sformatf("FRAME_ERRORS %h, expected 02030202", data));
+    if (data !== 32'h02_03_03_02) miss($sformatf("FRAME_ERRORS %h, expected 02030302", data));
     ahb_read(IRQ_STATUS, data);
     if (data[2] !== 1'b1) miss("IRQ_STATUS.FRAME_ERROR not set");
     if (fabric_irq !== 1'b1) miss("fabric_irq low with FRAME_ERROR enabled");
     note("frame errors counted per slice");
+
+    // Clear SKIP and ABANDON only
+    ahb_write(IRQ_STATUS, 32'h3);
+    ahb_read(IRQ_STATUS, data);
+    if (data[2] !== 1'b1) miss("IRQ_STATUS.FRAME_ERROR cleared by a write with bit 2 clear");
+    wait_cycles(20);
+    if (fabric_irq !== 1'b1) miss("fabric_irq low after clearing SKIP and ABANDON only");
+    note("FRAME_ERROR kept through a write of the other bits");
 
     ahb_write(IRQ_STATUS, 32'h4);
     expect_read(IRQ_STATUS, 32'h0, 32'h7);
@@ -1399,7 +1443,7 @@ module sonar_rx_tb;
     wait_stream();
     drain_video();
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked after recovery, expected 1", tiles_checked));
-    expect_read(FRAME_ERRORS, 32'h02_03_02_02);
+    expect_read(FRAME_ERRORS, 32'h02_03_03_02);
 
     ahb_write(COUNT_CLEAR, 32'h1);
     expect_read(FRAME_ERRORS, 32'h0);
@@ -1474,9 +1518,16 @@ module sonar_rx_tb;
     expect_error(0, TILE_FIRST, 32'h0, 3'd0);
     expect_error(0, TILE_FIRST, 32'h0, 3'd1);
     expect_error(1, GAIN_BASE + 12'd8, 32'hFFFF_FFFF, 3'd1);
+
+    // Word accesses off a word address get ERROR and write nothing
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1, TILE_FIRST + 12'(offset), 32'h0000_0ABC);
+      expect_error(0, TILE_FIRST + 12'(offset), 32'h0);
+      expect_error(1, GAIN_BASE + 12'd8 + 12'(offset), 32'h000F_FFFF);
+    end
     expect_read(TILE_FIRST, 32'h0000_0123, 32'hFFF);
     expect_read(GAIN_BASE + 12'd8, 32'h1234_0000 ^ 32'(2 * 40503));
-    note("read-only, unmapped, byte and halfword accesses");
+    note("read-only, unmapped, byte, halfword and unaligned accesses");
 
     // Commit with no traffic stays pending and locks the shadow registers
     skew = '{0, 33, 66, 99};
