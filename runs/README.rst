@@ -74,3 +74,6 @@ reached detailed routing, so no DRC count exists yet.
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_groute.png`` and
 ``sonar_rx_groute.png`` are drawn from the global-route DEF by ``make run-pictures``.
+
+Records without a layout figure: `mutants <mutants.rst>`_ (the bench against the sign-off
+command's mutants).
