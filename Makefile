@@ -98,6 +98,64 @@ views-channel_slice: $(SLICE_VIEWS)
 views-sonar_rx:
 	@echo "views: sonar_rx is the top and has no views of its own"
 
+# Slice back end: clock tree, detailed routing, routed repair and hand-off views
+# Not part of all or ci yet; each stage runs at the slow and fast corners together.
+SLICE := $(BUILD)/channel_slice
+SLICE_BACK_END := flow/clock_report.tcl flow/channel_slice/settings.tcl constraints/channel_slice_func.sdc $(FLOW_COMMON)
+SLICE_FINAL := $(SLICE)/final/channel_slice.def $(SLICE)/final/channel_slice.gds $(SLICE)/final/channel_slice.lef \
+	$(foreach corner,slow typ fast,$(SLICE)/final/channel_slice_$(corner).lib)
+
+$(SLICE)/cts.stamp: $(SLICE)/4_groute.odb flow/clock_tree.tcl $(SLICE_BACK_END) FORCE
+	@$(STAMP)
+
+$(SLICE)/5_cts.odb: $(SLICE)/cts.stamp
+	@echo "cts: channel_slice"
+	LEVEL=channel_slice CORNERS="slow fast" $(PNR) $(SLICE)/5_cts.log flow/clock_tree.tcl > /dev/null
+	@grep -E '^cts: ' $(SLICE)/5_cts.log
+	@cat $(SLICE)/reports/cts_clocks.rpt
+
+$(SLICE)/route.stamp: $(SLICE)/5_cts.odb flow/route.tcl $(SLICE_BACK_END) FORCE
+	@$(STAMP)
+
+$(SLICE)/6_route.odb: $(SLICE)/route.stamp
+	@echo "route: channel_slice"
+	LEVEL=channel_slice CORNERS="slow fast" $(PNR) $(SLICE)/6_route.log flow/route.tcl > /dev/null
+	@sed -n '/Final congestion report/,/^Total/p' $(SLICE)/6_route.log
+	@grep -E '^route: |Number of violations|ANT-000[12]' $(SLICE)/6_route.log | tail -5
+
+$(SLICE)/eco.stamp: $(SLICE)/6_route.odb flow/eco.tcl $(SLICE_BACK_END) FORCE
+	@$(STAMP)
+
+$(SLICE)/7_eco.odb: $(SLICE)/eco.stamp
+	@echo "eco: channel_slice"
+	LEVEL=channel_slice CORNERS="slow fast" $(PNR) $(SLICE)/7_eco.log flow/eco.tcl > /dev/null
+	@grep -E '^eco: |Number of violations|ANT-000[12]' $(SLICE)/7_eco.log | tail -7
+
+$(SLICE)/finish.stamp: $(SLICE)/7_eco.odb flow/finish.tcl flow/merge_gds.py constraints/channel_slice_scan.sdc \
+		$(SLICE_BACK_END) FORCE
+	@$(STAMP)
+
+# Views one corner a session, then the stream of the final DEF with the kit's cells and SRAM
+$(SLICE_FINAL) &: $(SLICE)/finish.stamp
+	@mkdir -p $(SLICE)/final
+	@for corner in slow typ fast; do \
+		echo "finish: channel_slice $$corner"; \
+		LEVEL=channel_slice CORNER=$$corner $(PNR) $(SLICE)/final/$$corner.log flow/finish.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/merge_gds.py channel_slice $(SLICE)/final/channel_slice.def $(SLICE)/final/channel_slice.gds
+
+.PHONY: cts-channel_slice route-channel_slice eco-channel_slice finish-channel_slice picture-final-channel_slice
+cts-channel_slice: $(SLICE)/5_cts.odb
+route-channel_slice: $(SLICE)/6_route.odb
+eco-channel_slice: $(SLICE)/7_eco.odb
+finish-channel_slice: $(SLICE_FINAL)
+
+# Layout picture of the final slice
+picture-final-channel_slice: $(SLICE)/final/channel_slice.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=channel_slice DEF=$(SLICE)/final/channel_slice.def PICTURE=$(SLICE)/reports/final.png \
+		openroad -exit -no_splash scripts/layout_picture.tcl > $(SLICE)/final_picture.log 2>&1 || (tail -3 $(SLICE)/final_picture.log; exit 1)
+	@grep '^picture:' $(SLICE)/final_picture.log
+
 clean:
 	rm -rf $(BUILD)/channel_slice $(BUILD)/sonar_rx
 

@@ -5,6 +5,7 @@ set build build/$level
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set memory_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -23,11 +24,18 @@ if {$level eq "sonar_rx"} {
     read_lef build/channel_slice/views/channel_slice.lef
 }
 
-# Read the timing views of one corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-foreach memory $memories {
-    read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner($corner).lib
+# Read the timing views of one corner, or of each corner that CORNERS names
+set timing_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
 }
-if {$level eq "sonar_rx"} {
-    read_liberty build/channel_slice/views/channel_slice_$corner.lib
+foreach view_corner $timing_corners {
+    set scene [expr {[llength $timing_corners] > 1 ? [list -corner $view_corner] : {}}]
+    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($view_corner).lib
+    foreach memory $memories {
+        read_liberty {*}$scene $kit/sg13g2_sram/lib/${memory}_$memory_corner($view_corner).lib
+    }
+    if {$level eq "sonar_rx"} {
+        read_liberty {*}$scene build/channel_slice/views/channel_slice_$view_corner.lib
+    }
 }

@@ -4,8 +4,9 @@ Runs
 Each run that decided something has a record here. The table gives the figures at the last
 stage that each run reached, at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, ideal clocks before the clock tree. Hold is the worst hold slack
-in functional mode. Overflow is the global router's count of overfull edges. No run has
-reached detailed routing, so no DRC count exists yet.
+in functional mode. Overflow is the global router's count of overfull edges. DRC is the
+count of markers that the router's checker leaves, since the kit's KLayout decks have not been
+run on any level yet.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +71,16 @@ reached detailed routing, so no DRC count exists yet.
      - 17
      - not run
      - 662,555
+   * - `slice back end <slice_back_end.rst>`_
+     - uncommitted
+     - ``channel_slice``
+     - ECO, sign-off timing
+     - +0.27
+     - 0
+     - +0.12 (fast)
+     - 0
+     - 0
+     - 762,716
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_groute.png`` and

@@ -18,3 +18,20 @@ set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 # Scan
 set chain_count 4
 set chain_base 0
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+# No buffer distance is given: 200 um made the tree 17 levels deep and 0.45 ns later than the builder's own spacing.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_advance 0.6
+set hold_margin 0.1
+
+# Detailed routing
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+
+# ECO
+# Routed setup repair aims past zero, since sign-off extracts its own wires.
+set eco_setup_margin 0.1

@@ -1,0 +1,34 @@
+# Hand-off views of one corner
+
+source flow/libraries.tcl
+read_db $build/7_eco.odb
+set final $build/final
+file mkdir $final
+
+# Read the constraints without the port drivers
+# A driving cell would be counted into every arc of the timing model, and the top gives its own.
+set source [open constraints/${level}_func.sdc]
+set text [join [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}] \n]
+close $source
+set copy [open $final/${level}_views.sdc w]
+puts $copy $text
+close $copy
+set ::clock_tree_built 1
+read_sdc $final/${level}_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/7_eco.spef
+
+# Write the layout, netlist, parasitics, constraints and abstract once
+if {$corner eq "slow"} {
+    write_def $final/$level.def
+    write_verilog $final/$level.v
+    file copy -force $build/7_eco.spef $final/$level.spef
+    foreach mode {func scan} {
+        file copy -force constraints/${level}_$mode.sdc $final/${level}_$mode.sdc
+    }
+    write_abstract_lef -bloat_occupied_layers $final/$level.lef
+}
+
+# Write the timing model of this corner
+write_timing_model -library_name ${level}_$corner $final/${level}_$corner.lib
+puts "finish: written $final/${level}_$corner.lib"
