@@ -72,7 +72,7 @@ run on any level yet.
      - not run
      - 662,555
    * - `slice back end <slice_back_end.rst>`_
-     - uncommitted
+     - 8cbae53
      - ``channel_slice``
      - ECO, sign-off timing
      - +0.27
