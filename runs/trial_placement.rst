@@ -61,10 +61,16 @@ Outline
 At the starting utilizations the die is 3,644 x 2,404 um, 8.76 mm2, aspect 1.52. The aspect is
 in range, but the area is 25% over the specification's 7 mm2, because the cells take about 1.4
 times (slice) and 1.9 times (top) the area of the first estimate. Slice core widths from 780 to
-880 um all give 8.75 to 8.76 mm2. With one MAC lane the slice synthesized to 22,600 cells and
-402,210 um2 with scan flops, which gives a die of 6.75 mm2 at an aspect of 1.56 to 1.59 by the
-same floorplan arithmetic (not run through the flow). The outline is fixed at RTL freeze, so the
-die area stays open in ``signoff/pending`` under ``check_floorplan.sonar_rx.die_area`` until then.
+880 um all give 8.75 to 8.76 mm2. One MAC lane was tried as a way to meet the area: the slice then
+synthesizes to 22,600 cells and 552,314 um2 with scan flops, but synthesis also removes the
+second history SRAM, which only lane 1 reads, so the floorplan stage stopped on a slice with one
+SRAM. The requirements give each slice two 512x64 SRAMs and the block 17 SRAMs as placed, so one
+lane is not an option, and ``MAC_LANES`` stays at 2.
+
+Registers decide the area: a scan flop (``sg13g2_sdfrbpq_1``) takes 63.5 um2, and the slice's
+7,591 flops take 482,000 of its 705,891 um2. The plan's estimate of 18.5 um2 a cell cannot hold
+with that many registers. The outline is fixed at RTL freeze, so the die area stays open in
+``signoff/pending`` under ``check_floorplan.sonar_rx.die_area`` until then.
 
 What failed
 -----------
