@@ -75,13 +75,17 @@ place-$(1): $(BUILD)/$(1)/3_place.odb
 groute-$(1): $(BUILD)/$(1)/4_groute.odb
 endef
 
-# The top reads the slice's abstract and placed timing views
+# Slice abstract and timing views from placement
 SLICE_VIEWS := $(BUILD)/channel_slice/views/channel_slice.lef \
 	$(foreach corner,slow typ fast,$(BUILD)/channel_slice/views/channel_slice_$(corner).lib)
 
+# The top reads the slice's routed hand-off views, which sign-off reads too
+SLICE_HANDOFF := $(BUILD)/channel_slice/final/channel_slice.lef \
+	$(foreach corner,slow typ fast,$(BUILD)/channel_slice/final/channel_slice_$(corner).lib)
+
 # Neither level takes inferred clock gates, since they saved no area or slack once placed
 $(eval $(call level_rules,channel_slice,,,,plain))
-$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/views/channel_slice_slow.lib,channel_slice,$(SLICE_VIEWS),plain))
+$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/final/channel_slice_slow.lib,channel_slice,$(SLICE_HANDOFF),plain))
 
 # Slice views, one session a corner
 $(BUILD)/channel_slice/views.stamp: $(BUILD)/channel_slice/3_place.odb flow/views.tcl constraints/channel_slice_func.sdc $(FLOW_COMMON) FORCE
@@ -214,6 +218,16 @@ four-state-bad: $(BUILD)/channel_slice/3_place.odb $(BUILD)/sonar_rx/3_place.odb
 	if [ $$status -eq 1 ]; then echo "four-state-bad: refused as it should be"; \
 	elif [ $$status -eq 0 ]; then echo "four-state-bad: the broken case passed"; exit 1; \
 	else echo "four-state-bad: the check did not run"; exit 1; fi
+
+# Equivalence of the slice's last netlist with its RTL, and a swapped gate that it must refuse
+.PHONY: equiv-channel_slice equiv-bad
+equiv-channel_slice: $(SLICE_FINAL)
+	$(EQUIV_LEVEL) channel_slice $(BUILD)/channel_slice/final/channel_slice.v sonar_clk ""
+equiv-bad: $(SLICE_FINAL) tests/cases/equiv_swapped_gate.py
+	@python3 tests/cases/equiv_swapped_gate.py $(BUILD)/channel_slice/final/channel_slice.v $(BUILD)/equiv_bad.v
+	@if $(EQUIV_LEVEL) channel_slice $(BUILD)/equiv_bad.v sonar_clk ""; then \
+		echo "equiv-bad: the swapped gate passed"; exit 1; \
+	else echo "equiv-bad: refused as it should be"; fi
 
 # Function checks of the sign-off command: lock, design, bench and mutants
 .PHONY: $(foreach level,$(LEVELS),function-$(level)) lanes ci
