@@ -229,10 +229,10 @@ equiv-bad: $(SLICE_FINAL) tests/cases/equiv_swapped_gate.py
 		echo "equiv-bad: the swapped gate passed"; exit 1; \
 	else echo "equiv-bad: refused as it should be"; fi
 
-# Function checks of the sign-off command: lock, design, bench and mutants
+# Function checks of the sign-off command: lock, design, bench, coverage and mutants
 .PHONY: $(foreach level,$(LEVELS),function-$(level)) lanes ci
 $(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function_$*
 
 # Bench and model at one, two and three MAC lanes
 lanes:
@@ -241,5 +241,5 @@ lanes:
 # Everything that CI runs on a landing
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-		scan-shift-bad four-state four-state-bad lanes
+		scan-shift-bad four-state four-state-bad finish-channel_slice equiv-channel_slice equiv-bad lanes
 	@echo "ci: every check passed or is listed in signoff/pending"
