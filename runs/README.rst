@@ -81,6 +81,16 @@ run on any level yet.
      - 0
      - 0
      - 762,716
+   * - `slice sign-off <slice_signoff.rst>`_
+     - 8cbae53
+     - ``channel_slice``
+     - whole sign-off run
+     - +0.265
+     - 0
+     - +0.122 (fast)
+     - 0
+     - 0 (KLayout deck)
+     - 762,716
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_groute.png`` and
