@@ -160,6 +160,59 @@ picture-final-channel_slice: $(SLICE)/final/channel_slice.def scripts/layout_pic
 		openroad -exit -no_splash scripts/layout_picture.tcl > $(SLICE)/final_picture.log 2>&1 || (tail -3 $(SLICE)/final_picture.log; exit 1)
 	@grep '^picture:' $(SLICE)/final_picture.log
 
+# Top back end: clock tree, detailed routing, routed repair, hand-off views and GDS
+# Not part of all or ci yet; each stage runs at the slow and fast corners together.
+TOP := $(BUILD)/sonar_rx
+TOP_BACK_END := flow/clock_report.tcl flow/sonar_rx/settings.tcl constraints/sonar_rx_func.sdc $(FLOW_COMMON) $(SLICE_HANDOFF)
+TOP_FINAL := $(TOP)/final/sonar_rx.def $(TOP)/final/sonar_rx.gds $(TOP)/final/sonar_rx.lef \
+	$(foreach corner,slow typ fast,$(TOP)/final/sonar_rx_$(corner).lib)
+
+$(TOP)/cts.stamp: $(TOP)/4_groute.odb flow/clock_tree.tcl $(TOP_BACK_END) FORCE
+	@$(STAMP)
+
+$(TOP)/5_cts.odb: $(TOP)/cts.stamp
+	@echo "cts: sonar_rx"
+	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/5_cts.log flow/clock_tree.tcl > /dev/null
+	@grep -E '^cts: ' $(TOP)/5_cts.log
+	@cat $(TOP)/reports/cts_clocks.rpt
+
+$(TOP)/route.stamp: $(TOP)/5_cts.odb flow/route.tcl $(TOP_BACK_END) FORCE
+	@$(STAMP)
+
+$(TOP)/6_route.odb: $(TOP)/route.stamp
+	@echo "route: sonar_rx"
+	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/6_route.log flow/route.tcl > /dev/null
+	@sed -n '/Final congestion report/,/^Total/p' $(TOP)/6_route.log
+	@grep -E '^route: |Number of violations|ANT-000[12]' $(TOP)/6_route.log | tail -5
+
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/eco.tcl $(TOP_BACK_END) FORCE
+	@$(STAMP)
+
+$(TOP)/7_eco.odb: $(TOP)/eco.stamp
+	@echo "eco: sonar_rx"
+	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/7_eco.log flow/eco.tcl > /dev/null
+	@grep -E '^eco: |Number of violations|ANT-000[12]' $(TOP)/7_eco.log | tail -7
+
+$(TOP)/finish.stamp: $(TOP)/7_eco.odb flow/finish.tcl flow/merge_gds.py constraints/sonar_rx_scan.sdc \
+		$(SLICE)/final/channel_slice.gds $(TOP_BACK_END) FORCE
+	@$(STAMP)
+
+# Views one corner a session, then the stream of the final DEF with the kit's cells and SRAMs and the slice's GDS
+$(TOP_FINAL) &: $(TOP)/finish.stamp
+	@mkdir -p $(TOP)/final
+	@for corner in slow typ fast; do \
+		echo "finish: sonar_rx $$corner"; \
+		LEVEL=sonar_rx CORNER=$$corner $(PNR) $(TOP)/final/$$corner.log flow/finish.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/merge_gds.py sonar_rx $(TOP)/final/sonar_rx.def $(TOP)/final/sonar_rx.gds \
+		$(SLICE)/final/channel_slice.lef $(SLICE)/final/channel_slice.gds
+
+.PHONY: cts-sonar_rx route-sonar_rx eco-sonar_rx finish-sonar_rx
+cts-sonar_rx: $(TOP)/5_cts.odb
+route-sonar_rx: $(TOP)/6_route.odb
+eco-sonar_rx: $(TOP)/7_eco.odb
+finish-sonar_rx: $(TOP_FINAL)
+
 clean:
 	rm -rf $(BUILD)/channel_slice $(BUILD)/sonar_rx
 
@@ -229,6 +282,24 @@ equiv-bad: $(SLICE_FINAL) tests/cases/equiv_swapped_gate.py
 		echo "equiv-bad: the swapped gate passed"; exit 1; \
 	else echo "equiv-bad: refused as it should be"; fi
 
+# Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, slack at both corners
+.PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad
+$(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl
+	@for corner in slow fast; do \
+		LEVEL=$* CORNER=$$corner $(PNR) $(BUILD)/$*/gate_$$corner.log scripts/flow_gate.tcl > /dev/null; status=$$?; \
+		grep '^gate:' $(BUILD)/$*/gate_$$corner.log || { echo "gate: $* $$corner did not run"; exit 1; }; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+# The gate must refuse a slice with a cut wire and a floating supply pin
+gate-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl tests/cases/gate_cut_wire.tcl
+	@if LEVEL=channel_slice CORNER=slow CASE=tests/cases/gate_cut_wire.tcl $(PNR) $(BUILD)/channel_slice/gate_bad.log \
+		scripts/flow_gate.tcl > /dev/null; then \
+		grep '^gate:' $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: the broken case passed"; exit 1; \
+	elif grep -Eq '^gate: [1-9][0-9]* failed' $(BUILD)/channel_slice/gate_bad.log; then \
+		grep '^gate:' $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: refused as it should be"; \
+	else tail -3 $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: the check did not run"; exit 1; fi
+
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
 .PHONY: $(foreach level,$(LEVELS),function-$(level)) lanes ci
 $(foreach level,$(LEVELS),function-$(level)): function-%:
@@ -241,5 +312,5 @@ lanes:
 # Everything that CI runs on a landing
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-		scan-shift-bad four-state four-state-bad finish-channel_slice equiv-channel_slice equiv-bad lanes
+		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad lanes
 	@echo "ci: every check passed or is listed in signoff/pending"

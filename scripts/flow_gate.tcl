@@ -1,0 +1,112 @@
+# Flow gate on the last routed database
+
+source flow/libraries.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_eco"}]
+read_db $build/$stage.odb
+set block [ord::get_db_block]
+
+# Apply a broken case, for the check's own test
+if {[info exists ::env(CASE)]} {
+    puts "gate: applying $::env(CASE)"
+    source $::env(CASE)
+}
+set failed 0
+set open 0
+
+# Read the pending list: rows whose key starts with flow_gate.LEVEL.
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(flow_gate\.\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
+    }
+    close $handle
+}
+
+proc judge {item passed text} {
+    global level pending failed open
+    set key flow_gate.$level.$item
+    if {$passed} {
+        puts [format "gate: PASS %-40s %s" $key $text]
+        if {[dict exists $pending $key]} { puts "gate: note: $key passes and its pending row can go" }
+    } elseif {[dict exists $pending $key]} {
+        puts [format "gate: OPEN %-40s %s (pending: %s)" $key $text [dict get $pending $key]]
+        incr open
+    } else {
+        puts [format "gate: FAIL %-40s %s" $key $text]
+        incr failed
+    }
+}
+
+# Hold every macro inside the core, on the manufacturing grid and clear of the others
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macro_faults {}
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend macro_faults "$name outside the core"
+    }
+    set location [$inst getLocation]
+    if {[lindex $location 0] % $grid || [lindex $location 1] % $grid} { lappend macro_faults "$name off the grid" }
+    if {![$inst isFixed]} { lappend macro_faults "$name not fixed" }
+    foreach other $boxes {
+        lassign $other other_name other_box
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend macro_faults "$name overlaps $other_name"
+        }
+    }
+    lappend boxes [list $name $box]
+}
+judge macros [expr {[llength $macro_faults] == 0}] "[llength $boxes] macros, [llength $macro_faults] faults [lrange $macro_faults 0 4]"
+
+# Find supply pins on no net
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { lappend floating "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+}
+judge supplies [expr {[llength $floating] == 0}] "[llength $floating] supply pins on no net [lrange $floating 0 4]"
+
+# Find signal nets with two or more pins and no wire
+set unrouted {}
+set routed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] } else { incr routed }
+}
+judge routed [expr {[llength $unrouted] == 0}] "$routed nets routed, [llength $unrouted] without wires [lrange $unrouted 0 4]"
+
+# Count the router's markers left in the last route
+set markers 0
+foreach report [list $build/reports/route_drc.rpt $build/reports/eco_drc.rpt] {
+    if {![file exists $report]} continue
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set found [regexp -all -line {^\s*violation type} $text]
+    # Count a report that holds text but no marker the script can read as one marker, so it fails
+    if {$found == 0 && [string trim $text] ne ""} { set found 1 }
+    set markers [expr {$markers + $found}]
+}
+judge router_drc [expr {$markers == 0}] "$markers markers in the route reports"
+
+# Time the extracted layout at this corner, in ns
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/$stage.spef
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+judge setup_$corner [expr {$setup >= 0}] [format "worst setup slack %.3f ns" $setup]
+judge hold_$corner [expr {$hold >= 0}] [format "worst hold slack %.3f ns" $hold]
+
+puts "gate: $failed failed, $open open"
+if {$failed > 0} { exit 1 }
