@@ -3,6 +3,7 @@
 module cdc_bridge (
   // Fabric half
   input  logic        fabric_clk,
+  input  logic        scan_en,
   input  logic        fabric_rst_n,
   input  logic        fabric_start,
   input  logic        fabric_write,
@@ -54,6 +55,10 @@ module cdc_bridge (
   logic        busy;
   logic        response_error;
   logic [31:0] response_rdata;
+  logic        request_clk;
+  logic        rdata_clk;
+  logic        word_clk;
+  logic        response_clk;
 
   // Synchronize the handshake and each side's reset state
   sync_2ff u_sync_ack (
@@ -154,19 +159,29 @@ module cdc_bridge (
   end
 
   // Hold the request word for the sonar half
-  always_ff @(posedge fabric_clk) begin
-    if (fabric_start) begin
-      request_addr  <= fabric_addr;
-      request_write <= fabric_write;
-      request_wdata <= fabric_wdata;
-    end
+  clock_gate u_request_gate (
+    .clk       (fabric_clk),
+    .enable    (fabric_start),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_addr  <= fabric_addr;
+    request_write <= fabric_write;
+    request_wdata <= fabric_wdata;
   end
 
   // Sample the response once the acknowledge is seen
-  always_ff @(posedge fabric_clk) begin
-    if (request && ack_seen) begin
-      fabric_rdata <= response_rdata;
-    end
+  clock_gate u_rdata_gate (
+    .clk       (fabric_clk),
+    .enable    (request && ack_seen),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    fabric_rdata <= response_rdata;
   end
 
   // Take a request in the sonar domain
@@ -189,12 +204,18 @@ module cdc_bridge (
     end
   end
 
-  always_ff @(posedge sonar_clk) begin
-    if (request_seen && !acknowledge && !busy) begin
-      sonar_addr  <= request_addr;
-      sonar_write <= request_write;
-      sonar_wdata <= request_wdata;
-    end
+  // Copy the request word
+  clock_gate u_word_gate (
+    .clk       (sonar_clk),
+    .enable    (request_seen && !acknowledge && !busy),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    sonar_addr  <= request_addr;
+    sonar_write <= request_write;
+    sonar_wdata <= request_wdata;
   end
 
   // Toggle at each gain write that reaches the macro. The bit takes the bus
@@ -210,11 +231,16 @@ module cdc_bridge (
 
   // Keep the response through a sonar reset, because an acknowledge already on
   // its way may still be sampled.
-  always_ff @(posedge sonar_clk) begin
-    if (busy && sonar_done) begin
-      response_error <= sonar_error;
-      response_rdata <= sonar_rdata;
-    end
+  clock_gate u_response_gate (
+    .clk       (sonar_clk),
+    .enable    (busy && sonar_done),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_error <= sonar_error;
+    response_rdata <= sonar_rdata;
   end
 
 endmodule

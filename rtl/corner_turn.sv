@@ -3,6 +3,7 @@
 module corner_turn (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Full sets from the writer
   input  logic             full_valid,
@@ -37,6 +38,8 @@ module corner_turn (
   logic [1:0]  bank_in_set;
   logic        last_read;
   logic        start;
+  logic        set_clk;
+  logic        walk_clk;
 
   logic [2:0]  tag_valid;
   logic [2:0]  tag_bank [3];
@@ -83,27 +86,56 @@ module corner_turn (
     if (!rst_n) begin
       active      <= 1'b0;
       current_set <= 1'b0;
-      tile_number <= '0;
-      ping_number <= '0;
-      beam        <= '0;
-      beat        <= '0;
       set_release <= '0;
     end else begin
       set_release <= '0;
       if (start) begin
         active      <= 1'b1;
         current_set <= queue_head;
-        tile_number <= set_tile[queue_head];
-        ping_number <= set_ping[queue_head];
-        beam        <= '0;
-        beat        <= '0;
       end else if (read_issue) begin
-        {beam, beat} <= {beam, beat} + 11'd1;
         if (last_read) begin
           active                   <= 1'b0;
           set_release[current_set] <= 1'b1;
         end
       end
+    end
+  end
+
+  // Load the set's tile and ping at its start
+  clock_gate u_set_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_number <= '0;
+      ping_number <= '0;
+    end else begin
+      tile_number <= set_tile[queue_head];
+      ping_number <= set_ping[queue_head];
+    end
+  end
+
+  // Step the beam and beat counters
+  clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    (start || read_issue),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam <= '0;
+      beat <= '0;
+    end else if (start) begin
+      beam <= '0;
+      beat <= '0;
+    end else begin
+      {beam, beat} <= {beam, beat} + 11'd1;
     end
   end
 

@@ -3,6 +3,7 @@
 module gain_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [2:0]       gain_shift,
 
   // Slice outputs, one word per slice
@@ -38,6 +39,7 @@ module gain_ctrl (
   logic             tag_host;
   logic [3:0]       read_slice;
   logic             read_host;
+  logic             wdata_clk;
 
   // Note each output's gain index
   for (genvar s = 0; s < 4; s++) begin : g_hold
@@ -45,17 +47,35 @@ module gain_ctrl (
 
     assign shifted = in_range[s] >> gain_shift;
 
+    logic        index_clk;
+    logic [7:0]  stored;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending[s] <= 1'b0;
-        index[s]   <= '0;
       end else if (in_valid[s]) begin
         pending[s] <= 1'b1;
-        index[s]   <= (|shifted[11:8]) ? 8'hff : shifted[7:0];
       end else if (grant[s]) begin
         pending[s] <= 1'b0;
       end
     end
+
+    clock_gate u_index_gate (
+      .clk       (clk),
+      .enable    (in_valid[s]),
+      .scan_en   (scan_en),
+      .gated_clk (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= (|shifted[11:8]) ? 8'hff : shifted[7:0];
+      end
+    end
+
+    assign index[s] = stored;
   end
 
   // Serve the lowest slice first, the bus last
@@ -107,10 +127,15 @@ module gain_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_grant) begin
-      sram_wdata <= host_wdata;
-    end
+  clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (host_grant),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    sram_wdata <= host_wdata;
   end
 
   sram_256x32 u_sram (

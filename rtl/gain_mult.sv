@@ -3,6 +3,7 @@
 module gain_mult (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [19:0] in_entry,
@@ -35,6 +36,9 @@ module gain_mult (
   logic [11:0]        low_q;
   logic [18:0]        scaled_i;
   logic [18:0]        scaled_q;
+  logic               operand_clk;
+  logic               working_clk;
+  logic               low_clk;
 
   // Multiply by one mantissa nibble
   function automatic logic signed [20:0] nibble_product(input logic signed [15:0] operand,
@@ -67,32 +71,60 @@ module gain_mult (
   end
 
   // Take the operands
-  always_ff @(posedge clk) begin
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_i <= in_i;
+    operand_q <= in_q;
+    shift_i   <= in_entry[19:16];
+    shift_q   <= in_entry[19:16];
+    out_ping  <= in_ping;
+    out_range <= in_range;
+    out_elem  <= in_elem;
+  end
+
+  // Gate the working registers while idle
+  clock_gate u_working_gate (
+    .clk       (clk),
+    .enable    (in_valid || busy),
+    .scan_en   (scan_en),
+    .gated_clk (working_clk)
+  );
+
+  always_ff @(posedge working_clk) begin
     if (in_valid) begin
-      operand_i     <= in_i;
-      operand_q     <= in_q;
       mantissa_rest <= in_entry[15:0];
-      shift_i       <= in_entry[19:16];
-      shift_q       <= in_entry[19:16];
-      out_ping      <= in_ping;
-      out_range     <= in_range;
-      out_elem      <= in_elem;
-    end else if (busy) begin
+    end else begin
       mantissa_rest <= mantissa_rest >> 4;
     end
   end
 
   // Accumulate, keeping the finished low nibbles apart
-  always_ff @(posedge clk) begin
+  always_ff @(posedge working_clk) begin
     if (in_valid) begin
       acc_i <= '0;
       acc_q <= '0;
-    end else if (busy) begin
+    end else begin
       acc_i <= (acc_i >>> 4) + nibble_product(operand_i, mantissa_rest[3:0]);
       acc_q <= (acc_q >>> 4) + nibble_product(operand_q, mantissa_rest[3:0]);
-      low_i <= {acc_i[3:0], low_i[11:4]};
-      low_q <= {acc_q[3:0], low_q[11:4]};
     end
+  end
+
+  clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (busy && !in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_i <= {acc_i[3:0], low_i[11:4]};
+    low_q <= {acc_q[3:0], low_q[11:4]};
   end
 
   // Apply the exponent and keep what the rounding and saturation need

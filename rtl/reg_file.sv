@@ -3,6 +3,7 @@
 module reg_file (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Accesses from the bridge
   input  logic             access,
@@ -88,12 +89,33 @@ module reg_file (
   logic             blocked;
   logic [31:0]      read_value;
 
+  logic             idle_access;
+  logic             setting_write;
+  logic             gain_finish;
+  logic             second_load;
+  logic             cfg_load;
+  logic             rdata_clk;
+  logic             request_clk;
+  logic             second_clk;
+  logic             cfg_clk;
+  logic             nco_clk;
+  logic             first_clk;
+  logic             count_clk;
+
   // Decode the access
   assign coef_index = addr[5:0];
   assign is_coef    = (addr[9:6] == 4'b0001) && (coef_index < 6'(COEF_COUNT));
   assign is_gain    = (addr[9:8] == 2'b01);
   assign is_shadow  = (addr == ADDR_CTRL) || (addr == ADDR_COMMIT) || (addr == ADDR_NCO_FREQ) || is_coef;
   assign blocked    = write && is_shadow && commit_pending;
+
+  // Decode the register loads
+  assign idle_access   = (step == STEP_IDLE) && access;
+  assign setting_write = idle_access && write && !is_gain && !blocked;
+  assign gain_finish   = (step != STEP_IDLE) && (step != STEP_SECOND) && gain_done;
+  assign second_load   = setting_write && ((addr == ADDR_NCO_FREQ) || is_coef);
+  assign cfg_load      = (setting_write && ((addr == ADDR_CTRL) || (addr == ADDR_NCO_FREQ) || is_coef))
+                         || (step == STEP_SECOND);
 
   // Select read data
   always_comb begin
@@ -125,24 +147,13 @@ module reg_file (
       step            <= STEP_IDLE;
       done            <= 1'b0;
       error           <= 1'b0;
-      rdata           <= '0;
       cfg_write_valid <= 1'b0;
-      cfg_write_addr  <= '0;
-      cfg_write_data  <= '0;
       commit_request  <= 1'b0;
       count_clear     <= 1'b0;
       gain_start      <= 1'b0;
-      gain_write      <= 1'b0;
-      gain_index      <= '0;
-      gain_wdata      <= '0;
-      second_addr     <= '0;
-      second_data     <= '0;
       run             <= 1'b0;
       fir_shift       <= 5'd15;
-      nco_freq        <= '0;
       gain_shift      <= '0;
-      tile_first      <= '0;
-      tile_count      <= '0;
       irq_enable      <= '0;
     end else begin
       done            <= 1'b0;
@@ -155,12 +166,8 @@ module reg_file (
         STEP_IDLE: begin
           if (access) begin
             error <= 1'b0;
-            rdata <= read_value;
             if (is_gain) begin
               gain_start <= 1'b1;
-              gain_write <= write;
-              gain_index <= addr[7:0];
-              gain_wdata <= wdata;
               step       <= STEP_GAIN;
             end else if (blocked) begin
               error <= 1'b1;
@@ -174,30 +181,17 @@ module reg_file (
                   run             <= wdata[0];
                   fir_shift       <= wdata[12:8];
                   cfg_write_valid <= 1'b1;
-                  cfg_write_addr  <= CFG_CONTROL;
-                  cfg_write_data  <= {3'd0, wdata[12:8], 7'd0, wdata[0]};
                 end
                 ADDR_COMMIT: begin
                   commit_request <= wdata[0];
                 end
                 ADDR_NCO_FREQ: begin
-                  nco_freq        <= wdata;
                   cfg_write_valid <= 1'b1;
-                  cfg_write_addr  <= CFG_NCO_LOW;
-                  cfg_write_data  <= wdata[15:0];
-                  second_addr     <= CFG_NCO_HIGH;
-                  second_data     <= wdata[31:16];
                   done            <= 1'b0;
                   step            <= STEP_SECOND;
                 end
                 ADDR_GAIN_SHIFT: begin
                   gain_shift <= wdata[2:0];
-                end
-                ADDR_TILE_FIRST: begin
-                  tile_first <= wdata[11:0];
-                end
-                ADDR_TILE_COUNT: begin
-                  tile_count <= wdata[7:0];
                 end
                 ADDR_IRQ_ENABLE: begin
                   irq_enable <= wdata[2:0];
@@ -208,10 +202,6 @@ module reg_file (
                 default: begin
                   if (is_coef) begin
                     cfg_write_valid <= 1'b1;
-                    cfg_write_addr  <= {coef_index, 1'b0};
-                    cfg_write_data  <= wdata[15:0];
-                    second_addr     <= {coef_index, 1'b1};
-                    second_data     <= wdata[31:16];
                     done            <= 1'b0;
                     step            <= STEP_SECOND;
                   end
@@ -223,15 +213,12 @@ module reg_file (
 
         STEP_SECOND: begin
           cfg_write_valid <= 1'b1;
-          cfg_write_addr  <= second_addr;
-          cfg_write_data  <= second_data;
           done            <= 1'b1;
           step            <= STEP_IDLE;
         end
 
         default: begin
           if (gain_done) begin
-            rdata <= gain_rdata;
             done  <= 1'b1;
             step  <= STEP_IDLE;
           end
@@ -240,16 +227,155 @@ module reg_file (
     end
   end
 
-  // Store the coefficients
+  // Capture the read data
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (idle_access || gain_finish),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= idle_access ? read_value : gain_rdata;
+    end
+  end
+
+  // Hold the gain curve request
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (idle_access && is_gain),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_write <= 1'b0;
+      gain_index <= '0;
+      gain_wdata <= '0;
+    end else begin
+      gain_write <= write;
+      gain_index <= addr[7:0];
+      gain_wdata <= wdata;
+    end
+  end
+
+  // Hold the second half-word of a split write
+  clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (second_load),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_addr <= '0;
+      second_data <= '0;
+    end else begin
+      second_addr <= (addr == ADDR_NCO_FREQ) ? CFG_NCO_HIGH : {coef_index, 1'b1};
+      second_data <= wdata[31:16];
+    end
+  end
+
+  // Drive the configuration write
+  clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (cfg_load),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_write_addr <= '0;
+      cfg_write_data <= '0;
+    end else if (step == STEP_SECOND) begin
+      cfg_write_addr <= second_addr;
+      cfg_write_data <= second_data;
+    end else if (addr == ADDR_CTRL) begin
+      cfg_write_addr <= CFG_CONTROL;
+      cfg_write_data <= {3'd0, wdata[12:8], 7'd0, wdata[0]};
+    end else if (addr == ADDR_NCO_FREQ) begin
+      cfg_write_addr <= CFG_NCO_LOW;
+      cfg_write_data <= wdata[15:0];
+    end else begin
+      cfg_write_addr <= {coef_index, 1'b0};
+      cfg_write_data <= wdata[15:0];
+    end
+  end
+
+  // Store the NCO frequency
+  clock_gate u_nco_gate (
+    .clk       (clk),
+    .enable    (setting_write && (addr == ADDR_NCO_FREQ)),
+    .scan_en   (scan_en),
+    .gated_clk (nco_clk)
+  );
+
+  always_ff @(posedge nco_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_freq <= '0;
+    end else begin
+      nco_freq <= wdata;
+    end
+  end
+
+  // Store the tile geometry
+  clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (setting_write && (addr == ADDR_TILE_FIRST)),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_first <= '0;
+    end else begin
+      tile_first <= wdata[11:0];
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (setting_write && (addr == ADDR_TILE_COUNT)),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_count <= '0;
+    end else begin
+      tile_count <= wdata[7:0];
+    end
+  end
+
+  // Store the coefficients, one gated word each
   for (genvar k = 0; k < COEF_COUNT; k++) begin : g_coef
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        word_clk;
+    logic [31:0] stored;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (idle_access && write && !commit_pending && is_coef && (coef_index == 6'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
       if (!rst_n) begin
-        coef[k] <= '0;
-      end else if ((step == STEP_IDLE) && access && write && !commit_pending && is_coef
-                   && (coef_index == 6'(k))) begin
-        coef[k] <= wdata;
+        stored <= '0;
+      end else begin
+        stored <= wdata;
       end
     end
+
+    assign coef[k] = stored;
   end
 
   // Collect interrupt causes, set ahead of clear
@@ -278,15 +404,27 @@ module reg_file (
 
   // Count frame errors per slice
   for (genvar s = 0; s < 4; s++) begin : g_frame_errors
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic       error_clk;
+    logic [7:0] stored;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (count_clear || (frame_error[s] && !(&stored))),
+      .scan_en   (scan_en),
+      .gated_clk (error_clk)
+    );
+
+    always_ff @(posedge error_clk or negedge rst_n) begin
       if (!rst_n) begin
-        frame_errors[s] <= '0;
+        stored <= '0;
       end else if (count_clear) begin
-        frame_errors[s] <= '0;
-      end else if (frame_error[s] && !(&frame_errors[s])) begin
-        frame_errors[s] <= frame_errors[s] + 8'd1;
+        stored <= '0;
+      end else begin
+        stored <= stored + 8'd1;
       end
     end
+
+    assign frame_errors[s] = stored;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module slice_cfg_bus (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Shadow writes and commit requests from the register file
   input  logic        write_valid,
@@ -37,6 +38,7 @@ module slice_cfg_bus (
   logic                  commit_sent;
   logic [3:0]            applied_seen;
   logic                  commit_fire;
+  logic                  count_clk;
 
   // Register the write bus
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,12 +64,7 @@ module slice_cfg_bus (
       marks_seen <= '0;
       round_open <= 1'b0;
       round_age  <= '0;
-      ping_count <= '0;
     end else begin
-      if (new_round) begin
-        ping_count <= ping_count + 8'd1;
-      end
-
       if (round_complete) begin
         marks_seen <= '0;
         round_open <= 1'b0;
@@ -87,6 +84,22 @@ module slice_cfg_bus (
           round_age <= round_age + 1'b1;
         end
       end
+    end
+  end
+
+  // Count the pings
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (new_round),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ping_count <= '0;
+    end else begin
+      ping_count <= ping_count + 8'd1;
     end
   end
 

@@ -3,6 +3,7 @@
 module slice_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Configuration towards the slice
   input  logic        cfg_valid_in,
@@ -35,6 +36,8 @@ module slice_link (
   output logic        status_frame_error
 );
 
+  logic word_clk;
+
   // Register the configuration bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,14 +69,19 @@ module slice_link (
   end
 
   // Capture the output word
-  always_ff @(posedge clk) begin
-    if (out_valid_in) begin
-      out_ping  <= out_ping_in;
-      out_range <= out_range_in;
-      out_elem  <= out_elem_in;
-      out_i     <= out_i_in;
-      out_q     <= out_q_in;
-    end
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (out_valid_in),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    out_ping  <= out_ping_in;
+    out_range <= out_range_in;
+    out_elem  <= out_elem_in;
+    out_i     <= out_i_in;
+    out_q     <= out_q_in;
   end
 
 endmodule

@@ -229,6 +229,7 @@ module sonar_rx (
   slice_link u_link0 (
     .clk                  (sonar_clk),
     .rst_n                (sonar_reset_n),
+    .scan_en              (scan_en),
     .cfg_valid_in         (bus_cfg_valid),
     .cfg_addr_in          (bus_cfg_addr),
     .cfg_data_in          (bus_cfg_data),
@@ -285,6 +286,7 @@ module sonar_rx (
   slice_link u_link1 (
     .clk                  (sonar_clk),
     .rst_n                (sonar_reset_n),
+    .scan_en              (scan_en),
     .cfg_valid_in         (bus_cfg_valid),
     .cfg_addr_in          (bus_cfg_addr),
     .cfg_data_in          (bus_cfg_data),
@@ -341,6 +343,7 @@ module sonar_rx (
   slice_link u_link2 (
     .clk                  (sonar_clk),
     .rst_n                (sonar_reset_n),
+    .scan_en              (scan_en),
     .cfg_valid_in         (bus_cfg_valid),
     .cfg_addr_in          (bus_cfg_addr),
     .cfg_data_in          (bus_cfg_data),
@@ -397,6 +400,7 @@ module sonar_rx (
   slice_link u_link3 (
     .clk                  (sonar_clk),
     .rst_n                (sonar_reset_n),
+    .scan_en              (scan_en),
     .cfg_valid_in         (bus_cfg_valid),
     .cfg_addr_in          (bus_cfg_addr),
     .cfg_data_in          (bus_cfg_data),
@@ -432,6 +436,7 @@ module sonar_rx (
   slice_cfg_bus u_cfg_bus (
     .clk           (sonar_clk),
     .rst_n         (sonar_reset_n),
+    .scan_en       (scan_en),
     .write_valid   (cfg_write_valid),
     .write_addr    (cfg_write_addr),
     .write_data    (cfg_write_data),
@@ -477,6 +482,7 @@ module sonar_rx (
 
   cdc_bridge u_bridge (
     .fabric_clk     (fabric_clk),
+    .scan_en        (scan_en),
     .fabric_rst_n   (fabric_reset_n),
     .fabric_start   (bridge_start),
     .fabric_write   (bridge_write),
@@ -504,6 +510,7 @@ module sonar_rx (
   reg_file u_regs (
     .clk            (sonar_clk),
     .rst_n          (sonar_reset_n),
+    .scan_en        (scan_en),
     .access         (reg_access),
     .write          (reg_write),
     .addr           (reg_addr),
@@ -540,6 +547,7 @@ module sonar_rx (
   gain_ctrl u_gain_ctrl (
     .clk         (sonar_clk),
     .rst_n       (sonar_reset_n),
+    .scan_en     (scan_en),
     .gain_shift  (gain_shift),
     .in_valid    (link_out_valid),
     .in_range    (link_out_range),
@@ -557,6 +565,7 @@ module sonar_rx (
   gain_mult u_gain0 (
     .clk      (sonar_clk),
     .rst_n    (sonar_reset_n),
+    .scan_en  (scan_en),
     .in_valid (lookup_valid[0]),
     .in_entry (lookup_entry[19:0]),
     .in_i     (link_out_i[0]),
@@ -575,6 +584,7 @@ module sonar_rx (
   gain_mult u_gain1 (
     .clk      (sonar_clk),
     .rst_n    (sonar_reset_n),
+    .scan_en  (scan_en),
     .in_valid (lookup_valid[1]),
     .in_entry (lookup_entry[19:0]),
     .in_i     (link_out_i[1]),
@@ -593,6 +603,7 @@ module sonar_rx (
   gain_mult u_gain2 (
     .clk      (sonar_clk),
     .rst_n    (sonar_reset_n),
+    .scan_en  (scan_en),
     .in_valid (lookup_valid[2]),
     .in_entry (lookup_entry[19:0]),
     .in_i     (link_out_i[2]),
@@ -611,6 +622,7 @@ module sonar_rx (
   gain_mult u_gain3 (
     .clk      (sonar_clk),
     .rst_n    (sonar_reset_n),
+    .scan_en  (scan_en),
     .in_valid (lookup_valid[3]),
     .in_entry (lookup_entry[19:0]),
     .in_i     (link_out_i[3]),
@@ -630,6 +642,7 @@ module sonar_rx (
   tile_store_ctrl u_store_ctrl (
     .clk          (sonar_clk),
     .rst_n        (sonar_reset_n),
+    .scan_en      (scan_en),
     .tile_first   (tile_first),
     .tile_count   (tile_count),
     .ping_count   (ping_count),
@@ -659,6 +672,7 @@ module sonar_rx (
   tile_xbar u_xbar (
     .clk       (sonar_clk),
     .rst_n     (sonar_reset_n),
+    .scan_en   (scan_en),
     .in_valid  (store_valid),
     .in_bank   (store_bank),
     .in_addr   (store_addr),
@@ -770,6 +784,7 @@ module sonar_rx (
   corner_turn u_reader (
     .clk        (sonar_clk),
     .rst_n      (sonar_reset_n),
+    .scan_en    (scan_en),
     .full_valid (full_valid),
     .full_set   (full_set),
     .set_tile   (set_tile),
@@ -789,6 +804,7 @@ module sonar_rx (
   video_out u_video (
     .clk         (sonar_clk),
     .rst_n       (sonar_reset_n),
+    .scan_en     (scan_en),
     .read_issue  (read_issue),
     .read_allow  (read_allow),
     .beat_valid  (beat_valid),

@@ -3,6 +3,7 @@
 module tile_store_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Settings
   input  logic [11:0]      tile_first,
@@ -73,6 +74,9 @@ module tile_store_ctrl (
   logic             skip_valid;
   logic [7:0]       skip_ping;
   logic [6:0]       skip_tile;
+  logic             skip_clk;
+  logic             skips_clk;
+  logic             abandons_clk;
 
   // Stage B decisions
   logic [3:0]       same_cur;
@@ -99,6 +103,14 @@ module tile_store_ctrl (
   for (genvar s = 0; s < 4; s++) begin : g_stage_a
     logic signed [12:0] offset;
     logic               early;
+    logic               position_clk;
+    logic               in_tile;
+    logic [7:0]         ping;
+    logic [7:0]         index;
+    logic [6:0]         tile;
+    logic [4:0]         sample;
+    logic [4:0]         elem;
+    logic [31:0]        data;
 
     assign offset = $signed({1'b0, in_range[s]}) - $signed({1'b0, tile_first});
     assign early = offset[12];
@@ -113,17 +125,30 @@ module tile_store_ctrl (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (in_valid[s]) begin
-        a_in_tile[s] <= !early && ({1'b0, offset[11:5]} < tile_count);
-        a_ping[s]    <= (ping_count[0] == in_ping[s]) ? ping_count : ping_count - 8'd1;
-        a_index[s]   <= early ? 8'd0 : {1'b0, offset[11:5]} + 8'd1;
-        a_tile[s]    <= offset[11:5];
-        a_sample[s]  <= offset[4:0];
-        a_elem[s]    <= in_elem[s];
-        a_data[s]    <= {in_q[s], in_i[s]};
-      end
+    clock_gate u_position_gate (
+      .clk       (clk),
+      .enable    (in_valid[s]),
+      .scan_en   (scan_en),
+      .gated_clk (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      in_tile <= !early && ({1'b0, offset[11:5]} < tile_count);
+      ping    <= (ping_count[0] == in_ping[s]) ? ping_count : ping_count - 8'd1;
+      index   <= early ? 8'd0 : {1'b0, offset[11:5]} + 8'd1;
+      tile    <= offset[11:5];
+      sample  <= offset[4:0];
+      elem    <= in_elem[s];
+      data    <= {in_q[s], in_i[s]};
     end
+
+    assign a_in_tile[s] = in_tile;
+    assign a_ping[s]    = ping;
+    assign a_index[s]   = index;
+    assign a_tile[s]    = tile;
+    assign a_sample[s]  = sample;
+    assign a_elem[s]    = elem;
+    assign a_data[s]    = data;
   end
 
   // Compare each output with the slice's tile, the sets and the skipped tile
@@ -171,25 +196,60 @@ module tile_store_ctrl (
 
   // Track each slice's tile and position
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic       pos_clk;
+    logic       cur_clk;
+    logic       pos_seen;
+    logic [7:0] pos_ping_word;
+    logic [7:0] pos_index_word;
+    logic       cur_seen;
+    logic [7:0] cur_ping_word;
+    logic [6:0] cur_tile_word;
+
+    clock_gate u_pos_gate (
+      .clk       (clk),
+      .enable    (take[s]),
+      .scan_en   (scan_en),
+      .gated_clk (pos_clk)
+    );
+
+    always_ff @(posedge pos_clk or negedge rst_n) begin
       if (!rst_n) begin
-        cur_valid[s]   <= 1'b0;
-        cur_ping[s]    <= '0;
-        cur_tile[s]    <= '0;
-        pos_valid[s]   <= 1'b0;
-        pos_ping[s]    <= '0;
-        pos_index[s]   <= '0;
-      end else if (take[s]) begin
-        pos_valid[s] <= 1'b1;
-        pos_ping[s]  <= a_ping[s];
-        pos_index[s] <= a_index[s];
-        if (a_in_tile[s] && !same_cur[s]) begin
-          cur_valid[s]   <= 1'b1;
-          cur_ping[s]    <= a_ping[s];
-          cur_tile[s]    <= a_tile[s];
-        end
+        pos_seen       <= 1'b0;
+        pos_ping_word  <= '0;
+        pos_index_word <= '0;
+      end else begin
+        pos_seen       <= 1'b1;
+        pos_ping_word  <= a_ping[s];
+        pos_index_word <= a_index[s];
       end
     end
+
+    assign pos_valid[s] = pos_seen;
+    assign pos_ping[s]  = pos_ping_word;
+    assign pos_index[s] = pos_index_word;
+
+    clock_gate u_cur_gate (
+      .clk       (clk),
+      .enable    (take[s] && a_in_tile[s] && !same_cur[s]),
+      .scan_en   (scan_en),
+      .gated_clk (cur_clk)
+    );
+
+    always_ff @(posedge cur_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cur_seen      <= 1'b0;
+        cur_ping_word <= '0;
+        cur_tile_word <= '0;
+      end else begin
+        cur_seen      <= 1'b1;
+        cur_ping_word <= a_ping[s];
+        cur_tile_word <= a_tile[s];
+      end
+    end
+
+    assign cur_valid[s] = cur_seen;
+    assign cur_ping[s]  = cur_ping_word;
+    assign cur_tile[s]  = cur_tile_word;
   end
 
   // Issue the bank writes
@@ -238,12 +298,7 @@ module tile_store_ctrl (
     if (!rst_n) begin
       set_state  <= '0;
       delivered  <= '0;
-      set_ping   <= '0;
-      set_tile   <= '0;
       next_set   <= 1'b0;
-      skip_valid <= 1'b0;
-      skip_ping  <= '0;
-      skip_tile  <= '0;
     end else begin
       for (int x = 0; x < 2; x++) begin
         if (full_now[x]) begin
@@ -263,14 +318,55 @@ module tile_store_ctrl (
       if (alloc_any && alloc_free) begin
         set_state[next_set] <= SET_FILLING;
         delivered[next_set] <= '0;
-        set_ping[next_set]  <= alloc_ping;
-        set_tile[next_set]  <= alloc_tile;
         next_set            <= !next_set;
-      end else if (alloc_any) begin
-        skip_valid <= 1'b1;
-        skip_ping  <= alloc_ping;
-        skip_tile  <= alloc_tile;
       end
+    end
+  end
+
+  // Load each set's ping and tile when it is allocated
+  for (genvar x = 0; x < 2; x++) begin : g_set_name
+    logic       name_clk;
+    logic [7:0] ping;
+    logic [6:0] tile;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (alloc_any && alloc_free && (next_set == 1'(x))),
+      .scan_en   (scan_en),
+      .gated_clk (name_clk)
+    );
+
+    always_ff @(posedge name_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ping <= '0;
+        tile <= '0;
+      end else begin
+        ping <= alloc_ping;
+        tile <= alloc_tile;
+      end
+    end
+
+    assign set_ping[x] = ping;
+    assign set_tile[x] = tile;
+  end
+
+  // Note the tile that found no free set
+  clock_gate u_skip_gate (
+    .clk       (clk),
+    .enable    (alloc_any && !alloc_free),
+    .scan_en   (scan_en),
+    .gated_clk (skip_clk)
+  );
+
+  always_ff @(posedge skip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_valid <= 1'b0;
+      skip_ping  <= '0;
+      skip_tile  <= '0;
+    end else begin
+      skip_valid <= 1'b1;
+      skip_ping  <= alloc_ping;
+      skip_tile  <= alloc_tile;
     end
   end
 
@@ -293,26 +389,47 @@ module tile_store_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_skips    <= '0;
-      tile_abandons <= '0;
       skip_event    <= 1'b0;
       abandon_event <= 1'b0;
     end else begin
       skip_event    <= alloc_any && !alloc_free;
       abandon_event <= |abandon_now;
-      if (count_clear) begin
-        tile_skips    <= '0;
-        tile_abandons <= '0;
-      end else begin
-        if (alloc_any && !alloc_free && !(&tile_skips)) begin
-          tile_skips <= tile_skips + 16'd1;
-        end
-        if (17'(tile_abandons) + 17'(abandon_count) > 17'hffff) begin
-          tile_abandons <= 16'hffff;
-        end else begin
-          tile_abandons <= tile_abandons + 16'(abandon_count);
-        end
-      end
+    end
+  end
+
+  clock_gate u_skips_gate (
+    .clk       (clk),
+    .enable    (count_clear || (alloc_any && !alloc_free && !(&tile_skips))),
+    .scan_en   (scan_en),
+    .gated_clk (skips_clk)
+  );
+
+  always_ff @(posedge skips_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_skips <= '0;
+    end else if (count_clear) begin
+      tile_skips <= '0;
+    end else begin
+      tile_skips <= tile_skips + 16'd1;
+    end
+  end
+
+  clock_gate u_abandons_gate (
+    .clk       (clk),
+    .enable    (count_clear || (|abandon_now)),
+    .scan_en   (scan_en),
+    .gated_clk (abandons_clk)
+  );
+
+  always_ff @(posedge abandons_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_abandons <= '0;
+    end else if (count_clear) begin
+      tile_abandons <= '0;
+    end else if (17'(tile_abandons) + 17'(abandon_count) > 17'hffff) begin
+      tile_abandons <= 16'hffff;
+    end else begin
+      tile_abandons <= tile_abandons + 16'(abandon_count);
     end
   end
 

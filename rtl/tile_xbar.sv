@@ -3,6 +3,7 @@
 module tile_xbar (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       in_valid,
   input  logic [3:0][2:0]  in_bank,
@@ -92,16 +93,36 @@ module tile_xbar (
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (pop[s][k]) begin
-          head[s][k] <= has_tail[s][k] ? tail[s][k] : incoming[s];
-        end else if (push[s][k] && !has_head[s][k]) begin
-          head[s][k] <= incoming[s];
-        end
-        if (push[s][k] && ((has_head[s][k] && !pop[s][k]) || (has_tail[s][k] && pop[s][k]))) begin
-          tail[s][k] <= incoming[s];
-        end
+      // Gate the head and tail words
+      logic  head_clk;
+      logic  tail_clk;
+      word_t head_word;
+      word_t tail_word;
+
+      clock_gate u_head_gate (
+        .clk       (clk),
+        .enable    (pop[s][k] || (push[s][k] && !has_head[s][k])),
+        .scan_en   (scan_en),
+        .gated_clk (head_clk)
+      );
+
+      clock_gate u_tail_gate (
+        .clk       (clk),
+        .enable    (push[s][k] && ((has_head[s][k] && !pop[s][k]) || (has_tail[s][k] && pop[s][k]))),
+        .scan_en   (scan_en),
+        .gated_clk (tail_clk)
+      );
+
+      always_ff @(posedge head_clk) begin
+        head_word <= (pop[s][k] && has_tail[s][k]) ? tail[s][k] : incoming[s];
       end
+
+      always_ff @(posedge tail_clk) begin
+        tail_word <= incoming[s];
+      end
+
+      assign head[s][k] = head_word;
+      assign tail[s][k] = tail_word;
     end
   end
 

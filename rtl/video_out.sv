@@ -3,6 +3,7 @@
 module video_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Beats from the reader
   input  logic        read_issue,
@@ -41,6 +42,7 @@ module video_out (
   logic        pop;
   beat_t       incoming;
   beat_t       port_next;
+  logic        beat_clk;
 
   // Count beats in flight
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,31 +79,54 @@ module video_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid[write_ptr] <= incoming;
+  // Write each skid entry through its own gate
+  for (genvar n = 0; n < DEPTH; n++) begin : g_skid
+    logic  entry_clk;
+    beat_t stored;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_ptr == 3'(n))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= incoming;
     end
+
+    assign skid[n] = stored;
   end
 
   // Drive the port registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       video_tvalid <= 1'b0;
-      video_tlast  <= 1'b0;
-      video_tuser  <= '0;
     end else if (load_port) begin
       video_tvalid <= from_skid || beat_valid;
-      if (from_skid || beat_valid) begin
-        video_tlast <= port_next.last;
-        video_tuser <= port_next.user;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_port && (from_skid || beat_valid)) begin
-      video_tdata <= port_next.data;
+  // Load the beat registers only with a beat
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (load_port && (from_skid || beat_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      video_tlast <= 1'b0;
+      video_tuser <= '0;
+    end else begin
+      video_tlast <= port_next.last;
+      video_tuser <= port_next.user;
     end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    video_tdata <= port_next.data;
   end
 
   // Check that a beat meeting an empty skid buffer loads the port register next
