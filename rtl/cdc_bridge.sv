@@ -161,7 +161,7 @@ module cdc_bridge (
   // Hold the request word for the sonar half
   clock_gate u_request_gate (
     .clk       (fabric_clk),
-    .enable    (fabric_start),
+    .enable    ((fabric_start) || !fabric_rst_n),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
@@ -175,7 +175,7 @@ module cdc_bridge (
   // Sample the response once the acknowledge is seen
   clock_gate u_rdata_gate (
     .clk       (fabric_clk),
-    .enable    (request && ack_seen),
+    .enable    ((request && ack_seen) || !fabric_rst_n),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
@@ -207,7 +207,7 @@ module cdc_bridge (
   // Copy the request word
   clock_gate u_word_gate (
     .clk       (sonar_clk),
-    .enable    (request_seen && !acknowledge && !busy),
+    .enable    ((request_seen && !acknowledge && !busy) || !sonar_rst_n),
     .scan_en   (scan_en),
     .gated_clk (word_clk)
   );
@@ -233,7 +233,7 @@ module cdc_bridge (
   // its way may still be sampled.
   clock_gate u_response_gate (
     .clk       (sonar_clk),
-    .enable    (busy && sonar_done),
+    .enable    ((busy && sonar_done) || !sonar_rst_n),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );

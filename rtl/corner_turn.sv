@@ -104,7 +104,7 @@ module corner_turn (
   // Load the set's tile and ping at its start
   clock_gate u_set_gate (
     .clk       (clk),
-    .enable    (start),
+    .enable    ((start) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (set_clk)
   );
@@ -122,7 +122,7 @@ module corner_turn (
   // Step the beam and beat counters
   clock_gate u_walk_gate (
     .clk       (clk),
-    .enable    (start || read_issue),
+    .enable    ((start || read_issue) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (walk_clk)
   );

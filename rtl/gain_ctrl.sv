@@ -62,7 +62,7 @@ module gain_ctrl (
 
     clock_gate u_index_gate (
       .clk       (clk),
-      .enable    (in_valid[s]),
+      .enable    ((in_valid[s]) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (index_clk)
     );
@@ -129,7 +129,7 @@ module gain_ctrl (
 
   clock_gate u_wdata_gate (
     .clk       (clk),
-    .enable    (host_grant),
+    .enable    ((host_grant) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (wdata_clk)
   );

@@ -73,7 +73,7 @@ module gain_mult (
   // Take the operands
   clock_gate u_operand_gate (
     .clk       (clk),
-    .enable    (in_valid),
+    .enable    ((in_valid) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (operand_clk)
   );
@@ -91,7 +91,7 @@ module gain_mult (
   // Gate the working registers while idle
   clock_gate u_working_gate (
     .clk       (clk),
-    .enable    (in_valid || busy),
+    .enable    ((in_valid || busy) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (working_clk)
   );
@@ -117,7 +117,7 @@ module gain_mult (
 
   clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (busy && !in_valid),
+    .enable    ((busy && !in_valid) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (low_clk)
   );

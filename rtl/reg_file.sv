@@ -230,7 +230,7 @@ module reg_file (
   // Capture the read data
   clock_gate u_rdata_gate (
     .clk       (clk),
-    .enable    (idle_access || gain_finish),
+    .enable    ((idle_access || gain_finish) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
@@ -246,7 +246,7 @@ module reg_file (
   // Hold the gain curve request
   clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (idle_access && is_gain),
+    .enable    ((idle_access && is_gain) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
@@ -266,7 +266,7 @@ module reg_file (
   // Hold the second half-word of a split write
   clock_gate u_second_gate (
     .clk       (clk),
-    .enable    (second_load),
+    .enable    ((second_load) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (second_clk)
   );
@@ -284,7 +284,7 @@ module reg_file (
   // Drive the configuration write
   clock_gate u_cfg_gate (
     .clk       (clk),
-    .enable    (cfg_load),
+    .enable    ((cfg_load) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (cfg_clk)
   );
@@ -311,7 +311,7 @@ module reg_file (
   // Store the NCO frequency
   clock_gate u_nco_gate (
     .clk       (clk),
-    .enable    (setting_write && (addr == ADDR_NCO_FREQ)),
+    .enable    ((setting_write && (addr == ADDR_NCO_FREQ)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (nco_clk)
   );
@@ -327,7 +327,7 @@ module reg_file (
   // Store the tile geometry
   clock_gate u_first_gate (
     .clk       (clk),
-    .enable    (setting_write && (addr == ADDR_TILE_FIRST)),
+    .enable    ((setting_write && (addr == ADDR_TILE_FIRST)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (first_clk)
   );
@@ -342,7 +342,7 @@ module reg_file (
 
   clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (setting_write && (addr == ADDR_TILE_COUNT)),
+    .enable    ((setting_write && (addr == ADDR_TILE_COUNT)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
@@ -362,7 +362,7 @@ module reg_file (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (idle_access && write && !commit_pending && is_coef && (coef_index == 6'(k))),
+      .enable    ((idle_access && write && !commit_pending && is_coef && (coef_index == 6'(k))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
@@ -409,7 +409,7 @@ module reg_file (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (count_clear || (frame_error[s] && !(&stored))),
+      .enable    ((count_clear || (frame_error[s] && !(&stored))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (error_clk)
     );

@@ -90,7 +90,7 @@ module slice_cfg_bus (
   // Count the pings
   clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (new_round),
+    .enable    ((new_round) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );

@@ -71,7 +71,7 @@ module slice_link (
   // Capture the output word
   clock_gate u_word_gate (
     .clk       (clk),
-    .enable    (out_valid_in),
+    .enable    ((out_valid_in) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (word_clk)
   );

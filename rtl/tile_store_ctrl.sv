@@ -127,7 +127,7 @@ module tile_store_ctrl (
 
     clock_gate u_position_gate (
       .clk       (clk),
-      .enable    (in_valid[s]),
+      .enable    ((in_valid[s]) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (position_clk)
     );
@@ -207,7 +207,7 @@ module tile_store_ctrl (
 
     clock_gate u_pos_gate (
       .clk       (clk),
-      .enable    (take[s]),
+      .enable    ((take[s]) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (pos_clk)
     );
@@ -230,7 +230,7 @@ module tile_store_ctrl (
 
     clock_gate u_cur_gate (
       .clk       (clk),
-      .enable    (take[s] && a_in_tile[s] && !same_cur[s]),
+      .enable    ((take[s] && a_in_tile[s] && !same_cur[s]) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (cur_clk)
     );
@@ -331,7 +331,7 @@ module tile_store_ctrl (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (alloc_any && alloc_free && (next_set == 1'(x))),
+      .enable    ((alloc_any && alloc_free && (next_set == 1'(x))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (name_clk)
     );
@@ -353,7 +353,7 @@ module tile_store_ctrl (
   // Note the tile that found no free set
   clock_gate u_skip_gate (
     .clk       (clk),
-    .enable    (alloc_any && !alloc_free),
+    .enable    ((alloc_any && !alloc_free) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (skip_clk)
   );
@@ -399,7 +399,7 @@ module tile_store_ctrl (
 
   clock_gate u_skips_gate (
     .clk       (clk),
-    .enable    (count_clear || (alloc_any && !alloc_free && !(&tile_skips))),
+    .enable    ((count_clear || (alloc_any && !alloc_free && !(&tile_skips))) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (skips_clk)
   );
@@ -416,7 +416,7 @@ module tile_store_ctrl (
 
   clock_gate u_abandons_gate (
     .clk       (clk),
-    .enable    (count_clear || (|abandon_now)),
+    .enable    ((count_clear || (|abandon_now)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (abandons_clk)
   );

@@ -101,14 +101,14 @@ module tile_xbar (
 
       clock_gate u_head_gate (
         .clk       (clk),
-        .enable    (pop[s][k] || (push[s][k] && !has_head[s][k])),
+        .enable    ((pop[s][k] || (push[s][k] && !has_head[s][k])) || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (head_clk)
       );
 
       clock_gate u_tail_gate (
         .clk       (clk),
-        .enable    (push[s][k] && ((has_head[s][k] && !pop[s][k]) || (has_tail[s][k] && pop[s][k]))),
+        .enable    ((push[s][k] && ((has_head[s][k] && !pop[s][k]) || (has_tail[s][k] && pop[s][k]))) || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (tail_clk)
       );

@@ -86,7 +86,7 @@ module video_out (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && (write_ptr == 3'(n))),
+      .enable    ((push && (write_ptr == 3'(n))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -110,7 +110,7 @@ module video_out (
   // Load the beat registers only with a beat
   clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (load_port && (from_skid || beat_valid)),
+    .enable    ((load_port && (from_skid || beat_valid)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
