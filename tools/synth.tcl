@@ -17,9 +17,9 @@ foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set box_options {}
 foreach box $blackboxes {
     lappend box_options -blackbox $box
-    set view build/$box/views/${box}_slow.lib
+    set view build/$box/final/${box}_slow.lib
     if {[file exists $view]} {
-        puts "synth: timing $box by its placed view $view"
+        puts "synth: timing $box by its routed view $view"
         read_liberty $view
     } else {
         puts "synth: $box is a black box without timing"
