@@ -61,8 +61,10 @@ The slices stand in a row on the south edge in slice order, all R0, with plain c
 mirrored (MX) so that its pins face north, and the north row is R0 with its pins facing south,
 so that both rows face the logic channel between them. Banks 0, 1, 4 and 5 form the south row
 and banks 2, 3, 6 and 7 the north row, set A in the west half and set B in the east half. The
-gain SRAM is placed at the west end of the channel, 150 um in from the core edge to leave room
-for the AHB-Lite slave and the west pins. The pass-through stages ``u_pt_stage1`` and
+gain SRAM is placed at the west end of the channel, about 115 um in from the core edge to leave
+room for the AHB-Lite slave and the west pins. Its east end stands midway between two TopMetal1
+straps, because the channel's wires crowd north of the SRAM and peak at its east end, where a
+strap's via stacks would take tracks from them. The pass-through stages ``u_pt_stage1`` and
 ``u_pt_stage2`` are held by regions 60 um wide at one third and two thirds of the die width.
 
 Two rows of four banks were chosen over three rows because the slice row already sets the die
@@ -87,7 +89,9 @@ position:
 * ``sonar_rst_n`` comes from the top's one synchronizer at the west end, up to 2.7 mm from
   slice 3. With repeaters that takes about 2.5 ns, which still fits the same 3.5 ns budget.
 * Each element pin of the top lies 11.3 um straight below its slice pin, so the top adds only
-  a port buffer to the 3.5 ns element budget of the specification.
+  a port buffer to the 3.5 ns element budget of the specification. No row lies between the die
+  edge and the slices, so that buffer stands in the channel above the slice row, and the element
+  wire crosses the slice twice on TopMetal1.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
@@ -124,9 +128,11 @@ uncertainty is that of the specification (setup 0.2308 ns in func and 1.2 ns in 
 at most 1.2 ns of its share, and its worst port path kept 2.8 ns (outputs), 3.1 ns (element
 inputs) and 3.5 ns (configuration inputs) of slack.
 
-The views are written by ``make views-channel_slice`` from the placed slice, one corner in each
+The views are written by ``make finish-channel_slice`` from the routed slice, one corner in each
 session, from a copy of the functional constraints without the ``set_driving_cell`` lines,
-because a driver in the constraints would be counted into every arc of the model.
+because a driver in the constraints would be counted into every arc of the model. The top's
+synthesis, placement and timing read these routed views (``build/channel_slice/final``), as
+sign-off does. ``make views-channel_slice`` still writes the earlier views from the placed slice.
 
 Pins
 ----
@@ -214,3 +220,13 @@ at the top. The clock tree stage will build the advance as follows:
 
 The slice's timing views are written after its tree, so that the top sees the advance and the
 slice's insertion delay.
+
+The top's tree is built by the same stage. The tree builder balances each slice's clock pin by
+the clock tree path of the slice's routed timing view, so that the slice's registers and the top
+registers that face it (``u_link0`` to ``u_link3``) see the clock together. The tree builder
+balances on estimated wires, and the extracted tree runs later than the TopMetal1 branch that feeds
+each slice, so the routed repair measures each slice against its facing registers and puts delay
+cells in front of the slice's branch. It adds a cell only while that leaves the slice's registers
+at most 0.15 ns after the facing registers at either corner, half the 0.3 ns that the budgets
+leave for skew between the levels. The top's SRAM clock pins aim 0.7 ns ahead of the registers
+that capture their read data, because bank 0 sends its read data round the gain SRAM.

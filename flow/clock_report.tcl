@@ -1,12 +1,18 @@
 # Clock tree reports
 
-# Find the history SRAMs
-proc history_srams {} {
+# Find the SRAMs
+proc memory_instances {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} { lappend found $inst }
+        if {[[$inst getMaster] getName] in $::memories} { lappend found $inst }
     }
     return $found
+}
+
+# Tell a hardened partition from an SRAM, since both are blocks
+proc is_partition {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] && [$master getName] ni $::memories}
 }
 
 # Read the rising arrival at a pin, midway between early and late
@@ -37,28 +43,22 @@ proc json_worst {text} {
 
 # List the clock pins of the registers that an SRAM's read data goes into
 proc capture_clock_pins {sram} {
+    set name [$sram getName]
     set pins {}
-    foreach iterm [$sram getITerms] {
-        if {![string match "A_DOUT*" [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            set clock [[$load getInst] findITerm CLK]
-            if {$clock ne "NULL" && [$load getIoType] eq "INPUT"} {
-                lappend pins [get_pins [[$load getInst] getName]/CLK]
-            }
-        }
+    foreach cell [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -only_cells -flat] {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $pin]} { lappend pins $pin }
     }
     return $pins
 }
 
 # Report the SRAM clock advance and the hold slack at the SRAM inputs
-proc report_memory_timing {history scenes} {
+proc report_memory_timing {srams scenes} {
     puts "SRAM clock advance (ns): arrival at the SRAM clock pin against the mean of the registers"
     puts [format "%-20s %-6s %9s %9s %9s %9s %9s" memory corner sram registers captures advance capture_gap]
     foreach scene $scenes {
         set mean [mean_clock_arrival sonar_clk $scene]
-        foreach sram $history {
+        foreach sram $srams {
             set name [$sram getName]
             set arrival [rise_arrival [get_pins $name/A_CLK] $scene]
             set captures [lmap pin [capture_clock_pins $sram] { rise_arrival $pin $scene }]
@@ -70,7 +70,7 @@ proc report_memory_timing {history scenes} {
     puts ""
     puts "Worst hold slack at the SRAM inputs (ns)"
     puts [format "%-20s %-8s %9s %9s" memory pins {*}$scenes]
-    foreach sram $history {
+    foreach sram $srams {
         set name [$sram getName]
         foreach {group pattern} {data A_DIN* mask A_BM* address A_ADDR* control {A_MEN A_WEN A_REN}} {
             set pins [get_pins [lmap bus $pattern { string cat $name/ $bus }]]
@@ -101,7 +101,7 @@ proc report_port_registers {scenes} {
     puts [format "%-6s %9s %9s %9s %9s %6s" corner mean earliest latest worst_gap count]
     foreach scene $scenes {
         set mean [mean_clock_arrival sonar_clk $scene]
-        set arrivals [lmap pin $clock_pins { rise_arrival $pin $scene }]
+        set arrivals [lsearch -all -inline -not [lmap pin $clock_pins { rise_arrival $pin $scene }] {}]
         set earliest [tcl::mathfunc::min {*}$arrivals]
         set latest [tcl::mathfunc::max {*}$arrivals]
         puts [format "%-6s %9.3f %9.3f %9.3f %9.3f %6d" $scene $mean $earliest $latest \
@@ -109,19 +109,81 @@ proc report_port_registers {scenes} {
     }
 }
 
+# Read the clock tree path of a hardened block's timing view at a clock slew, in ns
+proc view_insertion {master scene slew} {
+    set file [open build/$master/final/${master}_$scene.lib]
+    set text [read $file]
+    close $file
+    set at [string first "timing_type : max_clock_tree_path" $text]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+    regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> slews
+    set slews [split [string map {" " ""} $slews] ,]
+    set values [split [string map {" " ""} $values] ,]
+
+    # Interpolate along the slew index, holding the ends
+    if {$slew <= [lindex $slews 0]} { return [lindex $values 0] }
+    foreach low [lrange $slews 0 end-1] high [lrange $slews 1 end] low_value [lrange $values 0 end-1] high_value [lrange $values 1 end] {
+        if {$slew <= $high} {
+            return [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
+        }
+    }
+    return [lindex $values end]
+}
+
+# List the clock pins of the registers that face a hardened block
+proc facing_clock_pins {inst} {
+    set name [$inst getName]
+    set inputs [get_pins -quiet $name/* -filter "direction == input"]
+    set outputs [get_pins -quiet $name/* -filter "direction == output"]
+    set facing {}
+    foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat]] {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $pin]} { dict set facing [get_full_name $pin] $pin }
+    }
+    dict values $facing
+}
+
+# Measure a hardened block's clock at one corner against the registers that face it
+# A block's registers see the clock at its pin plus the clock tree path of its timing view.
+# The result is the pin's arrival, the view's insertion, the mean of the facing registers and their count.
+proc partition_clock {inst facing scene} {
+    set clock [get_pins [$inst getName]/sonar_clk]
+    set arrival [rise_arrival $clock $scene]
+    set insertion [view_insertion [[$inst getMaster] getName] $scene [get_property $clock slew_max_rise]]
+    set arrivals [lsearch -all -inline -not [lmap pin $facing { rise_arrival $pin $scene }] {}]
+    list $arrival $insertion [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}] [llength $arrivals]
+}
+
+# Report each hardened block's clock against the registers that face it
+proc report_block_clocks {scenes} {
+    puts "Hardened block clocks (ns): registers behind the clock pin against the registers that face the block"
+    puts [format "%-10s %-6s %9s %9s %9s %9s %9s %6s" block corner pin insertion registers facing gap count]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_partition $inst]} continue
+        set facing [facing_clock_pins $inst]
+        foreach scene $scenes {
+            lassign [partition_clock $inst $facing $scene] arrival insertion mean count
+            puts [format "%-10s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %6d" [$inst getName] $scene $arrival $insertion \
+                [expr {$arrival + $insertion}] $mean [expr {$arrival + $insertion - $mean}] $count]
+        }
+    }
+}
+
 # Write the slack, path, clock and SRAM reports of a stage
-proc write_stage_reports {stage history} {
+proc write_stage_reports {stage srams} {
     global build timing_corners
     file mkdir $build/reports
     report_design_area
     report_clock_latency -digits 3 > $build/reports/${stage}_latency.rpt
     report_clock_skew -digits 3 >> $build/reports/${stage}_latency.rpt
-    with_output_to_variable memory_report [list report_memory_timing $history $timing_corners]
+    with_output_to_variable memory_report [list report_memory_timing $srams $timing_corners]
     with_output_to_variable port_report [list report_port_registers $timing_corners]
+    with_output_to_variable block_report [list report_block_clocks $timing_corners]
     set summary [open $build/reports/${stage}_clocks.rpt w]
-    puts $summary "$memory_report\n$port_report"
+    puts $summary "$memory_report\n$port_report\n$block_report"
     close $summary
-    puts "$memory_report\n$port_report"
+    puts "$memory_report\n$port_report\n$block_report"
     foreach scene $timing_corners {
         report_checks -path_delay max -scenes $scene -group_path_count 5 -digits 3 > $build/reports/${stage}_paths_$scene.rpt
         report_checks -path_delay min -scenes $scene -group_path_count 5 -digits 3 > $build/reports/${stage}_hold_$scene.rpt

@@ -14,23 +14,24 @@ set_routing_layers -signal $min_layer-$max_layer
 
 # Take the SRAM clock pins off the clock net
 # The tree builder would otherwise balance them with the registers, and they must run early.
-set history [history_srams]
+set srams [memory_instances]
 set clock_net [[$block findBTerm sonar_clk] getNet]
-foreach sram $history {
+foreach sram $srams {
     [$sram findITerm A_CLK] disconnect
 }
 
-# Build the register tree
+# Build the register trees
+# Hardened blocks stay on the clock net, and the builder allows for the clock tree path of their timing views.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 report_clock_latency -digits 3
 
-# List the ungated nets of the tree with their arrival, driver place and load count
+# List the ungated nets of the tree with their arrival and driver place
 # Inverting stages are followed, and only nets of the clock's own sense are kept.
 proc tree_taps {root scene} {
-    set taps [list [list $root 0.0 {} [llength [$root getITerms]]]]
+    set taps [list [list $root 0.0 {}]]
     set queue [list [list $root 0]]
     while {[llength $queue]} {
         set queue [lassign $queue entry]
@@ -48,18 +49,19 @@ proc tree_taps {root scene} {
             if {$parity} continue
             set arrival [rise_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] $scene]
             if {$arrival eq ""} continue
-            lappend taps [list $next $arrival [$inst getLocation] [expr {[llength [$next getITerms]] - 1}]]
+            lappend taps [list $next $arrival [$inst getLocation]]
         }
     }
     return $taps
 }
 
 # Rank the taps by how near their arrival plus the branch's own delay comes to the aim
+# A tap that already drives eight loads is passed over, since Liberty's fanout limit binds the tree.
 proc rank_taps {taps aim branch_delay pin_x pin_y} {
     set ranked {}
     foreach tap $taps {
-        lassign $tap net arrival location loads
-        if {$loads >= 8} continue
+        lassign $tap net arrival location
+        if {[llength [$net getITerms]] > 8} continue
         set distance 0.0
         if {[llength $location]} {
             lassign $location x y
@@ -70,31 +72,49 @@ proc rank_taps {taps aim branch_delay pin_x pin_y} {
     lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }
 }
 
+# Find a place off the SRAM edge that holds a pin, in microns
+# A cell that stands west or south of the edge is moved out by its own width too.
+proc beside_pin {sram pin distance width} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$sram getBBox]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set step [expr {$distance * $dbu}]
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    switch [lindex [lsort -stride 2 -index 0 -real $gaps] 1] {
+        west { set x [expr {$x - $step - $width * $dbu}] }
+        east { set x [expr {$x + $step}] }
+        south { set y [expr {$y - $step - $width * $dbu}] }
+        north { set y [expr {$y + $step}] }
+    }
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
 # Give each SRAM clock pin its own buffer beside the pin, fed from an earlier tap of the tree
 # The buffer stands clear of the halo on the pin's side, and the legalizer settles it. The best of
 # the few nearest taps is kept by its measured arrival, since the wire to a far tap is not foreseen.
+# The aim is taken from the registers that capture the SRAM's read data, or from all registers where none is found.
 set mean_arrival [mean_clock_arrival sonar_clk slow]
-set aim [expr {$mean_arrival - $sram_clock_advance}]
-puts [format "cts: mean register arrival %.3f ns, SRAM clock aim %.3f ns" $mean_arrival $aim]
+puts [format "cts: mean register arrival %.3f ns" $mean_arrival]
 set taps [tree_taps $clock_net slow]
 puts "cts: [llength $taps] taps on the tree"
-foreach sram $history {
+foreach sram $srams {
     set name [$sram getName]
+    set captures [lsearch -all -inline -not [lmap pin [capture_clock_pins $sram] { rise_arrival $pin slow }] {}]
+    set capture_mean [expr {[llength $captures] ? [tcl::mathop::+ {*}$captures] / [llength $captures] : $mean_arrival}]
+    set aim [expr {$capture_mean - $sram_clock_advance}]
     set pin [$sram findITerm A_CLK]
     set pin_box [$pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set box [$sram getBBox]
-    set margin [expr {round(($halo + 2.0) * $dbu)}]
-    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-    set buffer_x [expr {($side > 0 ? [$box xMax] + $margin : [$box xMin] - $margin - 5 * $dbu) / double($dbu)}]
-    set buffer_y [expr {$pin_y / double($dbu)}]
 
     set candidates [lrange [rank_taps $taps $aim 0.15 $pin_x $pin_y] 0 7]
     $pin connect [lindex $candidates 0]
     set label [string map {. _} $name]_clock
     set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A_CLK] \
-        -location [list $buffer_x $buffer_y] -buffer_name $label -net_name $label]]
+        -location [beside_pin $sram $pin [expr {$halo + 2.0}] 5.0] -buffer_name $label -net_name $label]]
     set input [[$block findInst $buffer] findITerm A]
 
     # Measure each candidate and keep the nearest to the aim
@@ -109,8 +129,8 @@ foreach sram $history {
     lassign $best tap arrival
     $input disconnect
     $input connect $tap
-    puts [format "cts: %s clock on %s, arrival %.3f ns, %.3f ns ahead of the registers" \
-        $name [$tap getName] $arrival [expr {$mean_arrival - $arrival}]]
+    puts [format "cts: %s clock on %s, arrival %.3f ns, %.3f ns ahead of its capture registers" \
+        $name [$tap getName] $arrival [expr {$capture_mean - $arrival}]]
     set_dont_touch $buffer
 }
 detailed_placement
@@ -118,11 +138,15 @@ detailed_placement
 # Buffer each port that meets logic directly
 # Sign-off wants a cell between every switching port and the logic, and repair keeps no buffer that it did not add.
 # An output gets its buffer in front of the port alone, since its net may also feed the logic inside.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
 set port_buffers 0
 foreach port [$block getBTerms] {
     set name [$port getName]
     set net [$port getNet]
-    if {$name eq "sonar_clk" || $net eq "NULL"} continue
+    if {$name in $clock_ports || $net eq "NULL"} continue
     set direction [$port getIoType]
     set logic 0
     foreach iterm [$net getITerms] {
@@ -154,9 +178,8 @@ detailed_placement
 # The cells stand beside their pins and are kept from later repair, which would take them out as idle buffers.
 # Pins that a tie cell holds have no timing path and get none.
 set delay_cells 0
-foreach sram $history {
+foreach sram $srams {
     set name [$sram getName]
-    set box [$sram getBBox]
     foreach iterm [$sram getITerms] {
         set pin_name [[$iterm getMTerm] getName]
         if {![regexp {^A_(DIN|BM)\[} $pin_name]} continue
@@ -168,15 +191,9 @@ foreach sram $history {
             }
         }
         if {$constant} continue
-        set pin_box [$iterm getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set side [expr {$pin_x > ([$box xMax] + [$box xMin]) / 2 ? 1 : -1}]
-        set x [expr {($pin_x + $side * ($halo + 4.0) * $dbu) / double($dbu)}]
-        set y [expr {$pin_y / double($dbu)}]
         set label [string map {. _} $name]_delay
         set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "$name/$pin_name"] \
-            -location [list $x $y] -buffer_name $label -net_name $label]
+            -location [beside_pin $sram $iterm [expr {$halo + 4.0}] 0.0] -buffer_name $label -net_name $label]
         set_dont_touch [get_full_name $cell]
         incr delay_cells
     }
@@ -191,6 +208,37 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+
+# Put an antenna cell beside each input of a hardened block and each gate that one drives
+# The block's abstract carries no antenna areas, so the router cannot see the gates behind its pins.
+set antenna [[ord::get_db] findMaster sg13g2_antennanp]
+set antenna_cells 0
+foreach inst [$block getInsts] {
+    if {![is_partition $inst]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$pin getIoType] eq "INPUT"} {
+            set gates [list $pin]
+        } else {
+            set gates [lmap load [$net getITerms] {
+                if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
+                set load
+            }]
+        }
+        foreach gate $gates {
+            set cell [odb::dbInst_create $block $antenna antenna_$antenna_cells]
+            [$cell findITerm A] connect $net
+            set box [$gate getBBox]
+            $cell setLocation [$box xMin] [$box yMin]
+            $cell setPlacementStatus PLACED
+            incr antenna_cells
+        }
+    }
+}
+puts "cts: $antenna_cells antenna cells beside hardened blocks"
+global_connect
+detailed_placement
 check_placement
 
 write_db $build/5_cts.odb
@@ -199,4 +247,4 @@ puts "cts: written $build/5_cts.odb"
 
 # Report timing after the tree
 estimate_parasitics -placement
-write_stage_reports cts $history
+write_stage_reports cts $srams

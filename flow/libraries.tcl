@@ -21,7 +21,7 @@ foreach memory $memories {
     read_lef $kit/sg13g2_sram/lef/$memory.lef
 }
 if {$level eq "sonar_rx"} {
-    read_lef build/channel_slice/views/channel_slice.lef
+    read_lef build/channel_slice/final/channel_slice.lef
 }
 
 # Read the timing views of one corner, or of each corner that CORNERS names
@@ -36,6 +36,6 @@ foreach view_corner $timing_corners {
         read_liberty {*}$scene $kit/sg13g2_sram/lib/${memory}_$memory_corner($view_corner).lib
     }
     if {$level eq "sonar_rx"} {
-        read_liberty {*}$scene build/channel_slice/views/channel_slice_$view_corner.lib
+        read_liberty {*}$scene build/channel_slice/final/channel_slice_$view_corner.lib
     }
 }

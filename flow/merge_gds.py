@@ -5,9 +5,14 @@ import sys
 
 import klayout.db as db
 
+# The arguments after the GDS name each hardened block's LEF and GDS in pairs
+# The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
 top, def_file, gds_file = sys.argv[1:4]
+blocks = [os.path.abspath(path) for path in sys.argv[4:]]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+sram = os.path.join(kit, "libs.ref", "sg13g2_sram")
+memories = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 
 # Read the DEF with the layout views and the kit's stream layer map
 # The technology and cell LEFs are the platform's, as in the layout flow.
@@ -15,16 +20,14 @@ config = db.LEFDEFReaderConfiguration()
 config.lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-    os.path.join(kit, "libs.ref", "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
-]
+] + [os.path.join(sram, "lef", f"{memory}.lef") for memory in memories] + blocks[0::2]
 config.map_file = os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map")
 config.read_lef_with_def = False
 
-# Take each cell's layout from the kit's GDS rather than from its LEF
+# Take each cell's layout from the kit's GDS or the block's own rather than from its LEF
 config.macro_layout_files = [
     os.path.join(kit, "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
-    os.path.join(kit, "libs.ref", "sg13g2_sram", "gds", "RM_IHPSG13_1P_512x64_c2_bm_bist.gds"),
-]
+] + [os.path.join(sram, "gds", f"{memory}.gds") for memory in memories] + blocks[1::2]
 config.macro_resolution_mode = 2
 options = db.LoadLayoutOptions()
 options.lefdef_config = config

@@ -34,6 +34,17 @@ check_placement
 # Route in detail
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -droute_end_iter $route_iterations -verbose 1
+
+# Repair the antennas that the detailed routes still break, then route their nets again
+if {[check_antennas]} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -droute_end_iter $route_iterations -verbose 1
+}
 check_antennas -report_file $build/reports/route_antennas.rpt
 
 # Refuse a route with violations left
@@ -51,4 +62,4 @@ puts "route: written $build/6_route.odb"
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/6_route.spef
 read_spef $build/6_route.spef
-write_stage_reports route [history_srams]
+write_stage_reports route [memory_instances]

@@ -81,6 +81,16 @@ run on any level yet.
      - 0
      - 0
      - 762,716
+   * - `top back end <top_back_end.rst>`_
+     - uncommitted
+     - ``sonar_rx``
+     - ECO, sign-off timing
+     - +0.01
+     - 0
+     - +0.13 (fast)
+     - 0
+     - 0
+     - 749,717
    * - `slice sign-off <slice_signoff.rst>`_
      - 8cbae53
      - ``channel_slice``

@@ -11,7 +11,7 @@ foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
     read_lef $kit/sg13g2_sram/lef/$memory.lef
 }
 if {$level eq "sonar_rx"} {
-    read_lef build/channel_slice/views/channel_slice.lef
+    read_lef build/channel_slice/final/channel_slice.lef
 }
 read_def $::env(DEF)
 

@@ -22,9 +22,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "channel_slice"
-lef = "build/channel_slice/views/channel_slice.lef"
+lef = "build/channel_slice/final/channel_slice.lef"
 gds = "build/channel_slice/final/channel_slice.gds"
-lib = { slow = "build/channel_slice/views/channel_slice_slow.lib", typical = "build/channel_slice/views/channel_slice_typ.lib", fast = "build/channel_slice/views/channel_slice_fast.lib" }
+lib = { slow = "build/channel_slice/final/channel_slice_slow.lib", typical = "build/channel_slice/final/channel_slice_typ.lib", fast = "build/channel_slice/final/channel_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -35,3 +35,4 @@ set route_iterations 64
 # ECO
 # Routed setup repair aims past zero, since sign-off extracts its own wires.
 set eco_setup_margin 0.1
+set eco_design_margin 0

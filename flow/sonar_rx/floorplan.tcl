@@ -82,12 +82,18 @@ foreach column $columns bank {2 3 6 7} {
 }
 
 # Put the gain SRAM at the west end of the logic channel, clear of the west pins
+# Its east end stands midway between two TopMetal1 straps. The channel's wires crowd north of the SRAM and peak at its
+# east end, where a strap's via stacks would cut the tracks that they need.
 set channel_low [expr {$south_y + $bank_depth + $halo}]
 set channel_high [expr {$north_y - $halo}]
-set gain_x [snap [expr {$core_x + 150.0}] $site_width]
+set strap_spacing [expr {$strap_pitch / 2}]
+set gain_east [expr {$core_x + 150.0 + $gain_length}]
+set strap_x [expr {$core_x + $strap_offset + round(($gain_east - $core_x - $strap_offset) / $strap_spacing) * $strap_spacing}]
+set gain_x [expr {floor(($strap_x - $strap_spacing / 2 - $gain_length) / $site_width) * $site_width}]
 set gain_y [expr {$channel_low + [snap [expr {$halo}] $row_height]}]
 place_macro -macro_name [$gain getName] -location [list $gain_x $gain_y] -orientation MX -exact
-puts [format "floorplan: logic channel %.1f um high, middle bank gap %.1f um" [expr {$channel_high - $channel_low}] $middle_gap]
+puts [format "floorplan: logic channel %.1f um high, middle bank gap %.1f um, gain SRAM %.1f um from the core edge" \
+    [expr {$channel_high - $channel_low}] $middle_gap [expr {$gain_x - $core_x}]]
 
 # Fix the macros and keep cells off them and their halos
 foreach inst [concat $slices $banks [list $gain]] {

@@ -1,10 +1,9 @@
 # Sonar receive top grid
 
 # Rails, TopMetal1 straps and TopMetal2 straps, with the supply pins on TopMetal2
-# The TopMetal1 straps stand wide apart, so that the slice ports can cross the south bank row between them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 98.4 -offset 16.4
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -7,6 +7,11 @@ set halo 10.0
 set slice_channel 20.0
 set bank_gap 20.0
 
+# Power grid
+# The TopMetal1 straps of each supply stand wide apart, so that the slice ports can cross the south bank row between them.
+set strap_pitch 98.4
+set strap_offset 16.4
+
 # Routing
 # TopMetal2 carries power only.
 set min_layer Metal2
@@ -15,9 +20,30 @@ set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 
 # Global route
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 keeps back less than in the slice, since the pass-through bus takes every second track of it across the
+# channel with long straight wires that need no room for detailed routing.
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Scan
 set chain_count 3
 set chain_base 16
 set fabric_chain 19
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# The bank under the gain SRAM sends its read data round that SRAM, so the top's SRAMs run earlier than the slice's.
+set sram_clock_advance 0.7
+set hold_margin 0.1
+
+# Detailed routing
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+
+# ECO
+# Routed repair aims past zero, since sign-off extracts its own wires and scales their capacitance by 1.12 at the
+# slow corner, which the top's long wires feel most.
+set eco_setup_margin 0.25
+set eco_design_margin 15
