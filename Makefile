@@ -300,6 +300,54 @@ gate-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl tests/cases/gat
 		grep '^gate:' $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: the check did not run"; exit 1; fi
 
+# Flat timing of both levels, one session for each mode and corner
+FLAT := $(BUILD)/flat_timing
+FLAT_RUNS := func_slow func_fast scan_slow scan_fast
+SIGNOFF_OUT ?= $(BUILD)/signoff
+flat_runs = status=0; for run in $(FLAT_RUNS); do \
+		$(2) OUT=$(1) MODE=$${run%_*} CORNER=$${run\#*_} $(PNR) $(1)/$$run.log scripts/flat_timing.tcl > /dev/null; result=$$?; \
+		grep -E '^flat_timing: (FAIL|OPEN|note|cannot|func |scan )' $(1)/$$run.log; \
+		[ $$result -le $$status ] || status=$$result; \
+	done; exit $$status
+
+.PHONY: flat-timing flat-timing-signoff flat-timing-bad
+flat-timing: $(SLICE)/final/channel_slice.v $(SLICE)/final/channel_slice.spef $(TOP_FINAL) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	@$(call flat_runs,$(FLAT),)
+
+# The same on both levels' sign-off runs, with parasitics extracted at each corner
+flat-timing-signoff: scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)/signoff
+	@$(call flat_runs,$(FLAT)/signoff,TOP_NETLIST=$(SIGNOFF_OUT)/sonar_rx/layout/final.v \
+		TOP_SPEF='$(SIGNOFF_OUT)/sonar_rx/parasitics/{corner}.spef' SLICE_NETLIST=$(SIGNOFF_OUT)/channel_slice/layout/final.v \
+		SLICE_SPEF='$(SIGNOFF_OUT)/channel_slice/parasitics/{corner}.spef')
+
+# Flat timing must refuse the fast corner at half the clock period
+flat-timing-bad: $(SLICE)/final/channel_slice.v $(SLICE)/final/channel_slice.spef $(TOP_FINAL) scripts/flat_timing.tcl \
+		tests/cases/flat_timing_half_period.tcl
+	@mkdir -p $(FLAT)/bad
+	@CASE=tests/cases/flat_timing_half_period.tcl OUT=$(FLAT)/bad MODE=func CORNER=fast \
+		$(PNR) $(FLAT)/bad/func_fast.log scripts/flat_timing.tcl > /dev/null; status=$$?; \
+	grep -E '^flat_timing: (FAIL|cannot|func )' $(FLAT)/bad/func_fast.log; \
+	if [ $$status -eq 1 ] && grep -q '^flat_timing: FAIL flat_timing.func.fast.setup' $(FLAT)/bad/func_fast.log; then \
+		echo "flat-timing-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "flat-timing-bad: the broken case passed"; exit 1; \
+	else echo "flat-timing-bad: the check did not run or failed elsewhere"; exit 1; fi
+
+# DC current density from the current files of a sign-off run
+.PHONY: $(foreach level,$(LEVELS),current-density-$(level)) current-density-bad
+current-density-channel_slice:
+	python3 scripts/current_density.py $(SIGNOFF_OUT)/channel_slice
+current-density-sonar_rx:
+	python3 scripts/current_density.py $(SIGNOFF_OUT)/sonar_rx --macro-lef $(SLICE)/final/channel_slice.lef
+
+# The current density check must refuse a segment at ten times its limit
+current-density-bad:
+	@python3 scripts/current_density.py $(SIGNOFF_OUT)/channel_slice --current tests/cases/current_density_over.csv; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "current-density-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "current-density-bad: the broken case passed"; exit 1; \
+	else echo "current-density-bad: the check did not run"; exit 1; fi
+
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
 .PHONY: $(foreach level,$(LEVELS),function-$(level)) lanes ci
 $(foreach level,$(LEVELS),function-$(level)): function-%:
