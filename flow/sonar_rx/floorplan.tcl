@@ -45,6 +45,21 @@ set blocked [expr {$core_width * ($slice_height + $halo) \
     + 4 * ($bank_length + 2 * $halo) * ($bank_depth + $halo) \
     + ($gain_length + 2 * $halo) * ($gain_depth + 2 * $halo)}]
 set core_height [snap [expr {($cell_area / $utilization + $blocked) / $core_width}] $row_height]
+
+# Keep the logic channel tall enough for the pass-through and west pins on the west edge
+# Clock gating shrank the top's logic until the channel that its area gives could no longer hold the 284 pins stacked
+# there, so the pin stack sets a floor on the core height.
+set west_pins 0
+foreach term [$block getBTerms] {
+    if {![regexp {^(elem|video_|pt_out_)} [$term getName]]} { incr west_pins }
+}
+set pin_stack [expr {$west_pins * 0.84 + 16.0}]
+set slice_band [snap [expr {$slice_height + 2 * $halo}] $row_height]
+set pin_height [snap [expr {$pin_stack + 2 * ($bank_depth + $halo) + $slice_band + $row_height}] $row_height]
+if {$pin_height > $core_height} {
+    puts [format "floorplan: the west pins set the core height, %.1f um against %.1f um from the area" $pin_height $core_height]
+    set core_height $pin_height
+}
 set core_x [snap $core_margin $site_width]
 set core_y [snap $core_margin $row_height]
 set die_width [expr {$core_width + 2 * $core_x}]

@@ -20,7 +20,7 @@ place_pin_row $video $pin_layer_vertical north [snap [expr {$die_width / 2 - [ll
 set pass_pitch 0.84
 set pass_in [concat pt_in_valid [bits pt_in_side 16] [bits pt_in_data 128]]
 set pass_out [concat pt_out_valid [bits pt_out_side 16] [bits pt_out_data 128]]
-set pass_low [snap [expr {$channel_high - 20.0 - [llength $pass_in] * $pass_pitch}] 0.42]
+set pass_low [snap [expr {$channel_high - 10.0 - [llength $pass_in] * $pass_pitch}] 0.42]
 place_pin_row $pass_in $pin_layer_horizontal west $pass_low $pass_pitch
 place_pin_row $pass_out $pin_layer_horizontal east $pass_low $pass_pitch
 
@@ -30,7 +30,7 @@ set west [concat sonar_clk fabric_clk sonar_rst_n ahb_hresetn \
     [bits ahb_hprot 4] [bits ahb_hwdata 32] ahb_hready ahb_hreadyout [bits ahb_hrdata 32] ahb_hresp fabric_irq \
     scan_en scan_mode [bits scan_in 20] [bits scan_out 20]]
 set west_pitch 0.84
-set west_high [expr {$pass_low - 10.0}]
+set west_high [expr {$pass_low - 6.0}]
 set west_low [snap [expr {$west_high - [llength $west] * $west_pitch}] 0.42]
 if {$west_low < $channel_low} {
     error [format "pins: the west pins need %.0f um below the pass-through, the channel leaves %.0f um" \
