@@ -360,5 +360,21 @@ lanes:
 # Everything that CI runs on a landing
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad lanes
+		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
+		finish-sonar_rx gate-sonar_rx lanes
 	@echo "ci: every check passed or is listed in signoff/pending"
+
+# Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end
+.PHONY: signoff
+signoff: finish-channel_slice finish-sonar_rx
+	@failed=""; \
+	for level in channel_slice sonar_rx; do \
+		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
+			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff \
+			current-density-channel_slice current-density-sonar_rx; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
