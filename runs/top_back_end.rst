@@ -225,3 +225,42 @@ ns, hold +0.311 / +0.101 ns), but it was not signed off again.
 
 The run used the RTL of 78eb290. The clock gates that later commits add to the top's register
 groups are not in this layout.
+
+On the gated RTL
+----------------
+
+After the top's clock gates (commit a303fd5) the top's logic shrank until the logic channel
+that its area gives could not hold the west pin stack, and the floorplan stopped. The pin stack
+now sets a floor on the core height (commit 1911fa2): the die is 3,644 x 2,370 um, 8.64 mm2,
+aspect 1.54. From synthesis to GDS the top then took about a minute on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (commit ea4ae21)
+     - WNS slow (ns)
+     - Worst hold slow / fast (ns)
+     - Overflow
+     - Router DRC
+   * - Placement
+     - +0.10
+     - 
+     - 
+     - 
+   * - Global route
+     - +0.06
+     - 
+     - 0
+     - 
+   * - Routed repair
+     - -0.051
+     - +0.336 / +0.106
+     - 
+     - 0
+
+The worst path runs from ``elem3_valid`` into ``u_slice3``: the element port buffers sit in the
+logic channel above the slices, so each element wire crosses its slice twice on TopMetal1. Flat
+timing of both levels (``make flat-timing``) misses at func slow by -0.497 ns on nine
+pass-through outputs, from the second stage to the east pins; func fast, scan slow and scan fast
+pass. Both misses stand in the pending list. No whole sign-off run of the top has been made on
+this layout, and bank 0's read-data load faults of the run above are not yet mended.
