@@ -82,7 +82,7 @@ run on any level yet.
      - 0
      - 762,716
    * - `top back end <top_back_end.rst>`_
-     - uncommitted
+     - 3c916f1
      - ``sonar_rx``
      - ECO, sign-off timing
      - +0.01
