@@ -22,6 +22,13 @@ module reset_sync (
   end
 
   // Let the reset port act directly in scan mode
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // The kit's multiplexer keeps the port and the second stage on separate inputs, so that holding scan_mode low cuts
+  // the port off from the reset tree; synthesis had merged the two and left the port driving every register.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
