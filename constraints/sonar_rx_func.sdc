@@ -79,7 +79,10 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[19]}]
 
 # Asynchronous reset
 # sonar_rst_n asserts without a clock and is released through the synchronizer, so only its spread is bounded.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports sonar_rst_n]
+# The assertion runs from the synchronizer's clear through the whole reset tree into the slices' reset stages, and
+# must reach every register within one sonar_clk period; the minimum reset length of 120 ns (interface document,
+# section Minimum reset lengths) covers more than 15 periods.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports sonar_rst_n]
 # Removal at the synchronizer is resolved by its second stage, so the port has no hold check.
 set_false_path -hold -from [get_ports sonar_rst_n]
 
