@@ -32,19 +32,10 @@ foreach inst [$block getInsts] {
 dict for {clock members} $flops { puts "scan: [llength $members] flops on $clock" }
 
 # Find the first stages of synchronizers, which must not end a chain
-# A first stage samples another clock's flop directly, or a constant behind an asynchronous clear.
+source flow/first_stages.tcl
 set first_stages {}
 foreach inst [dict keys $domain] {
-    set data [[$inst findITerm D] getNet]
-    if {$data eq "NULL"} continue
-    foreach pin [$data getITerms] {
-        if {[$pin getIoType] ne "OUTPUT"} continue
-        set source [$pin getInst]
-        if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
-            lappend first_stages $inst
-        }
-        if {[string match "sg13g2_tie*" [[$source getMaster] getName]]} { lappend first_stages $inst }
-    }
+    if {[first_stage $inst {apply {{flop} { clock_port [$flop findITerm CLK] }}}]} { lappend first_stages $inst }
 }
 puts "scan: [llength $first_stages] synchronizer first stages"
 

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source flow/libraries.tcl
+source flow/first_stages.tcl
 read_db $build/3_place.odb
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     puts "check: applying $::env(CASE)"
@@ -235,16 +236,7 @@ proc check_chains {first last} {
         }
         incr chains
         if {[llength [lsort -unique $clocks]] > 1} { incr mixed }
-        set data [[$previous findITerm D] getNet]
-        if {$data ne "NULL"} {
-            foreach pin [$data getITerms] {
-                if {[$pin getIoType] ne "OUTPUT"} continue
-                set source [$pin getInst]
-                set type [[$source getMaster] getName]
-                if {[string match "sg13g2_tie*" $type]} { incr ends }
-                if {$type eq "sg13g2_sdfrbpq_1" && [clock_port [$source findITerm CLK]] ne [clock_port [$previous findITerm CLK]]} { incr ends }
-            }
-        }
+        if {[first_stage $previous {apply {{flop} { clock_port [$flop findITerm CLK] }}}]} { incr ends }
     }
     list $chains $mixed $ends $stitched
 }
