@@ -16,7 +16,7 @@ rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 STAMP = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo "$(STAMP_NOTE)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 
-FLOW_COMMON := flow/libraries.tcl flow/wires.tcl
+FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/macro_pins.tcl
 
 # Stages of one level
 define level_rules
@@ -47,7 +47,7 @@ $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/grid.stamp
 	@echo "grid: $(1)"
 	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/2_grid.log flow/power_grid.tcl > /dev/null
 
-$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/2_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/2_grid.odb flow/place.tcl flow/place_captures.tcl flow/scan_stitch.tcl flow/first_stages.tcl flow/report_timing.tcl \
 		constraints/$(1)_func.sdc constraints/$(1)_scan.sdc $(FLOW_COMMON) FORCE
 	@$$(STAMP)
 
@@ -218,7 +218,7 @@ clean:
 
 # Floorplan and scan check of the placed design
 .PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) early-$(level)) check-floorplan-bad
-$(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/3_place.odb scripts/check_floorplan.tcl
+$(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/3_place.odb scripts/check_floorplan.tcl flow/first_stages.tcl
 	LEVEL=$* $(PNR) $(BUILD)/$*/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || (grep '^check:' $(BUILD)/$*/check_floorplan.log; exit 1)
 	@grep '^check:' $(BUILD)/$*/check_floorplan.log
 

@@ -2,6 +2,7 @@
 
 source flow/libraries.tcl
 source flow/clock_report.tcl
+source flow/macro_pins.tcl
 read_db $build/4_groute.odb
 read_sdc constraints/${level}_func.sdc
 source flow/wires.tcl
@@ -72,26 +73,6 @@ proc rank_taps {taps aim branch_delay pin_x pin_y} {
     lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }
 }
 
-# Find a place off the SRAM edge that holds a pin, in microns
-# A cell that stands west or south of the edge is moved out by its own width too.
-proc beside_pin {sram pin distance width} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [$sram getBBox]
-    set pin_box [$pin getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set step [expr {$distance * $dbu}]
-    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
-        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
-    switch [lindex [lsort -stride 2 -index 0 -real $gaps] 1] {
-        west { set x [expr {$x - $step - $width * $dbu}] }
-        east { set x [expr {$x + $step}] }
-        south { set y [expr {$y - $step - $width * $dbu}] }
-        north { set y [expr {$y + $step}] }
-    }
-    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-}
-
 # Give each SRAM clock pin its own buffer beside the pin, fed from an earlier tap of the tree
 # The buffer stands clear of the halo on the pin's side, and the legalizer settles it. The best of
 # the few nearest taps is kept by its measured arrival, since the wire to a far tap is not foreseen.
@@ -149,17 +130,21 @@ foreach port [$block getBTerms] {
     if {$name in $clock_ports || $net eq "NULL"} continue
     set direction [$port getIoType]
     set logic 0
+    set cell sg13g2_buf_2
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
         if {$master eq "sg13g2_antennanp" || [regexp {^sg13g2_(buf_|dlygate|tie)} $master]} continue
         if {$direction eq "INPUT" || [$iterm getIoType] eq "OUTPUT"} { set logic 1 }
+        # A port that feeds a hardened block directly has no row near its pin, so its buffer stands in the
+        # nearest row and drives the whole wire back to the block: give it the strength for that.
+        if {$direction eq "INPUT" && [is_partition [$iterm getInst]]} { set cell sg13g2_buf_8 }
     }
     if {!$logic} continue
     set label port_[regsub -all {\W} $name _]
     if {$direction eq "OUTPUT"} {
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_ports $name] -buffer_name $label -net_name $label]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_ports $name] -buffer_name $label -net_name $label]
     } else {
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name $label -net_name $label]
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name $label -net_name $label]
     }
     set_dont_touch [get_full_name $buffer]
     incr port_buffers

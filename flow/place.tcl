@@ -12,10 +12,14 @@ set_routing_layers -signal $min_layer-$max_layer
 
 # Place a first time for the chain order
 global_placement -density [expr {$utilization + 0.12}] -skip_io -timing_driven
+set dbu [$block getDbUnitsPerMicron]
+set captures {}
+if {[info exists capture_beside_pins] && $capture_beside_pins} { source flow/place_captures.tcl }
 source flow/scan_stitch.tcl
 
-# Place again with the chains
+# Place again with the chains, then free the capture registers for legalization
 global_placement -density [expr {$utilization + 0.12}] -skip_io -incremental -timing_driven
+foreach flop $captures { $flop setPlacementStatus PLACED }
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -24,6 +24,10 @@ set pin_layer_horizontal Metal3
 # channel with long straight wires that need no room for detailed routing.
 set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
+# Placement
+# The tile banks' read-data capture registers stand in the first row off their pins.
+set capture_beside_pins 1
+
 # Scan
 set chain_count 3
 set chain_base 16
