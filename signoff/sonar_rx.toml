@@ -38,3 +38,41 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.85]
 output_ns = [0.0, 3.85]
+
+# The AHB-Lite slave takes every transfer as a single word and checks no protection (interface document, section Top level ports).
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave treats bursts as single transfers, ignores the protection bits and tells an active transfer by the high bit of the transfer type alone"
+
+# Clock-domain crossings of the bus bridge and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge", "u_bridge.request", "u_bridge.written_toggle", "u_regs.irq_level"]
+reason = "the bridge's request, acknowledge and write toggles and the interrupt level each enter a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sonar_reset.stage2", "u_fabric_reset.stage2"]
+reason = "each domain's synchronized reset is read by the other domain's bridge half through a two-flop synchronizer, to refuse or cut off accesses while that domain is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["sonar_rst_n"]
+reason = "the sonar reset port asserts the sonar domain's reset synchronizer asynchronously and is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_sonar_bus_reset.stage1", "u_sonar_bus_reset.stage2"]
+reason = "the bus reset reaches the sonar domain only through a reset synchronizer of its own, which resets the write toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_write", "u_bridge.request_addr", "u_bridge.request_wdata"]
+reason = "the request word is loaded with the request toggle and held until the acknowledge returns; the sonar half copies it under its clock gate, which opens on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_rdata", "u_bridge.response_error"]
+reason = "the response is loaded before the acknowledge rises and held until the next request; the fabric half samples it under its clock gate, which opens on the synchronized acknowledge"
