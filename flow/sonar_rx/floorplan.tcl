@@ -99,13 +99,16 @@ foreach column $columns bank {2 3 6 7} {
 # Put the gain SRAM at the west end of the logic channel, clear of the west pins
 # Its east end stands midway between two TopMetal1 straps. The channel's wires crowd north of the SRAM and peak at its
 # east end, where a strap's via stacks would cut the tracks that they need.
+# It stands midway up the channel, so that the banks below and above it keep rows for the capture registers in front
+# of their pins; at the foot of the channel its halo met the halo of the south bank under it, whose read data then
+# ran round it and broke the SRAM pins' 64 fF limit at sign-off (89.5 fF).
 set channel_low [expr {$south_y + $bank_depth + $halo}]
 set channel_high [expr {$north_y - $halo}]
 set strap_spacing [expr {$strap_pitch / 2}]
 set gain_east [expr {$core_x + 150.0 + $gain_length}]
 set strap_x [expr {$core_x + $strap_offset + round(($gain_east - $core_x - $strap_offset) / $strap_spacing) * $strap_spacing}]
 set gain_x [expr {floor(($strap_x - $strap_spacing / 2 - $gain_length) / $site_width) * $site_width}]
-set gain_y [expr {$channel_low + [snap [expr {$halo}] $row_height]}]
+set gain_y [expr {$channel_low + [snap [expr {($channel_high - $channel_low - $gain_depth) / 2}] $row_height]}]
 place_macro -macro_name [$gain getName] -location [list $gain_x $gain_y] -orientation MX -exact
 puts [format "floorplan: logic channel %.1f um high, middle bank gap %.1f um, gain SRAM %.1f um from the core edge" \
     [expr {$channel_high - $channel_low}] $middle_gap [expr {$gain_x - $core_x}]]
@@ -123,6 +126,22 @@ set dbu [$block getDbUnitsPerMicron]
 odb::dbBlockage_create $block [expr {round($core_x * $dbu)}] [expr {round($core_y * $dbu)}] \
     [expr {round(($core_x + $core_width) * $dbu)}] [expr {round(($core_y + $slice_height + $halo) * $dbu)}]
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Keep signal wires below TopMetal1 out of the die's margins beside the slice row
+# A wire into a slice's south pin that climbs beside the slices on a low layer carries its whole length into the
+# slice's input gate while that layer is etched, and no diode can stand near the pin: one element wire ran 1.7 mm up
+# the west margin on Metal4 (antenna ratio 1,582 against 200 at sign-off). The margins carry nothing else. The plain
+# channels between the slices stay open, since closing them too left the element wires only TopMetal1 over the
+# slices, and global routing overflowed along the south edge.
+set tech [ord::get_db_tech]
+foreach strip [list [list 0.0 $core_x] [list [expr {$core_x + $core_width}] $die_width]] {
+    lassign $strip low high
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($low * $dbu)}] [expr {round($core_y * $dbu)}] \
+            [expr {round($high * $dbu)}] [expr {round(($core_y + $slice_height) * $dbu)}]
+    }
+}
+puts "floorplan: the die's margins beside the slice row closed below TopMetal1"
 
 # Hold the two pass-through stages at one third and two thirds of the width
 proc fence {name x_center width low high} {
