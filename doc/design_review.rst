@@ -89,8 +89,9 @@ the slice, which have not run yet.
      - The outline is derived with halos and delay cells (specification, section Floorplan).
        Two or three bank rows are decided at the trial floorplan from measured areas.
      - ``scripts/check_floorplan``, which reports each level's utilization, the aspect and the
-       die width, at the trial floorplan and at RTL freeze. At the trial floorplan the die is
-       8.76 mm2, over the 7 mm2 limit, which stays open until RTL freeze.
+       die width, at the trial floorplan and at RTL freeze. At RTL freeze the die is 8.64 mm2 at
+       an aspect of 1.538, over the 7 mm2 limit; the cause and the remedies weighed are in the
+       specification, section Outline at RTL freeze, and the item stays open.
    * - 9
      - The SRAM data and mask pins need 1.05 ns of hold at the slow corner, not 0.85 ns. With
        the 0.6 ns clock advance about 2,100 pins miss hold by 0.16 ns at the slow corner and

@@ -463,6 +463,68 @@ second logic channel. Note that the band height is then set by the three rows ra
 the cell area, so the top's utilization falls below 56%. If it gives more, the die passes
 7 mm2, and a smaller ``MAC_LANES`` is the remedy, since it shrinks all four slices.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 8160250 (README, section Status). The outline follows from the
+cell areas of the netlists that enter the floorplan, scan flops counted at their own size, as
+the floorplan scripts measure them (run ``top sign-off`` in ``runs/``, commit 85e7086), and
+from the starting utilizations of 63% in the slices and 56% in the top logic. The scripts
+compute it the same way in ``flow/channel_slice/floorplan.tcl`` and
+``flow/sonar_rx/floorplan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slice
+     - Top band
+   * - cells entering the floorplan
+     - 30,312 cells, 7,591 scan flops, 705,891 um2
+     - 20,409 cells, 7,033 scan flops, 575,903 um2
+   * - core for the cells at the starting utilization
+     - 705,891 / 0.63 = 1,120,462 um2
+     - 575,903 / 0.56 = 1,028,398 um2
+   * - macros with halos
+     - two strips, 2 x 201.3 x 804.5 = 323,892 um2
+     - 8 x 804.5 x 211.3 + 436.6 x 138.8 = 1,420,527 um2
+   * - core
+     - 1,444,354 um2 / 880.32 um = 1,640.7 um, in rows 880.32 x 1,644.30 um
+     - 3,624.00 um wide (the slice row), 2,339.8 um high from the area
+   * - outline
+     - 890.88 x 1,659.42 um = 1.478 mm2
+     - the 284 pins stacked on the west edge raise the core to 2,347.38 um
+
+The die is 3,644.16 x 2,370.06 um, which is 8.64 mm2 with an aspect of 1.538. The aspect lies
+inside 1.3 to 1.6, but the area is 1.64 mm2 over the limit of 7 mm2. At this width, 7 mm2
+allows a height of 1,920.9 um, and the slices alone are 1,659.42 um high.
+
+The cause is the cell area of the slices, not the cell count. A slice has 30,312 cells, 12%
+over the planned 27,000, but 705,891 um2 of cells, 41% over the planned 499,500 um2, because
+its 7,591 scan flops of 63.5 um2 each (``sg13g2_sdfrbpq_1``, the smallest scan flop of the
+kit) take 68% of its cell area. The plan's figure of 18.5 um2 a cell holds only for a design
+with far fewer registers. The four slices take 5.91 mm2 of the die, the tile banks and the gain
+SRAM with halos 1.42 mm2, and the top's cells 1.03 mm2.
+
+To reach 7 mm2 at the same utilizations, the cell area of both levels together (3,399,467 um2)
+would have to fall by about 0.98 mm2, or 29%. The remedies that the requirements leave open
+were weighed:
+
+* One MAC lane. The slice synthesized at 458,596 um2 with 6,140 registers (runs record
+  ``trial synthesis``), which is 547,719 um2 with scan flops, or 251,066 um2 less core a slice.
+  With both history SRAMs kept, the die would be about 7.63 mm2, still over the limit, and the
+  FIR would have 14 taps in place of the 28 that the pulse compression needs.
+* Three rows of banks. The width is set by the slice row, not by the banks, so a third row
+  only adds height.
+* A different slice shape. The die area follows the sum of the areas; a narrower, taller
+  slice moves the aspect and not the area.
+* Plain flops for the stored coefficients and the dump store. The requirements ask for full
+  scan, so every register is a scan flop.
+
+None meets 7 mm2 inside the requirements' other bounds, so the outline stays at 8.64 mm2 and
+the die area is an open item with this cause (``signoff/pending``, row
+``check_floorplan.sonar_rx.die_area``).
+
 Power
 -----
 
