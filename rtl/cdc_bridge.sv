@@ -53,6 +53,7 @@ module cdc_bridge (
   logic        fabric_alive;
   logic        acknowledge;
   logic        busy;
+  logic        word_loaded;
   logic        response_error;
   logic [31:0] response_rdata;
   logic        request_clk;
@@ -185,16 +186,20 @@ module cdc_bridge (
   end
 
   // Take a request in the sonar domain
+  // The access starts one cycle after the word is copied, so that the register file's decode and read selection,
+  // which cross the logic channel, have two cycles from the copied word (the constraints rely on this).
   always_ff @(posedge sonar_clk or negedge sonar_rst_n) begin
     if (!sonar_rst_n) begin
       sonar_access <= 1'b0;
+      word_loaded  <= 1'b0;
       busy         <= 1'b0;
       acknowledge  <= 1'b0;
     end else begin
-      sonar_access <= 1'b0;
+      sonar_access <= word_loaded;
+      word_loaded  <= 1'b0;
       if (request_seen && !acknowledge && !busy && fabric_alive) begin
-        sonar_access <= 1'b1;
-        busy         <= 1'b1;
+        word_loaded <= 1'b1;
+        busy        <= 1'b1;
       end else if (busy && sonar_done) begin
         busy        <= 1'b0;
         acknowledge <= 1'b1;

@@ -243,6 +243,11 @@ module reg_file (
     end
   end
 
+  // Check that the request word changes only while no access is under way and none starts in the next cycle, so
+  // that every register loaded from the decode or the read selection saw the word for two cycles
+  steady_request : assert property (@(posedge clk) disable iff (!rst_n)
+    !($stable(addr) && $stable(write) && $stable(wdata)) |-> !access && (step == STEP_IDLE));
+
   // Hold the gain curve request
   clock_gate u_request_gate (
     .clk       (clk),
