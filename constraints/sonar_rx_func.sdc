@@ -86,6 +86,15 @@ set_max_delay 7.692 -ignore_clock_latency -from [get_ports sonar_rst_n]
 # Removal at the synchronizer is resolved by its second stage, so the port has no hold check.
 set_false_path -hold -from [get_ports sonar_rst_n]
 
+# Register file requests
+# The bridge copies the request word one cycle before it raises the access and holds it until the access is over, and
+# every register behind the word's decode and read selection loads only during an access or after it, so each of them
+# sees the word for two cycles. The register file's assertion steady_request checks in every bench run that the word
+# changes only in a cycle with no access under way or starting.
+set request_word [get_cells {u_bridge.sonar_addr* u_bridge.sonar_write* u_bridge.sonar_wdata*}]
+set_multicycle_path 2 -setup -from $request_word
+set_multicycle_path 1 -hold -from $request_word
+
 # Clock crossings
 # The bridge moves one word at a time behind a two-stage handshake, so its data only needs to settle within one sonar_clk period.
 set_max_delay 7.692 -ignore_clock_latency -from [get_clocks sonar_clk] -to [get_clocks fabric_clk]

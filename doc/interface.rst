@@ -346,7 +346,7 @@ The AHB-Lite slave decodes a 4 KiB window. Every access must be a 32-bit word ac
 (``ahb_hsize`` = 2) on a word address. A byte or halfword access gets an ERROR response and
 writes nothing. An address that no register uses reads 0 and ignores writes. Every access goes
 through the clock-domain bridge to the register file in the sonar domain, so the slave holds
-``ahb_hreadyout`` low for the bridge's round trip, about 4 ``fabric_clk`` cycles plus 4
+``ahb_hreadyout`` low for the bridge's round trip, about 4 ``fabric_clk`` cycles plus 5
 ``sonar_clk`` cycles. Busy and idle transfers get a zero-wait OKAY.
 
 .. list-table::

@@ -261,6 +261,13 @@ path of the bridge to one ``sonar_clk`` period (7.692 ns). This is shorter than 
 synchronizer stages that the request or acknowledge passes, so the data has settled before it
 is used.
 
+On the sonar side the bridge copies the request word and raises the access to the register file
+one cycle later. The register file's address decode and read selection cross the logic channel,
+and every register behind them loads only during or after an access, so the constraints give
+the paths from the copied word two cycles. An assertion in the register file
+(``steady_request``) checks in every bench run that the word changes only in a cycle with no
+access under way or starting.
+
 Each slice builds a clock tree of its own. The top's tree drives the four slice clock pins and
 the top's registers, and counts the slice's insertion delay, from its timing view, at each slice
 clock pin. The top registers that face a slice are then clocked in step with the slice's port
