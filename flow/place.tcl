@@ -20,6 +20,7 @@ source flow/scan_stitch.tcl
 # Place again with the chains, then free the capture registers for legalization
 global_placement -density [expr {$utilization + 0.12}] -skip_io -incremental -timing_driven
 foreach flop $captures { $flop setPlacementStatus PLACED }
+if {[info exists reset_trees] && $reset_trees} { source flow/reset_tree.tcl }
 estimate_parasitics -placement
 repair_design
 detailed_placement

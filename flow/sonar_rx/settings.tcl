@@ -27,6 +27,8 @@ set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0
 # Placement
 # The tile banks' read-data capture registers stand in the first row off their pins.
 set capture_beside_pins 1
+# The reset synchronizers' outputs get buffer trees of their own before repair.
+set reset_trees 1
 
 # Scan
 set chain_count 3
