@@ -99,14 +99,51 @@ proc stitch {index members first_stages} {
     puts "scan: chain $index holds [llength $members] flops"
 }
 
+# Find the flop nearest to a port among those not yet taken
+proc nearest_flop {port_name members taken} {
+    set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach inst $members {
+        if {[dict exists $taken $inst]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # Share the clock's flops out over its chains
+# The chains take slabs of the snake, so most of them would start and end far from their ports, and a chain end's
+# functional output would cross the block to its port. Each chain therefore starts with the flop nearest to its
+# scan_in port and ends with the flop nearest to its scan_out port, a synchronizer's first stage excepted; the shift
+# path into that last flop is the chain's only long hop, and shift runs at 25 MHz.
 proc stitch_chains {members first index count} {
-    set ordered [snake_order $members]
+    set taken {}
+    set heads {}
+    set tails {}
+    set eligible [lsearch -all -inline -not -exact [lmap inst $members { expr {$inst in $first ? "" : $inst} }] ""]
+    for {set k 0} {$k < $count} {incr k} {
+        set head [nearest_flop "scan_in\[[expr {$index + $k}]\]" $eligible $taken]
+        dict set taken $head 1
+        set tail [nearest_flop "scan_out\[[expr {$index + $k}]\]" $eligible $taken]
+        dict set taken $tail 1
+        lappend heads $head
+        lappend tails $tail
+    }
+    set ordered [lmap inst [snake_order $members] { expr {[dict exists $taken $inst] ? "" : $inst} }]
+    set ordered [lsearch -all -inline -not -exact $ordered ""]
     set total [llength $ordered]
     for {set k 0} {$k < $count} {incr k} {
         set from [expr {$k * $total / $count}]
         set to [expr {($k + 1) * $total / $count - 1}]
-        stitch [expr {$index + $k}] [lrange $ordered $from $to] $first
+        set chain [concat [list [lindex $heads $k]] [lrange $ordered $from $to] [list [lindex $tails $k]]]
+        stitch [expr {$index + $k}] $chain $first
     }
 }
 
