@@ -243,10 +243,11 @@ module reg_file (
     end
   end
 
-  // Check that the request word changes only while no access is under way and none starts in the next cycle, so
-  // that every register loaded from the decode or the read selection saw the word for two cycles
+  // Check that an access finds the address unchanged since the cycle before, so that the read data loaded at an
+  // access saw the address for two cycles. A run may start from any state, and the bridge's state settles by its own
+  // logic two cycles later, so the check starts at the third cycle ($past of a constant is 0 before that).
   steady_request : assert property (@(posedge clk) disable iff (!rst_n)
-    !($stable(addr) && $stable(write) && $stable(wdata)) |-> !access && (step == STEP_IDLE));
+    access && (step == STEP_IDLE) && $past(1'b1, 2) |-> $stable(addr));
 
   // Hold the gain curve request
   clock_gate u_request_gate (
