@@ -86,14 +86,16 @@ set_max_delay 7.692 -ignore_clock_latency -from [get_ports sonar_rst_n]
 # Removal at the synchronizer is resolved by its second stage, so the port has no hold check.
 set_false_path -hold -from [get_ports sonar_rst_n]
 
-# Register file requests
-# The bridge copies the request word one cycle before it raises the access and holds it until the access is over, and
-# every register behind the word's decode and read selection loads only during an access or after it, so each of them
-# sees the word for two cycles. The register file's assertion steady_request checks in every bench run that the word
-# changes only in a cycle with no access under way or starting.
-set request_word [get_cells {u_bridge.sonar_addr* u_bridge.sonar_write* u_bridge.sonar_wdata*}]
-set_multicycle_path 2 -setup -from $request_word
-set_multicycle_path 1 -hold -from $request_word
+# Register file reads
+# The bridge copies the request word one cycle before it raises the access, and the register file loads its read
+# data from the address decode and read selection only at an access, so the read data sees the address for two
+# cycles. The bridge holds the word while it is busy, which it is from the copy until the access ends. The register
+# file's assertion steady_request checks in every bench run that the address is unchanged since the cycle before each
+# access.
+set request_address [get_cells {u_bridge.sonar_addr*}]
+set read_data [get_cells {u_regs.rdata*}]
+set_multicycle_path 2 -setup -from $request_address -to $read_data
+set_multicycle_path 1 -hold -from $request_address -to $read_data
 
 # Clock crossings
 # The bridge moves one word at a time behind a two-stage handshake, so its data only needs to settle within one sonar_clk period.
