@@ -50,6 +50,9 @@ for other in list(layout.top_cells()):
     if other.name != top:
         other.prune_cell()
 
-# Write the merged stream
-layout.write(gds_file)
+# Write the merged stream without time stamps, so that a rebuild from the same DEF gives the same file and a
+# sign-off run on the former one still stands
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"merge: {len(placed)} kinds of cell in {top}, written {gds_file}")
