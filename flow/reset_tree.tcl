@@ -4,6 +4,8 @@
 # missed recovery by 0.130 ns at sign-off. Here each of these nets gets a tree instead: its loads are split by place,
 # east-west and north-south in turn, into groups of at most eight (Liberty's fanout limit), each group gets a buffer
 # at its centre, and the buffers are grouped the same way until eight or fewer remain at the synchronizer.
+# The tree's buffers are kept from later repair, which otherwise shrank them and strung the leaves in series again
+# (25 stages to a clock gate's enable, -0.057 ns at sign-off).
 
 # Split a list of {x y item} entries by place into groups of at most size
 proc split_by_place {entries size {axis 0}} {
@@ -43,7 +45,8 @@ proc build_reset_tree {net cell label} {
             }
             set pins [get_pins [lmap entry $group { lindex $entry 2 }]]
             set name ${label}_${level}_$index
-            insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name
+            lappend ::reset_tree_buffers [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+                -buffer_name $name -net_name $name]
             incr index
             incr added
         }
@@ -66,6 +69,7 @@ proc net_buffers {net} {
     return $found
 }
 
+set ::reset_tree_buffers {}
 foreach inst [$block getInsts] {
     if {![string match "*reset.u_bypass" [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
@@ -83,3 +87,6 @@ foreach inst [$block getInsts] {
     puts "place: [llength $buffers] buffers of synthesis taken off [$net getName]"
     build_reset_tree $net sg13g2_buf_8 $label
 }
+
+# Keep the trees from later repair, once they are built (a buffer under dont_touch takes no new driver)
+foreach buffer $::reset_tree_buffers { set_dont_touch $buffer }
