@@ -88,10 +88,11 @@ position:
   0.3 ns of skew between the top's tree and the slice's, or 1.25 ns in all.
 * ``sonar_rst_n`` comes from the top's one synchronizer at the west end, up to 2.7 mm from
   slice 3. With repeaters that takes about 2.5 ns, which still fits the same 3.5 ns budget.
-* Each element pin of the top lies 11.3 um straight below its slice pin, so the top adds only
-  a port buffer to the 3.5 ns element budget of the specification. No row lies between the die
-  edge and the slices, so that buffer stands in the channel above the slice row, and the element
-  wire crosses the slice twice on TopMetal1.
+* Each element pin of the top lies 18.9 um straight below its slice pin, and its port buffer
+  stands in the two rows of the port strip between them, so the top adds only that buffer and
+  about 20 um of wire to the 3.5 ns element budget of the specification. Before the strip, the
+  buffer stood in the band 1.7 mm up, the element wire crossed its slice twice on TopMetal1, and
+  sign-off missed setup on the element inputs by up to 0.45 ns.
 
 .. list-table:: Slice port budgets
    :header-rows: 1

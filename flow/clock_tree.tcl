@@ -130,21 +130,17 @@ foreach port [$block getBTerms] {
     if {$name in $clock_ports || $net eq "NULL"} continue
     set direction [$port getIoType]
     set logic 0
-    set cell sg13g2_buf_2
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
         if {$master eq "sg13g2_antennanp" || [regexp {^sg13g2_(buf_|dlygate|tie)} $master]} continue
         if {$direction eq "INPUT" || [$iterm getIoType] eq "OUTPUT"} { set logic 1 }
-        # A port that feeds a hardened block directly has no row near its pin, so its buffer stands in the
-        # nearest row and drives the whole wire back to the block: give it the strength for that.
-        if {$direction eq "INPUT" && [is_partition [$iterm getInst]]} { set cell sg13g2_buf_8 }
     }
     if {!$logic} continue
     set label port_[regsub -all {\W} $name _]
     if {$direction eq "OUTPUT"} {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_ports $name] -buffer_name $label -net_name $label]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_ports $name] -buffer_name $label -net_name $label]
     } else {
-        set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name $label -net_name $label]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name $label -net_name $label]
     }
     set_dont_touch [get_full_name $buffer]
     incr port_buffers

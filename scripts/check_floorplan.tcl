@@ -303,13 +303,14 @@ if {$level eq "channel_slice"} {
     }
     verdict "pass-through order" [expr {$wrong == 0}] "$wrong of 145 bits out of order or at unlike heights"
 
-    # Slices in a row, R0, slice order, plain channels
+    # Slices in a row, R0, slice order, plain channels, on the port strip along the south edge
     set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [orientation_of channel_slice]]
+    set strip [expr {[info exists port_rows] ? round(($port_rows * 3.78 + 1.0) * $dbu) : 0}]
     set wrong 0
     set widest 0.0
     set previous ""
     foreach inst $slices {
-        if {[$inst getOrient] ne "R0" || [[$inst getBBox] yMin] != [$core yMin]} { incr wrong }
+        if {[$inst getOrient] ne "R0" || [[$inst getBBox] yMin] != [$core yMin] + $strip} { incr wrong }
         if {$previous ne ""} {
             set gap [microns [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
             if {$gap < 0} { incr wrong }

@@ -40,7 +40,9 @@ if {$middle_gap < $bank_gap} {
 }
 
 # Set the height by the cell area over the core left free of slices, banks and halos
-set blocked [expr {$core_width * ($slice_height + $halo) \
+# The rows of the port strip under the slices hold only the element ports' buffers, so they count as blocked.
+set strip_height [expr {$port_rows * $row_height}]
+set blocked [expr {$core_width * ($strip_height + 1.0 + $slice_height + $halo) \
     + 4 * ($bank_length + 2 * $halo) * ($bank_depth + 2 * $halo) \
     + 4 * ($bank_length + 2 * $halo) * ($bank_depth + $halo) \
     + ($gain_length + 2 * $halo) * ($gain_depth + 2 * $halo)}]
@@ -54,7 +56,7 @@ foreach term [$block getBTerms] {
     if {![regexp {^(elem|video_|pt_out_)} [$term getName]]} { incr west_pins }
 }
 set pin_stack [expr {$west_pins * 0.84 + 16.0}]
-set slice_band [snap [expr {$slice_height + 2 * $halo}] $row_height]
+set slice_band [expr {$strip_height + [snap [expr {1.0 + $slice_height + 2 * $halo}] $row_height]}]
 set pin_height [snap [expr {$pin_stack + 2 * ($bank_depth + $halo) + $slice_band + $row_height}] $row_height]
 if {$pin_height > $core_height} {
     puts [format "floorplan: the west pins set the core height, %.1f um against %.1f um from the area" $pin_height $core_height]
@@ -70,16 +72,21 @@ initialize_floorplan -site CoreSite \
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, %.2f mm2, aspect %.3f" \
     $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 
-# Stand the slices in a row on the south edge, slice 0 at the west
+# Stand the slices in a row on the port strip along the south edge, slice 0 at the west
+# The strip's rows lie between the element pins and the slices' south pins, so that each element port's buffer stands
+# between the two. Without them the buffer stood in the band, 1.7 mm up, and the element wire crossed its slice twice:
+# sign-off missed setup on the element inputs by up to 0.45 ns.
+# The strip's top rail runs along the row edge, so the slices stand 1 um above it, clear of their Metal1 abstract.
+set slice_y [expr {$core_y + $strip_height + 1.0}]
 set x $core_x
 foreach inst $slices {
-    place_macro -macro_name [$inst getName] -location [list $x $core_y] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0 -exact
     set x [expr {$x + $slice_pitch}]
 }
 
 # Lay the south bank row above the slices, pins facing north
 # Banks 0 to 3 (set A) go west and 4 to 7 (set B) east, two of each set in every row, so each set sits near all four slices.
-set south_y [expr {$core_y + [snap [expr {$slice_height + 2 * $halo}] $row_height]}]
+set south_y [expr {$core_y + [snap [expr {$slice_y - $core_y + $slice_height + 2 * $halo}] $row_height]}]
 set north_y [expr {$core_y + $core_height - $bank_depth}]
 set west_x [snap [expr {$core_x + $halo}] $site_width]
 set columns [list $west_x \
@@ -101,7 +108,8 @@ foreach column $columns bank {2 3 6 7} {
 # east end, where a strap's via stacks would cut the tracks that they need.
 # It stands midway up the channel, so that the banks below and above it keep rows for the capture registers in front
 # of their pins; at the foot of the channel its halo met the halo of the south bank under it, whose read data then
-# ran round it and broke the SRAM pins' 64 fF limit at sign-off (89.5 fF).
+# ran round it and broke the SRAM pins' 64 fF limit at sign-off (89.5 fF). In the middle gap of the north bank row,
+# or of the south one, it blocked the wires that cross those rows (12 and 17 overflowing edges in global routing).
 set channel_low [expr {$south_y + $bank_depth + $halo}]
 set channel_high [expr {$north_y - $halo}]
 set strap_spacing [expr {$strap_pitch / 2}]
@@ -123,9 +131,29 @@ foreach inst [concat $banks [list $gain]] {
 
 # Keep cells out of the slice row and its plain channels
 set dbu [$block getDbUnitsPerMicron]
-odb::dbBlockage_create $block [expr {round($core_x * $dbu)}] [expr {round($core_y * $dbu)}] \
-    [expr {round(($core_x + $core_width) * $dbu)}] [expr {round(($core_y + $slice_height + $halo) * $dbu)}]
+odb::dbBlockage_create $block [expr {round($core_x * $dbu)}] [expr {round($slice_y * $dbu)}] \
+    [expr {round(($core_x + $core_width) * $dbu)}] [expr {round(($slice_y + $slice_height + $halo) * $dbu)}]
+
+# Cut the rows around the macros, then lay the port strip's rows again whole
+# cut_rows keeps a halo round the slices too, which would take the strip; the slices need none, since their own
+# cells stand inside their core margin.
+set strip_rows {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y + round($row_height * $dbu) <= round($slice_y * $dbu)} {
+        lappend strip_rows [list [$row getName] [$row getSite] $row_x $row_y [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+    }
+}
 cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y + round($row_height * $dbu) <= round($slice_y * $dbu)} { odb::dbRow_destroy $row }
+}
+foreach row $strip_rows {
+    lassign $row name site row_x row_y orient count spacing
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $count $spacing
+}
+puts [format "floorplan: %d rows of the port strip under the slices" [llength $strip_rows]]
 
 # Keep signal wires below TopMetal1 out of the die's margins beside the slice row
 # A wire into a slice's south pin that climbs beside the slices on a low layer carries its whole length into the
@@ -138,7 +166,7 @@ foreach strip [list [list 0.0 $core_x] [list [expr {$core_x + $core_width}] $die
     lassign $strip low high
     foreach layer {Metal2 Metal3 Metal4 Metal5} {
         odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($low * $dbu)}] [expr {round($core_y * $dbu)}] \
-            [expr {round($high * $dbu)}] [expr {round(($core_y + $slice_height) * $dbu)}]
+            [expr {round($high * $dbu)}] [expr {round(($slice_y + $slice_height) * $dbu)}]
     }
 }
 puts "floorplan: the die's margins beside the slice row closed below TopMetal1"

@@ -6,6 +6,8 @@ set core_margin 10.0
 set halo 10.0
 set slice_channel 20.0
 set bank_gap 20.0
+# Rows under the slices for the element ports' buffers
+set port_rows 2
 
 # Power grid
 # The TopMetal1 straps of each supply stand wide apart, so that the slice ports can cross the south bank row between them.
