@@ -23,8 +23,10 @@ set pin_layer_horizontal Metal3
 
 # Global route
 # Metal3 keeps back less than in the slice, since the pass-through bus takes every second track of it across the
-# channel with long straight wires that need no room for detailed routing.
-set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# channel with long straight wires that need no room for detailed routing. Metal5 and TopMetal1 keep back a tenth:
+# above the banks they carry the macro grid's straps and the slice ports, and at 0.15 global routing overflowed by a
+# track north of the gain SRAM, where the detailed router then found room.
+set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
 
 # Placement
 # The tile banks' read-data capture registers stand in the first row off their pins.
