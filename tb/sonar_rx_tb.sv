@@ -1399,6 +1399,7 @@ module sonar_rx_tb;
   task automatic test_frame_error();
     int target;
     logic [31:0] data;
+    logic [31:0] errors;
 
     skew = '{0, 25, 50, 75};
     fixed_offset = 5;
@@ -1412,6 +1413,11 @@ module sonar_rx_tb;
 
     // Short and long frames on every stream in ping 2, stream 2 also short before ping 3
     plan_ping(24, FIXED, '{4, 5, 6, 7}, '{9, 10, 11, 12});
+
+    // Add sixteen long frames on every stream to carry each counter past 16
+    for (int f = 0; f < 16; f++) plan_ping(1, FIXED, '{-1, -1, -1, -1}, '{0, 0, 0, 0}, 0);
+    errors = 32'h12_13_13_12;
+
     fixed_offset = 90;
     plan_ping(1, FIXED, '{-1, -1, -1, -1}, '{-1, -1, -1, -1}, 0);
     schedule[2].pop_back();
@@ -1421,7 +1427,7 @@ module sonar_rx_tb;
 
     wait_round(3);
     ahb_read(FRAME_ERRORS, data);
-    if (data !== 32'h02_03_03_02) miss($sformatf("FRAME_ERRORS %h, expected 02030302", data));
+    if (data !== errors) miss($sformatf("FRAME_ERRORS %h, expected %h", data, errors));
     ahb_read(IRQ_STATUS, data);
     if (data[2] !== 1'b1) miss("IRQ_STATUS.FRAME_ERROR not set");
     if (fabric_irq !== 1'b1) miss("fabric_irq low with FRAME_ERROR enabled");
@@ -1443,7 +1449,7 @@ module sonar_rx_tb;
     wait_stream();
     drain_video();
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked after recovery, expected 1", tiles_checked));
-    expect_read(FRAME_ERRORS, 32'h02_03_03_02);
+    expect_read(FRAME_ERRORS, errors);
 
     ahb_write(COUNT_CLEAR, 32'h1);
     expect_read(FRAME_ERRORS, 32'h0);
