@@ -220,14 +220,22 @@ def wire_width(index, layer, x0, y0, x1, y1):
 
 def via_cuts(index, cut, x0, y0, x1, y1):
     """Cut count of the via that the solver put between two nodes, or None."""
+    # The solver's nodes on two layers need not stand on one point: where a strap's nodes fall off the other
+    # layer's strap, the via lies between them, so look for it within the span of the two nodes.
+    low_x, high_x = min(x0, x1) - 0.5, max(x0, x1) + 0.5
+    low_y, high_y = min(y0, y1) - 0.5, max(y0, y1) + 0.5
+    middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
     best = None
-    for x, y in ((x0, y0), (x1, y1)):
-        for i in bucket_range(x - BUCKET / 2, x + BUCKET / 2):
-            for j in bucket_range(y - BUCKET / 2, y + BUCKET / 2):
-                for _, vx, vy, count, span_x, span_y in index.get((cut, i, j), []):
-                    gap = max(abs(x - vx) - span_x / 2, abs(y - vy) - span_y / 2, 0.0)
-                    if gap <= 0.5 and (best is None or gap < best[0]):
-                        best = (gap, vx, vy)
+    for i in bucket_range(low_x - BUCKET / 2, high_x + BUCKET / 2):
+        for j in bucket_range(low_y - BUCKET / 2, high_y + BUCKET / 2):
+            for _, vx, vy, count, span_x, span_y in index.get((cut, i, j), []):
+                if vx + span_x / 2 < low_x or vx - span_x / 2 > high_x:
+                    continue
+                if vy + span_y / 2 < low_y or vy - span_y / 2 > high_y:
+                    continue
+                distance = abs(vx - middle_x) + abs(vy - middle_y)
+                if best is None or distance < best[0]:
+                    best = (distance, vx, vy)
     if best is None:
         return None
 
