@@ -89,8 +89,8 @@ the slice, which have not run yet.
      - The outline is derived with halos and delay cells (specification, section Floorplan).
        Two or three bank rows are decided at the trial floorplan from measured areas.
      - ``scripts/check_floorplan``, which reports each level's utilization, the aspect and the
-       die width, at the trial floorplan and at RTL freeze. At RTL freeze the die is 8.64 mm2 at
-       an aspect of 1.538, over the 7 mm2 limit; the cause and the remedies weighed are in the
+       die width, at the trial floorplan and at RTL freeze. At RTL freeze the die is 8.66 mm2 at
+       an aspect of 1.533, over the 7 mm2 limit; the cause and the remedies weighed are in the
        specification, section Outline at RTL freeze, and the item stays open.
    * - 9
      - The SRAM data and mask pins need 1.05 ns of hold at the slow corner, not 0.85 ns. With

@@ -262,11 +262,11 @@ synchronizer stages that the request or acknowledge passes, so the data has sett
 is used.
 
 On the sonar side the bridge copies the request word and raises the access to the register file
-one cycle later. The register file's address decode and read selection cross the logic channel,
-and every register behind them loads only during or after an access, so the constraints give
-the paths from the copied word two cycles. An assertion in the register file
-(``steady_request``) checks in every bench run that the word changes only in a cycle with no
-access under way or starting.
+one cycle later, and holds the word while it is busy, from the copy until the access ends. The
+register file's address decode and read selection cross the logic channel, and its read data
+loads from them only at an access, so the constraints give the paths from the copied address to
+the read data two cycles. An assertion in the register file (``steady_request``) checks in every
+bench run that an access finds the address unchanged since the cycle before.
 
 Each slice builds a clock tree of its own. The top's tree drives the four slice clock pins and
 the top's registers, and counts the slice's insertion delay, from its timing view, at each slice
@@ -349,7 +349,8 @@ Floorplan
 The die is wider than tall. The four slices stand in a row along the south edge, slice 0 at the
 west, all in orientation R0, with plain channels of 20 um between them (the requirements allow
 25 um). Each slice's element pins lie just above the die's south edge, straight above the top's
-``elemN_*`` pins.
+``elemN_*`` pins. Two rows of standard cells run under the slices (the port strip); they hold
+the element ports' buffers, each between its top pin and the slice pin above it.
 
 Inside a slice, the two history SRAMs stand as vertical strips along the west and east edges,
 with their pins facing inward. The MAC lanes and the SRAM capture registers lie between the
@@ -473,9 +474,9 @@ the cell area, so the top's utilization falls below 56%. If it gives more, the d
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit 8160250 (README, section Status). The outline follows from the
+The RTL was frozen at commit 3079dd3 (README, section Status). The outline follows from the
 cell areas of the netlists that enter the floorplan, scan flops counted at their own size, as
-the floorplan scripts measure them (run ``top sign-off`` in ``runs/``, commit 85e7086), and
+the floorplan scripts measure them (runs record ``top sign-off``, layout of commit db93201), and
 from the starting utilizations of 63% in the slices and 56% in the top logic. The scripts
 compute it the same way in ``flow/channel_slice/floorplan.tcl`` and
 ``flow/sonar_rx/floorplan.tcl``.
@@ -488,22 +489,22 @@ compute it the same way in ``flow/channel_slice/floorplan.tcl`` and
      - Top band
    * - cells entering the floorplan
      - 30,312 cells, 7,591 scan flops, 705,891 um2
-     - 20,409 cells, 7,033 scan flops, 575,903 um2
+     - 20,529 cells, 7,034 scan flops, 577,028 um2
    * - core for the cells at the starting utilization
      - 705,891 / 0.63 = 1,120,462 um2
-     - 575,903 / 0.56 = 1,028,398 um2
+     - 577,028 / 0.56 = 1,030,407 um2
    * - macros with halos
      - two strips, 2 x 201.3 x 804.5 = 323,892 um2
      - 8 x 804.5 x 211.3 + 436.6 x 138.8 = 1,420,527 um2
    * - core
      - 1,444,354 um2 / 880.32 um = 1,640.7 um, in rows 880.32 x 1,644.30 um
-     - 3,624.00 um wide (the slice row), 2,339.8 um high from the area
+     - 3,624.00 um wide (the slice row); two rows of the port strip and 1 um under the slices
    * - outline
      - 890.88 x 1,659.42 um = 1.478 mm2
-     - the 284 pins stacked on the west edge raise the core to 2,347.38 um
+     - the 284 pins stacked on the west edge raise the core to 2,354.94 um
 
-The die is 3,644.16 x 2,370.06 um, which is 8.64 mm2 with an aspect of 1.538. The aspect lies
-inside 1.3 to 1.6, but the area is 1.64 mm2 over the limit of 7 mm2. At this width, 7 mm2
+The die is 3,644.16 x 2,377.62 um, which is 8.66 mm2 with an aspect of 1.533. The aspect lies
+inside 1.3 to 1.6, but the area is 1.66 mm2 over the limit of 7 mm2. At this width, 7 mm2
 allows a height of 1,920.9 um, and the slices alone are 1,659.42 um high.
 
 The cause is the cell area of the slices, not the cell count. A slice has 30,312 cells, 12%
@@ -513,13 +514,13 @@ kit) take 68% of its cell area. The plan's figure of 18.5 um2 a cell holds only 
 with far fewer registers. The four slices take 5.91 mm2 of the die, the tile banks and the gain
 SRAM with halos 1.42 mm2, and the top's cells 1.03 mm2.
 
-To reach 7 mm2 at the same utilizations, the cell area of both levels together (3,399,467 um2)
-would have to fall by about 0.98 mm2, or 29%. The remedies that the requirements leave open
+To reach 7 mm2 at the same utilizations, the cell area of both levels together (3,400,592 um2)
+would have to fall by about 1.0 mm2, or 29%. The remedies that the requirements leave open
 were weighed:
 
 * One MAC lane. The slice synthesized at 458,596 um2 with 6,140 registers (runs record
   ``trial synthesis``), which is 547,719 um2 with scan flops, or 251,066 um2 less core a slice.
-  With both history SRAMs kept, the die would be about 7.63 mm2, still over the limit, and the
+  With both history SRAMs kept, the die would be about 7.66 mm2, still over the limit, and the
   FIR would have 14 taps in place of the 28 that the pulse compression needs.
 * Three rows of banks. The width is set by the slice row, not by the banks, so a third row
   only adds height.
@@ -528,7 +529,7 @@ were weighed:
 * Plain flops for the stored coefficients and the dump store. The requirements ask for full
   scan, so every register is a scan flop.
 
-None meets 7 mm2 inside the requirements' other bounds, so the outline stays at 8.64 mm2 and
+None meets 7 mm2 inside the requirements' other bounds, so the outline stays at 8.66 mm2 and
 the die area is an open item with this cause (``signoff/pending``, row
 ``check_floorplan.sonar_rx.die_area``).
 
