@@ -5,8 +5,8 @@ Each run that decided something has a record here. The table gives the figures a
 stage that each run reached, at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, ideal clocks before the clock tree. Hold is the worst hold slack
 in functional mode. Overflow is the global router's count of overfull edges. DRC is the
-count of markers that the router's checker leaves, since the kit's KLayout decks have not been
-run on any level yet.
+count of markers that the router's checker leaves, or that the kit's KLayout decks find where a
+sign-off run reached them.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +101,36 @@ run on any level yet.
      - 0
      - 0 (KLayout deck)
      - 762,716
+   * - `slice sign-off <slice_signoff.rst>`_
+     - db93201
+     - ``channel_slice``
+     - whole sign-off run
+     - +0.170
+     - 0
+     - +0.126 (fast)
+     - 0
+     - 0 (KLayout deck)
+     - 763,449
+   * - `top sign-off <top_signoff.rst>`_
+     - bdbb18e
+     - ``sonar_rx``
+     - whole sign-off run (DRC stopped)
+     - -0.452
+     - -4.244
+     - met
+     - 1
+     - 0 (router)
+     - 
+   * - `top sign-off <top_signoff.rst>`_
+     - db93201
+     - ``sonar_rx``
+     - whole sign-off run
+     - +0.288
+     - 0
+     - +0.124 (fast)
+     - 2 (3 in routing)
+     - 0 (KLayout deck)
+     - 706,018
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_groute.png`` and

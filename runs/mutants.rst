@@ -60,3 +60,41 @@ of the bench, not as passes.
   ``out_valid`` is 1, and the bench may not see the slice's ports.
 * The range limit at 4096 and a stuck range bit 11: a ping of 8,192 to 16,384 frames, 33 to 100 s
   of simulation, would be needed, beyond the bench's time limit.
+
+Slice survivors of the whole sign-off runs from commit bdbb18e on
+------------------------------------------------------------------
+
+The slice's runs from commit bdbb18e on (the same mutants were drawn each time) caught
+29 of 30 and 16 of 20 (96.7% and 80.0%, against 85% and 70%). Its survivors:
+
+* ``u_output.out_i[11]`` inverted on the hold input of its multiplexer: the bit toggles while
+  ``out_valid`` is 0, the case listed above.
+* ``u_fir_ctrl.range[11]`` stuck at 0 and ``u_fir_ctrl.tap_valid`` never reset: listed above.
+* ``u_nco.limited`` inverted: listed above.
+* ``u_input.is_mark`` stuck at 0 in the logic of ``frame_start`` only: a mark word also has the
+  head bit set, so once the slice is in a ping the head branch raises ``frame_start`` anyway.
+  Only the first mark after reset, while ``in_ping`` is still 0, loses its frame start, which is
+  the case of the first mark after reset listed above.
+
+Top survivors of the sign-off runs from commit bdbb18e on
+---------------------------------------------------------
+
+The top's runs caught 26 of 30 and 15 of 20 before the bench change below. Survivors 2, 15, 17,
+24, 104, 105 and 106 are the cases listed above. The others:
+
+* Bit 4 of slice 2's frame error counter stuck at 0 (``u_regs.g_frame_errors[2].stored[4]``):
+  the ``frame_error`` run made only two or three errors a slice. It now adds sixteen frames of
+  33 words on every stream in a ping that already holds errors and expects ``FRAME_ERRORS`` =
+  0x12131312 (commit 6e400d0). With bit 4 of slice 2's counter held low in a copy of the RTL,
+  the run failed (``FRAME_ERRORS 12031312, expected 12131312``) and the other nine passed. The
+  mutant check then caught it (26 of 30 and 15 of 20, with survivor 97 gone).
+* The reset term of a crossbar head gate stuck at 1 (``u_xbar.g_slice[3].g_queue[1]``): the gate
+  stays open, so the head word reloads from the stage that feeds the queue in every cycle. That
+  stage holds the waiting word until the slice's next output reaches it, at least 9 cycles later
+  (a slice's outputs leave 15 cycles apart, and the gain and tile waits take at most 3 cycles
+  each), and a head waits at most 3 cycles, so the reload writes the same value.
+* ``u_slice3.u_input.in_valid`` stuck at 1 in the logic of ``beyond_next``: idle data is then
+  judged as a word, which can set or clear the flag that stops dumps beyond range 4095. The flag
+  is 0 until frame 16,383 of a ping, so only a ping of 16,383 frames or more (16.4 ms, far
+  beyond the bench's time limit) shows it. Short frames that reach the count faster make the
+  ping undefined, and the error counter saturates first.
