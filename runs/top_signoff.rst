@@ -251,8 +251,12 @@ bench adds frame errors: bench, coverage (98.4% lines, 96.9% branches), gate-lev
 mutants (86.7% and 75.0%) passed at the top, and bench, coverage, gate-level runs and mutants
 passed at the slice.
 
-Open after this run: the static drop in the port strip (the strip's TopMetal2 strap is laid in
-alternating VDD and VSS pieces, so east of x = 1,822 um its VSS comes along the Metal1 rails),
-the flat timing misses and the flow gate's fast hold above, the global routing overflow, and
-the die area.
+Open after this run: the static drop in the port strip, the flat timing misses and the flow
+gate's fast hold above, the global routing overflow, and the die area. Over the port strip the
+only TopMetal2 shapes are the grid's supply pin pieces along the core's south edge, 200 um long
+and alternating VDD and VSS, and their TopMetal1 stubs end in the strip, so east of x = 1,822 um
+the strip's VSS comes along the Metal1 rails from the TopMetal1 straps that run down the plain
+channels. A second TopMetal2 stripe statement for a full-width pair over the strip, tried on the
+grid stage alone, laid no strap there and left 1,221 missing-via warnings, so the fix needs the
+supply pins moved off the strip.
 
