@@ -174,8 +174,8 @@ for the slice's insides (``levels`` and LVS).
    SIGNOFF FAIL sonar_rx (not signed off): 28 passed; failed: ir, goals
 
 Both failures stand in ``signoff/pending``. The drop row was added while the run was under way
-and the goal row after it; a run of those two checks alone on the same layout then ended
-OPEN_VERDICT.
+and the goal row after it. A run of the drop check alone on the same layout then counted it as
+open; the goal check needs the figures of a whole run, so its row was not tried that way.
 
 .. list-table::
    :header-rows: 1
