@@ -34,7 +34,7 @@ Diagnosis and fixes:
   merged the reset synchronizer's scan bypass (``scan_mode ? rst_n_in : stage2``) with the second
   stage into an AND-OR pair that kept the port on the reset tree whatever ``scan_mode`` held, so
   case analysis could not cut it. The bypass is now the kit's multiplexer inside the wrapper
-  (commit 8160250, the last RTL change).
+  (commit 8160250).
 * Flat timing carried the port's assertion through the whole reset tree into the slices' reset
   stages, 5.29 ns against the 5.0 ns bound (-0.497 ns at ``u_slice0/rst_stage``), and the top
   alone missed it by 0.051 ns at a link register. The pending row had named the pass-through
@@ -49,7 +49,8 @@ Diagnosis and fixes:
   are now put in the first row off their pins before the chains are stitched (544 registers,
   commit f927863).
 * The element port buffers stand in the band, about 1.7 mm above their pins, since no row lies
-  between the die edge and the slices; they are now ``sg13g2_buf_8`` (commit f927863).
+  between the die edge and the slices; they became ``sg13g2_buf_8`` (commit f927863), until the port
+  strip (commit 6ae51f0) gave them rows beside their pins.
 * The unread AHB inputs and the bridge's crossings are listed with their reasons, and the bus
   reset is declared asynchronous (commits 85e7086 and e49f28c).
 
