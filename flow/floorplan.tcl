@@ -44,9 +44,12 @@ proc block_placement {inst halo} {
 }
 
 # Place a row of ports along one edge
-proc place_pin_row {names layer edge start pitch} {
+proc place_pin_row {names layers edge start pitch} {
     set position $start
+    set index 0
     foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        incr index
         switch $edge {
             south { place_pin -pin_name $name -layer $layer -location [list $position 0] -force_to_die_boundary }
             north { place_pin -pin_name $name -layer $layer -location [list $position $::die_height] -force_to_die_boundary }

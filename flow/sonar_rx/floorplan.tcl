@@ -55,7 +55,7 @@ set west_pins 0
 foreach term [$block getBTerms] {
     if {![regexp {^(elem|video_|pt_out_)} [$term getName]]} { incr west_pins }
 }
-set pin_stack [expr {$west_pins * 0.84 + 16.0}]
+set pin_stack [expr {$west_pins * $pin_pitch_side + 16.0}]
 set slice_band [expr {$strip_height + [snap [expr {1.0 + $slice_height + 2 * $halo}] $row_height]}]
 set pin_height [snap [expr {$pin_stack + 2 * ($bank_depth + $halo) + $slice_band + $row_height}] $row_height]
 if {$pin_height > $core_height} {

@@ -17,23 +17,21 @@ set pitch 1.92
 place_pin_row $video $pin_layer_vertical north [snap [expr {$die_width / 2 - [llength $video] * $pitch / 2}] 0.48] $pitch
 
 # Run the pass-through straight across the logic channel, each bit at one height on both edges
-set pass_pitch 0.84
 set pass_in [concat pt_in_valid [bits pt_in_side 16] [bits pt_in_data 128]]
 set pass_out [concat pt_out_valid [bits pt_out_side 16] [bits pt_out_data 128]]
-set pass_low [snap [expr {$channel_high - 10.0 - [llength $pass_in] * $pass_pitch}] 0.42]
-place_pin_row $pass_in $pin_layer_horizontal west $pass_low $pass_pitch
-place_pin_row $pass_out $pin_layer_horizontal east $pass_low $pass_pitch
+set pass_low [snap [expr {$channel_high - 10.0 - [llength $pass_in] * $pin_pitch_side}] 0.42]
+place_pin_row $pass_in $pin_layers_side west $pass_low $pin_pitch_side
+place_pin_row $pass_out $pin_layers_side east $pass_low $pin_pitch_side
 
 # Put clocks, resets, the AHB-Lite port and scan on the west edge, below the pass-through
 set west [concat sonar_clk fabric_clk sonar_rst_n ahb_hresetn \
     ahb_hsel [bits ahb_haddr 12] [bits ahb_htrans 2] ahb_hwrite [bits ahb_hsize 3] [bits ahb_hburst 3] \
     [bits ahb_hprot 4] [bits ahb_hwdata 32] ahb_hready ahb_hreadyout [bits ahb_hrdata 32] ahb_hresp fabric_irq \
     scan_en scan_mode [bits scan_in 20] [bits scan_out 20]]
-set west_pitch 0.84
 set west_high [expr {$pass_low - 6.0}]
-set west_low [snap [expr {$west_high - [llength $west] * $west_pitch}] 0.42]
+set west_low [snap [expr {$west_high - [llength $west] * $pin_pitch_side}] 0.42]
 if {$west_low < $channel_low} {
     error [format "pins: the west pins need %.0f um below the pass-through, the channel leaves %.0f um" \
         [expr {$west_high - $west_low}] [expr {$west_high - $channel_low}]]
 }
-place_pin_row $west $pin_layer_horizontal west $west_low $west_pitch
+place_pin_row $west $pin_layers_side west $west_low $pin_pitch_side

@@ -4,7 +4,7 @@
 set utilization 0.56
 set core_margin 10.0
 set halo 10.0
-set slice_channel 20.0
+set slice_channel 0.0
 set bank_gap 20.0
 # Rows under the slices for the element ports' buffers
 set port_rows 2
@@ -20,6 +20,10 @@ set min_layer Metal2
 set max_layer TopMetal1
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
+# The west and east pins alternate between Metal3 and Metal5, one track apart, so that each layer keeps every second
+# track free and the 284 west pins take half the height that one layer needs.
+set pin_layers_side {Metal3 Metal5}
+set pin_pitch_side 0.42
 
 # Global route
 # Metal3 keeps back less than in the slice, since the pass-through bus takes every second track of it across the
