@@ -25,13 +25,15 @@ if {$level eq "sonar_rx"} {
 }
 
 # Read the timing views of one corner, or of each corner that CORNERS names
+# The cells' Liberty is the platform's copy, which sign-off reads. The kit's later revision gives each input a range
+# of capacitance whose upper end the timer takes, which made every net a few femtofarads heavier than at sign-off.
 set timing_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 if {[llength $timing_corners] > 1} {
     define_corners {*}$timing_corners
 }
 foreach view_corner $timing_corners {
     set scene [expr {[llength $timing_corners] > 1 ? [list -corner $view_corner] : {}}]
-    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($view_corner).lib
+    read_liberty {*}$scene $platform/lib/sg13g2_stdcell_$cell_corner($view_corner).lib
     foreach memory $memories {
         read_liberty {*}$scene $kit/sg13g2_sram/lib/${memory}_$memory_corner($view_corner).lib
     }

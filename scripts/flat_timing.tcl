@@ -56,8 +56,10 @@ puts "flat_timing: $mode mode at the $corner corner"
 
 # Read one corner's libraries
 # Each session times one corner, because a session with several mixes their clock latencies.
+# The cells' Liberty is the one that sign-off reads, the open flow platform's copy. The kit's later revision gives
+# input capacitance as a range, and the timer's use of its upper end cost a slice path 0.19 ns against sign-off.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_corner($corner).lib
 }
