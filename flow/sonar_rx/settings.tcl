@@ -4,7 +4,7 @@
 set utilization 0.56
 set core_margin 10.0
 set halo 10.0
-set slice_channel 0.0
+set slice_channel 20.0
 set bank_gap 20.0
 # Rows under the slices for the element ports' buffers
 set port_rows 2
