@@ -510,7 +510,7 @@ Where requests meet
        still taken as held.
    * - Tile bank
      - Writes of several slices in one cycle
-     - Each slice has a queue of two words for each bank. A bank takes one write a cycle, the
+     - Each slice has a queue of one word for each bank. A bank takes one write a cycle, the
        lowest slice first among the queue heads. No write is lost, and every queued word is
        written within 4 cycles. The order between slices is free.
    * - Bridge

@@ -191,7 +191,11 @@ the tile. Outputs with r below r0, or at or beyond r0 + 32 x ``TILE_COUNT``, are
 Beam b = 32s + e of slice s goes to bank (e + s) mod 4 of the tile's set, at word
 (b div 4) x 16 + (t div 2), in half t mod 2 (bits 31:0 for even t), written with the bit mask.
 The skew (e + s) lets four slices in step write four different banks in the same cycle. Each
-slice has a two-word queue for each bank, and each bank takes one write a cycle.
+slice has a one-word queue for each bank, and each bank takes one write a cycle, the lowest
+slice first. One word is enough because a slice's consecutive outputs go to consecutive banks,
+so its writes to one queue are at least 4 cycles apart even at one output a cycle, while a word
+waits at most 3 cycles behind the lower slices. A slice gives at most one output in 15 cycles,
+which leaves a wide margin.
 
 A tile is identified by its ping parity and tile number. Each set is free, filling or full.
 Each slice keeps the tile that it is currently writing. When a slice's output belongs to
@@ -201,8 +205,8 @@ then starts filling. If that set is not free, the tile is skipped: the outputs o
 that tile are dropped, and ``TILE_SKIPS`` counts the tile once. The next set in turn
 alternates with every set that starts filling. A slice has passed a tile when any of its
 outputs, inside the tiles or not, carries a later range sample or a later ping; only outputs
-inside the tiles start or join a tile. The two-word queues serve a bank position (bank k of
-either set), since a slice fills one set at a time.
+inside the tiles start or join a tile. The queues serve a bank position (bank k of either set),
+since a slice fills one set at a time.
 
 A filling set becomes full when every slice has delivered the tile's last range sample
 (t = 31, e = 31). It is abandoned, freed and counted in ``TILE_ABANDONS`` when every slice has
@@ -615,6 +619,8 @@ Bench runs
 You select a run with the plusarg ``+test=NAME``. All runs together take less than 40 s in
 Verilator. In every run, assertions check that the pass-through takes exactly two cycles, that
 the video port keeps the AXI4-Stream rules and that the AHB-Lite responses keep the protocol.
+An assertion in the crossbar (``queue_free``) checks that a word never reaches a queue whose
+head is still waiting, which the one-word queues rely on.
 
 .. list-table::
    :header-rows: 1

@@ -27,9 +27,7 @@ module tile_xbar (
   // A slice fills one set at a time, so each queue serves bank k of both sets.
   // The top two address bits are the slice number and are not stored.
   word_t            head [4][4];
-  word_t            tail [4][4];
   logic [3:0][3:0]  has_head;
-  logic [3:0][3:0]  has_tail;
   logic [3:0][3:0]  push;
   logic [3:0][3:0]  pop;
   logic [3:0][7:0]  offer;
@@ -73,7 +71,9 @@ module tile_xbar (
     end
   end
 
-  // Keep two words per slice and bank
+  // Keep one word per slice and bank
+  // A slice's outputs to one queue come at least 4 cycles apart, since consecutive outputs go to consecutive banks,
+  // and a head waits at most 3 cycles behind the lower slices, so a push never meets a waiting head.
   for (genvar s = 0; s < 4; s++) begin : g_slice
     for (genvar k = 0; k < 4; k++) begin : g_queue
       assign pop[s][k] = serve[s][k] || serve[s][k + 4];
@@ -81,23 +81,14 @@ module tile_xbar (
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           has_head[s][k] <= 1'b0;
-          has_tail[s][k] <= 1'b0;
-        end else begin
-          if (pop[s][k]) begin
-            has_head[s][k] <= has_tail[s][k] || push[s][k];
-            has_tail[s][k] <= has_tail[s][k] && push[s][k];
-          end else if (push[s][k]) begin
-            has_head[s][k] <= 1'b1;
-            has_tail[s][k] <= has_head[s][k];
-          end
+        end else if (pop[s][k] || push[s][k]) begin
+          has_head[s][k] <= push[s][k];
         end
       end
 
-      // Gate the head and tail words
+      // Gate the head word
       logic  head_clk;
-      logic  tail_clk;
       word_t head_word;
-      word_t tail_word;
 
       clock_gate u_head_gate (
         .clk       (clk),
@@ -106,23 +97,15 @@ module tile_xbar (
         .gated_clk (head_clk)
       );
 
-      clock_gate u_tail_gate (
-        .clk       (clk),
-        .enable    ((push[s][k] && ((has_head[s][k] && !pop[s][k]) || (has_tail[s][k] && pop[s][k]))) || !rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (tail_clk)
-      );
-
       always_ff @(posedge head_clk) begin
-        head_word <= (pop[s][k] && has_tail[s][k]) ? tail[s][k] : incoming[s];
-      end
-
-      always_ff @(posedge tail_clk) begin
-        tail_word <= incoming[s];
+        head_word <= incoming[s];
       end
 
       assign head[s][k] = head_word;
-      assign tail[s][k] = tail_word;
+
+      // Check that a push finds the queue empty or its head leaving
+      queue_free : assert property (@(posedge clk) disable iff (!rst_n)
+        push[s][k] && has_head[s][k] |-> pop[s][k]);
     end
   end
 
