@@ -19,6 +19,7 @@
     "rtl/sram_256x32.sv",
     "rtl/ahb_slave.sv",
     "rtl/cdc_bridge.sv",
+    "rtl/storage_latch.sv",
     "rtl/reg_file.sv",
     "rtl/slice_cfg_bus.sv",
     "rtl/slice_link.sv",

@@ -594,6 +594,14 @@ shift never resets a register while the tester holds both resets high.
 The SRAMs are not in the chains, and their BIST pins are tied off in the wrappers. Their
 contents are tested only through the functional paths.
 
+The register file's copy of the coefficients (``COEF[k]``) is not in the chains either. Each
+word is a row of latches (``sg13g2_dlhrq_1``, behind the wrapper ``storage_latch``) that its word
+clock gate opens in the first half of the cycle after a write, and all words load from one
+shared write data register. The word then reads exactly as a register loaded at the same edge
+would, and a register that samples it on that edge still takes the old value. ``scan_en`` opens
+every word gate, so the latches are transparent during shift, and their contents are tested
+through register writes and reads.
+
 Verification
 ------------
 

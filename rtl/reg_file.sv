@@ -78,6 +78,7 @@ module reg_file (
   logic [2:0]       irq_status;
   logic [2:0]       irq_enable;
   logic [31:0]      coef [COEF_COUNT];
+  logic [31:0]      coef_wdata;
   logic [3:0][7:0]  frame_errors;
   logic [6:0]       second_addr;
   logic [15:0]      second_data;
@@ -361,10 +362,20 @@ module reg_file (
     end
   end
 
-  // Store the coefficients, one gated word each
+  // Store the coefficients, one latch word each
+  // Every word latch opens in the first half of the cycle after its write and takes the shared write data register,
+  // which holds that write's data then, so a word reads exactly as a register loaded at the same edge. The shared
+  // register is reset, since the gates also open in the first cycle after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_wdata <= '0;
+    end else begin
+      coef_wdata <= wdata;
+    end
+  end
+
   for (genvar k = 0; k < COEF_COUNT; k++) begin : g_coef
-    logic        word_clk;
-    logic [31:0] stored;
+    logic word_clk;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -373,15 +384,14 @@ module reg_file (
       .gated_clk (word_clk)
     );
 
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= wdata;
-      end
-    end
-
-    assign coef[k] = stored;
+    storage_latch #(
+      .WIDTH (32)
+    ) u_word (
+      .gate    (word_clk),
+      .reset_n (rst_n),
+      .d       (coef_wdata),
+      .q       (coef[k])
+    );
   end
 
   // Collect interrupt causes, set ahead of clear
