@@ -28,8 +28,7 @@ module gain_mult (
   logic signed [15:0] operand_i;
   logic signed [15:0] operand_q;
   logic [15:0]        mantissa_rest;
-  logic [3:0]         shift_i;
-  logic [3:0]         shift_q;
+  logic [3:0]         shift;
   logic signed [20:0] acc_i;
   logic signed [20:0] acc_q;
   logic [11:0]        low_i;
@@ -81,8 +80,7 @@ module gain_mult (
   always_ff @(posedge operand_clk) begin
     operand_i <= in_i;
     operand_q <= in_q;
-    shift_i   <= in_entry[19:16];
-    shift_q   <= in_entry[19:16];
+    shift     <= in_entry[19:16];
     out_ping  <= in_ping;
     out_range <= in_range;
     out_elem  <= in_elem;
@@ -152,8 +150,8 @@ module gain_mult (
   // The accumulators hold the product until the next operands arrive, at
   // least 12 cycles later, so the last two stages run without enables.
   always_ff @(posedge clk) begin
-    scaled_i <= scale({acc_i, low_i}, shift_i);
-    scaled_q <= scale({acc_q, low_q}, shift_q);
+    scaled_i <= scale({acc_i, low_i}, shift);
+    scaled_q <= scale({acc_q, low_q}, shift);
   end
 
   // Round half up and saturate to 16 bits
