@@ -270,7 +270,10 @@ one cycle later, and holds the word while it is busy, from the copy until the ac
 register file's address decode and read selection cross the logic channel, and its read data
 loads from them only at an access, so the constraints give the paths from the copied address to
 the read data two cycles. An assertion in the register file (``steady_request``) checks in every
-bench run that an access finds the address unchanged since the cycle before.
+bench run that an access finds the address unchanged since the cycle before. A write of
+``NCO_FREQ`` or ``COEF[k]`` sends its upper half-word in the cycle after the access, taken from
+the same held word, and a second assertion (``held_request``) checks that the word has not
+changed by then.
 
 Each slice builds a clock tree of its own. The top's tree drives the four slice clock pins and
 the top's registers, and counts the slice's insertion delay, from its timing view, at each slice

@@ -80,8 +80,6 @@ module reg_file (
   logic [31:0]      coef [COEF_COUNT];
   logic [31:0]      coef_wdata;
   logic [3:0][7:0]  frame_errors;
-  logic [6:0]       second_addr;
-  logic [15:0]      second_data;
 
   logic             is_coef;
   logic [5:0]       coef_index;
@@ -93,11 +91,9 @@ module reg_file (
   logic             idle_access;
   logic             setting_write;
   logic             gain_finish;
-  logic             second_load;
   logic             cfg_load;
   logic             rdata_clk;
   logic             request_clk;
-  logic             second_clk;
   logic             cfg_clk;
   logic             nco_clk;
   logic             first_clk;
@@ -114,7 +110,6 @@ module reg_file (
   assign idle_access   = (step == STEP_IDLE) && access;
   assign setting_write = idle_access && write && !is_gain && !blocked;
   assign gain_finish   = (step != STEP_IDLE) && (step != STEP_SECOND) && gain_done;
-  assign second_load   = setting_write && ((addr == ADDR_NCO_FREQ) || is_coef);
   assign cfg_load      = (setting_write && ((addr == ADDR_CTRL) || (addr == ADDR_NCO_FREQ) || is_coef))
                          || (step == STEP_SECOND);
 
@@ -270,24 +265,6 @@ module reg_file (
     end
   end
 
-  // Hold the second half-word of a split write
-  clock_gate u_second_gate (
-    .clk       (clk),
-    .enable    ((second_load) || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (second_clk)
-  );
-
-  always_ff @(posedge second_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      second_addr <= '0;
-      second_data <= '0;
-    end else begin
-      second_addr <= (addr == ADDR_NCO_FREQ) ? CFG_NCO_HIGH : {coef_index, 1'b1};
-      second_data <= wdata[31:16];
-    end
-  end
-
   // Drive the configuration write
   clock_gate u_cfg_gate (
     .clk       (clk),
@@ -301,8 +278,8 @@ module reg_file (
       cfg_write_addr <= '0;
       cfg_write_data <= '0;
     end else if (step == STEP_SECOND) begin
-      cfg_write_addr <= second_addr;
-      cfg_write_data <= second_data;
+      cfg_write_addr <= (addr == ADDR_NCO_FREQ) ? CFG_NCO_HIGH : {coef_index, 1'b1};
+      cfg_write_data <= wdata[31:16];
     end else if (addr == ADDR_CTRL) begin
       cfg_write_addr <= CFG_CONTROL;
       cfg_write_data <= {3'd0, wdata[12:8], 7'd0, wdata[0]};
@@ -314,6 +291,12 @@ module reg_file (
       cfg_write_data <= wdata[15:0];
     end
   end
+
+  // Check that the second half of a split write finds the request word unchanged. It is taken from the bridge's
+  // word, which is held until the access ends. From a random start the access before this step is settled only
+  // from the fourth cycle on.
+  held_request : assert property (@(posedge clk) disable iff (!rst_n)
+    (step == STEP_SECOND) && $past(1'b1, 3) |-> $stable(addr) && $stable(wdata));
 
   // Store the NCO frequency
   clock_gate u_nco_gate (
