@@ -18,5 +18,8 @@ EQUIV = eqcheck --config
 # Simulator options for gate-level netlists
 SIM_NETLIST_OPTIONS = -nospecify --threads 4
 
+# Simulator options for the RTL testbench
+SIM_RTL_OPTIONS = --threads 4
+
 # Equivalence of a level's netlist with its RTL: $(EQUIV_LEVEL) LEVEL NETLIST "CLOCKS" "BLACKBOXES"
 EQUIV_LEVEL = tools/equiv.sh
