@@ -282,6 +282,27 @@ equiv-bad: $(SLICE_FINAL) tests/cases/equiv_swapped_gate.py
 		echo "equiv-bad: the swapped gate passed"; exit 1; \
 	else echo "equiv-bad: refused as it should be"; fi
 
+# The crossbar's queue assertion must fire on a copy of the RTL whose every push repeats a cycle later
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v) \
+	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['bench']['files']))")
+QUEUE_BAD := $(BUILD)/own/queue_free_bad
+
+.PHONY: queue-free-bad
+queue-free-bad: tests/cases/xbar_second_push.py
+	@rm -rf $(QUEUE_BAD) && mkdir -p $(QUEUE_BAD)
+	@python3 tests/cases/xbar_second_push.py rtl/tile_xbar.sv $(QUEUE_BAD)/tile_xbar.sv
+	@printf '%s\n' $(KIT_MODELS) $(subst rtl/tile_xbar.sv,$(QUEUE_BAD)/tile_xbar.sv,$(call rtl_files,sonar_rx)) \
+		$(call bench_files,sonar_rx) > $(QUEUE_BAD)/files.f
+	@echo "queue-free-bad: running the skew run on the copy"
+	@$(SIM) -f $(QUEUE_BAD)/files.f --top sonar_rx_tb --seed 1 $(SIM_RTL_OPTIONS) +define+FUNCTIONAL \
+		+test=skew +period_ns=7.692 > $(QUEUE_BAD)/skew.log 2>&1; status=$$?; \
+	failures=$$(grep -c 'Scope: .*\.queue_free' $(QUEUE_BAD)/skew.log); \
+	if [ $$status -ne 0 ] && [ $$failures -gt 0 ]; then echo "queue-free-bad: refused as it should be ($$failures assertion failures)"; \
+	elif [ $$status -eq 0 ]; then echo "queue-free-bad: the broken case passed"; exit 1; \
+	else tail -3 $(QUEUE_BAD)/skew.log; echo "queue-free-bad: the bench did not run"; exit 1; fi
+
 # Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, slack at both corners
 .PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad
 $(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl
@@ -361,7 +382,7 @@ lanes:
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
-		finish-sonar_rx gate-sonar_rx lanes
+		finish-sonar_rx gate-sonar_rx lanes queue-free-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end

@@ -631,7 +631,9 @@ You select a run with the plusarg ``+test=NAME``. All runs together take less th
 Verilator. In every run, assertions check that the pass-through takes exactly two cycles, that
 the video port keeps the AXI4-Stream rules and that the AHB-Lite responses keep the protocol.
 An assertion in the crossbar (``queue_free``) checks that a word never reaches a queue whose
-head is still waiting, which the one-word queues rely on.
+head is still waiting, which the one-word queues rely on. The target ``make queue-free-bad``
+runs ``skew`` on a copy of the RTL whose crossbar pushes every word again one cycle later, and
+the assertion must fail there.
 
 .. list-table::
    :header-rows: 1
