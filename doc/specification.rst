@@ -627,13 +627,14 @@ which the writer fills the other set.
 Bench runs
 ~~~~~~~~~~
 
-You select a run with the plusarg ``+test=NAME``. All runs together take less than 40 s in
-Verilator. In every run, assertions check that the pass-through takes exactly two cycles, that
-the video port keeps the AXI4-Stream rules and that the AHB-Lite responses keep the protocol.
-An assertion in the crossbar (``queue_free``) checks that a word never reaches a queue whose
-head is still waiting, which the one-word queues rely on. The target ``make queue-free-bad``
-runs ``skew`` on a copy of the RTL whose crossbar pushes every word again one cycle later, and
-the assertion must fail there.
+You select a run with the plusarg ``+test=NAME``. All runs together take about 55 s in Verilator,
+about half of it in the 1,344 latch cells of the coefficient words, each of which the kit's cell
+model runs as a process of its own. In every run, assertions check that the pass-through takes
+exactly two cycles, that the video port keeps the AXI4-Stream rules and that the AHB-Lite responses
+keep the protocol. An assertion in the crossbar (``queue_free``) checks that a word never reaches a
+queue whose head is still waiting, which the one-word queues rely on. The target
+``make queue-free-bad`` runs ``skew`` on a copy of the RTL whose crossbar pushes every word again
+one cycle later, and the assertion must fail there.
 
 .. list-table::
    :header-rows: 1
