@@ -40,7 +40,8 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	@echo "floorplan: $(1)"
 	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
-$(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/grid.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/grid.tcl \
+		$(wildcard flow/$(1)/grid_additions.tcl) $(FLOW_COMMON) FORCE
 	@$$(STAMP)
 
 $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/grid.stamp

@@ -14,6 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source flow/$level/grid.tcl
 pdngen
+
+# Add the level's own shapes to the built grid
+set grid_additions flow/$level/grid_additions.tcl
+if {[file exists $grid_additions]} {
+    source $grid_additions
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
