@@ -301,6 +301,15 @@ gate-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl tests/cases/gat
 		grep '^gate:' $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: the check did not run"; exit 1; fi
 
+# Static drop at the typical corner, by default on the last routed database
+# POWER may name a sign-off run's power/instances.tsv, whose instance powers then replace the timer's.
+DROP_STAGE ?= 7_eco
+.PHONY: $(foreach level,$(LEVELS),drop-$(level))
+$(foreach level,$(LEVELS),drop-$(level)): drop-%: $(BUILD)/%/$(DROP_STAGE).odb scripts/static_drop.tcl
+	@LEVEL=$* CORNER=typ STAGE=$(DROP_STAGE) POWER=$(POWER) $(PNR) $(BUILD)/$*/static_drop.log scripts/static_drop.tcl \
+		> /dev/null || (tail -3 $(BUILD)/$*/static_drop.log; exit 1)
+	@grep '^drop:' $(BUILD)/$*/static_drop.log
+
 # Flat timing of both levels, one session for each mode and corner
 FLAT := $(BUILD)/flat_timing
 FLAT_RUNS := func_slow func_fast scan_slow scan_fast
