@@ -550,6 +550,12 @@ left for the slice ports that cross the south bank row, and Metal5 straps over i
 cross the banks' vertical Metal4 bars. The top joins the slices' TopMetal1 supply pins from
 TopMetal2.
 
+Under the slices the TopMetal1 straps end about 3.3 um short of the port strip's upper rail,
+because they must keep their spacing from the slices' obstruction. The grid stage therefore
+ties that rail to the next rail of its net below, at each via stack that a strap drops there,
+with the lower three vias of the stack and a Metal4 bar. The ties keep 10 um clear of the
+element pins, and the strip needs two rows or more for them.
+
 The static IR drop must stay within 3% on each rail. Because the drop in the top and the drop
 inside a slice add, the limit is shared as 1.5% at the top, from the block's supply to the
 slice pins and the top's cells, and 1.5% inside a slice, from its supply pins to its cells.

@@ -131,6 +131,16 @@ sign-off run reached them.
      - 2 (3 in routing)
      - 0 (KLayout deck)
      - 706,018
+   * - `port strip drop <strip_drop.rst>`_
+     - fa6ea4a
+     - ``sonar_rx``
+     - routed repair, sign-off ir check
+     - +0.054
+     - 0
+     - +0.076 (fast)
+     - 1 (3 in routing)
+     - 0 (router)
+     - 
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_groute.png`` and
