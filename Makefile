@@ -40,7 +40,8 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	@echo "floorplan: $(1)"
 	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
-$(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/grid.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/grid.tcl \
+		$(wildcard flow/$(1)/grid_additions.tcl) $(FLOW_COMMON) FORCE
 	@$$(STAMP)
 
 $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/grid.stamp
@@ -320,6 +321,15 @@ gate-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl tests/cases/gat
 	elif grep -Eq '^gate: [1-9][0-9]* failed' $(BUILD)/channel_slice/gate_bad.log; then \
 		grep '^gate:' $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: the check did not run"; exit 1; fi
+
+# Static drop at the typical corner, by default on the last routed database
+# POWER may name a sign-off run's power/instances.tsv, whose instance powers then replace the timer's.
+DROP_STAGE ?= 7_eco
+.PHONY: $(foreach level,$(LEVELS),drop-$(level))
+$(foreach level,$(LEVELS),drop-$(level)): drop-%: $(BUILD)/%/$(DROP_STAGE).odb scripts/static_drop.tcl
+	@LEVEL=$* CORNER=typ STAGE=$(DROP_STAGE) POWER=$(POWER) $(PNR) $(BUILD)/$*/static_drop.log scripts/static_drop.tcl \
+		> /dev/null || (tail -3 $(BUILD)/$*/static_drop.log; exit 1)
+	@grep '^drop:' $(BUILD)/$*/static_drop.log
 
 # Flat timing of both levels, one session for each mode and corner
 FLAT := $(BUILD)/flat_timing
