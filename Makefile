@@ -33,7 +33,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
 	@grep -E '$$(SYNTH_SUMMARY)' $$(@D)/synth.log
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
-		flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(FLOW_COMMON) $(4) FORCE
+		flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/straps.tcl) $(FLOW_COMMON) $(4) FORCE
 	@$$(STAMP)
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
@@ -41,7 +41,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
 $(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/grid.tcl \
-		$(wildcard flow/$(1)/grid_additions.tcl) $(FLOW_COMMON) FORCE
+		$(wildcard flow/$(1)/grid_additions.tcl flow/$(1)/straps.tcl) $(FLOW_COMMON) FORCE
 	@$$(STAMP)
 
 $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/grid.stamp

@@ -2,9 +2,11 @@
 
 # Floorplan
 set utilization 0.63
-set core_width 880.0
+# The width puts the die's aspect near 1.5 once the slices' height follows their area.
+set core_width 800.0
 set core_margin 5.0
-set halo 10.0
+# The SRAMs' pins face the lanes, whose capture registers stand in the first row off them.
+set halo 5.0
 
 # Routing
 set min_layer Metal1

@@ -112,6 +112,9 @@ foreach column $columns bank {2 3 6 7} {
 # or of the south one, it blocked the wires that cross those rows (12 and 17 overflowing edges in global routing).
 set channel_low [expr {$south_y + $bank_depth + $halo}]
 set channel_high [expr {$north_y - $halo}]
+source flow/sonar_rx/straps.tcl
+lassign [fit_straps $block $strap_pitch] strap_pitch strap_offset
+puts [format "floorplan: TopMetal1 straps at a pitch of %.3f um from %.3f um" $strap_pitch $strap_offset]
 set strap_spacing [expr {$strap_pitch / 2}]
 set gain_east [expr {$core_x + 150.0 + $gain_length}]
 set strap_x [expr {$core_x + $strap_offset + round(($gain_east - $core_x - $strap_offset) / $strap_spacing) * $strap_spacing}]

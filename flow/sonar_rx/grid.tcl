@@ -1,6 +1,8 @@
 # Sonar receive top grid
 
 # Rails, TopMetal1 straps and TopMetal2 straps, with the supply pins on TopMetal2
+source flow/sonar_rx/straps.tcl
+lassign [fit_straps [ord::get_db_block] $strap_pitch] strap_pitch strap_offset
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch $strap_pitch -offset $strap_offset

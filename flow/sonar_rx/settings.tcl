@@ -3,7 +3,7 @@
 # Floorplan
 set utilization 0.56
 set core_margin 10.0
-set halo 10.0
+set halo 5.0
 set slice_channel 20.0
 set bank_gap 20.0
 # Rows under the slices for the element ports' buffers
@@ -11,8 +11,8 @@ set port_rows 2
 
 # Power grid
 # The TopMetal1 straps of each supply stand wide apart, so that the slice ports can cross the south bank row between them.
+# The pitch is fitted to the slice row near this figure (flow/sonar_rx/straps.tcl).
 set strap_pitch 98.4
-set strap_offset 16.4
 
 # Routing
 # TopMetal2 carries power only.
