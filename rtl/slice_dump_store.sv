@@ -44,15 +44,21 @@ module slice_dump_store (
   logic [5:0]       next_index;
   logic [Width-1:0] next_entry;
   logic [Width-1:0] head_entry;
+  logic [Width-1:0] write_entry;
 
   assign write_index = {write_bank, write_elem};
   assign take_index  = {take_bank, take_elem};
   assign next_index  = {next_bank, next_elem};
 
-  // Store the entries as {apply, first, run, ping, q, i}
-  for (genvar n = 0; n < 64; n++) begin : g_entry
-    logic [Width-1:0] stored;
+  // Hold the written entry as {apply, first, run, ping, q, i}
+  always_ff @(posedge clk) begin
+    write_entry <= {write_apply, write_first, write_run, write_ping, write_data};
+  end
 
+  // Store the entries in latch words
+  // A word opens in the first half of the cycle after its write and takes the held entry, so it shows the entry
+  // from the same cycle as a register on the gated clock would.
+  for (genvar n = 0; n < 64; n++) begin : g_entry
     clock_gate u_gate (
       .clk       (clk),
       .enable    (write_valid && (write_index == n)),
@@ -60,11 +66,14 @@ module slice_dump_store (
       .gated_clk (entry_clk[n])
     );
 
-    always_ff @(posedge entry_clk[n]) begin
-      stored <= {write_apply, write_first, write_run, write_ping, write_data};
-    end
-
-    assign entry[n] = stored;
+    storage_latch #(
+      .WIDTH (Width)
+    ) u_word (
+      .gate    (entry_clk[n]),
+      .reset_n (1'b1),
+      .d       (write_entry),
+      .q       (entry[n])
+    );
   end
 
   // Track which entries are unread
