@@ -46,6 +46,7 @@ module slice_integrator (
   logic        store_valid;
   logic [4:0]  store_elem;
   logic [33:0] store_sum;
+  logic [33:0] write_sum;
   logic [16:0] sum_i;
   logic [16:0] sum_q;
   logic [15:0] limited_i;
@@ -101,6 +102,11 @@ module slice_integrator (
     store_sum  <= {sum_q, sum_i};
   end
 
+  // Hold the sum for the latch words, which open in the first half of the next cycle
+  always_ff @(posedge clk) begin
+    write_sum <= store_sum;
+  end
+
   for (genvar e = 0; e < 32; e++) begin : g_acc
     clock_gate u_gate (
       .clk       (clk),
@@ -109,13 +115,14 @@ module slice_integrator (
       .gated_clk (acc_clk[e])
     );
 
-    logic [33:0] stored;
-
-    always_ff @(posedge acc_clk[e]) begin
-      stored <= store_sum;
-    end
-
-    assign acc_value[e] = stored;
+    storage_latch #(
+      .WIDTH (34)
+    ) u_word (
+      .gate    (acc_clk[e]),
+      .reset_n (1'b1),
+      .d       (write_sum),
+      .q       (acc_value[e])
+    );
   end
 
   // Limit and dump
