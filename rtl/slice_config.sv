@@ -27,6 +27,10 @@ module slice_config #(
   logic [6:0]  write_addr;
   logic [15:0] write_data;
   logic        commit;
+  logic        delayed_valid;
+  logic [6:0]  delayed_addr;
+  logic [15:0] delayed_data;
+  logic [15:0] shadow_data;
 
   logic [TAPS*32-1:0] shadow_coefs;
   logic [31:0]        shadow_freq;
@@ -52,27 +56,43 @@ module slice_config #(
     write_data <= cfg_data;
   end
 
-  // Write the shadow coefficients, one gated half-word each
+  // Delay the coefficient writes by one cycle
+  // Without the delay, a half-word whose write enable meets the working set's would open together with the
+  // working set and pass its new value on, where a register would have passed the old one. Nothing else reads
+  // the shadow coefficients.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed_valid <= 1'b0;
+    end else begin
+      delayed_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delayed_addr <= write_addr;
+    delayed_data <= write_data;
+    shadow_data  <= delayed_data;
+  end
+
+  // Write the shadow coefficients, one latch half-word each
   for (genvar n = 0; n < 2 * TAPS; n++) begin : g_shadow
-    logic        half_clk;
-    logic [15:0] stored;
+    logic half_clk;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_valid && (write_addr == n)),
+      .enable    (delayed_valid && (delayed_addr == n)),
       .scan_en   (scan_en),
       .gated_clk (half_clk)
     );
 
-    always_ff @(posedge half_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= 16'd0;
-      end else begin
-        stored <= write_data;
-      end
-    end
-
-    assign shadow_coefs[n*16 +: 16] = stored;
+    storage_latch #(
+      .WIDTH (16)
+    ) u_word (
+      .gate    (half_clk),
+      .reset_n (rst_n),
+      .d       (shadow_data),
+      .q       (shadow_coefs[n*16 +: 16])
+    );
   end
 
   // Write the shadow frequency and control
@@ -129,8 +149,20 @@ module slice_config #(
     .gated_clk (working_clk)
   );
 
+  // Take the coefficients straight from the shadow latches. A shadow half-word can open together with this word
+  // only for a write from before the load, which belongs in the working set. The shift stays a register, because
+  // its shadow register can change on the opening edge. A reset that arrives while this word is open clears the
+  // shadow under it, so the word then holds zeros where a register would have kept the loaded set.
+  storage_latch #(
+    .WIDTH (TAPS * 32)
+  ) u_working (
+    .gate    (working_clk),
+    .reset_n (1'b1),
+    .d       (shadow_coefs),
+    .q       (working_coefs)
+  );
+
   always_ff @(posedge working_clk) begin
-    working_coefs <= shadow_coefs;
     working_shift <= shadow_shift;
   end
 
