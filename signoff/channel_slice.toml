@@ -21,6 +21,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[allow]]
+what = "latch"
+names = ["u_dump_store.g_entry*.u_word.*", "u_integrator.g_acc*.u_word.*", "u_config.g_shadow*.u_word.*", "u_config.u_working.*"]
+reason = "the dump entries, the sums and the shadow and working coefficients are latch words behind held write registers"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
