@@ -22,7 +22,7 @@ module slice_output (
   output logic [15:0] out_q
 );
 
-  logic [39:0] rounding;
+  logic [30:0] rounding;
 
   logic        pair_valid;
   logic        pair_ping;
@@ -53,11 +53,12 @@ module slice_output (
   logic [15:0] limited_im;
 
   // Decode the rounding constant, which settles long before the lanes finish
+  // A shift of at most 31 sets bit 30 at the highest, so the constant holds only bits 30 to 0.
   always_ff @(posedge clk) begin
     if (meta_shift == 5'd0) begin
-      rounding <= 40'd0;
+      rounding <= 31'd0;
     end else begin
-      rounding <= 40'd1 << (meta_shift - 5'd1);
+      rounding <= 31'd1 << (meta_shift - 5'd1);
     end
   end
 
@@ -80,8 +81,8 @@ module slice_output (
       pair_shift <= meta_shift;
       pair_re    <= {{4{lane0_re[35]}}, lane0_re} + {{4{lane1_re[35]}}, lane1_re};
       pair_im    <= {{4{lane0_im[35]}}, lane0_im} + {{4{lane1_im[35]}}, lane1_im};
-      third_re   <= {{4{lane2_re[35]}}, lane2_re} + rounding;
-      third_im   <= {{4{lane2_im[35]}}, lane2_im} + rounding;
+      third_re   <= {{4{lane2_re[35]}}, lane2_re} + {9'd0, rounding};
+      third_im   <= {{4{lane2_im[35]}}, lane2_im} + {9'd0, rounding};
     end
   end
 
