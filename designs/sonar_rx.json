@@ -7,6 +7,7 @@
     "rtl/slice_nco.sv",
     "rtl/slice_mixer.sv",
     "rtl/slice_integrator.sv",
+    "rtl/storage_latch.sv",
     "rtl/slice_dump_store.sv",
     "rtl/slice_fir_ctrl.sv",
     "rtl/slice_mac_lane.sv",
@@ -19,7 +20,6 @@
     "rtl/sram_256x32.sv",
     "rtl/ahb_slave.sv",
     "rtl/cdc_bridge.sv",
-    "rtl/storage_latch.sv",
     "rtl/reg_file.sv",
     "rtl/slice_cfg_bus.sv",
     "rtl/slice_link.sv",
