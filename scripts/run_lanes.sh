@@ -28,17 +28,6 @@ print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
 failed=()
 
-# Take the kit's cell models without its latch, whose model does not run in Verilator, and add the project's own
-mkdir -p build/lanes
-python3 - "$cell_dir/sg13g2_stdcell.v" build/lanes/cells.v <<'PYTHON'
-import re, sys
-text = open(sys.argv[1]).read()
-text, count = re.subn(r'module sg13g2_dlhrq_1 \(.*?endmodule', '', text, flags=re.S)
-if count != 1:
-    sys.exit('lanes: sg13g2_dlhrq_1 not found once in the kit models')
-open(sys.argv[2], 'w').write(text)
-PYTHON
-
 for lanes in $LANES; do
   work=build/lanes/$lanes
   echo "== MAC_LANES $lanes in $work"
@@ -67,7 +56,7 @@ for lanes in $LANES; do
     "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$cell_dir/sg13g2_udp.v" build/lanes/cells.v tests/latch_model.sv \
+    "$cell_dir/sg13g2_udp.v" "$cell_dir/sg13g2_stdcell.v" \
     "${sources[@]}" "${bench_files[@]}" > "$work/build.log" 2>&1 || {
       echo "build failed, see $work/build.log"
       grep -m 5 "%Error" "$work/build.log" || true
