@@ -352,7 +352,7 @@ module reg_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_wdata <= '0;
-    end else begin
+    end else if (idle_access && write && !commit_pending && is_coef) begin
       coef_wdata <= wdata;
     end
   end

@@ -70,8 +70,12 @@ module slice_config #(
 
   always_ff @(posedge clk) begin
     delayed_addr <= write_addr;
-    delayed_data <= write_data;
-    shadow_data  <= delayed_data;
+    if (write_valid) begin
+      delayed_data <= write_data;
+    end
+    if (delayed_valid) begin
+      shadow_data <= delayed_data;
+    end
   end
 
   // Write the shadow coefficients, one latch half-word each

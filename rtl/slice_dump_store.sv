@@ -51,8 +51,11 @@ module slice_dump_store (
   assign next_index  = {next_bank, next_elem};
 
   // Hold the written entry as {apply, first, run, ping, q, i}
+  // It loads only at a write, so that the words' data inputs stay still between writes.
   always_ff @(posedge clk) begin
-    write_entry <= {write_apply, write_first, write_run, write_ping, write_data};
+    if (write_valid) begin
+      write_entry <= {write_apply, write_first, write_run, write_ping, write_data};
+    end
   end
 
   // Store the entries in latch words

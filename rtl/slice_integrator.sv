@@ -104,7 +104,9 @@ module slice_integrator (
 
   // Hold the sum for the latch words, which open in the first half of the next cycle
   always_ff @(posedge clk) begin
-    write_sum <= store_sum;
+    if (store_valid) begin
+      write_sum <= store_sum;
+    end
   end
 
   for (genvar e = 0; e < 32; e++) begin : g_acc

@@ -9,15 +9,16 @@ module storage_latch #(
   output logic [WIDTH-1:0] q
 );
 
-  // Use the kit's latch, so that a register that samples it on the edge that opens it takes the old value in every
-  // simulator, as the gate-level netlist does
-  for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-    sg13g2_dlhrq_1 u_cell (
-      .D       (d[b]),
-      .GATE    (gate),
-      .RESET_B (reset_n),
-      .Q       (q[b])
-    );
+  // Follow the data while the gate is high, clear while reset_n is low
+  // Synthesis maps this to sg13g2_dlhrq_1 and drops the delay. The delay makes a register that samples the word on
+  // the edge that opens it take the old value in simulation too, as it does in the netlist; without it Verilator
+  // passes the new value. One process a word, where one kit cell a bit made the bench about 30 times slower.
+  always @(gate or reset_n or d) begin
+    if (!reset_n) begin
+      q <= #1ps '0;
+    end else if (gate) begin
+      q <= #1ps d;
+    end
   end
 
 endmodule
