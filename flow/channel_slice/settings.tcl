@@ -14,8 +14,9 @@ set max_layer Metal5
 set pin_layer Metal4
 
 # Global route
-# Metal1 keeps half its tracks for the cells' own pins and the rails.
-set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Metal1 keeps half its tracks for the cells' own pins and the rails. Metal4 keeps a tenth: at 0.15 the narrower
+# slice overflowed by one or two edges in the lanes, and Metal2 below 0.3 left the detailed router a spacing fault.
+set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 
 # Scan
 set chain_count 4

@@ -42,7 +42,7 @@ if {$middle_gap < $bank_gap} {
 # Set the height by the cell area over the core left free of slices, banks and halos
 # The rows of the port strip under the slices hold only the element ports' buffers, so they count as blocked.
 set strip_height [expr {$port_rows * $row_height}]
-set blocked [expr {$core_width * ($strip_height + 1.0 + $slice_height + $halo) \
+set blocked [expr {$core_width * ($strip_height + 1.0 + $slice_height + $slice_gap - $halo) \
     + 4 * ($bank_length + 2 * $halo) * ($bank_depth + 2 * $halo) \
     + 4 * ($bank_length + 2 * $halo) * ($bank_depth + $halo) \
     + ($gain_length + 2 * $halo) * ($gain_depth + 2 * $halo)}]
@@ -56,7 +56,7 @@ foreach term [$block getBTerms] {
     if {![regexp {^(elem|video_|pt_out_)} [$term getName]]} { incr west_pins }
 }
 set pin_stack [expr {$west_pins * $pin_pitch_side + 16.0}]
-set slice_band [expr {$strip_height + [snap [expr {1.0 + $slice_height + 2 * $halo}] $row_height]}]
+set slice_band [expr {$strip_height + [snap [expr {1.0 + $slice_height + $slice_gap}] $row_height]}]
 set pin_height [snap [expr {$pin_stack + 2 * ($bank_depth + $halo) + $slice_band + $row_height}] $row_height]
 if {$pin_height > $core_height} {
     puts [format "floorplan: the west pins set the core height, %.1f um against %.1f um from the area" $pin_height $core_height]
@@ -86,7 +86,7 @@ foreach inst $slices {
 
 # Lay the south bank row above the slices, pins facing north
 # Banks 0 to 3 (set A) go west and 4 to 7 (set B) east, two of each set in every row, so each set sits near all four slices.
-set south_y [expr {$core_y + [snap [expr {$slice_y - $core_y + $slice_height + 2 * $halo}] $row_height]}]
+set south_y [expr {$core_y + [snap [expr {$slice_y - $core_y + $slice_height + $slice_gap}] $row_height]}]
 set north_y [expr {$core_y + $core_height - $bank_depth}]
 set west_x [snap [expr {$core_x + $halo}] $site_width]
 set columns [list $west_x \
@@ -135,7 +135,7 @@ foreach inst [concat $banks [list $gain]] {
 # Keep cells out of the slice row and its plain channels
 set dbu [$block getDbUnitsPerMicron]
 odb::dbBlockage_create $block [expr {round($core_x * $dbu)}] [expr {round($slice_y * $dbu)}] \
-    [expr {round(($core_x + $core_width) * $dbu)}] [expr {round(($slice_y + $slice_height + $halo) * $dbu)}]
+    [expr {round(($core_x + $core_width) * $dbu)}] [expr {round(($slice_y + $slice_height + $slice_gap - $halo) * $dbu)}]
 
 # Cut the rows around the macros, then lay the port strip's rows again whole
 # cut_rows keeps a halo round the slices too, which would take the strip; the slices need none, since their own

@@ -3,8 +3,12 @@
 # Floorplan
 set utilization 0.56
 set core_margin 10.0
-set halo 5.0
+# At 5 um the banks' read data and their capture registers overflowed global routing along the south row's pins.
+set halo 10.0
 set slice_channel 20.0
+# The slices' north pins leave along the band between the slices and the south bank row, which overflowed in global
+# routing at 10 um.
+set slice_gap 20.0
 set bank_gap 20.0
 # Rows under the slices for the element ports' buffers
 set port_rows 2
@@ -27,10 +31,11 @@ set pin_pitch_side 0.42
 
 # Global route
 # Metal3 keeps back less than in the slice, since the pass-through bus takes every second track of it across the
-# channel with long straight wires that need no room for detailed routing. Metal5 and TopMetal1 keep back a tenth:
-# above the banks they carry the macro grid's straps and the slice ports, and at 0.15 global routing overflowed by a
-# track north of the gain SRAM, where the detailed router then found room.
-set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
+# channel with long straight wires that need no room for detailed routing. TopMetal1 keeps nothing back, since its
+# few wires are slice ports and long nets on a wide pitch; with a tenth kept back on it and more on Metal2 and Metal4,
+# the global route after the clock tree overflowed by 10 to 54 edges round the gain SRAM, where the detailed router
+# then found room.
+set layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.1 TopMetal1 0.0}
 
 # Placement
 # The tile banks' read-data capture registers stand in the first row off their pins.
