@@ -171,22 +171,23 @@ to Metal5.
      - ``video_tdata[63:0]``, ``video_tvalid``, ``video_tlast``, ``video_tuser[15:0]``,
        ``video_tready``
    * - west, lower
-     - Metal3, 0.84 um
+     - Metal3 and Metal5 in turn, 0.42 um, the first on Metal3
      - ``sonar_clk``, ``fabric_clk``, ``sonar_rst_n``, ``ahb_hresetn``, ``ahb_hsel``,
        ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
        ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``,
        ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``, ``fabric_irq``, ``scan_en``,
        ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
    * - west, upper
-     - Metal3, 0.84 um
+     - Metal3 and Metal5 in turn, 0.42 um, the first on Metal3
      - ``pt_in_valid``, ``pt_in_side[15:0]``, ``pt_in_data[127:0]``
    * - east
-     - Metal3, 0.84 um
+     - Metal3 and Metal5 in turn, 0.42 um, as on the west edge
      - ``pt_out_valid``, ``pt_out_side[15:0]``, ``pt_out_data[127:0]``, each at the height of its
        ``pt_in`` bit
 
 All west and east pins lie within the height of the logic channel, since the banks block Metal1
-to Metal4. The pass-through group ends 20 um below the north bank row's halo. The top routes
+to Metal4. The pass-through group ends 10 um below the north bank row's halo. Each layer
+keeps a pin on every second track, so the pins of one layer stand 0.84 um apart. The top routes
 signals up to TopMetal1, and TopMetal2 carries power only. Its supply pins are on TopMetal2.
 
 Scan chains

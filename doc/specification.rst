@@ -603,13 +603,47 @@ shift never resets a register while the tester holds both resets high.
 The SRAMs are not in the chains, and their BIST pins are tied off in the wrappers. Their
 contents are tested only through the functional paths.
 
-The register file's copy of the coefficients (``COEF[k]``) is not in the chains either. Each
-word is a row of latches (``sg13g2_dlhrq_1``, behind the wrapper ``storage_latch``) that its word
-clock gate opens in the first half of the cycle after a write, and all words load from one
-shared write data register. The word then reads exactly as a register loaded at the same edge
-would, and a register that samples it on that edge still takes the old value. ``scan_en`` opens
-every word gate, so the latches are transparent during shift, and their contents are tested
-through register writes and reads.
+Words that are written seldom or one at a time are held in latches, which the chains do not
+include. Each word is a row of latches (``sg13g2_dlhrq_1``, behind the wrapper
+``storage_latch``) that the word's clock gate opens in the first half of the cycle after a write,
+and all words of a store load from one shared, scanned write data register. The word then reads
+exactly as a register loaded at the same edge would, and a register that samples it on that edge
+still takes the old value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Words
+     - Latches
+     - Read by
+   * - register file ``COEF[k]`` copy (top)
+     - 42 x 32 bits
+     - 1,344
+     - the AHB read data register
+   * - dump store entries (slice)
+     - 64 x 36 bits
+     - 2,304
+     - the FIR control's registers
+   * - integrator sums (slice)
+     - 32 x 34 bits
+     - 1,088
+     - the integrator's adder input register
+   * - shadow coefficients (slice)
+     - 56 x 16 bits
+     - 896
+     - the working set
+   * - working coefficients (slice)
+     - 28 x 32 bits
+     - 896
+     - the lanes' coefficient operand registers
+
+``scan_en`` opens every word gate, so during shift every latch of a store is transparent and
+follows its write data register, and a store leaves shift holding that register's last value.
+The latches are tested in capture cycles: a pattern loads the write data register and a word's
+enable through the chains, the word is written in one capture cycle and read into a scanned
+register in a later one. Sign-off lists each store under ``[[allow]]`` as a latch array with
+this reason.
 
 Verification
 ------------
@@ -633,9 +667,9 @@ which the writer fills the other set.
 Bench runs
 ~~~~~~~~~~
 
-You select a run with the plusarg ``+test=NAME``. All runs together take about 55 s in Verilator,
-about half of it in the 1,344 latch cells of the coefficient words, each of which the kit's cell
-model runs as a process of its own. In every run, assertions check that the pass-through takes
+You select a run with the plusarg ``+test=NAME``. All runs together take about 86 s in Verilator
+(sign-off's bench check on commit 274665f), against 30 s before the latch words; with one kit
+latch cell a bit in the RTL they took 1,338 s. In every run, assertions check that the pass-through takes
 exactly two cycles, that the video port keeps the AXI4-Stream rules and that the AHB-Lite responses
 keep the protocol. An assertion in the crossbar (``queue_free``) checks that a word never reaches a
 queue whose head is still waiting, which the one-word queues rely on. The target
