@@ -36,6 +36,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
 # ECO
-# Routed setup repair aims past zero, since sign-off extracts its own wires.
-set eco_setup_margin 0.1
+# Routed setup repair aims past zero, since sign-off extracts its own wires and scales their capacitance by 1.12 at the
+# slow corner. At 0.1 the FIR control's dump store reads met with nothing to spare in the flow and missed by 0.165 ns at
+# sign-off.
+set eco_setup_margin 0.3
 set eco_design_margin 0
