@@ -3,8 +3,8 @@ Design review
 
 The plan of the sonar receive block was reviewed against the requirements before any design
 work. The reviewers worked concrete cases through it and recomputed its budgets. Rows 1 to 11
-come from the first review, rows 12 to 16 from a second review of the plan, and row 17 is a
-change that the design made beyond the plan. A row is serious when its case gives wrong data, a
+come from the first review, rows 12 to 16 from a second review of the plan, and rows 17 to 19 are
+changes that the design made beyond the plan. A row is serious when its case gives wrong data, a
 lost transfer or a missed target, and minor when it leaves behavior unstated or a layout step
 unplanned.
 
@@ -164,3 +164,20 @@ the slice, which have not run yet.
        served without held entries.
      - Bench runs ``skew`` (gain of every beam), ``ping`` (slices on different pings) and
        ``registers`` (gain curve accessed while the data path uses it).
+   * - 18
+     - Registers for the stored words took the die to 8.66 mm2 against 7. As latch words written
+       from the same cycle, a register that samples a word on the edge that opens it would take
+       the new value in Verilator, where the netlist takes the old one.
+     - serious
+     - Latch words behind each word's clock gate and one held write register per store, written
+       as a latch with a 1 ps delay that synthesis drops, so that every simulator gives the old
+       value (specification, section Test).
+     - Bench runs (all ten), sign-off's gate-level runs and the ``rtl`` and ``equiv`` checks of
+       both levels.
+   * - 19
+     - A crossbar queue of one word loses a word if a slice pushes to it again while its head
+       waits.
+     - serious
+     - A slice's writes to one queue are at least 4 cycles apart and a head waits at most 3; the
+       assertion ``queue_free`` checks it from the sixteenth cycle of every run.
+     - Every bench run, and ``make queue-free-bad``, whose copy pushes every word twice.

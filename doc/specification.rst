@@ -481,11 +481,14 @@ the cell area, so the top's utilization falls below 56%. If it gives more, the d
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit 3079dd3 (README, section Status). The outline follows from the
-cell areas of the netlists that enter the floorplan, scan flops counted at their own size, as
-the floorplan scripts measure them (runs record ``top sign-off``, layout of commit db93201), and
-from the starting utilizations of 63% in the slices and 56% in the top logic. The scripts
-compute it the same way in ``flow/channel_slice/floorplan.tcl`` and
+The RTL was first frozen at commit 3079dd3 with a die of 3,644.16 x 2,377.62 um (8.66 mm2),
+because scan flops of 63.5 um2 took 68% of the slice's cell area. The freeze was reopened for
+area (runs record ``area recovery``) and set again at commit 4f6e64d. Words that are written
+seldom or one at a time are now latch words (section Test), the crossbar queues keep one word,
+the side pins alternate between two layers and the TopMetal1 straps are fitted to the slice row.
+The outline follows from the cell areas of the netlists that enter the floorplan, scan flops and
+latches counted at their own size, and from the starting utilizations of 63% in the slices and
+56% in the top logic. The scripts compute it in ``flow/channel_slice/floorplan.tcl`` and
 ``flow/sonar_rx/floorplan.tcl``.
 
 .. list-table::
@@ -495,50 +498,30 @@ compute it the same way in ``flow/channel_slice/floorplan.tcl`` and
      - Slice
      - Top band
    * - cells entering the floorplan
-     - 30,312 cells, 7,591 scan flops, 705,891 um2
-     - 20,529 cells, 7,034 scan flops, 577,028 um2
+     - 31,359 cells, 2,571 scan flops, 5,121 latches, 534,435 um2
+     - 18,468 cells, 5,011 scan flops, 1,344 latches, 472,499 um2
    * - core for the cells at the starting utilization
-     - 705,891 / 0.63 = 1,120,462 um2
-     - 577,028 / 0.56 = 1,030,407 um2
+     - 534,435 / 0.63 = 848,310 um2
+     - 472,499 / 0.56 = 843,748 um2
    * - macros with halos
-     - two strips, 2 x 201.3 x 804.5 = 323,892 um2
-     - 8 x 804.5 x 211.3 + 436.6 x 138.8 = 1,420,527 um2
+     - two strips with 5 um halos, 2 x 196.3 x 794.5 = 311,920 um2
+     - 8 tile banks and the gain SRAM with 10 um halos
    * - core
-     - 1,444,354 um2 / 880.32 um = 1,640.7 um, in rows 880.32 x 1,644.30 um
-     - 3,624.00 um wide (the slice row); two rows of the port strip and 1 um under the slices
+     - 800.16 x 1,451.52 um
+     - 3,303.36 x 2,162.16 um, with 20 um channels between slices and 20 um between the slices
+       and the south bank row
    * - outline
-     - 890.88 x 1,659.42 um = 1.478 mm2
-     - the 284 pins stacked on the west edge raise the core to 2,354.94 um
+     - 810.72 x 1,466.64 um
+     - 3,323.52 x 2,184.84 um
 
-The die is 3,644.16 x 2,377.62 um, which is 8.66 mm2 with an aspect of 1.533. The aspect lies
-inside 1.3 to 1.6, but the area is 1.66 mm2 over the limit of 7 mm2. At this width, 7 mm2
-allows a height of 1,920.9 um, and the slices alone are 1,659.42 um high.
-
-The cause is the cell area of the slices, not the cell count. A slice has 30,312 cells, 12%
-over the planned 27,000, but 705,891 um2 of cells, 41% over the planned 499,500 um2, because
-its 7,591 scan flops of 63.5 um2 each (``sg13g2_sdfrbpq_1``, the smallest scan flop of the
-kit) take 68% of its cell area. The plan's figure of 18.5 um2 a cell holds only for a design
-with far fewer registers. The four slices take 5.91 mm2 of the die, the tile banks and the gain
-SRAM with halos 1.42 mm2, and the top's cells 1.03 mm2.
-
-To reach 7 mm2 at the same utilizations, the cell area of both levels together (3,400,592 um2)
-would have to fall by about 1.0 mm2, or 29%. The remedies that the requirements leave open
-were weighed:
-
-* One MAC lane. The slice synthesized at 458,596 um2 with 6,140 registers (runs record
-  ``trial synthesis``), which is 547,719 um2 with scan flops, or 251,066 um2 less core a slice.
-  With both history SRAMs kept, the die would be about 7.66 mm2, still over the limit, and the
-  FIR would have 14 taps in place of the 28 that the pulse compression needs.
-* Three rows of banks. The width is set by the slice row, not by the banks, so a third row
-  only adds height.
-* A different slice shape. The die area follows the sum of the areas; a narrower, taller
-  slice moves the aspect and not the area.
-* Plain flops for the stored coefficients and the dump store. The requirements ask for full
-  scan, so every register is a scan flop.
-
-None meets 7 mm2 inside the requirements' other bounds, so the outline stays at 8.66 mm2 and
-the die area is an open item with this cause (``signoff/pending``, row
-``check_floorplan.sonar_rx.die_area``).
+The die is 7.26 mm2 with an aspect of 1.521. The aspect lies inside 1.3 to 1.6, but the area is
+0.26 mm2 (3.7%) over the limit of 7 mm2, and the die area stays an open item
+(``signoff/pending``, row ``check_floorplan.sonar_rx.die_area``). The slice width of 800 um puts
+the aspect near 1.5; the area barely depends on it. The rest would need about 150,000 um2 less
+top logic or 40,000 um2 less in each slice. The candidates found are the crossbar's queue words
+and the gain multipliers' operand copies (about 770 flops), which rest on the slices' output
+spacing with a margin of three or four cycles, and the top's coefficient copy, which a read path
+from the slices could replace, a change of the slice's interface. Neither was made.
 
 Power
 -----

@@ -64,8 +64,8 @@ about 300 um2 of their old figure, which is the spread of synthesis itself.
      - 1,344
      - 476,297
 
-The top's logic shrinks by 105,654 um2 (18%). This is cell area before placement, so the
-outline in the specification (section Outline at RTL freeze) is not yet redrawn from it.
+The top's logic shrinks by 105,654 um2 (18%). The outline that follows from it, with the slices'
+latch words, is in the record `area recovery <area_recovery.rst>`_.
 
 Checks
 ------
