@@ -11,39 +11,35 @@ estimated wires, and change with the RTL.
 Outline
 -------
 
-Both outlines follow from the cell area that is placed, scan flops included, and from the
-starting utilizations of the specification (63% in the slice, 56% in the top logic).
+Both outlines follow from the cell area that is placed, scan flops and latches included, and from
+the starting utilizations of the specification (63% in the slice, 56% in the top logic).
 Utilization is the standard-cell area over the core that is left after macros, partitions and
-their 10 um halos.
+their halos (5 um round the slice's SRAMs, 10 um round the top's). The figures are those of
+commit 4f6e64d.
 
-.. list-table:: Trial outline
+.. list-table:: Outline
    :header-rows: 1
 
    * - Figure
      - ``channel_slice``
      - ``sonar_rx``
    * - Cells after synthesis
-     - 30,312 (7,591 registers)
-     - 30,828 (7,033 registers)
+     - 31,359 (2,571 flops, 5,121 latches)
+     - 18,468 (5,011 flops, 1,344 latches)
    * - Cell area with scan flops
-     - 705,900 um2
-     - 662,200 um2
+     - 534,435 um2
+     - 472,499 um2
    * - Core
-     - 880.3 x 1,644.3 um
-     - 3,624.0 x 2,381.4 um
+     - 800.16 x 1,451.52 um
+     - 3,303.36 x 2,162.16 um
    * - Die
-     - 890.9 x 1,659.4 um
-     - 3,644.2 x 2,404.1 um (8.76 mm2, aspect 1.52)
-   * - Utilization at placement
-     - 65.8%
-     - 59.5%
+     - 810.72 x 1,466.64 um
+     - 3,323.52 x 2,184.84 um (7.26 mm2, aspect 1.521)
 
 The slice core width is set in ``flow/channel_slice/settings.tcl`` and its height follows from
-the area. The top core width is four slices and three plain channels of 20.16 um, and its
-height follows from the top's own cell area. Note that the trial die is over the 7 mm2 of the
-specification: the cells take about 1.4 times (slice) and 1.9 times (top) the area of the first
-estimate, so the outline can only be frozen once the RTL has shrunk or the sizing parameter has
-changed.
+the area. The top core width is four slices and three plain channels of 20 um, and its height
+follows from the top's own cell area. The die is 0.26 mm2 over the 7 mm2 of the specification
+(runs record ``area recovery``).
 
 Slice
 ~~~~~
@@ -57,7 +53,7 @@ Top
 ~~~
 
 The slices stand in a row on the south edge in slice order, all R0, with plain channels of
-20.16 um that hold no cells. The tile banks stand in two rows of four. The south row is
+20 um that hold no cells, and a TopMetal1 strap runs down the middle of each channel. The tile banks stand in two rows of four. The south row is
 mirrored (MX) so that its pins face north, and the north row is R0 with its pins facing south,
 so that both rows face the logic channel between them. Banks 0, 1, 4 and 5 form the south row
 and banks 2, 3, 6 and 7 the north row, set A in the west half and set B in the east half. The
@@ -68,8 +64,8 @@ strap's via stacks would take tracks from them. The pass-through stages ``u_pt_s
 ``u_pt_stage2`` are held by regions 60 um wide at one third and two thirds of the die width.
 
 Two rows of four banks were chosen over three rows because the slice row already sets the die
-width at 3,644 um. Two rows with 20 um gaps and halos need 3,198 um, which leaves a gap of
-426 um between the middle banks for the video port. A third row would add about 211 um of
+width at 3,323.5 um. Two rows with 20 um gaps and halos need 3,198 um, which leaves a gap of
+105 um between the middle banks for the video port. A third row would add about 211 um of
 height (0.77 mm2) and a second channel, and would gain no width.
 
 Slice budgets

@@ -141,6 +141,46 @@ sign-off run reached them.
      - 1 (3 in routing)
      - 0 (router)
      - 
+   * - `area recovery <area_recovery.rst>`_
+     - 32ee543
+     - ``channel_slice``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 532,644
+   * - `area recovery <area_recovery.rst>`_
+     - 32ee543
+     - ``sonar_rx``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 470,837
+   * - `closure <closure.rst>`_
+     - 4f6e64d
+     - ``channel_slice``
+     - sign-off
+     - met
+     - 0
+     - met
+     - 0 (2 after the clock tree)
+     - 0
+     - 534,435
+   * - `closure <closure.rst>`_
+     - 4f6e64d
+     - ``sonar_rx``
+     - sign-off
+     - met
+     - 0
+     - met
+     - 3 (11 after the clock tree)
+     - see the record
+     - 472,499
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_groute.png`` and
