@@ -95,6 +95,24 @@ check now starts at the sixteenth cycle, since the benches reset the block withi
 4f6e64d). A first fix with a flag that only simulation reads was refused by sign-off's design
 check (code outside synthesis that is not an assertion).
 
+Top sign-off run
+----------------
+
+The whole sign-off run of ``sonar_rx`` on this layout (``--record``) passed every check that had
+ended when the run was stopped, 26 groups in all: lock, design, size, placement, antenna, grid,
+structure, crossings, equiv, parasitics, corners, electrical, slack (54 items), macros, clocks,
+constrained, exceptions, sdc, bench, power, rtl, ir, coverage, routing, gatesim and mutants. The
+KLayout DRC decks, LVS, levels, goals and record had not ended after 98 minutes, so the run has no
+verdict, and its figures are not recorded in runs/signoff.csv. The goal on the die area will fail
+(7.26 mm2 against 7), which ``signoff/pending`` lists.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 184 s
+   PASS  ir           2 of 2 items passed, 862 s
+   PASS  gatesim      20 of 20 items passed, 1011 s
+   PASS  mutants      2 of 2 items passed, 1329 s
+
 Results
 -------
 
