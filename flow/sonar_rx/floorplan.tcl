@@ -119,7 +119,8 @@ set strap_spacing [expr {$strap_pitch / 2}]
 set gain_east [expr {$core_x + 150.0 + $gain_length}]
 set strap_x [expr {$core_x + $strap_offset + round(($gain_east - $core_x - $strap_offset) / $strap_spacing) * $strap_spacing}]
 set gain_x [expr {floor(($strap_x - $strap_spacing / 2 - $gain_length) / $site_width) * $site_width}]
-set gain_y [expr {$channel_low + [snap [expr {($channel_high - $channel_low - $gain_depth) / 2}] $row_height]}]
+# One row above the middle, since the strip below also carries bank 0's read data east and overflowed first.
+set gain_y [expr {$channel_low + [snap [expr {($channel_high - $channel_low - $gain_depth) / 2}] $row_height] + $row_height}]
 place_macro -macro_name [$gain getName] -location [list $gain_x $gain_y] -orientation MX -exact
 puts [format "floorplan: logic channel %.1f um high, middle bank gap %.1f um, gain SRAM %.1f um from the core edge" \
     [expr {$channel_high - $channel_low}] $middle_gap [expr {$gain_x - $core_x}]]

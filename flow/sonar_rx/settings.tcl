@@ -32,10 +32,10 @@ set pin_pitch_side 0.42
 # Global route
 # Metal3 keeps back less than in the slice, since the pass-through bus takes every second track of it across the
 # channel with long straight wires that need no room for detailed routing. TopMetal1 keeps nothing back, since its
-# few wires are slice ports and long nets on a wide pitch; with a tenth kept back on it and more on Metal2 and Metal4,
-# the global route after the clock tree overflowed by 10 to 54 edges round the gain SRAM, where the detailed router
-# then found room.
-set layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.1 TopMetal1 0.0}
+# few wires are slice ports and long nets on a wide pitch. The strips beside the gain SRAM lose two of every eighteen
+# Metal3 and Metal5 tracks to the TopMetal1 via stacks, which stand on every second rail; with 0.15 kept back on Metal3
+# and 0.1 on Metal5 they overflowed by one track at the straps, where the detailed router found room on every run.
+set layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
 
 # Placement
 # The tile banks' read-data capture registers stand in the first row off their pins.
