@@ -8,7 +8,7 @@ export THREADS
 include tools/tools.mk
 
 .PHONY: all $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) groute-$(level) views-$(level)) clean FORCE
-all: groute-channel_slice groute-sonar_rx
+all: finish-channel_slice finish-sonar_rx
 
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
@@ -104,11 +104,11 @@ views-sonar_rx:
 	@echo "views: sonar_rx is the top and has no views of its own"
 
 # Slice back end: clock tree, detailed routing, routed repair and hand-off views
-# Not part of all or ci yet; each stage runs at the slow and fast corners together.
+# Each stage runs at the slow and fast corners together.
 SLICE := $(BUILD)/channel_slice
 SLICE_BACK_END := flow/clock_report.tcl flow/channel_slice/settings.tcl constraints/channel_slice_func.sdc $(FLOW_COMMON)
-SLICE_FINAL := $(SLICE)/final/channel_slice.def $(SLICE)/final/channel_slice.gds $(SLICE)/final/channel_slice.lef \
-	$(foreach corner,slow typ fast,$(SLICE)/final/channel_slice_$(corner).lib)
+SLICE_FINAL := $(addprefix $(SLICE)/final/channel_slice,.def .gds .lef .v _func.sdc _scan.sdc) \
+	$(foreach corner,slow typ fast,$(SLICE)/final/channel_slice_$(corner).lib $(SLICE)/final/channel_slice_$(corner).spef)
 
 $(SLICE)/cts.stamp: $(SLICE)/4_groute.odb flow/clock_tree.tcl $(SLICE_BACK_END) FORCE
 	@$(STAMP)
@@ -140,7 +140,7 @@ $(SLICE)/finish.stamp: $(SLICE)/7_eco.odb flow/finish.tcl flow/merge_gds.py cons
 		$(SLICE_BACK_END) FORCE
 	@$(STAMP)
 
-# Views one corner a session, then the stream of the final DEF with the kit's cells and SRAM
+# Views and parasitics one corner a session, then the stream of the final DEF with the kit's cells and SRAM
 $(SLICE_FINAL) &: $(SLICE)/finish.stamp
 	@mkdir -p $(SLICE)/final
 	@for corner in slow typ fast; do \
@@ -162,11 +162,11 @@ picture-final-channel_slice: $(SLICE)/final/channel_slice.def scripts/layout_pic
 	@grep '^picture:' $(SLICE)/final_picture.log
 
 # Top back end: clock tree, detailed routing, routed repair, hand-off views and GDS
-# Not part of all or ci yet; each stage runs at the slow and fast corners together.
+# Each stage runs at the slow and fast corners together.
 TOP := $(BUILD)/sonar_rx
 TOP_BACK_END := flow/clock_report.tcl flow/sonar_rx/settings.tcl constraints/sonar_rx_func.sdc $(FLOW_COMMON) $(SLICE_HANDOFF)
-TOP_FINAL := $(TOP)/final/sonar_rx.def $(TOP)/final/sonar_rx.gds $(TOP)/final/sonar_rx.lef \
-	$(foreach corner,slow typ fast,$(TOP)/final/sonar_rx_$(corner).lib)
+TOP_FINAL := $(addprefix $(TOP)/final/sonar_rx,.def .gds .lef .v _func.sdc _scan.sdc) \
+	$(foreach corner,slow typ fast,$(TOP)/final/sonar_rx_$(corner).lib $(TOP)/final/sonar_rx_$(corner).spef)
 
 $(TOP)/cts.stamp: $(TOP)/4_groute.odb flow/clock_tree.tcl $(TOP_BACK_END) FORCE
 	@$(STAMP)
@@ -198,7 +198,8 @@ $(TOP)/finish.stamp: $(TOP)/7_eco.odb flow/finish.tcl flow/merge_gds.py constrai
 		$(SLICE)/final/channel_slice.gds $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
-# Views one corner a session, then the stream of the final DEF with the kit's cells and SRAMs and the slice's GDS
+# Views and parasitics one corner a session, then the stream of the final DEF with the kit's cells and SRAMs and the
+# slice's GDS
 $(TOP_FINAL) &: $(TOP)/finish.stamp
 	@mkdir -p $(TOP)/final
 	@for corner in slow typ fast; do \
@@ -342,7 +343,7 @@ flat_runs = status=0; for run in $(FLAT_RUNS); do \
 	done; exit $$status
 
 .PHONY: flat-timing flat-timing-signoff flat-timing-bad
-flat-timing: $(SLICE)/final/channel_slice.v $(SLICE)/final/channel_slice.spef $(TOP_FINAL) scripts/flat_timing.tcl
+flat-timing: $(SLICE_FINAL) $(TOP_FINAL) scripts/flat_timing.tcl
 	@mkdir -p $(FLAT)
 	@$(call flat_runs,$(FLAT),)
 
@@ -354,7 +355,7 @@ flat-timing-signoff: scripts/flat_timing.tcl
 		SLICE_SPEF='$(SIGNOFF_OUT)/channel_slice/parasitics/{corner}.spef')
 
 # Flat timing must refuse the fast corner at half the clock period
-flat-timing-bad: $(SLICE)/final/channel_slice.v $(SLICE)/final/channel_slice.spef $(TOP_FINAL) scripts/flat_timing.tcl \
+flat-timing-bad: $(SLICE_FINAL) $(TOP_FINAL) scripts/flat_timing.tcl \
 		tests/cases/flat_timing_half_period.tcl
 	@mkdir -p $(FLAT)/bad
 	@CASE=tests/cases/flat_timing_half_period.tcl OUT=$(FLAT)/bad MODE=func CORNER=fast \

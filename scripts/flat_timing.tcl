@@ -46,9 +46,9 @@ if {[info exists ::env(ESTIMATE_FROM)]} {
 
 # Find both levels' netlists and parasitics
 set top_netlist [input_file TOP_NETLIST build/sonar_rx/final/sonar_rx.v]
-set top_spef [input_file TOP_SPEF build/sonar_rx/final/sonar_rx.spef]
+set top_spef [input_file TOP_SPEF build/sonar_rx/final/sonar_rx_$corner.spef]
 set slice_netlist [input_file SLICE_NETLIST build/channel_slice/final/channel_slice.v]
-set slice_spef [input_file SLICE_SPEF build/channel_slice/final/channel_slice.spef]
+set slice_spef [input_file SLICE_SPEF build/channel_slice/final/channel_slice_$corner.spef]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set stem $out/${mode}_$corner
 set started [clock seconds]
