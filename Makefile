@@ -366,6 +366,31 @@ flat-timing-bad: $(SLICE_FINAL) $(TOP_FINAL) scripts/flat_timing.tcl \
 	elif [ $$status -eq 0 ]; then echo "flat-timing-bad: the broken case passed"; exit 1; \
 	else echo "flat-timing-bad: the check did not run or failed elsewhere"; exit 1; fi
 
+# Slice budgets at the four slice positions of the top, one session for each mode and corner
+BUDGETS := $(BUILD)/slice_budgets
+BUDGET_RUNS := func_slow func_fast scan_slow scan_fast
+.PHONY: slice-budgets slice-budgets-bad
+slice-budgets: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl scripts/slice_budget_table.py
+	@mkdir -p $(BUDGETS)
+	@status=0; for run in $(BUDGET_RUNS); do \
+		OUT=$(BUDGETS) MODE=$${run%_*} CORNER=$${run#*_} $(PNR) $(BUDGETS)/$$run.log scripts/slice_budgets.tcl > /dev/null; result=$$?; \
+		grep -E '^slice_budgets: (FAIL|cannot|func |scan )' $(BUDGETS)/$$run.log; \
+		[ $$result -le $$status ] || status=$$result; \
+	done; \
+	python3 scripts/slice_budget_table.py $(addprefix $(BUDGETS)/,$(addsuffix .tsv,$(BUDGET_RUNS))) | tee $(BUDGETS)/margins.txt || status=2; \
+	exit $$status
+
+# The budget check must refuse configuration inputs held to 1 ns, which pass with their own budget
+slice-budgets-bad: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl tests/cases/slice_budgets_short_config.tcl
+	@mkdir -p $(BUDGETS)/bad
+	@CASE=tests/cases/slice_budgets_short_config.tcl OUT=$(BUDGETS)/bad MODE=func CORNER=slow \
+		$(PNR) $(BUDGETS)/bad/func_slow.log scripts/slice_budgets.tcl > /dev/null; status=$$?; \
+	grep -E '^slice_budgets: (FAIL .*cfg_|cannot|func )' $(BUDGETS)/bad/func_slow.log; \
+	if [ $$status -eq 1 ] && grep -q '^slice_budgets: FAIL func slow u_slice[0-3] cfg_\* late' $(BUDGETS)/bad/func_slow.log; then \
+		echo "slice-budgets-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "slice-budgets-bad: the broken case passed"; exit 1; \
+	else echo "slice-budgets-bad: the check did not run or did not refuse the configuration inputs"; exit 1; fi
+
 # DC current density from the current files of a sign-off run
 .PHONY: $(foreach level,$(LEVELS),current-density-$(level)) current-density-bad
 current-density-channel_slice:
@@ -393,7 +418,7 @@ lanes:
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
-		finish-sonar_rx gate-sonar_rx lanes queue-free-bad
+		finish-sonar_rx gate-sonar_rx slice-budgets-bad lanes queue-free-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end
@@ -404,7 +429,7 @@ signoff: finish-channel_slice finish-sonar_rx
 		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
 	for check in check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff \
+			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff slice-budgets \
 			current-density-channel_slice current-density-sonar_rx; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
