@@ -3,10 +3,11 @@ Sonar receive block integration notes
 
 The block is built in two levels. The hardened partition ``channel_slice`` is placed once and
 used four times (``u_slice0`` to ``u_slice3``) by the top ``sonar_rx``, which reads the slice as
-an abstract (LEF) and one timing view per corner (Liberty). These notes give the outline, the
-slice budgets, the pin orders and the clock tree plan that you need to integrate either level.
-Figures marked as trial come from the trial netlist at placement, with ideal clocks and
-estimated wires, and change with the RTL.
+an abstract (LEF) and one timing view per corner (Liberty). You integrate ``sonar_rx`` as one
+hard macro with the views listed under Hand-off views. Figures marked as trial come from the
+trial netlist at placement, with ideal clocks and estimated wires. Every other figure names the
+run that made it. The layout is that of commit 4f6e64d, and the hand-off views were written from
+it by the flow of commit d07135d.
 
 Outline
 -------
@@ -53,7 +54,9 @@ Top
 ~~~
 
 The slices stand in a row on the south edge in slice order, all R0, with plain channels of
-20 um that hold no cells, and a TopMetal1 strap runs down the middle of each channel. The tile banks stand in two rows of four. The south row is
+20 um that hold no cells, and a TopMetal1 strap runs down the middle of each channel. Their
+lower left corners are at x = 10.08, 840.96, 1,671.84 and 2,502.72 um, all at y = 19.90 um
+(final DEF of commit 4f6e64d). The tile banks stand in two rows of four. The south row is
 mirrored (MX) so that its pins face north, and the north row is R0 with its pins facing south,
 so that both rows face the logic channel between them. Banks 0, 1, 4 and 5 form the south row
 and banks 2, 3, 6 and 7 the north row, set A in the west half and set B in the east half. The
@@ -68,10 +71,135 @@ width at 3,323.5 um. Two rows with 20 um gaps and halos need 3,198 um, which lea
 105 um between the middle banks for the video port. A third row would add about 211 um of
 height (0.77 mm2) and a second channel, and would gain no width.
 
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Port
+     - Mode func
+     - Mode scan
+     - Uncertainty, setup / hold
+     - Reaches
+   * - ``sonar_clk``
+     - 7.692 ns (130 MHz)
+     - 40 ns (25 MHz)
+     - 0.2308 / 0.05 ns (func), 1.2 / 0.05 ns (scan)
+     - the top's data path, the four slices and every SRAM
+   * - ``fabric_clk``
+     - 20 ns (50 MHz), asynchronous to ``sonar_clk``
+     - 40 ns (25 MHz)
+     - 0.6 / 0.05 ns (func), 1.2 / 0.05 ns (scan)
+     - the AHB-Lite slave and the fabric half of the bridge
+
+Both clocks enter on the west edge and are balanced inside the block, so you only drive the
+ports. The block's own trees start at the ports (``sonar_clk`` reaches the top's registers at a
+mean of 3.05 ns and the slices' registers and latches at 2.75 to 2.98 ns at the slow corner,
+``make slice-budgets`` and ``make flat-timing`` at commit d07135d).
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Port
+     - Minimum length
+     - Release
+   * - ``sonar_rst_n``
+     - 120 ns
+     - asserts without a clock, released through a two-stage synchronizer on ``sonar_clk``: the
+       top leaves reset 2 cycles after the port rises and the slices 3 cycles after
+   * - ``ahb_hresetn``
+     - four ``fabric_clk`` cycles (80 ns)
+     - released by the system in step with ``fabric_clk``, and timed as an 8 ns input of that
+       clock
+
+Both resets are active low. In scan mode (``scan_mode`` = 1) the synchronizers and the slices'
+reset stage are bypassed, so both ports act directly on the clear pins. The interface document
+gives what each reset does alone.
+
+Port budgets of the top
+-----------------------
+
+Every budget counts from the mean clock arrival at the top's registers of its clock
+(``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), so that it follows the clock tree. Every input
+is driven by ``sg13g2_buf_4`` and every output loaded with 20 fF. The slack columns come from
+flat timing of both levels on the hand-off SPEF (``make flat-timing`` at commit d07135d), setup
+at the slow corner and hold at the fast one, in func.
+
+.. list-table:: ``sonar_rx`` port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, max / min (ns)
+     - scan, max / min (ns)
+     - Setup / hold slack (ns)
+   * - ``elemN_valid``, ``elemN_data`` in
+     - ``sonar_clk``
+     - 3.5 / 0.0
+     - 10.0 / 0.0
+     - 2.326 / 0.146
+   * - ``video_tready`` in
+     - ``sonar_clk``
+     - 4.2 / 0.0
+     - 10.0 / 0.0
+     - 0.433 / 0.210
+   * - ``video_tdata``, ``video_tvalid``, ``video_tlast``, ``video_tuser`` out
+     - ``sonar_clk``
+     - 4.2 / 0.0
+     - 10.0 / 0.0
+     - 1.561 / 0.233
+   * - ``pt_in_*`` in
+     - ``sonar_clk``
+     - 3.85 / 0.0
+     - 10.0 / 0.0
+     - 0.386 / 0.457
+   * - ``pt_out_*`` out
+     - ``sonar_clk``
+     - 3.85 / 0.0
+     - 10.0 / 0.0
+     - 1.996 / 0.159
+   * - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+       ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``, ``ahb_hready`` in
+     - ``fabric_clk``
+     - 8.0 / 0.0
+     - 10.0 / 0.0
+     - 5.338 / 0.129
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``fabric_irq`` out
+     - ``fabric_clk``
+     - 8.0 / 0.0
+     - 10.0 / 0.0
+     - 10.570 / 0.139
+   * - ``scan_in[18:0]`` in, ``scan_out[18:0]`` out
+     - ``sonar_clk``
+     - 3.85 / 0.0
+     - 10.0 / 0.0
+     - 0.383 / 0.136 (both chains' ends)
+   * - ``scan_in[19]`` in, ``scan_out[19]`` out
+     - ``fabric_clk``
+     - 8.0 / 0.0
+     - 10.0 / 0.0
+     - as above
+   * - ``sonar_rst_n`` in
+     - none
+     - at most 7.692 to every clear pin, no hold check
+     - at most 20.0, no hold check
+     -
+   * - ``scan_en``, ``scan_mode`` in
+     - none
+     - held at 0
+     - held at 1
+     -
+
+In scan mode the worst setup slack is 7.638 ns on the inputs and 25.600 ns on the outputs at the
+slow corner, and the worst hold slack 0.129 ns at the fast corner (same run). The paths between
+the two clocks are bounded to one ``sonar_clk`` period in func and to 20 ns in scan, and have no
+hold check.
+
 Slice budgets
 -------------
 
-One constraint set holds in all four slice positions. Every slice data port is registered
+One constraint set is meant to hold in all four slice positions. Every slice data port is registered
 inside the slice, and every top register that faces a slice sits in the logic channel just
 above the south bank row. The budgets are counted from the mean clock arrival at the slice's
 registers (``at_mean_arrival``), like the top's port budgets, and were sized for the farthest
@@ -121,15 +249,93 @@ position:
 
 Both modes drive every input by ``sg13g2_buf_4`` and load every output with 20 fF. The clock
 uncertainty is that of the specification (setup 0.2308 ns in func and 1.2 ns in scan, hold
-0.05 ns), with 5% on-chip variation on cells and nets. At the trial placement the slice used
-at most 1.2 ns of its share, and its worst port path kept 2.8 ns (outputs), 3.1 ns (element
-inputs) and 3.5 ns (configuration inputs) of slack.
+0.05 ns), with 5% on-chip variation on cells and nets.
 
-The views are written by ``make finish-channel_slice`` from the routed slice, one corner in each
-session, from a copy of the functional constraints without the ``set_driving_cell`` lines,
-because a driver in the constraints would be counted into every arc of the model. The top's
-synthesis, placement and timing read these routed views (``build/channel_slice/final``), as
-sign-off does. ``make views-channel_slice`` still writes the earlier views from the placed slice.
+Budgets at the four positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slice-budgets`` checks the slice's constraint set in each of its four positions. It times
+the top's final layout flat, with the four extracted slices and the hand-off SPEF of each corner,
+in both modes at the slow and fast corners. For every slice pin that the slice's SDC budgets, it
+reads the latest and earliest arrival at an input and the latest and earliest required time at
+an output on the worst ``sonar_clk`` path through the pin, and counts them from the slice's
+reference, the mean clock arrival at its registers and latches (midway between early and late).
+It compares them with the budgets read from ``constraints/channel_slice_func.sdc`` and
+``constraints/channel_slice_scan.sdc``. A late margin is the budget less what the top uses, and
+an early margin is what the top leaves above the minimum budget. The reference lies at 2.758,
+2.980, 2.754 and 2.751 ns in slices 0 to 3 at the slow corner, and at 1.195, 1.286, 1.190 and
+1.189 ns at the fast one.
+
+The table gives the worst margin of each port group in each position over both modes and both
+corners, late / early in ns (``make slice-budgets`` at commit b64615c on the layout of commit
+4f6e64d). The late margins of the element, configuration, output and status ports come from
+func at the slow corner, and most early margins from func at the fast corner.
+
+.. list-table:: Slice budget margins (late / early, ns)
+   :header-rows: 1
+
+   * - Ports
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - ``elem_*``
+     - 0.118 / -0.005
+     - 0.123 / -0.147
+     - 0.114 / -0.000
+     - 0.110 / 0.001
+   * - ``cfg_*``
+     - 0.402 / 0.244
+     - 1.336 / 0.149
+     - 1.719 / 0.184
+     - 0.820 / 0.175
+   * - ``sonar_rst_n``
+     - -2.631 / 2.086
+     - -2.386 / 1.979
+     - -2.497 / 2.010
+     - -2.524 / 2.028
+   * - ``scan_in``
+     - -1.246 / 0.114
+     - -2.002 / 0.248
+     - -2.430 / 0.409
+     - -2.059 / 0.474
+   * - ``out_*``
+     - 1.811 / -0.236
+     - 2.394 / -0.013
+     - 1.769 / -0.286
+     - 1.807 / -0.031
+   * - ``status_*``
+     - 3.162 / -0.084
+     - 2.928 / 0.140
+     - 3.054 / -0.072
+     - 3.015 / -0.061
+   * - ``scan_out``
+     - -1.155 / 0.169
+     - -1.869 / 0.330
+     - -2.045 / 0.330
+     - -2.649 / 0.469
+
+The slice's constraint set therefore does not hold in all four positions, and the check fails.
+The late budgets of the element, configuration, output and status ports hold everywhere. Three
+kinds of miss remain:
+
+* ``sonar_rst_n`` arrives up to 6.13 ns after the slice's reference, against 3.5 ns. The top's
+  reset tree from the synchronizer at the west end to the slices holds about 30 repair buffers
+  and takes 5.8 ns at the slow corner, far more than the 2.5 ns planned. The slice's reset
+  stage still meets recovery flat (0.235 ns at ``u_slice0``, slow corner).
+* The scan ports miss their functional budget of 3.5 ns by up to 2.65 ns. The top gives its own
+  scan ports 3.85 ns in func, more than the slice's budget before any wire, and the chains run
+  from the west pins and between slices. These paths end on the scan data pins, which only
+  shift uses, and shift is timed at 40 ns, where every scan port keeps its budget.
+* Early margins of up to -0.286 ns on the outputs and -0.147 ns on the element inputs. The
+  top's link registers are clocked up to 0.42 ns after the slice's port registers, so the top
+  asks for its hold later than the minimum output delay of 0 ns assumes, and slice 1's
+  registers run 0.22 ns later than the others, so its element inputs can change before its
+  reference. Flat hold is met in both modes (worst +0.153 ns slow and +0.085 ns fast, ``make
+  flat-timing`` at commit d07135d).
+
+Use the slice's SDC as a constraint set for the late side of the element, configuration, output
+and status ports only. Flat timing of both levels is the reference for the rest.
 
 Pins
 ----
@@ -181,20 +387,138 @@ to Metal5.
      - ``pt_out_valid``, ``pt_out_side[15:0]``, ``pt_out_data[127:0]``, each at the height of its
        ``pt_in`` bit
 
+The pass-through keeps its bit order on both edges: bit i of ``pt_out_*`` leaves the east edge at
+exactly the height at which bit i of ``pt_in_*`` enters the west edge, and on the same layer.
+
+.. list-table:: ``sonar_rx`` pin positions (final DEF of commit 4f6e64d, um)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - First pin
+     - Last pin
+   * - ``elem0_valid`` to ``elem3_data[15]``
+     - south, y = 0
+     - x = 401.28 (``elem0_valid``)
+     - x = 2,924.64 (``elem3_data[15]``)
+   * - video
+     - north, y = 2,184.84
+     - x = 1,582.08 (``video_tdata[0]``)
+     - x = 1,739.52 (``video_tready``)
+   * - clocks, resets, AHB-Lite, scan
+     - west, x = 0
+     - y = 1,836.66 (``sonar_clk``, Metal3)
+     - y = 1,895.04 (``scan_out[19]``, Metal5)
+   * - ``pt_in_*``
+     - west, x = 0
+     - y = 1,901.34 (``pt_in_valid``, Metal3)
+     - y = 1,961.82 (``pt_in_data[127]``, Metal3)
+   * - ``pt_out_*``
+     - east, x = 3,323.52
+     - y = 1,901.34 (``pt_out_valid``, Metal3)
+     - y = 1,961.82 (``pt_out_data[127]``, Metal3)
+
 All west and east pins lie within the height of the logic channel, since the banks block Metal1
 to Metal4. The pass-through group ends 10 um below the north bank row's halo. Each layer
-keeps a pin on every second track, so the pins of one layer stand 0.84 um apart. The top routes
-signals up to TopMetal1, and TopMetal2 carries power only. Its supply pins are on TopMetal2.
+keeps a pin on every second track, so the pins of one layer stand 0.84 um apart.
+
+Supplies and static drop
+------------------------
+
+The block has one supply, VDD and VSS, and every SRAM's VDDARRAY is tied to VDD inside it. The
+supply pins of ``sonar_rx`` are its TopMetal2 straps, 4.0 um wide and running east to west across
+the whole die, one of each net every 60 um, and the 200 um pieces of TopMetal2 in the strip
+below the slices. You must connect every strap of both nets from the chip's grid. Below them the
+top carries TopMetal1 straps 3.2 um wide, one of which runs down each channel between the slices,
+and joins the slices' TopMetal1 supply pins from TopMetal2.
+
+The static drop is shared as 1.5% in the top, from the block's supply pins to the slice pins and
+the top's cells, and 1.5% inside each slice, from its supply pins to its cells. Sign-off feeds
+each level at every shape of its supply pins at the corner's supply, so the figures below assume
+that the chip holds VDD and VSS at every TopMetal2 strap of the block. The chip's own drop up to
+those straps is not in the block's 3% and must fit in what the chip leaves for it.
+
+.. list-table:: Static drop, typical corner (1.20 V)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - ``sonar_rx``
+     - 0.17% (1.99 mV)
+     - 0.19% (2.34 mV)
+     - 1.5%
+     - top sign-off run on the layout of commit 4f6e64d, ir check (estimate)
+   * - ``channel_slice``
+     - 0.064% (0.77 mV)
+     - 0.063% (0.75 mV)
+     - 1.5%
+     - slice sign-off run on the layout of commit 4f6e64d, ir check
+
+Both figures take the power of the bench's workload at the typical corner, with the cells and
+SRAMs by their typical views. The top's figure is an estimate, because it counts each slice as
+the power of the slice's own sign-off run (45.84 mW) rather than from the slice's layout.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``channel_slice``
+     - ``sonar_rx``
+   * - Metal1
+     - rails, signals
+     - rails
+   * - Metal2 to Metal5
+     - signals, Metal4 pins, Metal5 straps
+     - signals, Metal3 to Metal5 pins, Metal5 straps over the banks
+   * - TopMetal1
+     - supply straps and pins
+     - signals (slice ports across the south bank row), supply straps
+   * - TopMetal2
+     - not used
+     - supply straps and pins only
+
+The block uses every layer of the stack over its whole outline, and its abstract obstructs each
+layer that it occupies (``write_abstract_lef -bloat_occupied_layers``), so the chip routes no
+signal across it. Chip wires reach the block only at its pins, on Metal3 to Metal5 at the
+edges and on TopMetal2 for the supply.
 
 Scan chains
 -----------
 
 Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan, with its shift enable on
-``scan_en``, and the chains are stitched by location after a first global placement. Each
-slice has four chains of about 1,900 flops on ``scan_in[3:0]`` and ``scan_out[3:0]``. At the top,
-chains 16 to 18 hold the top's ``sonar_clk`` flops (about 2,295 each) and chain 19 its
-``fabric_clk`` flops (147). A chain never mixes clocks, and a synchronizer's first stage is
-moved to the head of a chain that would otherwise end on it.
+``scan_en``, and the chains are stitched by location after a first global placement. The
+lengths below are the placement stage's of commit 4f6e64d. The latches of the latch words are
+in no chain (specification, section Test).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain at the top
+     - Registers
+     - Flops
+     - Clock
+   * - 4s+k (s, k = 0 to 3)
+     - chain k of slice s, on the slice's ``scan_in[k]`` and ``scan_out[k]``
+     - 642 (k = 0), 643 (k = 1 to 3)
+     - ``sonar_clk``
+   * - 16, 17, 18
+     - the top's ``sonar_clk`` flops
+     - 1,621, 1,621, 1,622
+     - ``sonar_clk``
+   * - 19
+     - the top's ``fabric_clk`` flops
+     - 147
+     - ``fabric_clk``
+
+The longest chain takes 1,622 shift cycles, 64.9 us at the 25 MHz shift clock. A chain never
+mixes clocks, and a synchronizer's first stage is moved to the head of a chain that would
+otherwise end on it.
 
 Clock tree plan
 ---------------
@@ -228,3 +552,114 @@ cells in front of the slice's branch. It adds a cell only while that leaves the 
 at most 0.15 ns after the facing registers at either corner, half the 0.3 ns that the budgets
 leave for skew between the levels. The top's SRAM clock pins aim 0.7 ns ahead of the registers
 that capture their read data, because bank 0 sends its read data round the gain SRAM.
+
+Hand-off views
+--------------
+
+Plain ``make`` builds both levels from the RTL to these views, in ``build/sonar_rx/final`` and
+``build/channel_slice/final``. They are built files and never committed. The slice's views are
+those that the top's own synthesis, layout and sign-off read. Each corner's views are written in
+a session of their own, because with several corners loaded the fast view gets the slow
+clock-to-output. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C, SRAMs at -55 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``LEVEL`` is ``sonar_rx`` or ``channel_slice``)
+     - What it is
+     - How it is made
+   * - ``sonar_rx.gds``
+     - the top's layout, merged with the kit's cell and SRAM layouts and the slice's GDS
+     - ``flow/merge_gds.py`` from ``sonar_rx.def``, without time stamps
+   * - ``channel_slice.gds``
+     - the slice's layout with the kit's cell and SRAM layouts
+     - ``flow/merge_gds.py`` from ``channel_slice.def``
+   * - ``LEVEL.def``
+     - the routed layout after the routed repair
+     - ``flow/finish.tcl``, from ``7_eco.odb``
+   * - ``LEVEL.v``
+     - the routed netlist, scan chains and fill included
+     - ``flow/finish.tcl`` (``write_verilog``)
+   * - ``LEVEL.lef``
+     - the abstract, pins with every occupied layer obstructed
+     - ``flow/finish.tcl`` (``write_abstract_lef -bloat_occupied_layers``)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the timing model of each corner
+     - ``flow/finish.tcl`` (``write_timing_model``), from the functional SDC without its
+       ``set_driving_cell`` lines and the routed repair's extraction at nominal capacitance
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the parasitics of each corner
+     - ``flow/finish.tcl``, from the routed repair's extraction (below)
+   * - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``
+     - the constraints of each mode
+     - copies of ``constraints/LEVEL_MODE.sdc``
+
+The SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so that the port budgets count
+from the mean clock arrival of the layout that you time them on. You need that file, or a
+procedure of the same name that returns ``-clock CLOCK -reference_pin PIN`` for a register near
+the mean, to read them.
+
+The kit has one set of extraction rules for OpenRCX (``IHP_rcx_patterns.rules``), and it holds a
+single model (``DensityModel 0``). ``define_process_corner -ext_model_index`` can only choose
+that model, ``-corner_cnt`` has no effect in the layout tool, and ``adjust_rc``, which scales an
+extraction in OpenROAD, is not implemented there. The routed repair therefore extracts once
+with these rules, and each corner's SPEF is that extraction with its capacitance unit set to
+1.12 pF (slow), 1 pF (typical) or 0.88 pF (fast), which scales every ground and coupling
+capacitance by that factor. Resistance is the same at every corner, and no temperature
+coefficient of the metal is applied. This is the scaling that sign-off applies to its own
+extraction of the same rules, about 11% from nominal at each extreme. The Liberty views were
+written with the typical capacitance at every corner, so the slow view is slightly optimistic
+and the fast view slightly pessimistic on the slice's internal wires.
+
+What was run on each view
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Run
+     - Result
+   * - ``channel_slice.gds``
+     - sign-off run of the slice on the layout of commit 4f6e64d: DRC (KLayout decks), LVS,
+       antenna, routing, grid
+     - SIGNOFF PASS, 28 checks
+   * - ``sonar_rx.gds``
+     - sign-off run of the top on the layout of commit 4f6e64d
+     - DRC and LVS had not ended after 98 minutes when the run was stopped, so the top's GDS is
+       not checked against the decks. The router's checker left no marker.
+   * - ``channel_slice.lef``
+     - the top's sign-off run, check macros (the LEF is the one that the top was built with, and
+       its pins match the Liberty and the RTL)
+     - pass
+   * - ``channel_slice_*.lib``
+     - the top's sign-off timing reads them at every corner; ``make flat-timing`` times the same
+       paths through the slice's netlist and SPEF
+     - the top's slack check passes (54 items). The model's accuracy against the layout is not
+       judged by sign-off, so the top's sign-off slack is an estimate; flat timing is the
+       reference
+   * - ``LEVEL_*.spef``
+     - ``make flat-timing`` at commit d07135d, both modes at the slow and fast corners
+     - func at the slow corner misses setup by 0.005 ns on one endpoint,
+       ``u_slice0/u_dump_store.g_entry[0].u_word.q[35]``; every other run meets setup and hold.
+       On the nominal capacitance the same run meets setup with 0 ns to spare, and on the
+       sign-off run's parasitics with no violation (``make flat-timing-signoff``, runs record
+       ``closure``)
+   * - ``LEVEL.v``
+     - the slice's netlist against its RTL by equivalence (``make equiv-channel_slice``, CI);
+       both levels' sign-off checks equiv, rtl and gatesim (the bench on the netlists)
+     - pass
+   * - ``LEVEL_*.sdc``
+     - sign-off checks sdc, constrained and exceptions of both levels
+     - pass
+   * - slice SDC at the top
+     - ``make slice-budgets`` at commit b64615c
+     - fails, see Budgets at the four positions
+   * - ``sonar_rx.lef``, ``sonar_rx_*.lib``
+     - none
+     - not checked. The top's own abstract and timing model have not been read by any tool,
+       and its figures at the chip must be taken as estimates until they are
+
+The static drop and power figures rest on the typical views and, at the top, on the slices'
+own power, and are estimates in the sense of the section Supplies and static drop.

@@ -740,6 +740,11 @@ The project's own scripts cover what the sign-off command does not measure.
    * - flat timing (not written yet)
      - The top with four extracted slices, at the slow and fast corners and in both modes,
        against every timing target.
+   * - slice budgets (``scripts/slice_budgets.tcl``)
+     - The slice's port budgets at each of its four positions, from the top's final layout timed
+       flat at the slow and fast corners in both modes: the arrival at every budgeted input and
+       the required time at every budgeted output, counted from the slice's mean register clock
+       arrival. It runs in ``make signoff``, and its broken case in CI.
    * - clock skew and insertion delay (not written yet)
      - Across both levels, with the SRAM clock advance reported.
    * - DC current density (not written yet)
