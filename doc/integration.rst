@@ -334,6 +334,10 @@ kinds of miss remain:
   reference. Flat hold is met in both modes (worst +0.153 ns slow and +0.085 ns fast, ``make
   flat-timing`` at commit d07135d).
 
+In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through the
+synchronizer's bypass, so no ``sonar_clk`` path passes the slice pin, and its 13 ns budget is
+not compared.
+
 Use the slice's SDC as a constraint set for the late side of the element, configuration, output
 and status ports only. Flat timing of both levels is the reference for the rest.
 
