@@ -268,8 +268,11 @@ an early margin is what the top leaves above the minimum budget. The reference l
 
 The table gives the worst margin of each port group in each position over both modes and both
 corners, late / early in ns (``make slice-budgets`` at commit b64615c on the layout of commit
-4f6e64d). The late margins of the element, configuration, output and status ports come from
-func at the slow corner, and most early margins from func at the fast corner.
+4f6e64d). Every worst figure comes from func, since scan mode gives the same or larger early
+margins and larger late ones. The late margins are all smallest at the slow corner. The early
+margins of the configuration, reset and scan ports are smallest at the fast corner, those of
+the outputs at the slow corner, and those of the element inputs and status ports at either, by
+slice.
 
 .. list-table:: Slice budget margins (late / early, ns)
    :header-rows: 1
@@ -326,7 +329,8 @@ kinds of miss remain:
 * The scan ports miss their functional budget of 3.5 ns by up to 2.65 ns. The top gives its own
   scan ports 3.85 ns in func, more than the slice's budget before any wire, and the chains run
   from the west pins and between slices. These paths end on the scan data pins, which only
-  shift uses, and shift is timed at 40 ns, where every scan port keeps its budget.
+  shift uses, and shift is timed at 40 ns, where every scan port keeps at least 0.702 ns of its
+  13 ns budget (``scan_out[3]`` of ``u_slice3``, slow corner).
 * Early margins of up to -0.286 ns on the outputs and -0.147 ns on the element inputs. The
   top's link registers are clocked up to 0.42 ns after the slice's port registers, so the top
   asks for its hold later than the minimum output delay of 0 ns assumes, and slice 1's
