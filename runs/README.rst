@@ -187,5 +187,6 @@ synthesis, which is before the scan flop swap. The pictures ``channel_slice_grou
 ``sonar_rx_groute.png`` are drawn from the global-route DEF by ``make run-pictures``.
 
 Records without a layout figure: `mutants <mutants.rst>`_ (the bench against the sign-off
-command's mutants) and `register economy <top_register_economy.rst>`_ (registers removed from
-the top, with area by unit from synthesis).
+command's mutants), `register economy <top_register_economy.rst>`_ (registers removed from
+the top, with area by unit from synthesis) and `hand-off views <handoff_views.rst>`_ (the SPEF
+of each corner and the slice budgets at the four positions, on the layout of commit 4f6e64d).
