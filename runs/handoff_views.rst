@@ -35,8 +35,9 @@ before. At the slow corner this costs a few picoseconds inside the slices:
 The missed endpoint is ``u_slice0/u_dump_store.g_entry[0].u_word.q[35]``, a latch word of the
 dump store. The other three runs (func fast, scan slow, scan fast) meet setup and hold. With
 the parasitics of the sign-off runs, which scale the same way, flat timing has no violation
-(runs record closure), so the miss comes from the difference between the flow's extraction and
-sign-off's, whose cut resistances differ.
+(runs record closure). The miss therefore lies in the flow's own extraction, which differs from
+sign-off's at least in the cut resistances that sign-off sets before it extracts; which
+difference moves this path was not traced.
 
 Slice budgets
 -------------
