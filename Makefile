@@ -377,8 +377,8 @@ slice-budgets: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl scripts/sli
 		grep -E '^slice_budgets: (FAIL|cannot|func |scan )' $(BUDGETS)/$$run.log; \
 		[ $$result -le $$status ] || status=$$result; \
 	done; \
-	python3 scripts/slice_budget_table.py $(addprefix $(BUDGETS)/,$(addsuffix .tsv,$(BUDGET_RUNS))) | tee $(BUDGETS)/margins.txt || status=2; \
-	exit $$status
+	python3 scripts/slice_budget_table.py $(addprefix $(BUDGETS)/,$(addsuffix .tsv,$(BUDGET_RUNS))) > $(BUDGETS)/margins.txt || status=2; \
+	cat $(BUDGETS)/margins.txt; exit $$status
 
 # The budget check must refuse configuration inputs held to 1 ns, which pass with their own budget
 slice-budgets-bad: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl tests/cases/slice_budgets_short_config.tcl
