@@ -88,5 +88,50 @@ foreach inst [$block getInsts] {
     build_reset_tree $net sg13g2_buf_8 $label
 }
 
+
+# Drive each slice's reset pin from the synchronizer through repeaters of its own
+# Synthesis reaches these pins through inverter pairs that the trees above do not follow, and repair then strung two
+# dozen small buffers along the route, so that the release reached the slice farthest along 0.44 ns after its recovery
+# limit. The repeaters stand at most about 600 um apart, along the channel and then down to the pin, and neither they
+# nor their nets are touched by later repair.
+set synchronizer [$block findInst u_sonar_reset.u_bypass]
+if {$synchronizer ne "NULL"} {
+    set root [[$synchronizer findITerm X] getNet]
+    lassign [$synchronizer getLocation] root_x root_y
+    set dbu [$block getDbUnitsPerMicron]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "channel_slice"} { lappend slices [$inst getName] }
+    }
+    foreach slice [lsort $slices] {
+        set iterm [[$block findInst $slice] findITerm sonar_rst_n]
+        $iterm disconnect
+        $iterm connect $root
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} { error "reset tree: no place for $slice/sonar_rst_n" }
+        set length [expr {(abs($pin_x - $root_x) + abs($pin_y - $root_y)) / double($dbu)}]
+        set count [expr {max(1, int(ceil($length / 600.0)))}]
+        set load [get_pins $slice/sonar_rst_n]
+        set along [expr {abs($pin_x - $root_x) / double($dbu)}]
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set distance [expr {$length * ($step - 0.5) / $count}]
+            if {$distance <= $along} {
+                set x [expr {($root_x + ($pin_x > $root_x ? 1 : -1) * $distance * $dbu) / double($dbu)}]
+                set y [expr {$root_y / double($dbu)}]
+            } else {
+                set x [expr {$pin_x / double($dbu)}]
+                set y [expr {($root_y - ($distance - $along) * $dbu) / double($dbu)}]
+            }
+            set name ${slice}_reset_repeater_$step
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load -location [list $x $y] \
+                -buffer_name $name -net_name $name]
+            lappend ::reset_tree_buffers $buffer
+            set_dont_touch [get_nets $name]
+            set load [get_pins $name/A]
+        }
+        puts [format "place: %s reset pin %.0f um from the synchronizer, %d repeaters" $slice $length $count]
+    }
+}
+
 # Keep the trees from later repair, once they are built (a buffer under dont_touch takes no new driver)
 foreach buffer $::reset_tree_buffers { set_dont_touch $buffer }
