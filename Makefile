@@ -361,24 +361,43 @@ flat-timing-bad: $(SLICE_FINAL) $(TOP_FINAL) scripts/flat_timing.tcl \
 	@CASE=tests/cases/flat_timing_half_period.tcl OUT=$(FLAT)/bad MODE=func CORNER=fast \
 		$(PNR) $(FLAT)/bad/func_fast.log scripts/flat_timing.tcl > /dev/null; status=$$?; \
 	grep -E '^flat_timing: (FAIL|cannot|func )' $(FLAT)/bad/func_fast.log; \
-	if [ $$status -eq 1 ] && grep -q '^flat_timing: FAIL flat_timing.func.fast.setup' $(FLAT)/bad/func_fast.log; then \
+	if [ $$status -eq 1 ] && grep -q '^flat_timing: FAIL flat_timing.flow.func.fast.setup' $(FLAT)/bad/func_fast.log; then \
 		echo "flat-timing-bad: refused as it should be"; \
 	elif [ $$status -eq 0 ]; then echo "flat-timing-bad: the broken case passed"; exit 1; \
 	else echo "flat-timing-bad: the check did not run or failed elsewhere"; exit 1; fi
 
 # Slice budgets at the four slice positions of the top, one session for each mode and corner
+# The closing budgets are compared and printed; the verdict is the slice's own timing against the delays measured at
+# its four positions, worst of the four, which make the slice's derived constraints.
 BUDGETS := $(BUILD)/slice_budgets
 BUDGET_RUNS := func_slow func_fast scan_slow scan_fast
-.PHONY: slice-budgets slice-budgets-bad
-slice-budgets: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl scripts/slice_budget_table.py
+.PHONY: slice-budgets slice-budgets-bad slice-derived-bad
+slice-budgets: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl scripts/slice_budget_table.py scripts/slice_derived.tcl
 	@mkdir -p $(BUDGETS)
 	@status=0; for run in $(BUDGET_RUNS); do \
 		OUT=$(BUDGETS) MODE=$${run%_*} CORNER=$${run#*_} $(PNR) $(BUDGETS)/$$run.log scripts/slice_budgets.tcl > /dev/null; result=$$?; \
-		grep -E '^slice_budgets: (FAIL|cannot|func |scan )' $(BUDGETS)/$$run.log; \
-		[ $$result -le $$status ] || status=$$result; \
+		grep -E '^slice_budgets: (FAIL|cannot|func |scan )' $(BUDGETS)/$$run.log | sed 's/: FAIL /: closing budget missed: /'; \
+		[ $$result -le 1 ] || status=2; \
 	done; \
-	python3 scripts/slice_budget_table.py $(addprefix $(BUDGETS)/,$(addsuffix .tsv,$(BUDGET_RUNS))) > $(BUDGETS)/margins.txt || status=2; \
-	cat $(BUDGETS)/margins.txt; exit $$status
+	python3 scripts/slice_budget_table.py $(addprefix $(BUDGETS)/,$(addsuffix .tsv,$(BUDGET_RUNS))) > $(BUDGETS)/margins.txt; \
+	cat $(BUDGETS)/margins.txt; \
+	for run in $(BUDGET_RUNS); do \
+		OUT=$(BUDGETS) MODE=$${run%_*} CORNER=$${run#*_} $(PNR) $(BUDGETS)/derived_$$run.log scripts/slice_derived.tcl > /dev/null; result=$$?; \
+		grep -E '^slice_derived: (PASS|FAIL|cannot)' $(BUDGETS)/derived_$$run.log || result=2; \
+		[ $$result -le $$status ] || status=$$result; \
+	done; exit $$status
+
+# The slice's timing must refuse configuration inputs that arrive 7.5 ns after its clock
+slice-derived-bad: $(SLICE_FINAL) scripts/slice_derived.tcl tests/cases/slice_derived_late_config.tcl
+	@test -f $(BUDGETS)/func_slow.tsv || { echo "slice-derived-bad: run make slice-budgets first"; exit 1; }
+	@mkdir -p $(BUDGETS)/bad
+	@CASE=tests/cases/slice_derived_late_config.tcl MEASURED=$(BUDGETS)/func_slow.tsv OUT=$(BUDGETS)/bad MODE=func CORNER=slow \
+		$(PNR) $(BUDGETS)/bad/derived_func_slow.log scripts/slice_derived.tcl > /dev/null; status=$$?; \
+	grep -E '^slice_derived: (PASS|FAIL|cannot)' $(BUDGETS)/bad/derived_func_slow.log; \
+	if [ $$status -eq 1 ] && grep -q '^slice_derived: FAIL func slow setup' $(BUDGETS)/bad/derived_func_slow.log; then \
+		echo "slice-derived-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "slice-derived-bad: the broken case passed"; exit 1; \
+	else echo "slice-derived-bad: the check did not run"; exit 1; fi
 
 # The budget check must refuse configuration inputs held to 1 ns, which pass with their own budget
 slice-budgets-bad: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl tests/cases/slice_budgets_short_config.tcl
@@ -418,7 +437,7 @@ lanes:
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
-		finish-sonar_rx gate-sonar_rx slice-budgets-bad lanes queue-free-bad
+		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad lanes queue-free-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end

@@ -50,6 +50,10 @@ set top_spef [input_file TOP_SPEF build/sonar_rx/final/sonar_rx_$corner.spef]
 set slice_netlist [input_file SLICE_NETLIST build/channel_slice/final/channel_slice.v]
 set slice_spef [input_file SLICE_SPEF build/channel_slice/final/channel_slice_$corner.spef]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# Name the items by the parasitics read
+# Items on the flow's own extraction carry the word flow, so that a miss listed for them leaves sign-off's wires judged.
+set variant [expr {[info exists ::env(TOP_SPEF)] ? "" : "flow."}]
 set stem $out/${mode}_$corner
 set started [clock seconds]
 puts "flat_timing: $mode mode at the $corner corner"
@@ -185,7 +189,7 @@ proc worst_of {path_delay args} {
 array set periods {func {sonar_clk 7.692 fabric_clk 20.0} scan {sonar_clk 40.0 fabric_clk 40.0}}
 foreach {clock target} $periods($mode) {
     set period [get_property [get_clocks $clock] period]
-    verdict flat_timing.$mode.period.$clock [expr {$period <= $target + 1e-6}] "period [format %.3f $period] ns, target $target ns"
+    verdict flat_timing.$variant$mode.period.$clock [expr {$period <= $target + 1e-6}] "period [format %.3f $period] ns, target $target ns"
 }
 
 # Write path reports
@@ -240,11 +244,11 @@ set hold_worst [worst_slack -min]
 set hold_total [total_negative_slack -min]
 set setup_violations [sta::endpoint_violation_count max]
 set hold_violations [sta::endpoint_violation_count min]
-verdict flat_timing.$mode.$corner.setup [expr {$setup_worst >= 0}] \
+verdict flat_timing.$variant$mode.$corner.setup [expr {$setup_worst >= 0}] \
     "WNS [ns $setup_worst] ns, TNS [ns $setup_total] ns, $setup_violations violating endpoints"
-verdict flat_timing.$mode.$corner.hold [expr {$hold_worst >= 0}] \
+verdict flat_timing.$variant$mode.$corner.hold [expr {$hold_worst >= 0}] \
     "worst [ns $hold_worst] ns, total [ns $hold_total] ns, $hold_violations violating endpoints"
-verdict flat_timing.$mode.$corner.parasitics [expr {$unannotated == 0}] "$unannotated unannotated nets"
+verdict flat_timing.$variant$mode.$corner.parasitics [expr {$unannotated == 0}] "$unannotated unannotated nets"
 
 # Find an instance's level
 proc level_of {name} {
