@@ -1179,6 +1179,56 @@ module sonar_rx_tb;
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
   endtask
 
+  // Register values that differ from the reset value in every defined bit
+  function automatic logic [31:0] loaded_coef(int k);
+    return ~(32'(k) * 32'h0101_0101);
+  endfunction
+
+  // Write every register away from its reset value, then count one frame error a slice
+  task automatic load_registers();
+    ahb_write(CTRL, 32'h0000_1001);
+    ahb_write(NCO_FREQ, 32'hFFFF_FFFF);
+    ahb_write(GAIN_SHIFT, 32'h7);
+    ahb_write(TILE_FIRST, 32'hFFF);
+    ahb_write(TILE_COUNT, 32'd127);
+    ahb_write(IRQ_ENABLE, 32'h7);
+    for (int k = 0; k < MAX_TAPS; k++) ahb_write(COEF_BASE + 12'(4 * k), loaded_coef(k));
+    write_gain(255, 32'hFEDC_BA98);
+
+    plan_ping(2, FIXED, '{0, 0, 0, 0});
+    wait_stream();
+    wait_cycles(60);
+
+    // Request a commit that no later round serves, so PENDING stays 1
+    ahb_write(COMMIT, 32'h1);
+  endtask
+
+  // Read every register and the idle outputs, at their reset values or as load_registers left them
+  task automatic check_registers(bit loaded, string when);
+    int misses_before;
+    misses_before = misses;
+
+    expect_read(CTRL, loaded ? 32'h0000_1001 : 32'h0000_0F00, 32'h0000_1F01);
+    expect_read(COMMIT, 32'(loaded), 32'h1);
+    expect_read(NCO_FREQ, loaded ? 32'hFFFF_FFFF : 32'h0);
+    expect_read(GAIN_SHIFT, loaded ? 32'h7 : 32'h0, 32'h7);
+    expect_read(TILE_FIRST, loaded ? 32'hFFF : 32'h0, 32'hFFF);
+    expect_read(TILE_COUNT, loaded ? 32'd127 : 32'h0, 32'hFF);
+    expect_read(IRQ_STATUS, loaded ? 32'h4 : 32'h0, 32'h7);
+    expect_read(IRQ_ENABLE, loaded ? 32'h7 : 32'h0, 32'h7);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
+    expect_read(FRAME_ERRORS, loaded ? 32'h0101_0101 : 32'h0);
+    expect_read(PING_COUNT, loaded ? 32'h1 : 32'h0, 32'hFF);
+    for (int k = 0; k < MAX_TAPS; k++) expect_read(COEF_BASE + 12'(4 * k), loaded ? loaded_coef(k) : 32'h0);
+
+    if (video_tvalid !== 1'b0) miss($sformatf("video_tvalid %b %s", video_tvalid, when));
+    if (fabric_irq !== loaded) miss($sformatf("fabric_irq %b %s", fabric_irq, when));
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      miss($sformatf("hreadyout %b hresp %b %s", ahb_hreadyout, ahb_hresp, when));
+    note($sformatf("%s every register read %s", when, misses == misses_before ? "as expected" : "with misses"));
+  endtask
+
   // Test: reset_min
   task automatic test_reset_min();
     int target;
@@ -1207,15 +1257,33 @@ module sonar_rx_tb;
       end
     join
     wait_cycles(12);
-    note("both resets at minimum length from the power-up state");
-    expect_read(CTRL, 32'h0000_0F00, 32'h0000_1F01);
-    expect_read(COMMIT, 32'h0, 32'h1);
-    expect_read(IRQ_STATUS, 32'h0, 32'h7);
-    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
-    expect_read(FRAME_ERRORS, 32'h0);
-    expect_read(PING_COUNT, 32'h0, 32'hFF);
-    if (video_tvalid !== 1'b0) miss("video_tvalid high after reset");
-    if (fabric_irq !== 1'b0) miss("fabric_irq high after reset");
+    check_registers(0, "after both resets from the power-up state,");
+
+    // The bus reset alone keeps every setting, and the first access may follow at once
+    load_registers();
+    check_registers(1, "after loading,");
+    @(posedge fabric_clk);
+    #1;
+    ahb_hresetn = 1'b0;
+    repeat (4) @(posedge fabric_clk);
+    #1;
+    ahb_hresetn = 1'b1;
+    ahb_access(0, CTRL, 32'h0, 3'd2, data, error, 1);
+    if (error || (data & 32'h1F01) !== 32'h1001)
+      miss($sformatf("first read after ahb_hresetn: %s, CTRL %h", error ? "ERROR" : "OKAY", data));
+    wait_cycles(20);
+    check_registers(1, "after ahb_hresetn alone,");
+    expect_read(GAIN_BASE + 12'(4 * 255), 32'hFEDC_BA98);
+
+    // The data path reset alone clears every register but the gain curve
+    @(posedge sonar_clk);
+    #1.1;
+    sonar_rst_n = 1'b0;
+    #120.0;
+    sonar_rst_n = 1'b1;
+    repeat (6) @(posedge fabric_clk);
+    check_registers(0, "after sonar_rst_n alone,");
+    expect_read(GAIN_BASE + 12'(4 * 255), 32'hFEDC_BA98);
 
     for (int j = 0; j < 72; j++) write_gain(100 + j, 32'(j));
 
