@@ -527,6 +527,52 @@ module sonar_rx_tb;
     rdata = ahb_hrdata;
   endtask
 
+  // Two transfers back to back: the second address phase lies in the first one's last data cycle
+  task automatic ahb_pair(input bit write [2], input logic [11:0] address [2], input logic [31:0] wdata [2],
+                          output logic [31:0] rdata [2], output bit error [2]);
+    @(posedge fabric_clk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_haddr = address[0];
+    ahb_hwrite = write[0];
+    do @(posedge fabric_clk); while (ahb_hready !== 1'b1);
+
+    for (int n = 0; n < 2; n++) begin
+      #1;
+      ahb_hwdata = write[n] ? wdata[n] : 32'($urandom);
+      if (n == 0) begin
+        ahb_haddr = address[1];
+        ahb_hwrite = write[1];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      for (int waits = 0; waits < 400; waits++) begin
+        @(posedge fabric_clk);
+        if (ahb_hready === 1'b1) break;
+      end
+      error[n] = ahb_hresp === 1'b1;
+      rdata[n] = ahb_hrdata;
+      if (ahb_hready !== 1'b1) miss($sformatf("AHB access to %h never ended", address[n]));
+    end
+  endtask
+
+  // Check both transfers of a pair; a read expects its value
+  task automatic expect_pair(input bit write [2], input logic [11:0] address [2], input logic [31:0] value [2]);
+    logic [31:0] rdata [2];
+    bit error [2];
+    ahb_pair(write, address, value, rdata, error);
+    for (int n = 0; n < 2; n++) begin
+      if (error[n]) miss($sformatf("transfer %0d of a pair, %h, got ERROR", n, address[n]));
+      else if (!write[n] && rdata[n] !== value[n])
+        miss($sformatf("transfer %0d of a pair, read of %h: expected %h, got %h", n, address[n], value[n], rdata[n]));
+    end
+  endtask
+
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
@@ -652,10 +698,10 @@ module sonar_rx_tb;
     if (plan_slot < cycle + 40) plan_slot = cycle + 40;
   endfunction
 
-  // Plan frames on all streams; short_frame[s] and long_frame[s] pick a frame of short_words or 33 words
+  // Plan frames on all streams; short_frame[s] and long_frame[s] pick a frame of short_words or long_words
   function automatic void plan_ping(int frames, int layout, int short_frame [4] = '{-1, -1, -1, -1},
                                     int long_frame [4] = '{-1, -1, -1, -1}, bit mark = 1,
-                                    int short_words = 30);
+                                    int short_words = 30, int long_words = 33);
     int count;
     int this_layout;
     longint first;
@@ -670,7 +716,7 @@ module sonar_rx_tb;
       for (int s = 0; s < 4; s++) begin
         count = 32;
         if (f == short_frame[s]) count = short_words;
-        if (f == long_frame[s]) count = 33;
+        if (f == long_frame[s]) count = long_words;
         first = add_frame(s, plan_slot + skew[s], this_layout, mark && f == 0, count,
                           pinned_frame >= 0 && f >= pinned_frame && f < pinned_frame + 4);
         if (earliest < 0 || first < earliest) earliest = first;
@@ -1347,8 +1393,8 @@ module sonar_rx_tb;
     end
     note("minimum resets in each cycle of a bridge transfer");
 
-    // The data path still works
-    skew = '{0, 5, 10, 15};
+    // The data path still works, with slice 1 first to start the tile
+    skew = '{5, 0, 10, 15};
     fixed_offset = 30;
     set_up(0, 1, 0, 16, 12000);
     request_commit();
@@ -1479,8 +1525,9 @@ module sonar_rx_tb;
     request_commit();
     plan_ping(12, FIXED, '{-1, 3, -1, -1}, '{-1, -1, -1, -1}, 1, 21);
 
-    // Short and long frames on every stream in ping 2, stream 2 also short before ping 3
-    plan_ping(24, FIXED, '{4, 5, 6, 7}, '{9, 10, 11, 12});
+    // Short and long frames on every stream in ping 2, stream 2 also short before ping 3. The long
+    // frames have 34 words, and the word after the 33rd must be dropped without a second error.
+    plan_ping(24, FIXED, '{4, 5, 6, 7}, '{9, 10, 11, 12}, 1, 30, 34);
 
     // Add sixteen long frames on every stream to carry each counter past 16
     for (int f = 0; f < 16; f++) plan_ping(1, FIXED, '{-1, -1, -1, -1}, '{0, 0, 0, 0}, 0);
@@ -1603,8 +1650,17 @@ module sonar_rx_tb;
     expect_read(GAIN_BASE + 12'd8, 32'h1234_0000 ^ 32'(2 * 40503));
     note("read-only, unmapped, byte, halfword and unaligned accesses");
 
-    // Commit with no traffic stays pending and locks the shadow registers
-    skew = '{0, 33, 66, 99};
+    // Back-to-back transfers of every kind, each read a value the other transfer does not give
+    expect_pair('{0, 0}, '{NCO_FREQ, TILE_FIRST}, '{32'hAAAA_5555, 32'h0000_0123});
+    expect_pair('{1, 0}, '{TILE_FIRST, TILE_FIRST}, '{32'h0000_0456, 32'h0000_0456});
+    expect_pair('{0, 1}, '{TILE_FIRST, TILE_FIRST}, '{32'h0000_0456, 32'h0000_0789});
+    expect_pair('{1, 1}, '{TILE_FIRST, IRQ_ENABLE}, '{32'h0000_0ABC, 32'h0000_0002});
+    expect_pair('{0, 0}, '{GAIN_BASE + 12'd8, IRQ_ENABLE}, '{32'h1234_0000 ^ 32'(2 * 40503), 32'h2});
+    expect_pair('{0, 0}, '{TILE_FIRST, GAIN_BASE + 12'd12}, '{32'h0000_0ABC, 32'h1234_0000 ^ 32'(3 * 40503)});
+    note("back-to-back transfers");
+
+    // Commit with no traffic stays pending and locks the shadow registers; slice 3 starts the tile
+    skew = '{99, 66, 33, 0};
     fixed_offset = 45;
     set_up(0, 1, 0, 16, 12000);
     request_commit();
