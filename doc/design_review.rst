@@ -9,9 +9,9 @@ lost transfer or a missed target, and minor when it leaves behavior unstated or 
 unplanned.
 
 The bench runs are listed in the specification, section Verification. Every bench run named
-below passes, and so do the scan shift simulation and the floorplan check on the placed layouts
-(run record Trial placement). Rows 9 and 10 need the clock tree, routing and a sign-off run of
-the slice, which have not run yet.
+below passes on commit ca426e0, and so do the scan shift simulation and the floorplan check on the
+placed layouts (run record Trial placement). Rows 9 and 10 are covered by the sign-off runs on
+the layout of commit 4f6e64d and the flat timing of both levels (run record Closure).
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,9 @@ the slice, which have not run yet.
      - serious
      - The bus-facing registers take ``ahb_hresetn`` directly and hold ``ahb_hreadyout`` low
        until the logic behind them is out of reset. The pass-through stages have no reset.
-     - Bench runs ``sonar_reset`` and ``fabric_reset``.
+     - Bench runs ``sonar_reset`` (pass-through word and the ERROR window after release),
+       ``fabric_reset`` (a write in the first cycle after release) and ``reset_min`` (a read in
+       the first cycle after ``ahb_hresetn`` at its minimum length).
    * - 7
      - Every slice port was registered, the reset, ``scan_en`` and ``scan_mode`` included. In
        shift the reset register passes chain data and clears the slice, and ``scan_en`` follows
@@ -100,15 +102,18 @@ the slice, which have not run yet.
      - serious
      - One delay cell (``sg13g2_dlygate4sd3_1``) on each data and mask pin, budgeted in cells
        and area.
-     - Placed and routed timing runs of both levels at the slow and fast corners, with the SRAM
-       input hold endpoints listed in the run record. They have not run yet.
+     - The slack checks of both levels' sign-off runs on commit 4f6e64d and flat timing with
+       the sign-off parasitics, hold +0.096 ns at the fast corner (run record Closure). The SRAM
+       data and address pin hold is listed in the run record Slice sign-off run (commit
+       db93201): at least +0.205 ns and +0.154 ns at the fast corner.
    * - 10
      - The slice SRAMs are turned, so their Metal4 supply bars run parallel to Metal5, and Metal5
        straps cannot connect them.
      - minor
      - Vertical TopMetal1 straps with stacked vias to the bars, at least one over each SRAM's
        short VDD strip, and VDDARRAY tied to VDD.
-     - Sign-off run of the slice, its grid, macros and ir checks. It has not run yet.
+     - Sign-off run of the slice on commit 4f6e64d, whose grid, macros, lvs and ir checks pass
+       (SIGNOFF PASS, run record Closure).
    * - 11
      - The outcome of an AHB access in flight when ``sonar_rst_n`` is asserted was not stated,
        nor how long after release accesses still fail.
@@ -173,7 +178,9 @@ the slice, which have not run yet.
        as a latch with a 1 ps delay that synthesis drops, so that every simulator gives the old
        value (specification, section Test).
      - Bench runs (all ten), sign-off's gate-level runs and the ``rtl`` and ``equiv`` checks of
-       both levels.
+       both levels. The reset of the top's ``COEF`` words and of the other registers behind
+       clock gates is read back by ``reset_min`` from a random start, which the other runs,
+       starting from zeros, cannot show.
    * - 19
      - A crossbar queue of one word loses a word if a slice pushes to it again while its head
        waits.
