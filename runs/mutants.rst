@@ -2,99 +2,155 @@ Mutants
 =======
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
-logic, and needs 26 and 14 of them caught. The first run at the top, on commit d1bde57, caught
-22 of 30 and 13 of 20. Each survivor was then worked out from the specification to a behaviour
-at the ports, and the bench got the check or stimulus that shows it (commit 5d3838e).
+logic, and needs 26 and 14 of them caught. It draws the same mutants on every run, so a survivor
+stays until the bench shows it or the RTL around it changes. Run it with
+``signoff run signoff/sonar_rx.toml --only mutants`` (about 10 minutes) and the same for
+``channel_slice`` (about 7 minutes). A hung run counts as caught.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Before (d1bde57)
-     - After (5d3838e)
+     - d1bde57
+     - 5d3838e
+     - ca426e0
+     - af23ac1
    * - ``sonar_rx``, all
      - 22 of 30
      - 26 of 30
+     - 26 of 30
+     - 26 of 30 (86.7%)
    * - ``sonar_rx``, control
      - 13 of 20
      - 15 of 20
+     - 15 of 20
+     - 15 of 20 (75.0%)
    * - ``channel_slice``, all
      - 27 of 30
      - 29 of 30
+     - not run
+     - 29 of 30 (96.7%)
    * - ``channel_slice``, control
      - 16 of 20
      - 16 of 20
+     - not run
+     - 16 of 20 (80.0%)
 
-The new checks: unaligned word accesses get ERROR and write nothing; a write of 0x3 to
-``IRQ_STATUS`` leaves ``FRAME_ERROR`` and ``fabric_irq`` set; a short dump frame in a ping that is
-not processed gives no overrun; gain left shifts up to 11 bring the low product bits into the
-rounding; two tiles skipped under skew count exactly 2; the counters read 0 after a mid-traffic
-reset; integrator sums of +32768 are limited to 32767; and an FIR shift of 0 passes the
-accumulator unrounded.
+The runs on commits ca426e0 and af23ac1 drew the same mutants as those before. At the top 4 of
+the 26 and 1 of the 15 were caught by a hung run, and one control mutant was replaced as
+proved equivalent. The top's run took 588 s and the slice's 388 s on commit af23ac1.
 
-Survivors
----------
+The first run caught 22 of 30 and 13 of 20 at the top. Each survivor was worked out from the
+specification to a behavior at the ports, and the bench got the check or stimulus that shows it
+(commit 5d3838e): unaligned word accesses get ERROR and write nothing, a write of 0x3 to
+``IRQ_STATUS`` leaves ``FRAME_ERROR`` set, a short dump frame in a ping that is not processed
+gives no overrun, gain left shifts up to 11 bring the low product bits into the rounding, two
+tiles skipped under skew count exactly 2, the counters read 0 after a mid-traffic reset,
+integrator sums of +32768 are limited to 32767, and an FIR shift of 0 passes the accumulator
+unrounded. Commit 6e400d0 then carried every slice's frame error counter past 16, which caught
+bit 4 of slice 2's counter stuck at 0.
 
-No legal input was found that shows the following at the ports. They are listed as weaknesses
-of the bench, not as passes.
+Commit ca426e0 reads every register back after each minimum reset from a random start (run
+record Reset read-back). It caught no further drawn mutant, because none of the drawn lost resets
+sits in a register that software reads, but it catches a lost reset there in any later draw.
+Commit af23ac1 added back-to-back bus transfers, 34-word frames and tiles started by slices 1
+and 3 (run record Coverage). They too left the same survivors.
 
-* ``u_store_ctrl.full_pipe_valid`` never reset, ``u_slice1.u_input.count`` never reset and the
-  slice's ``u_fir_ctrl.tap_valid`` never reset: the shortest allowed reset clears or reloads each
-  of them before it is used.
-* The second word of each crossbar queue (two survivors in ``u_xbar``): a slice's consecutive
-  outputs go to different banks at least 15 cycles apart, and a word waits at most 3 cycles, so
-  a queue never holds two words. The second word is therefore never used, and a queue of one
-  word would serve the function.
-* The NCO's ``finish`` and ``limited`` inverted: the cosine and sine settle about 22 cycles after
-  a frame starts and are used at the next frame start, at least 32 cycles later. Only a frame of
-  fewer than 22 words, which is a frame error, shows the difference.
-* ``u_bridge.fabric_idle`` stuck at 1: an access that follows another at once ends one bus cycle
-  sooner, and the interface gives the round trip only as about so many cycles.
-* The ping round time-out at 510 instead of 511 cycles: marks of one ping fall within 228 cycles
-  of each other and the next ping's marks at least 942 cycles later.
-* The clock gate enable of dump entry 46 stuck at 1: the extra load only hits a free entry, which
-  is written again before it is read.
-* The first mark after reset without a frame start: it touches only ping 1, which is never
-  processed because a commit applies at ping 2 at the earliest.
-* An output bit of the slice toggled while ``out_valid`` is 0: the top captures outputs only when
-  ``out_valid`` is 1, and the bench may not see the slice's ports.
-* The range limit at 4096 and a stuck range bit 11: a ping of 8,192 to 16,384 frames, 33 to 100 s
-  of simulation, would be needed, beyond the bench's time limit.
+Survivors and why no legal input shows them
+-------------------------------------------
 
-Slice survivors of the whole sign-off runs from commit bdbb18e on
-------------------------------------------------------------------
+Each survivor below was worked out from the specification. None has a legal input that shows it
+at the ports, so none got a bench check. They are weaknesses of the bench, not passes.
 
-The slice's runs from commit bdbb18e on (the same mutants were drawn each time) caught
-29 of 30 and 16 of 20 (96.7% and 80.0%, against 85% and 70%). Its survivors:
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
 
-* ``u_output.out_i[11]`` inverted on the hold input of its multiplexer: the bit toggles while
-  ``out_valid`` is 0, the case listed above.
-* ``u_fir_ctrl.range[11]`` stuck at 0 and ``u_fir_ctrl.tap_valid`` never reset: listed above.
-* ``u_nco.limited`` inverted: listed above.
-* ``u_input.is_mark`` stuck at 0 in the logic of ``frame_start`` only: a mark word also has the
-  head bit set, so once the slice is in a ping the head branch raises ``frame_start`` anyway.
-  Only the first mark after reset, while ``in_ping`` is still 0, loses its frame start, which is
-  the case of the first mark after reset listed above.
+   * - Number
+     - Mutant
+     - Reason
+   * - top 3
+     - ``u_store_ctrl.full_pipe_valid`` never reset
+     - The register still shifts while the domain is in reset, and a reset of 120 ns (15
+       cycles, 17 with the synchronizer) fills its 8 stages with the zeros of the cleared
+       tile state before the reader can use it.
+   * - top 5
+     - ``u_slice0.u_config.delayed_valid`` inverted in the enable of shadow half-word 15's
+       clock gate (``rtl/slice_config.sv:87``)
+     - See below.
+   * - top 16
+     - ``u_slice1.u_input.count`` never reset
+     - Until the first mark after reset the input accepts nothing and reads the count nowhere,
+       and the mark loads it with 1.
+   * - top 24, slice 108
+     - ``u_nco.finish`` inverted (top, slice 0), ``u_nco.limited`` inverted (slice)
+     - The cosine and sine settle about 22 cycles after a frame starts and are used at the next
+       frame start, at least 32 cycles later. Only a frame of fewer than 22 words shows the
+       difference, and that is a frame error, after which the ping is undefined.
+   * - top 98
+     - ``!rst_n`` stuck at 1 in the enable of crossbar head gate ``g_slice[3].g_queue[1]``
+     - The gate stays open, so the head reloads from the stage that feeds the queue in every
+       cycle. That stage holds the waiting word until the slice's next output reaches it, at
+       least 9 cycles later, and a head waits at most 3 cycles, so every reload writes the same
+       value.
+   * - top 103
+     - ``u_bridge.fabric_idle`` stuck at 1
+     - The flag holds a bridge start back while the acknowledge of the access before is still
+       high. The ``registers`` run now makes six back-to-back transfer pairs (commit af23ac1),
+       which reach that wait (run record Coverage), and on a copy of the RTL with the flag tied
+       to 1 the run passes. The acknowledge therefore falls before the early request is seen,
+       and the mutant only lets an access that follows another at once end a bus cycle sooner.
+       The interface gives the round trip only as about 4 bus cycles plus 5 data path cycles.
+   * - top 104
+     - Bit 0 of the constant in ``&round_age`` inverted, so a round of marks times out at 510
+       instead of 511 cycles
+     - The four marks of a ping come within one frame time (130 cycles) plus the bus delays,
+       and the next ping's marks at least 8 frames later. The two limits differ only for a mark
+       that arrives 510 to 511 cycles after the first, which the allowed skew excludes.
+   * - top 105
+     - ``u_slice0.u_dump_store.write_valid`` stuck at 1 in the enable of entry 46's clock gate
+     - The entry then also opens when the write index passes 46 without a write, and takes the
+       held entry of the last write. The index follows every input word, so this happens in the
+       frames of range r+2 on an entry of range r that the FIR read several frames
+       before, and the entry is written again before it is read. A copy with the whole enable
+       at 1 (a different mutant) fails ``workload`` and ``skew`` at beam 14.
+   * - top 110
+     - ``u_slice3.u_input.in_valid`` stuck at 1 in the logic of ``beyond_next``
+     - Idle data is judged as a word and can set or clear the flag that stops dumps beyond
+       range 4095. The flag is 0 until frame 16,383 of a ping, so only a ping of 16.4 ms or
+       more shows it, far beyond the bench's time limit.
+   * - slice 16
+     - ``u_output.out_i[11]`` inverted on the hold input of its multiplexer
+     - The bit toggles only while ``out_valid`` is 0. The top captures slice outputs only when
+       ``out_valid`` is 1, and the bench may not see the slice's ports.
+   * - slice 101
+     - ``u_fir_ctrl.range[11]`` stuck at 0
+     - Range samples from 2,048 on need a ping of 8,192 frames or more, 8 ms of simulation.
+   * - slice 104
+     - ``u_fir_ctrl.tap_valid`` never reset
+     - It is loaded from a reset register in every cycle, so the shortest reset clears it.
+   * - slice 105
+     - ``u_input.is_mark`` stuck at 0 in the logic of ``frame_start``
+     - A mark word also has the head bit set, so once the slice is in a ping the head branch
+       raises ``frame_start`` anyway. Only the first mark after reset loses its frame start, and
+       it touches only ping 1, which is never processed because a commit applies at ping 2 at
+       the earliest.
 
-Top survivors of the sign-off runs from commit bdbb18e on
----------------------------------------------------------
+Survivor 5
+~~~~~~~~~~
 
-The top's runs caught 26 of 30 and 15 of 20 before the bench change below. Survivors 2, 15, 17,
-24, 104, 105 and 106 are the cases listed above. The others:
+With the mutant, shadow half-word 15 (the imaginary part of tap 7) opens when the delayed write
+address is 15 and no write is under way, and stays shut during the write itself. The write
+address of the slice follows ``cfg_addr``, which the top holds between writes, and the shared
+write data register loads only at a write. A write of ``COEF[7]`` therefore lands one cycle late
+with the right data, and until the next configuration write the half-word reloads that same
+value in every cycle. The next write moves the address and raises the valid in the same cycle,
+so the half-word never takes another word's data. After a reset the address is 0, and the
+latch is held clear while the reset lasts.
 
-* Bit 4 of slice 2's frame error counter stuck at 0 (``u_regs.g_frame_errors[2].stored[4]``):
-  the ``frame_error`` run made only two or three errors a slice. It now adds sixteen frames of
-  33 words on every stream in a ping that already holds errors and expects ``FRAME_ERRORS`` =
-  0x12131312 (commit 6e400d0). With bit 4 of slice 2's counter held low in a copy of the RTL,
-  the run failed (``FRAME_ERRORS 12031312, expected 12131312``) and the other nine passed. The
-  mutant check then caught it (26 of 30 and 15 of 20, with survivor 97 gone).
-* The reset term of a crossbar head gate stuck at 1 (``u_xbar.g_slice[3].g_queue[1]``): the gate
-  stays open, so the head word reloads from the stage that feeds the queue in every cycle. That
-  stage holds the waiting word until the slice's next output reaches it, at least 9 cycles later
-  (a slice's outputs leave 15 cycles apart, and the gain and tile waits take at most 3 cycles
-  each), and a head waits at most 3 cycles, so the reload writes the same value.
-* ``u_slice3.u_input.in_valid`` stuck at 1 in the logic of ``beyond_next``: idle data is then
-  judged as a word, which can set or clear the flag that stops dumps beyond range 4095. The flag
-  is 0 until frame 16,383 of a ping, so only a ping of 16,383 frames or more (16.4 ms, far
-  beyond the bench's time limit) shows it. Short frames that reach the count faster make the
-  ping undefined, and the error counter saturates first.
+The late write could show only if the working set loaded in the cycle after a ``COEF[7]``
+write. The working set loads when the FIR reaches the first range sample after a commit, and
+every shadow write while the commit is pending gets ERROR, so a coefficient write comes at
+least a whole bridge access before the ``COMMIT`` write and more than 8 frames before the
+working set loads. No legal input shows the mutant. The proof in the mutant check cannot decide
+it, because it cuts the latch words out.
