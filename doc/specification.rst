@@ -650,8 +650,8 @@ which the writer fills the other set.
 Bench runs
 ~~~~~~~~~~
 
-You select a run with the plusarg ``+test=NAME``. All runs together take about 86 s in Verilator
-(sign-off's bench check on commit 274665f), against 30 s before the latch words; with one kit
+You select a run with the plusarg ``+test=NAME``. All runs together take about 88 s in Verilator
+(sign-off's bench check on commit af23ac1), against 30 s before the latch words; with one kit
 latch cell a bit in the RTL they took 1,338 s. In every run, assertions check that the pass-through takes
 exactly two cycles, that the video port keeps the AXI4-Stream rules and that the AHB-Lite responses
 keep the protocol. An assertion in the crossbar (``queue_free``) checks that a word never reaches a
@@ -688,7 +688,10 @@ one cycle later, and the assertion must fail there.
        first cycle after it ends. The data path must keep running.
    * - ``reset_min``
      - Both resets at their minimum lengths, alone and together, from a random start state, and
-       asserted in each cycle of a transfer across the clock-domain bridge.
+       asserted in each cycle of a transfer across the clock-domain bridge. Every register, every
+       ``COEF`` word and the idle outputs are read back after the resets together, after
+       ``ahb_hresetn`` alone (every value kept, the first read in the first cycle after release)
+       and after ``sonar_rst_n`` alone (reset values, the gain curve kept).
    * - ``backpressure``
      - ``video_tready`` held low long enough that the writer skips tiles. The skip counter, the
        interrupt and the tile and ping numbers in ``video_tuser`` after the gap, and the
@@ -698,12 +701,13 @@ one cycle later, and the assertion must fail there.
        slice 0 leading slice 3 by 130 cycles (the tile must be sent intact), and the settings of
        tiles per ping and r0.
    * - ``frame_error``
-     - Frames with too few and too many words on each stream, counted per slice, the interrupt,
-       and recovery at the next frame.
+     - Frames with too few and too many words on each stream (a word after the 33rd is dropped
+       without a second count), counted per slice, the interrupt, and recovery at the next
+       frame.
    * - ``registers``
      - Every register read and written, reset values, byte and halfword accesses (ERROR),
-       unmapped addresses, and the gain curve written and read over AHB while the data path
-       uses the gain SRAM.
+       unmapped addresses, back-to-back transfers, and the gain curve written and read over AHB
+       while the data path uses the gain SRAM.
 
 The bound of four cycles from the bank read address to the ``video_tdata`` register cannot be
 seen at the ports, so three assertions in the RTL hold it in every run: a read loads the bank's

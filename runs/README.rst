@@ -187,5 +187,7 @@ synthesis, which is before the scan flop swap. The pictures ``channel_slice_grou
 ``sonar_rx_groute.png`` are drawn from the global-route DEF by ``make run-pictures``.
 
 Records without a layout figure: `mutants <mutants.rst>`_ (the bench against the sign-off
-command's mutants) and `register economy <top_register_economy.rst>`_ (registers removed from
-the top, with area by unit from synthesis).
+command's mutants), `reset read-back <reset_readback.rst>`_ (every register read back after each
+minimum reset from a random start), `coverage <coverage.rst>`_ (the bench's line, branch and
+toggle coverage at both levels) and `register economy <top_register_economy.rst>`_ (registers
+removed from the top, with area by unit from synthesis).
