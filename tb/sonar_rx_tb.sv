@@ -959,6 +959,12 @@ module sonar_rx_tb;
     for (int j = 0; j < 80; j++) write_gain(j, {12'h0, 4'(j % 12), 16'((16000 + 331 * j) >> (j % 12))});
     note("gain curve with distinct entries and left shifts 0 to 11 loaded");
 
+    // Put frames 200 to 203 at a quarter turn, where the sine is 32767. With every sample -8192
+    // there, the Q sums of range 50 reach +32768.
+    write_frequency(32'd5328744);
+    pinned_frame = 200;
+    note("range 50 at the positive limit of the integrator's Q sum");
+
     request_commit();
     warm_up(ALTERNATE);
     plan_ping((5 + 64) * 4 + 4, ALTERNATE);
