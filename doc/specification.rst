@@ -651,7 +651,8 @@ Bench runs
 ~~~~~~~~~~
 
 You select a run with the plusarg ``+test=NAME``. All runs together take about 88 s in Verilator
-(sign-off's bench check on commit af23ac1), against 30 s before the latch words; with one kit
+(sign-off's bench check on commit af23ac1, and 94 s on commit 2ba96e9 on a loaded machine),
+against 30 s before the latch words; with one kit
 latch cell a bit in the RTL they took 1,338 s. In every run, assertions check that the pass-through takes
 exactly two cycles, that the video port keeps the AXI4-Stream rules and that the AHB-Lite responses
 keep the protocol. An assertion in the crossbar (``queue_free``) checks that a word never reaches a
@@ -672,7 +673,8 @@ one cycle later, and the assertion must fail there.
    * - ``skew``
      - The four streams skewed by up to one frame (130 cycles), frames alternately at the latest
        and the earliest placement in their microsecond and back to back, a first range sample
-       r0 that is not a multiple of 32, and the gain of every beam.
+       r0 that is not a multiple of 32, the gain of every beam, and Q sums of +32768 at
+       range 50, which the integrator limits.
    * - ``commit``
      - Coefficient, FIR shift, NCO and run updates committed with skewed slices. All 128 beams
        must change at the same ping. A commit that lands near a ping mark, a commit that waits

@@ -17,22 +17,27 @@ under the output folder.
      - Figure
      - Commit ca426e0
      - Commit af23ac1
+     - Commit 2ba96e9
    * - ``sonar_rx``
      - lines
      - 98.35% (1,313 of 1,335)
+     - 98.65% (1,317 of 1,335)
      - 98.65% (1,317 of 1,335)
    * - ``sonar_rx``
      - branches
      - 96.92% (504 of 520)
      - 97.69% (508 of 520)
+     - 97.88% (509 of 520)
    * - ``channel_slice``
      - lines
+     - 99.64% (552 of 554)
      - 99.64% (552 of 554)
      - 99.64% (552 of 554)
    * - ``channel_slice``
      - branches
      - 98.23% (222 of 226)
      - 98.67% (223 of 226)
+     - 99.12% (224 of 226)
 
 Gaps closed
 -----------
@@ -49,10 +54,16 @@ cost well under a second of run time.
 * ``rtl/tile_store_ctrl.sv:179`` and ``:183``, a tile started by slice 1 or slice 3: slice 0 or 2
   was always first. ``reset_min`` now lets slice 1 lead and ``registers`` slice 3.
 
+Commit 2ba96e9 closed a fifth, ``rtl/slice_integrator.sv:132``, a Q sum of +32768 limited to
+32767. The ``skew`` run now steps the phase by 5,328,744 a frame, which puts frames 200 to 203
+at a quarter turn, where the sine is 32767, and sets every sample of those frames to -8192. The
+Q sums of range 50 then reach +32768. A copy of the RTL without the limit fails the run (``tile 1
+of ping 2 beam 0 beat 6``, 1,280 beats differ).
+
 Remaining holes
 ---------------
 
-The holes below are those of commit af23ac1. The slice's three are among the top's.
+The holes below are those of commit 2ba96e9. The slice's two are among the top's.
 
 .. list-table::
    :header-rows: 1
@@ -87,12 +98,6 @@ The holes below are those of commit af23ac1. The slice's three are among the top
      - Needs a slice that misses the mark of a ping. The interface defines the outcome (commits
        wait for the next complete round), but the bench never drops a mark, and its model
        would have to follow a slice that stays in the old ping.
-   * - ``rtl/slice_integrator.sv:132``, Q sum of +32768 limited to 32767
-     - real gap, not closed
-     - Needs a sine of 32766 or more over the four frames of one range with every sample at
-       -8192. The ``workload`` run places frames 292 to 295 at half a turn for the I sum, and
-       its phase step cannot also put a whole range at a quarter turn. A second run with its own
-       frequency would close it.
    * - ``rtl/slice_status.sv:35`` and ``:36``, more than 4 errors owed
      - unreachable by design
      - Needs a backlog of 3 and a frame error and an overrun in the same cycle. Both meet only

@@ -54,7 +54,9 @@ Commit ca426e0 reads every register back after each minimum reset from a random 
 record Reset read-back). It caught no further drawn mutant, because none of the drawn lost resets
 sits in a register that software reads, but it catches a lost reset there in any later draw.
 Commit af23ac1 added back-to-back bus transfers, 34-word frames and tiles started by slices 1
-and 3 (run record Coverage). They too left the same survivors.
+and 3 (run record Coverage). They too left the same survivors. Commit 2ba96e9 then drove the
+integrator's Q limit in the ``skew`` run. The mutant check was not repeated on it, and none of
+the survivors lies in that limit.
 
 Survivors and why no legal input shows them
 -------------------------------------------

@@ -57,4 +57,4 @@ Bench time
 The run's simulated time grew from 235 us to 291 us. In the sign-off bench check on commit
 af23ac1, which also holds the coverage additions, ``reset_min`` took 4.3 s and all ten runs 88 s,
 against 86 s on commit 274665f. The run before this change was not timed by that check on its
-own.
+own. On commit 2ba96e9 the check gave 94 s, on a machine with a load average of about 15.
