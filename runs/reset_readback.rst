@@ -29,8 +29,9 @@ its minimum resets (commit ca426e0).
      - the same, and ``GAIN[255]``
      - reset values, outputs idle, the gain entry kept
 
-The loaded values differ from the reset values in every defined bit, except ``TILE_COUNT``
-(127, since a count above 128 is not allowed) and the counters. ``TILE_SKIPS`` and
+The loaded values differ from the reset values in every defined bit, except ``COEF[k]`` (each
+byte the complement of k, so only word 0 has every bit set), ``TILE_COUNT`` (127, since a count
+above 128 is not allowed) and the counters. ``TILE_SKIPS`` and
 ``TILE_ABANDONS`` cannot be made nonzero without whole tiles, so their clearing is checked only
 from the random start.
 

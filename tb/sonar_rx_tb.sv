@@ -1231,7 +1231,7 @@ module sonar_rx_tb;
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
   endtask
 
-  // Register values that differ from the reset value in every defined bit
+  // Distinct coefficient words, each byte the complement of k
   function automatic logic [31:0] loaded_coef(int k);
     return ~(32'(k) * 32'h0101_0101);
   endfunction
