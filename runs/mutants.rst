@@ -55,8 +55,9 @@ record Reset read-back). It caught no further drawn mutant, because none of the 
 sits in a register that software reads, but it catches a lost reset there in any later draw.
 Commit af23ac1 added back-to-back bus transfers, 34-word frames and tiles started by slices 1
 and 3 (run record Coverage). They too left the same survivors. Commit 2ba96e9 then drove the
-integrator's Q limit in the ``skew`` run. The mutant check was not repeated on it, and none of
-the survivors lies in that limit.
+integrator's Q limit in the ``skew`` run. The checks were repeated on its bench (commits fd6fa92
+at the top and a85dd05 in the slice, which change no run) and gave the same figures and
+survivors, in 756 s and 580 s on a loaded machine.
 
 Survivors and why no legal input shows them
 -------------------------------------------
