@@ -527,6 +527,52 @@ module sonar_rx_tb;
     rdata = ahb_hrdata;
   endtask
 
+  // Two transfers back to back: the second address phase lies in the first one's last data cycle
+  task automatic ahb_pair(input bit write [2], input logic [11:0] address [2], input logic [31:0] wdata [2],
+                          output logic [31:0] rdata [2], output bit error [2]);
+    @(posedge fabric_clk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_haddr = address[0];
+    ahb_hwrite = write[0];
+    do @(posedge fabric_clk); while (ahb_hready !== 1'b1);
+
+    for (int n = 0; n < 2; n++) begin
+      #1;
+      ahb_hwdata = write[n] ? wdata[n] : 32'($urandom);
+      if (n == 0) begin
+        ahb_haddr = address[1];
+        ahb_hwrite = write[1];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      for (int waits = 0; waits < 400; waits++) begin
+        @(posedge fabric_clk);
+        if (ahb_hready === 1'b1) break;
+      end
+      error[n] = ahb_hresp === 1'b1;
+      rdata[n] = ahb_hrdata;
+      if (ahb_hready !== 1'b1) miss($sformatf("AHB access to %h never ended", address[n]));
+    end
+  endtask
+
+  // Check both transfers of a pair; a read expects its value
+  task automatic expect_pair(input bit write [2], input logic [11:0] address [2], input logic [31:0] value [2]);
+    logic [31:0] rdata [2];
+    bit error [2];
+    ahb_pair(write, address, value, rdata, error);
+    for (int n = 0; n < 2; n++) begin
+      if (error[n]) miss($sformatf("transfer %0d of a pair, %h, got ERROR", n, address[n]));
+      else if (!write[n] && rdata[n] !== value[n])
+        miss($sformatf("transfer %0d of a pair, read of %h: expected %h, got %h", n, address[n], value[n], rdata[n]));
+    end
+  endtask
+
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
@@ -652,10 +698,10 @@ module sonar_rx_tb;
     if (plan_slot < cycle + 40) plan_slot = cycle + 40;
   endfunction
 
-  // Plan frames on all streams; short_frame[s] and long_frame[s] pick a frame of short_words or 33 words
+  // Plan frames on all streams; short_frame[s] and long_frame[s] pick a frame of short_words or long_words
   function automatic void plan_ping(int frames, int layout, int short_frame [4] = '{-1, -1, -1, -1},
                                     int long_frame [4] = '{-1, -1, -1, -1}, bit mark = 1,
-                                    int short_words = 30);
+                                    int short_words = 30, int long_words = 33);
     int count;
     int this_layout;
     longint first;
@@ -670,7 +716,7 @@ module sonar_rx_tb;
       for (int s = 0; s < 4; s++) begin
         count = 32;
         if (f == short_frame[s]) count = short_words;
-        if (f == long_frame[s]) count = 33;
+        if (f == long_frame[s]) count = long_words;
         first = add_frame(s, plan_slot + skew[s], this_layout, mark && f == 0, count,
                           pinned_frame >= 0 && f >= pinned_frame && f < pinned_frame + 4);
         if (earliest < 0 || first < earliest) earliest = first;
@@ -912,6 +958,12 @@ module sonar_rx_tb;
     // mantissa scaled down bring the low bits of the product into the rounding.
     for (int j = 0; j < 80; j++) write_gain(j, {12'h0, 4'(j % 12), 16'((16000 + 331 * j) >> (j % 12))});
     note("gain curve with distinct entries and left shifts 0 to 11 loaded");
+
+    // Put frames 200 to 203 at a quarter turn, where the sine is 32767. With every sample -8192
+    // there, the Q sums of range 50 reach +32768.
+    write_frequency(32'd5328744);
+    pinned_frame = 200;
+    note("range 50 at the positive limit of the integrator's Q sum");
 
     request_commit();
     warm_up(ALTERNATE);
@@ -1179,6 +1231,56 @@ module sonar_rx_tb;
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
   endtask
 
+  // Distinct coefficient words, each byte the complement of k
+  function automatic logic [31:0] loaded_coef(int k);
+    return ~(32'(k) * 32'h0101_0101);
+  endfunction
+
+  // Write every register away from its reset value, then count one frame error a slice
+  task automatic load_registers();
+    ahb_write(CTRL, 32'h0000_1001);
+    ahb_write(NCO_FREQ, 32'hFFFF_FFFF);
+    ahb_write(GAIN_SHIFT, 32'h7);
+    ahb_write(TILE_FIRST, 32'hFFF);
+    ahb_write(TILE_COUNT, 32'd127);
+    ahb_write(IRQ_ENABLE, 32'h7);
+    for (int k = 0; k < MAX_TAPS; k++) ahb_write(COEF_BASE + 12'(4 * k), loaded_coef(k));
+    write_gain(255, 32'hFEDC_BA98);
+
+    plan_ping(2, FIXED, '{0, 0, 0, 0});
+    wait_stream();
+    wait_cycles(60);
+
+    // Request a commit that no later round serves, so PENDING stays 1
+    ahb_write(COMMIT, 32'h1);
+  endtask
+
+  // Read every register and the idle outputs, at their reset values or as load_registers left them
+  task automatic check_registers(bit loaded, string when);
+    int misses_before;
+    misses_before = misses;
+
+    expect_read(CTRL, loaded ? 32'h0000_1001 : 32'h0000_0F00, 32'h0000_1F01);
+    expect_read(COMMIT, 32'(loaded), 32'h1);
+    expect_read(NCO_FREQ, loaded ? 32'hFFFF_FFFF : 32'h0);
+    expect_read(GAIN_SHIFT, loaded ? 32'h7 : 32'h0, 32'h7);
+    expect_read(TILE_FIRST, loaded ? 32'hFFF : 32'h0, 32'hFFF);
+    expect_read(TILE_COUNT, loaded ? 32'd127 : 32'h0, 32'hFF);
+    expect_read(IRQ_STATUS, loaded ? 32'h4 : 32'h0, 32'h7);
+    expect_read(IRQ_ENABLE, loaded ? 32'h7 : 32'h0, 32'h7);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
+    expect_read(FRAME_ERRORS, loaded ? 32'h0101_0101 : 32'h0);
+    expect_read(PING_COUNT, loaded ? 32'h1 : 32'h0, 32'hFF);
+    for (int k = 0; k < MAX_TAPS; k++) expect_read(COEF_BASE + 12'(4 * k), loaded ? loaded_coef(k) : 32'h0);
+
+    if (video_tvalid !== 1'b0) miss($sformatf("video_tvalid %b %s", video_tvalid, when));
+    if (fabric_irq !== loaded) miss($sformatf("fabric_irq %b %s", fabric_irq, when));
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      miss($sformatf("hreadyout %b hresp %b %s", ahb_hreadyout, ahb_hresp, when));
+    note($sformatf("%s every register read %s", when, misses == misses_before ? "as expected" : "with misses"));
+  endtask
+
   // Test: reset_min
   task automatic test_reset_min();
     int target;
@@ -1207,15 +1309,33 @@ module sonar_rx_tb;
       end
     join
     wait_cycles(12);
-    note("both resets at minimum length from the power-up state");
-    expect_read(CTRL, 32'h0000_0F00, 32'h0000_1F01);
-    expect_read(COMMIT, 32'h0, 32'h1);
-    expect_read(IRQ_STATUS, 32'h0, 32'h7);
-    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
-    expect_read(FRAME_ERRORS, 32'h0);
-    expect_read(PING_COUNT, 32'h0, 32'hFF);
-    if (video_tvalid !== 1'b0) miss("video_tvalid high after reset");
-    if (fabric_irq !== 1'b0) miss("fabric_irq high after reset");
+    check_registers(0, "after both resets from the power-up state,");
+
+    // The bus reset alone keeps every setting, and the first access may follow at once
+    load_registers();
+    check_registers(1, "after loading,");
+    @(posedge fabric_clk);
+    #1;
+    ahb_hresetn = 1'b0;
+    repeat (4) @(posedge fabric_clk);
+    #1;
+    ahb_hresetn = 1'b1;
+    ahb_access(0, CTRL, 32'h0, 3'd2, data, error, 1);
+    if (error || (data & 32'h1F01) !== 32'h1001)
+      miss($sformatf("first read after ahb_hresetn: %s, CTRL %h", error ? "ERROR" : "OKAY", data));
+    wait_cycles(20);
+    check_registers(1, "after ahb_hresetn alone,");
+    expect_read(GAIN_BASE + 12'(4 * 255), 32'hFEDC_BA98);
+
+    // The data path reset alone clears every register but the gain curve
+    @(posedge sonar_clk);
+    #1.1;
+    sonar_rst_n = 1'b0;
+    #120.0;
+    sonar_rst_n = 1'b1;
+    repeat (6) @(posedge fabric_clk);
+    check_registers(0, "after sonar_rst_n alone,");
+    expect_read(GAIN_BASE + 12'(4 * 255), 32'hFEDC_BA98);
 
     for (int j = 0; j < 72; j++) write_gain(100 + j, 32'(j));
 
@@ -1279,8 +1399,8 @@ module sonar_rx_tb;
     end
     note("minimum resets in each cycle of a bridge transfer");
 
-    // The data path still works
-    skew = '{0, 5, 10, 15};
+    // The data path still works, with slice 1 first to start the tile
+    skew = '{5, 0, 10, 15};
     fixed_offset = 30;
     set_up(0, 1, 0, 16, 12000);
     request_commit();
@@ -1411,8 +1531,9 @@ module sonar_rx_tb;
     request_commit();
     plan_ping(12, FIXED, '{-1, 3, -1, -1}, '{-1, -1, -1, -1}, 1, 21);
 
-    // Short and long frames on every stream in ping 2, stream 2 also short before ping 3
-    plan_ping(24, FIXED, '{4, 5, 6, 7}, '{9, 10, 11, 12});
+    // Short and long frames on every stream in ping 2, stream 2 also short before ping 3. The long
+    // frames have 34 words, and the word after the 33rd must be dropped without a second error.
+    plan_ping(24, FIXED, '{4, 5, 6, 7}, '{9, 10, 11, 12}, 1, 30, 34);
 
     // Add sixteen long frames on every stream to carry each counter past 16
     for (int f = 0; f < 16; f++) plan_ping(1, FIXED, '{-1, -1, -1, -1}, '{0, 0, 0, 0}, 0);
@@ -1535,8 +1656,17 @@ module sonar_rx_tb;
     expect_read(GAIN_BASE + 12'd8, 32'h1234_0000 ^ 32'(2 * 40503));
     note("read-only, unmapped, byte, halfword and unaligned accesses");
 
-    // Commit with no traffic stays pending and locks the shadow registers
-    skew = '{0, 33, 66, 99};
+    // Back-to-back transfers of every kind, each read a value the other transfer does not give
+    expect_pair('{0, 0}, '{NCO_FREQ, TILE_FIRST}, '{32'hAAAA_5555, 32'h0000_0123});
+    expect_pair('{1, 0}, '{TILE_FIRST, TILE_FIRST}, '{32'h0000_0456, 32'h0000_0456});
+    expect_pair('{0, 1}, '{TILE_FIRST, TILE_FIRST}, '{32'h0000_0456, 32'h0000_0789});
+    expect_pair('{1, 1}, '{TILE_FIRST, IRQ_ENABLE}, '{32'h0000_0ABC, 32'h0000_0002});
+    expect_pair('{0, 0}, '{GAIN_BASE + 12'd8, IRQ_ENABLE}, '{32'h1234_0000 ^ 32'(2 * 40503), 32'h2});
+    expect_pair('{0, 0}, '{TILE_FIRST, GAIN_BASE + 12'd12}, '{32'h0000_0ABC, 32'h1234_0000 ^ 32'(3 * 40503)});
+    note("back-to-back transfers");
+
+    // Commit with no traffic stays pending and locks the shadow registers; slice 3 starts the tile
+    skew = '{99, 66, 33, 0};
     fixed_offset = 45;
     set_up(0, 1, 0, 16, 12000);
     request_commit();
