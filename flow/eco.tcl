@@ -103,15 +103,55 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# Sharpen the clock edges that the tree left soft
+# Gated branches whose registers spread along the channel can leave their clock pins over the slew that sign-off
+# allows. Each round takes the tree cell that drives such a pin one size up, or the cell in front of it once it is at
+# the largest size, until every pin is under the level's limit (taken at the slowest corner loaded).
+if {[info exists clock_pin_slew]} {
+    set sizes {1 2 4 8 16}
+    for {set round 1} {$round <= 4} {incr round} {
+        set drivers {}
+        foreach pin [all_registers -clock_pins] {
+            set slew [get_property $pin slew_max_rise]
+            if {$slew eq "" || $slew <= $clock_pin_slew} continue
+            set driver [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+            if {[lsearch -exact $drivers $driver] < 0} { lappend drivers $driver }
+        }
+        if {![llength $drivers]} break
+        set resized 0
+        foreach driver $drivers {
+            for {set step 0} {$step < 3 && $driver ne "NULL"} {incr step} {
+                set master [[$driver getMaster] getName]
+                if {![regexp {^(sg13g2_(?:inv|buf))_(\d+)$} $master -> family size]} break
+                set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+                if {$next ne ""} {
+                    replace_cell [$driver getName] ${family}_$next
+                    incr resized
+                    break
+                }
+                set input [[lindex [lsearch -all -inline -not [lmap iterm [$driver getITerms] {
+                    expr {[$iterm isInputSignal] ? $iterm : "NULL"}}] NULL] 0] getNet]
+                set driver [expr {$input eq "NULL" || [$input getFirstOutput] eq "NULL" ? "NULL" : [[$input getFirstOutput] getInst]}]
+            }
+        }
+        puts "eco: clock edges, round $round: [llength $drivers] soft branches, $resized cells resized"
+        if {!$resized} break
+    }
+}
 detailed_placement
 check_placement
 
-# Destroy the wires of each net whose pins changed or moved
+# Destroy the wires of each net whose pins changed or moved, and of each net that the level names
 # Their global routes then follow the new pins, and detailed routing redoes them alone.
 set after [net_pins $block]
 set touched 0
+set reroute [expr {[info exists eco_reroute_nets] ? $eco_reroute_nets : {}}]
+foreach name $reroute {
+    if {[$block findNet $name] eq "NULL"} { error "eco: no net $name to route again" }
+}
 dict for {name members} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $members && [lsearch -exact $reroute $name] < 0} continue
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr touched

@@ -66,3 +66,10 @@ set route_iterations 64
 # slow corner, which the top's long wires feel most.
 set eco_setup_margin 0.25
 set eco_design_margin 15
+# Sign-off allows 150 ps at register clock pins at the typical corner, about 195 ps at the slow corner that routed
+# repair times. The repair aims at 150 ps there, since the routing after it moved one latch word's branch from under
+# 180 ps to 270 ps.
+set clock_pin_slew 0.12
+# Sign-off's routing check marked a 10 nm spacing notch at a Metal5 patch of this net over the gain SRAM on the layout
+# of commit 614fee9, which the router's own checker passed; its wires are taken up and routed again.
+set eco_reroute_nets {u_gain_ctrl.lookup_entry[11]}
