@@ -95,19 +95,11 @@ foreach inst [$block getInsts] {
     foreach cell $kept { set_dont_touch $cell }
 }
 
-# Repair slew, load and fanout, then setup, then hold with scan_en free
-# The estimates before routing put the wires' resistance about four times under the extraction, so long nets can
-# break the Liberty limits only now.
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-
 # Sharpen the clock edges that the tree left soft
 # Gated branches whose registers spread along the channel can leave their clock pins over the slew that sign-off
 # allows. Each round takes the tree cell that drives such a pin one size up, or the cell in front of it once it is at
-# the largest size, until every pin is under the level's limit (taken at the slowest corner loaded).
+# the largest size, until every pin is under the level's limit (taken at the slowest corner loaded). This comes
+# ahead of the repair of loads, since the larger cells load the nets in front of them.
 if {[info exists clock_pin_slew]} {
     set sizes {1 2 4 8 16}
     for {set round 1} {$round <= 4} {incr round} {
@@ -139,6 +131,16 @@ if {[info exists clock_pin_slew]} {
         if {!$resized} break
     }
 }
+
+# Repair slew, load and fanout, then setup, then hold with scan_en free
+# The estimates before routing put the wires' resistance about four times under the extraction, so long nets can
+# break the Liberty limits only now.
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 check_placement
 
