@@ -240,13 +240,13 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%: $(BUILD)/%/4_groute.odb 
 		openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -3 $(BUILD)/$*/picture.log; exit 1)
 	@grep '^picture:' $(BUILD)/$*/picture.log
 
-# Pictures for the run record, drawn from the global-route DEF
+# Pictures for the run record, drawn from the final DEFs
 .PHONY: run-pictures
-run-pictures: $(BUILD)/channel_slice/4_groute.odb $(BUILD)/sonar_rx/4_groute.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=channel_slice DEF=$(BUILD)/channel_slice/4_groute.def WIDTH=480 \
-		PICTURE=runs/channel_slice_groute.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/run_pictures.log 2>&1
-	QT_QPA_PLATFORM=offscreen LEVEL=sonar_rx DEF=$(BUILD)/sonar_rx/4_groute.def WIDTH=900 \
-		PICTURE=runs/sonar_rx_groute.png openroad -exit -no_splash scripts/layout_picture.tcl >> $(BUILD)/run_pictures.log 2>&1
+run-pictures: $(SLICE)/final/channel_slice.def $(TOP)/final/sonar_rx.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=channel_slice DEF=$(SLICE)/final/channel_slice.def WIDTH=480 \
+		PICTURE=runs/channel_slice_final.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/run_pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEVEL=sonar_rx DEF=$(TOP)/final/sonar_rx.def WIDTH=900 \
+		PICTURE=runs/sonar_rx_final.png openroad -exit -no_splash scripts/layout_picture.tcl >> $(BUILD)/run_pictures.log 2>&1
 
 # Constraint and tap checks of the sign-off command on the placed DEF
 $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb

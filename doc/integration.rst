@@ -6,8 +6,9 @@ used four times (``u_slice0`` to ``u_slice3``) by the top ``sonar_rx``, which re
 an abstract (LEF) and one timing view per corner (Liberty). You integrate ``sonar_rx`` as one
 hard macro with the views listed under Hand-off views. Figures marked as trial come from the
 trial netlist at placement, with ideal clocks and estimated wires. Every other figure names the
-run that made it. The layout is that of commit 4f6e64d, and the hand-off views were written from
-it by the flow of commit d07135d.
+run that made it. The slice's layout is that of commit 4f6e64d, unchanged since, and the top's
+that of commit 9b5ce46 (release 1.0). Figures that name commit 4f6e64d or d07135d for the top
+were taken on the earlier top layout, which had the same outline, pins and grid.
 
 Outline
 -------
@@ -254,27 +255,22 @@ uncertainty is that of the specification (setup 0.2308 ns in func and 1.2 ns in 
 Budgets at the four positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make slice-budgets`` checks the slice's constraint set in each of its four positions. It times
-the top's final layout flat, with the four extracted slices and the hand-off SPEF of each corner,
-in both modes at the slow and fast corners. For every slice pin that the slice's SDC budgets, it
-reads the latest and earliest arrival at an input and the latest and earliest required time at
-an output on the worst ``sonar_clk`` path through the pin, and counts them from the slice's
-reference, the mean clock arrival at its registers and latches (midway between early and late).
-It compares them with the budgets read from ``constraints/channel_slice_func.sdc`` and
-``constraints/channel_slice_scan.sdc``. A late margin is the budget less what the top uses, and
-an early margin is what the top leaves above the minimum budget. The reference lies at 2.758,
-2.980, 2.754 and 2.751 ns in slices 0 to 3 at the slow corner, and at 1.195, 1.286, 1.190 and
-1.189 ns at the fast one.
+``make slice-budgets`` measures what the top gives each of the four positions. It times the top's
+final layout flat, with the four extracted slices and the hand-off SPEF of each corner, in both
+modes at the slow and fast corners. For every slice pin that the slice's SDC budgets, it reads the
+latest and earliest arrival at an input and the latest and earliest required time at an output on
+the worst ``sonar_clk`` path through the pin, and counts them from the slice's reference, the mean
+clock arrival at its registers and latches (midway between early and late). It prints them against
+the budgets that the slice was closed to. A late margin is the budget less what the top uses, and
+an early margin is what the top leaves above the minimum budget. The reference lies at 2.773,
+2.768, 2.756 and 2.758 ns in slices 0 to 3 at the slow corner, and at 1.205, 1.201, 1.198 and
+1.200 ns at the fast one.
 
 The table gives the worst margin of each port group in each position over both modes and both
-corners, late / early in ns (``make slice-budgets`` at commit b64615c on the layout of commit
-4f6e64d). Every worst figure comes from func, since scan mode gives the same or larger early
-margins and larger late ones. The late margins are all smallest at the slow corner. The early
-margins of the configuration, reset and scan ports are smallest at the fast corner, those of
-the outputs at the slow corner, and those of the element inputs and status ports at either, by
-slice.
+corners, late / early in ns (``make slice-budgets`` on the layout of commit 9b5ce46). Every worst
+figure comes from func, since scan mode gives the same or larger margins.
 
-.. list-table:: Slice budget margins (late / early, ns)
+.. list-table:: Margins against the closing budgets (late / early, ns)
    :header-rows: 1
 
    * - Ports
@@ -283,67 +279,94 @@ slice.
      - ``u_slice2``
      - ``u_slice3``
    * - ``elem_*``
-     - 0.118 / -0.005
-     - 0.123 / -0.147
-     - 0.114 / -0.000
-     - 0.110 / 0.001
+     - 0.089 / -0.031
+     - 0.095 / -0.027
+     - 0.193 / -0.024
+     - 0.089 / -0.026
    * - ``cfg_*``
-     - 0.402 / 0.244
-     - 1.336 / 0.149
-     - 1.719 / 0.184
-     - 0.820 / 0.175
+     - 0.649 / 0.258
+     - 1.201 / 0.137
+     - 1.013 / 0.151
+     - 1.072 / 0.126
    * - ``sonar_rst_n``
-     - -2.631 / 2.086
-     - -2.386 / 1.979
-     - -2.497 / 2.010
-     - -2.524 / 2.028
+     - 0.901 / 0.731
+     - 0.321 / 0.907
+     - -0.820 / 1.261
+     - -1.210 / 1.392
    * - ``scan_in``
-     - -1.246 / 0.114
-     - -2.002 / 0.248
-     - -2.430 / 0.409
-     - -2.059 / 0.474
+     - -1.169 / 0.079
+     - -1.926 / 0.291
+     - -1.882 / 0.338
+     - -2.157 / 0.446
    * - ``out_*``
-     - 1.811 / -0.236
-     - 2.394 / -0.013
-     - 1.769 / -0.286
-     - 1.807 / -0.031
+     - 2.514 / -0.150
+     - 2.492 / 0.054
+     - 1.330 / -0.102
+     - 1.011 / -0.075
    * - ``status_*``
-     - 3.162 / -0.084
-     - 2.928 / 0.140
-     - 3.054 / -0.072
-     - 3.015 / -0.061
+     - 2.949 / -0.020
+     - 3.108 / 0.050
+     - 3.007 / 0.035
+     - 0.679 / 0.116
    * - ``scan_out``
-     - -1.155 / 0.169
-     - -1.869 / 0.330
-     - -2.045 / 0.330
-     - -2.649 / 0.469
+     - -0.767 / 0.108
+     - -1.589 / 0.268
+     - -2.329 / 0.361
+     - -1.873 / 0.535
 
-The slice's constraint set therefore does not hold in all four positions, and the check fails.
-The late budgets of the element, configuration, output and status ports hold everywhere. Three
-kinds of miss remain:
+The closing budgets hold in all four positions on the late side of the element, configuration,
+output and status ports. They do not hold for the rest:
 
-* ``sonar_rst_n`` arrives up to 6.13 ns after the slice's reference, against 3.5 ns. The top's
-  reset tree from the synchronizer at the west end to the slices holds about 30 repair buffers
-  and takes 5.8 ns at the slow corner, far more than the 2.5 ns planned. The slice's reset
-  stage still meets recovery flat (0.235 ns at ``u_slice0``, slow corner).
-* The scan ports miss their functional budget of 3.5 ns by up to 2.65 ns. The top gives its own
-  scan ports 3.85 ns in func, more than the slice's budget before any wire, and the chains run
-  from the west pins and between slices. These paths end on the scan data pins, which only
-  shift uses, and shift is timed at 40 ns, where every scan port keeps at least 0.702 ns of its
-  13 ns budget (``scan_out[3]`` of ``u_slice3``, slow corner).
-* Early margins of up to -0.286 ns on the outputs and -0.147 ns on the element inputs. The
-  top's link registers are clocked up to 0.42 ns after the slice's port registers, so the top
-  asks for its hold later than the minimum output delay of 0 ns assumes, and slice 1's
-  registers run 0.22 ns later than the others, so its element inputs can change before its
-  reference. Flat hold is met in both modes (worst +0.153 ns slow and +0.085 ns fast, ``make
-  flat-timing`` at commit d07135d).
+* ``sonar_rst_n`` arrives up to 4.71 ns after the reference of slice 3, against 3.5 ns. Each
+  slice's reset pin is driven from the synchronizer at the west end through repeaters of its own,
+  and slice 3 lies 4.6 mm away along the route.
+* The scan ports miss their functional budget of 3.5 ns by up to 2.33 ns. The top gives its own
+  scan ports 3.85 ns in func, more than the slice's budget before any wire. These paths end on
+  the scan data pins, which only shift uses, and shift is timed at 40 ns.
+* The early margins of the element inputs, outputs and status ports reach -0.150 ns, because the top's link
+  registers are clocked later than the slice's port registers (the routed repair leaves them up to
+  0.15 ns after, section Clock tree plan). Flat timing meets hold on every one of these paths.
 
-In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through the
-synchronizer's bypass, so no ``sonar_clk`` path passes the slice pin, and its 13 ns budget is
-not compared.
+Derived constraints
+~~~~~~~~~~~~~~~~~~~
 
-Use the slice's SDC as a constraint set for the late side of the element, configuration, output
-and status ports only. Flat timing of both levels is the reference for the rest.
+The constraint set that holds in all four positions is derived from these measurements. For each
+mode and corner, ``make slice-budgets`` takes at every pin the worst of the four positions (the
+latest and earliest arrival at an input, the latest and earliest time that the top needs at an
+output), writes them into a copy of the slice's SDC as its input and output delays
+(``build/slice_budgets/channel_slice_derived_MODE_CORNER.sdc``), and times the slice's final
+netlist alone against it with the slice's extraction of that corner. Its verdict is the check's.
+On the layout of commit 9b5ce46 the slice meets every derived set:
+
+.. list-table:: Slice timing against the derived constraints
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - func
+     - slow
+     - 0.000 (latch borrowing)
+     - 0.383
+   * - func
+     - fast
+     - 0.000 (latch borrowing)
+     - 0.124
+   * - scan
+     - slow
+     - 0.000 (latch borrowing)
+     - 0.383
+   * - scan
+     - fast
+     - 0.000 (latch borrowing)
+     - 0.124
+
+``make slice-derived-bad`` gives the configuration inputs 7.5 ns and sees the slice's timing
+refuse it (-1.065 ns). Use the derived sets as the slice's constraints at this top. A new top
+floorplan needs them measured again. In scan mode ``sonar_rst_n`` reaches the slices straight from
+the top's port through the synchronizer's bypass, so no ``sonar_clk`` path passes the slice pin,
+and the slice's own 13 ns budget stands for it.
 
 Pins
 ----
@@ -455,10 +478,10 @@ those straps is not in the block's 3% and must fit in what the chip leaves for i
      - Limit
      - Run
    * - ``sonar_rx``
-     - 0.17% (1.99 mV)
-     - 0.19% (2.34 mV)
+     - 0.164% (1.97 mV), worst rail
+     - 
      - 1.5%
-     - top sign-off run on the layout of commit 4f6e64d, ir check (estimate)
+     - top sign-off run of the figure checks on the layout of commit 9b5ce46, ir check (estimate)
    * - ``channel_slice``
      - 0.064% (0.77 mV)
      - 0.063% (0.75 mV)
@@ -634,9 +657,10 @@ What was run on each view
        antenna, routing, grid
      - SIGNOFF PASS, 28 checks
    * - ``sonar_rx.gds``
-     - sign-off run of the top on the layout of commit 4f6e64d
-     - DRC and LVS had not ended after 98 minutes when the run was stopped, so the top's GDS is
-       not checked against the decks. The router's checker left no marker.
+     - whole sign-off run of the top on the layout of commit 614fee9, and the release run
+       (runs record release 1.0)
+     - DRC (KLayout decks) and LVS clean on 614fee9; the release run gives the verdict on the
+       final layout
    * - ``channel_slice.lef``
      - the top's sign-off run, check macros (the LEF is the one that the top was built with, and
        its pins match the Liberty and the RTL)
@@ -648,12 +672,11 @@ What was run on each view
        judged by sign-off, so the top's sign-off slack is an estimate; flat timing is the
        reference
    * - ``LEVEL_*.spef``
-     - ``make flat-timing`` at commit d07135d, both modes at the slow and fast corners
-     - func at the slow corner misses setup by 0.005 ns on one endpoint,
-       ``u_slice0/u_dump_store.g_entry[0].u_word.q[35]``; every other run meets setup and hold.
-       On the nominal capacitance the same run meets setup with 0 ns to spare, and on the
-       sign-off run's parasitics with no violation (``make flat-timing-signoff``, runs record
-       ``closure``)
+     - ``make flat-timing`` at commit 9b5ce46, both modes at the slow and fast corners
+     - func at the slow corner misses setup by 0.009 ns on two endpoints of slice 0's gain
+       multiplier (``u_gain0.acc_q[18..19]``, listed in ``signoff/pending``); every other run
+       meets setup and hold. On the sign-off run's parasitics flat timing has no violation
+       (``make flat-timing-signoff``, runs record ``closure``)
    * - ``LEVEL.v``
      - the slice's netlist against its RTL by equivalence (``make equiv-channel_slice``, CI);
        both levels' sign-off checks equiv, rtl and gatesim (the bench on the netlists)
@@ -662,8 +685,9 @@ What was run on each view
      - sign-off checks sdc, constrained and exceptions of both levels
      - pass
    * - slice SDC at the top
-     - ``make slice-budgets`` at commit b64615c
-     - fails, see Budgets at the four positions
+     - ``make slice-budgets`` at commit 9b5ce46
+     - the closing budgets miss at some positions; the slice meets the derived constraints in
+       both modes at both corners (Budgets at the four positions)
    * - ``sonar_rx.lef``, ``sonar_rx_*.lib``
      - none
      - not checked. The top's own abstract and timing model have not been read by any tool,

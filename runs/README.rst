@@ -181,10 +181,20 @@ sign-off run reached them.
      - 3 (11 after the clock tree)
      - see the record
      - 472,499
+   * - `closure <closure.rst>`_
+     - 9b5ce46
+     - ``sonar_rx``
+     - sign-off (figure checks)
+     - met
+     - 0
+     - +0.110 (fast)
+     - 0 (8 in routing)
+     - 0 (KLayout deck on 614fee9)
+     - 583,030
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
-synthesis, which is before the scan flop swap. The pictures ``channel_slice_groute.png`` and
-``sonar_rx_groute.png`` are drawn from the global-route DEF by ``make run-pictures``.
+synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
+``sonar_rx_final.png`` are drawn from the final DEFs of commit 9b5ce46 by ``make run-pictures``.
 
 Records without a layout figure: `mutants <mutants.rst>`_ (the bench against the sign-off
 command's mutants), `reset read-back <reset_readback.rst>`_ (every register read back after each

@@ -77,6 +77,121 @@ Global routing of the top does not yet end without overflow. The remaining edges
 gain SRAM at the west end of the logic channel and over the south bank row, one or two tracks
 over their capacity, and detailed routing closes them.
 
+Global routing of the top, second round
+---------------------------------------
+
+On commit 4f6e64d the edges over capacity lay in two places. At the global route stage all three
+were horizontal, in the strip between bank 0's pins and the gain SRAM, at x = 482 to 540 um. Those
+columns are TopMetal1 straps (at 487.8 and 537.0 um). Each strap reaches the Metal1 rails through
+a via stack on every second rail, which takes two of every eighteen Metal3 and Metal5 tracks across
+the strap's width. West of the SRAM's east end (561.6 um) the whole west end of the channel has
+only the two strips beside the SRAM. The guides show 302 nets crossing the strap at 537 um in the
+south strip, 40 of them bank 0's captured read data. After the clock tree, the routing stage's
+own pass added the same columns and a few vertical edges at the corners of the banks' pin edges.
+
+Each idea was judged at global route (seconds a run) before the back end was run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Global route stage
+     - Routing stage
+   * - commit 4f6e64d
+     - 3
+     - 11
+   * - routability-driven placement with the router's reserves
+     - 6
+     - not run
+   * - gain SRAM at the middle of the channel
+     - 21
+     - not run
+   * - gain SRAM three rows up
+     - 1
+     - not run
+   * - reserves of 0.1 on Metal3 and 0.05 on Metal5
+     - 1
+     - not run
+   * - the same with the SRAM one row up and Metal2 at 0.15 (commit a6d8068)
+     - 0
+     - 6 (vertical, at bank corners)
+   * - the same with Metal2 at 0.1 and Metal4 at 0
+     - 0
+     - 5 (horizontal again at 525 um)
+
+The gain SRAM now stands one row above the middle of the channel, so that the strip that also
+carries bank 0's data has 7.56 um more, and the top keeps back 0.15 of Metal2, 0.1 of Metal3 and
+0.05 of Metal5, since the detailed router had found room at these straps on every run. The global
+route stage now ends with no overflow. The routing stage's pass on the final layout (commit
+9b5ce46) leaves 8 edges one track over, vertical ones at the corners of bank 2, bank 6 and the
+gain SRAM, where wires climb to Metal5 and TopMetal1 over the banks, and two horizontal ones at the
+strap at 537 um. Detailed routing ends with no violation. This item stays open.
+
+Reset into the slices
+---------------------
+
+On the layout of commit a6d8068, flat timing missed recovery by 0.443 ns at the slow corner at
+``u_slice1/rst_stage``: the release from the sonar reset synchronizer reached the slices through
+two dozen small buffers that repair had strung along the route. Synthesis fans the reset out
+through inverter pairs, and the reset tree of the placement stage only followed buffers, so the
+slice pins were never on it. A tree that followed inverters as well made it worse (-0.271 ns),
+because repair buffered its long nets again. Each slice's reset pin is now driven from the
+synchronizer through buffers of its own, at most 600 um apart along the channel and down to the
+pin, and neither they nor their nets are repaired (commit 614fee9). Flat recovery then meets with
+1.03 ns to spare at bank 7's address registers. The slices' reset arrives 2.6 ns (slice 0) to
+4.7 ns (slice 3) after their mean clock, against the 3.5 ns that the slice was closed to, and the
+slice meets its recovery with the later figure (section Slice constraints below).
+
+Flat timing on the flow's extraction
+------------------------------------
+
+With the flow's own extraction scaled per corner (record `hand-off views <handoff_views.rst>`_),
+flat timing misses setup at the slow corner by 0.042 ns on three endpoints of slice 0's gain
+multiplier (``u_gain0.operand_q[1]`` to ``u_gain0.acc_q[19]``). On sign-off's parasitics the same
+flat run has no violating endpoint. Routed repair aimed 0.35 ns past zero instead of 0.25 left
+-0.032 ns; repair on capacitance scaled per corner made 1,761 hold buffers at the fast corner and
+broke the register file's read path at the slow one by 1.8 ns. Both were taken back. The miss is
+listed as ``flat_timing.flow.func.slow.setup`` in ``signoff/pending``, and flat timing's items on
+the flow's extraction now carry the word ``flow`` so that the items on sign-off's parasitics stay
+judged.
+
+Sign-off of the top on the new layout
+-------------------------------------
+
+The whole sign-off run of ``sonar_rx`` on the layout of commit 614fee9 took 38 minutes alone, the
+KLayout decks 2,268 s of it. DRC, LVS, levels, slack, ir, gatesim, mutants and the rest passed;
+two checks failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 576 s
+           fail rules/Metal_Spacing/Metal5: 1 ... u_gain_ctrl.lookup_entry[11] at 365.825 1800.015 um
+   FAIL  clocks       14 of 16 items passed, 303 s
+           fail slew/func/typ_1p20V_25C: 170.03 ps (at most 150), u_regs.g_coef[23].u_word.q[8]$_DLATCH_P_/GATE; 21 of 6355 pins over
+
+* The routing mark is a 10 nm notch where a Metal5 patch of the gain lookup net meets its own
+  wire over the gain SRAM. The router's own checker passes it over the whole die. The routed repair
+  now takes up that net's wires and routes it again (``eco_reroute_nets``), and the check passes.
+* The slew marks lie on coefficient latch words of the register file. Their gated branches reach
+  latches on both sides of the gain SRAM, 160 um apart, from one leaf inverter. Building the tree
+  with a sink slew limit changed the whole tree and broke the register file's read path by 0.45 ns,
+  so it was taken back. The routed repair now sizes up the tree cell in front of every clock pin
+  over 120 ps at the slow corner, or the one before it at the largest size, ahead of the load
+  repair (104 cells in two rounds). The worst clock pin is then 109.5 ps at the typical corner.
+* Sizing up after the load repair had left two repair buffers 4 fF over their 300 fF limit. Moved
+  ahead of it, two other buffers of the repair in the strips beside the gain SRAM stay over,
+  316.9 and 309.7 fF at the slow corner, since their routes grew round the SRAM after the repair.
+  Repairing loads 30% under the limit instead of 15% put two flops' outputs at 338 fF and a latch
+  read path at -0.198 ns, so it was taken back. The two pins are listed in ``signoff/pending``.
+
+On the final layout (commit 9b5ce46) the run of the checks that give the recorded figures
+(``--only`` bench, size, placement, macros, grid, routing, antenna, power, ir, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, crossings and goals, with
+``--record``) passed every one but electrical and goals, both open on their pending rows. Flat
+timing on its parasitics has no setup violation in either mode and worst hold +0.363 ns (slow)
+and +0.083 ns (fast), and current density reaches 0.332 of the limit (Metal1). The whole run is
+the release run (runs record release 1.0).
+
 Setup in the slice at sign-off
 ------------------------------
 
