@@ -128,7 +128,7 @@ $(SLICE)/6_route.odb: $(SLICE)/route.stamp
 	@sed -n '/Final congestion report/,/^Total/p' $(SLICE)/6_route.log
 	@grep -E '^route: |Number of violations|ANT-000[12]' $(SLICE)/6_route.log | tail -5
 
-$(SLICE)/eco.stamp: $(SLICE)/6_route.odb flow/eco.tcl $(SLICE_BACK_END) FORCE
+$(SLICE)/eco.stamp: $(SLICE)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(SLICE_BACK_END) FORCE
 	@$(STAMP)
 
 $(SLICE)/7_eco.odb: $(SLICE)/eco.stamp
@@ -136,7 +136,7 @@ $(SLICE)/7_eco.odb: $(SLICE)/eco.stamp
 	LEVEL=channel_slice CORNERS="slow fast" $(PNR) $(SLICE)/7_eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco: |Number of violations|ANT-000[12]' $(SLICE)/7_eco.log | tail -7
 
-$(SLICE)/finish.stamp: $(SLICE)/7_eco.odb flow/finish.tcl flow/merge_gds.py constraints/channel_slice_scan.sdc \
+$(SLICE)/finish.stamp: $(SLICE)/7_eco.odb flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py constraints/channel_slice_scan.sdc \
 		$(SLICE_BACK_END) FORCE
 	@$(STAMP)
 
@@ -186,7 +186,7 @@ $(TOP)/6_route.odb: $(TOP)/route.stamp
 	@sed -n '/Final congestion report/,/^Total/p' $(TOP)/6_route.log
 	@grep -E '^route: |Number of violations|ANT-000[12]' $(TOP)/6_route.log | tail -5
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/eco.tcl $(TOP_BACK_END) FORCE
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
 $(TOP)/7_eco.odb: $(TOP)/eco.stamp
@@ -194,7 +194,7 @@ $(TOP)/7_eco.odb: $(TOP)/eco.stamp
 	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/7_eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco: |Number of violations|ANT-000[12]' $(TOP)/7_eco.log | tail -7
 
-$(TOP)/finish.stamp: $(TOP)/7_eco.odb flow/finish.tcl flow/merge_gds.py constraints/sonar_rx_scan.sdc \
+$(TOP)/finish.stamp: $(TOP)/7_eco.odb flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py constraints/sonar_rx_scan.sdc \
 		$(SLICE)/final/channel_slice.gds $(TOP_BACK_END) FORCE
 	@$(STAMP)
 

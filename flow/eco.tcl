@@ -176,6 +176,107 @@ if {[file exists $build/reports/eco_drc.rpt] && [file size $build/reports/eco_dr
     error "eco: violations left after $route_iterations iterations, listed in $build/reports/eco_drc.rpt"
 }
 
+# Mend the routed layout on the slow corner's capacitance
+# The repair above times the routed wires as extracted, and the wires that it adds on estimates; sign-off scales the
+# capacitance by 1.12 at the slow corner. On the top's layout of commit 9b5ce46 two buffers that the repair had added
+# beside the gain SRAM drove 317 and 310 fF against the 300 fF of their Liberty there, since their routes grew round
+# the SRAM, and flat timing on the scaled extraction missed setup by 0.010 ns in slice 0's gain multiplier. Each round
+# extracts the routed wires and gives the slow corner their scaled capacitance, the fast corner keeping its own. It
+# takes every driver over its load limit one drive strength up in its place and, where the slow corner's setup is
+# negative on these wires, repairs setup again with the level's margin. Cells that neither step touched stay where
+# they are, and the nets whose pins moved are routed again.
+source flow/parasitics.tcl
+proc load_violators {report} {
+    set drivers {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![string match {*VIOLATED*} $line]} continue
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst pin]} {
+            close $file
+            error "eco: unread line in $report: $line"
+        }
+        if {[lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
+    }
+    close $file
+    return $drivers
+}
+proc size_up {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_(\d+)$} $master -> family size]} { error "eco: no drive strengths for $name ($master)" }
+    foreach next {2 4 8 16} {
+        if {$next > $size && [[ord::get_db] findMaster ${family}_$next] ne "NULL"} {
+            replace_cell $name ${family}_$next
+            puts "eco: $name $master -> ${family}_$next"
+            return
+        }
+    }
+    error "eco: $name ($master) has no larger drive strength"
+}
+set slow_corner [lindex $timing_corners 0]
+set scaled_setup_margin [expr {[info exists eco_scaled_setup_margin] ? $eco_scaled_setup_margin : 0.0}]
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/7_eco_round.spef
+    write_corner_spef $build/7_eco_round.spef $build/7_eco_round_$slow_corner.spef $slow_corner
+    if {[llength $timing_corners] > 1} {
+        read_spef $build/7_eco_round.spef
+        read_spef -corner $slow_corner $build/7_eco_round_$slow_corner.spef
+    } else {
+        read_spef $build/7_eco_round_$slow_corner.spef
+    }
+    set report $build/reports/eco_loads_$round.rpt
+    report_check_types -max_capacitance -violators -digits 4 > $report
+    set drivers [load_violators $report]
+    with_output_to_variable paths [list report_checks -path_delay max -scenes $slow_corner -group_path_count 1 -format json]
+    set setup [json_worst $paths]
+    puts [format "eco: round %d on the %s corner's capacitance: %d drivers over their load limit, worst setup %.3f ns" \
+        $round $slow_corner [llength $drivers] $setup]
+    if {![llength $drivers] && $setup >= 0} break
+    if {$round == 3} { error "eco: loads or setup still short after two rounds, loads listed in $report" }
+
+    remove_fillers
+    global_route -start_incremental
+    set before [net_pins $block]
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    foreach name $drivers { size_up $name }
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $scaled_setup_margin -skip_pin_swap
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement
+    set after [net_pins $block]
+    set touched 0
+    dict for {name members} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr touched
+    }
+    puts "eco: round $round: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets routed again"
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -droute_end_iter $route_iterations -verbose 1
+    check_antennas -report_file $build/reports/eco_antennas.rpt
+    check_placement
+    if {[file exists $build/reports/eco_drc.rpt] && [file size $build/reports/eco_drc.rpt] > 0} {
+        write_def $build/7_eco_failed.def
+        error "eco: violations left after round $round, listed in $build/reports/eco_drc.rpt"
+    }
+}
+
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
 puts "eco: written $build/7_eco.odb"

@@ -31,23 +31,9 @@ if {$corner eq "slow"} {
 }
 
 # Write this corner's parasitics
-# The kit's extraction rules hold a single model, so every corner takes the routed repair's extraction. Its
-# capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one through the unit line, as sign-off scales
-# its own, and resistance stays as extracted. The timing model below still reads the unscaled file.
-array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
-set source [open $build/7_eco.spef]
-set copy [open $final/${level}_$corner.spef w]
-while {[gets $source line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-        puts $copy "*C_UNIT $capacitance_scale($corner) PF"
-        break
-    }
-    puts $copy $line
-}
-if {[eof $source]} { error "finish: no *C_UNIT line in $build/7_eco.spef" }
-fcopy $source $copy
-close $source
-close $copy
+# The timing model below still reads the unscaled file.
+source flow/parasitics.tcl
+write_corner_spef $build/7_eco.spef $final/${level}_$corner.spef $corner
 puts "finish: written $final/${level}_$corner.spef"
 
 # Write the timing model of this corner

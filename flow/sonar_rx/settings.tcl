@@ -66,6 +66,9 @@ set route_iterations 64
 # slow corner, which the top's long wires feel most.
 set eco_setup_margin 0.25
 set eco_design_margin 15
+# Setup margin of the rounds on the slow corner's scaled capacitance after the routed repair, which flat timing on the
+# flow's extraction reads too.
+set eco_scaled_setup_margin 0.05
 # Sign-off allows 150 ps at register clock pins at the typical corner, about 195 ps at the slow corner that routed
 # repair times. The repair aims at 150 ps there, since the routing after it moved one latch word's branch from under
 # 180 ps to 270 ps.
