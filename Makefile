@@ -424,6 +424,21 @@ current-density-bad:
 	elif [ $$status -eq 0 ]; then echo "current-density-bad: the broken case passed"; exit 1; \
 	else echo "current-density-bad: the check did not run"; exit 1; fi
 
+# Antenna check of the top's merged GDS, slices included, on a stricter reading of the kit's antenna rules
+.PHONY: strict-antenna strict-antenna-bad
+strict-antenna: $(TOP)/final/sonar_rx.gds scripts/strict_antenna.sh
+	@THREADS=$(THREADS) scripts/strict_antenna.sh $(TOP)/final/sonar_rx.gds sonar_rx $(BUILD)/strict_antenna
+
+# The antenna check must refuse a gate on a 500 um Metal1 wire with no diode
+strict-antenna-bad: scripts/strict_antenna.sh tests/cases/antenna_long_wire.py
+	@mkdir -p $(BUILD)/strict_antenna_bad
+	@python3 tests/cases/antenna_long_wire.py $(BUILD)/strict_antenna_bad/antenna_long_wire.gds
+	@THREADS=2 scripts/strict_antenna.sh $(BUILD)/strict_antenna_bad/antenna_long_wire.gds antenna_long_wire \
+		$(BUILD)/strict_antenna_bad; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "strict-antenna-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "strict-antenna-bad: the broken case passed"; exit 1; \
+	else echo "strict-antenna-bad: the check did not run"; exit 1; fi
+
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
 .PHONY: $(foreach level,$(LEVELS),function-$(level)) lanes ci
 $(foreach level,$(LEVELS),function-$(level)): function-%:
@@ -437,7 +452,7 @@ lanes:
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
-		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad lanes queue-free-bad
+		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad lanes queue-free-bad strict-antenna-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end
@@ -449,7 +464,7 @@ signoff: finish-channel_slice finish-sonar_rx
 	done; \
 	for check in check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff slice-budgets \
-			current-density-channel_slice current-density-sonar_rx; do \
+			current-density-channel_slice current-density-sonar_rx strict-antenna; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
