@@ -7,8 +7,9 @@ an abstract (LEF) and one timing view per corner (Liberty). You integrate ``sona
 hard macro with the views listed under Hand-off views. Figures marked as trial come from the
 trial netlist at placement, with ideal clocks and estimated wires. Every other figure names the
 run that made it. The slice's layout is that of commit 4f6e64d, unchanged since, and the top's
-that of commit 9b5ce46 (release 1.0). Figures that name commit 4f6e64d or d07135d for the top
-were taken on the earlier top layout, which had the same outline, pins and grid.
+that of commit c13cea2, which differs from release 1.0's (commit 9b5ce46) by three cells sized
+up in the routed repair and their routes. Figures that name commit 9b5ce46, 4f6e64d or d07135d
+for the top were taken on earlier top layouts, which had the same outline, pins and grid.
 
 Outline
 -------
@@ -264,11 +265,12 @@ clock arrival at its registers and latches (midway between early and late). It p
 the budgets that the slice was closed to. A late margin is the budget less what the top uses, and
 an early margin is what the top leaves above the minimum budget. The reference lies at 2.773,
 2.768, 2.756 and 2.758 ns in slices 0 to 3 at the slow corner, and at 1.205, 1.201, 1.198 and
-1.200 ns at the fast one.
+1.199 ns at the fast one.
 
 The table gives the worst margin of each port group in each position over both modes and both
-corners, late / early in ns (``make slice-budgets`` on the layout of commit 9b5ce46). Every worst
-figure comes from func, since scan mode gives the same or larger margins.
+corners, late / early in ns (``make slice-budgets`` on the layout of commit c13cea2). Every worst
+figure comes from func, except the early margin of ``u_slice2``'s outputs, which scan mode gives
+at the slow corner.
 
 .. list-table:: Margins against the closing budgets (late / early, ns)
    :header-rows: 1
@@ -282,35 +284,35 @@ figure comes from func, since scan mode gives the same or larger margins.
      - 0.089 / -0.031
      - 0.095 / -0.027
      - 0.193 / -0.024
-     - 0.089 / -0.026
+     - 0.089 / -0.025
    * - ``cfg_*``
-     - 0.649 / 0.258
+     - 0.652 / 0.258
      - 1.201 / 0.137
      - 1.013 / 0.151
      - 1.072 / 0.126
    * - ``sonar_rst_n``
-     - 0.901 / 0.731
-     - 0.321 / 0.907
-     - -0.820 / 1.261
-     - -1.210 / 1.392
+     - 0.899 / 0.732
+     - 0.320 / 0.908
+     - -0.822 / 1.263
+     - -1.211 / 1.394
    * - ``scan_in``
-     - -1.169 / 0.079
+     - -1.164 / 0.079
      - -1.926 / 0.291
-     - -1.882 / 0.338
-     - -2.157 / 0.446
+     - -1.880 / 0.338
+     - -2.156 / 0.447
    * - ``out_*``
-     - 2.514 / -0.150
-     - 2.492 / 0.054
-     - 1.330 / -0.102
-     - 1.011 / -0.075
+     - 2.515 / -0.155
+     - 2.493 / 0.054
+     - 1.330 / -0.103
+     - 1.011 / -0.076
    * - ``status_*``
-     - 2.949 / -0.020
-     - 3.108 / 0.050
-     - 3.007 / 0.035
-     - 0.679 / 0.116
+     - 2.949 / -0.022
+     - 3.107 / 0.050
+     - 3.007 / 0.034
+     - 0.680 / 0.116
    * - ``scan_out``
      - -0.767 / 0.108
-     - -1.589 / 0.268
+     - -1.588 / 0.268
      - -2.329 / 0.361
      - -1.873 / 0.535
 
@@ -323,7 +325,7 @@ output and status ports. They do not hold for the rest:
 * The scan ports miss their functional budget of 3.5 ns by up to 2.33 ns. The top gives its own
   scan ports 3.85 ns in func, more than the slice's budget before any wire. These paths end on
   the scan data pins, which only shift uses, and shift is timed at 40 ns.
-* The early margins of the element inputs, outputs and status ports reach -0.150 ns, because the top's link
+* The early margins of the element inputs, outputs and status ports reach -0.155 ns, because the top's link
   registers are clocked later than the slice's port registers (the routed repair leaves them up to
   0.15 ns after, section Clock tree plan). Flat timing meets hold on every one of these paths.
 
@@ -336,7 +338,7 @@ latest and earliest arrival at an input, the latest and earliest time that the t
 output), writes them into a copy of the slice's SDC as its input and output delays
 (``build/slice_budgets/channel_slice_derived_MODE_CORNER.sdc``), and times the slice's final
 netlist alone against it with the slice's extraction of that corner. Its verdict is the check's.
-On the layout of commit 9b5ce46 the slice meets every derived set:
+On the layout of commit c13cea2 the slice meets every derived set:
 
 .. list-table:: Slice timing against the derived constraints
    :header-rows: 1
@@ -348,7 +350,7 @@ On the layout of commit 9b5ce46 the slice meets every derived set:
    * - func
      - slow
      - 0.000 (latch borrowing)
-     - 0.383
+     - 0.378
    * - func
      - fast
      - 0.000 (latch borrowing)
@@ -356,7 +358,7 @@ On the layout of commit 9b5ce46 the slice meets every derived set:
    * - scan
      - slow
      - 0.000 (latch borrowing)
-     - 0.383
+     - 0.378
    * - scan
      - fast
      - 0.000 (latch borrowing)
@@ -481,7 +483,7 @@ those straps is not in the block's 3% and must fit in what the chip leaves for i
      - 0.164% (1.97 mV), worst rail
      - 
      - 1.5%
-     - top sign-off run of the figure checks on the layout of commit 9b5ce46, ir check (estimate)
+     - top sign-off run of the figure checks on the layout of commit c13cea2, ir check (estimate)
    * - ``channel_slice``
      - 0.064% (0.77 mV)
      - 0.063% (0.75 mV)
@@ -672,11 +674,10 @@ What was run on each view
        judged by sign-off, so the top's sign-off slack is an estimate; flat timing is the
        reference
    * - ``LEVEL_*.spef``
-     - ``make flat-timing`` at commit 9b5ce46, both modes at the slow and fast corners
-     - func at the slow corner misses setup by 0.009 ns on two endpoints of slice 0's gain
-       multiplier (``u_gain0.acc_q[18..19]``, listed in ``signoff/pending``); every other run
-       meets setup and hold. On the sign-off run's parasitics flat timing has no violation
-       (``make flat-timing-signoff``, runs record ``closure``)
+     - ``make flat-timing`` at commit c13cea2, both modes at the slow and fast corners
+     - every run meets setup and hold (worst hold +0.087 ns at the fast corner). On the sign-off
+       run's parasitics flat timing has no violation either (worst hold +0.074 ns,
+       ``make flat-timing-signoff``, runs record ``closure``)
    * - ``LEVEL.v``
      - the slice's netlist against its RTL by equivalence (``make equiv-channel_slice``, CI);
        both levels' sign-off checks equiv, rtl and gatesim (the bench on the netlists)
@@ -685,7 +686,7 @@ What was run on each view
      - sign-off checks sdc, constrained and exceptions of both levels
      - pass
    * - slice SDC at the top
-     - ``make slice-budgets`` at commit 9b5ce46
+     - ``make slice-budgets`` at commit c13cea2
      - the closing budgets miss at some positions; the slice meets the derived constraints in
        both modes at both corners (Budgets at the four positions)
    * - ``sonar_rx.lef``, ``sonar_rx_*.lib``

@@ -191,10 +191,20 @@ sign-off run reached them.
      - 0 (8 in routing)
      - 0 (KLayout deck on 614fee9)
      - 583,030
+   * - `closure <closure.rst>`_
+     - c13cea2
+     - ``sonar_rx``
+     - sign-off (figure checks)
+     - met
+     - 0
+     - +0.113 (fast)
+     - 0 (8 in routing)
+     - 0 (router's checker; sign-off routing passes)
+     - 583,036
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
-``sonar_rx_final.png`` are drawn from the final DEFs of commit 9b5ce46 by ``make run-pictures``.
+``sonar_rx_final.png`` are drawn from the final DEFs of commit c13cea2 by ``make run-pictures``.
 
 The `release 1.0 <release_1.0.rst>`_ record gives the release run of ``make signoff`` from a clean
 checkout of commit 1b40d97, with the flat timing report across both levels.

@@ -192,3 +192,19 @@ four gain multipliers (105,239 um2) are the largest units. Reaching 7 mm2 would 
 operand copies (about 770 flops), which rest on the slices' output spacing with a margin of 3
 or 4 cycles, or the top's coefficient copy, which would need a read path from the slices (a
 change of the slice's interface). Neither was made.
+
+The dump store's size
+~~~~~~~~~~~~~~~~~~~~~
+
+The dump store keeps 64 entries of 36 bits (2,304 latch bits, 100,706 um2 a slice), while the
+store never holds more than about 36 unread entries: with frame 4r+3 at the end of its
+microsecond and frame 4r+7 at the start of its own (review table, row 4), the FIR has taken 28 of
+range r's 32 entries, at 15 cycles each, when range r+1 starts to arrive, and it takes about two
+more while the 32 new ones are written. The store is nevertheless addressed by range parity and
+element, and the specification (section Dump store) defines the FIR's take, the flush at a new
+ping and the overrun count per entry (r mod 2, e), as the model does. A store of about 40 entries
+would have to be a queue in arrival order, whose overrun and flush behaviour differs for frames
+that break their timing, so it would change the function and the model, and it was not made.
+By the arithmetic of the floorplan scripts, not by a synthesis run, the 864 latch bits that it
+would save (about 37,800 um2 a slice at the measured 43.7 um2 a bit) would take about 75 um off
+the slice's height at 63%, and the die to about 7.01 mm2, still over the limit.

@@ -258,3 +258,107 @@ Results
    * - die area
      - 8.66 mm2
      - 7.26 mm2
+
+Loads and setup on the slow corner's capacitance
+------------------------------------------------
+
+After release 1.0 two items of the top stayed open on the layout of commit 9b5ce46: two buffers
+of the routed repair drove more than their Liberty limit at sign-off's slow corner, and flat
+timing on the flow's own extraction missed setup by 0.009 ns.
+
+.. code-block:: text
+
+   FAIL  electrical  capacitance/func/slow_1p08V_125C: 2 pins over; worst max_cap8489/X 316.9 fF (at most 300),
+                     max_cap8495/X 309.7 fF (at most 300)
+   flat_timing: OPEN flat_timing.flow.func.slow.setup   WNS -0.010 ns, TNS -0.013 ns, 2 violating endpoints
+
+Both have one cause. The routed repair times the routed wires as extracted, with the capacitance
+of the typical extraction at both corners, and the wires of the cells that it adds on estimates.
+Sign-off and the flow's slow views scale the capacitance by 1.12. The two ``sg13g2_buf_1`` that
+the repair had put in the strips beside the gain SRAM drove 283 fF by the typical extraction;
+their routes grew round the SRAM after the repair, and at 1.12 they were over the 300 fF of
+their Liberty. The setup miss is the carry chain of slice 0's gain multiplier,
+``u_gain0.operand_q[1]`` (a scan flop, 1.0 ns from clock to output under its load) to
+``u_gain0.acc_q[19]``, which the repair had met with less than the 0.25 ns that it aims past zero
+once the capacitance grows by 12%. A margin of 30% on loads and repair on capacitance scaled at
+both corners had each been tried before and taken back (sections above).
+
+The routed repair now ends with rounds on the slow corner's capacitance (``flow/eco.tcl``, commit
+c13cea2). Each round extracts the routed wires, gives the slow corner their capacitance times 1.12
+and the fast corner its own, and lists the drivers over their load limit. It takes each one drive
+strength up in its place, repairs setup with a margin of 0.05 ns where the slow corner's worst
+slack is negative, legalizes the changed cells with all others held, and routes the nets whose
+pins moved again. The fast corner's hold is not repaired in these rounds. On the top the first
+round sized up the two buffers to ``sg13g2_buf_2`` and the inverter behind
+``u_gain0.operand_q[1]`` (``_13893_``) to ``sg13g2_inv_2``, and routed 6 nets again; the second
+round found nothing to do. The slice's first round found no driver over its limit and no negative
+slack, so its layout is unchanged (GDS, DEF, netlist and views byte-identical), and its sign-off
+run of release 1.0 stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of 9b5ce46
+     - Layout of c13cea2
+   * - worst load at the slow corner, sign-off
+     - 316.9 fF against 300 (2 pins over)
+     - electrical passes (19 of 19 items)
+   * - flat setup, slow, flow's extraction
+     - -0.010 ns, 2 endpoints
+     - no violating endpoint, both modes
+   * - flat hold on sign-off's parasitics, slow / fast
+     - +0.363 / +0.083 ns
+     - +0.363 / +0.074 ns
+   * - top hold at the fast corner, sign-off
+     - +0.110 ns
+     - +0.113 ns
+   * - top wire length, sign-off
+     - 3,458,540 um
+     - 3,456,550 um
+
+The rows ``sonar_rx:electrical:capacitance/*/slow_1p08V_125C`` and
+``flat_timing.flow.func.slow.setup`` are gone from ``signoff/pending``. The run of the figure
+checks with ``--record`` on this layout (bench, size, placement, macros, grid, routing, antenna,
+power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+crossings, goals) passed every check but goals, which stays open on the die area alone; its
+figures are in ``runs/signoff.csv``.
+
+The repair's setup step in these rounds warned that the neighbours of one net of the sonar
+reset's buffer chain to bank 7 (``net5122``, 114 um on Metal5 between ``load_slew5124`` and
+``load_slew4329``) could move it by 0.62 of the supply. No crosstalk analysis is run on either
+level, and sign-off has no such check; the warning is listed in the README as a weakness.
+
+Global routing in the routing stage
+-----------------------------------
+
+The routing stage's own global route on the final layout leaves 8 edges one track over the
+capacity that the layer adjustments keep back, and every one of them has free tracks; the router
+ends its rounds there. They lie at the south edge of the north bank row (banks 2 and 6, vertical
+Metal4 edges into the gcells of their pins), at the corners of the gain SRAM, and beside the
+TopMetal1 strap east of it. A second whole route after the antenna repair, with 100 rounds that
+do not end early, was tried (on the layout of c13cea2, not kept): it ended at 7 edges in the same
+places, since the rounds stop once only kept-back tracks are used. Of the 95 nets on those edges,
+7 are clock nets with the tree's double-spacing rule. Detailed routing ends with no violation,
+and sign-off's routing check passes. The item stays open.
+
+Antenna check across the slice edge
+-----------------------------------
+
+The top's router sees the slices through their abstracts, which carry no gate areas, and the
+kit's antenna deck takes a diode anywhere on a net as protecting all of it, also where only a
+higher metal joins the diode. ``scripts/strict_antenna.sh`` (``make strict-antenna``, in ``make
+signoff``) runs the kit's deck with two changes made at run time: a diode counts for a layer only
+once the layers up to it join diode and gate, and every net is judged by the limits without a
+diode. It reads the top's merged GDS, the slices' layout included. ``make strict-antenna-bad``,
+in ``make ci``, gives it a gate on a 500 um Metal1 wire with no diode, which it refuses on every
+layer from Metal1 up.
+
+On the top's merged GDS of commit c13cea2 it found no marker in any of its 31 rules (1,203 s on
+4 threads); on the release 1.0 GDS of both levels, with the deck made by hand the same way, it
+found none either (top 988 s, slice 412 s).
+
+.. code-block:: text
+
+   strict_antenna: sonar_rx read in 1203 s
+   strict_antenna: PASS no marker in 31 categories
