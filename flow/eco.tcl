@@ -180,8 +180,8 @@ if {[file exists $build/reports/eco_drc.rpt] && [file size $build/reports/eco_dr
 # The repair above times the routed wires as extracted, and the wires that it adds on estimates; sign-off scales the
 # capacitance by 1.12 at the slow corner. On the top's layout of commit 9b5ce46 two buffers that the repair had added
 # beside the gain SRAM drove 317 and 310 fF against the 300 fF of their Liberty there, since their routes grew round
-# the SRAM, and flat timing on the scaled extraction missed setup by 0.010 ns in slice 0's gain multiplier. Each round
-# extracts the routed wires and gives the slow corner their scaled capacitance, the fast corner keeping its own. It
+# the SRAM, and flat timing on the scaled extraction missed setup by 0.009 ns in slice 0's gain multiplier. Each round
+# extracts the routed wires and gives the slow corner their scaled capacitance, the fast corner the unscaled one. It
 # takes every driver over its load limit one drive strength up in its place and, where the slow corner's setup is
 # negative on these wires, repairs setup again with the level's margin. Cells that neither step touched stay where
 # they are, and the nets whose pins moved are routed again.

@@ -270,7 +270,7 @@ timing on the flow's own extraction missed setup by 0.009 ns.
 
    FAIL  electrical  capacitance/func/slow_1p08V_125C: 2 pins over; worst max_cap8489/X 316.9 fF (at most 300),
                      max_cap8495/X 309.7 fF (at most 300)
-   flat_timing: OPEN flat_timing.flow.func.slow.setup   WNS -0.010 ns, TNS -0.013 ns, 2 violating endpoints
+   flat_timing: OPEN flat_timing.flow.func.slow.setup   WNS -0.009 ns, TNS -0.010 ns, 2 violating endpoints
 
 Both have one cause. The routed repair times the routed wires as extracted, with the capacitance
 of the typical extraction at both corners, and the wires of the cells that it adds on estimates.
@@ -305,7 +305,7 @@ run of release 1.0 stands.
      - 316.9 fF against 300 (2 pins over)
      - electrical passes (19 of 19 items)
    * - flat setup, slow, flow's extraction
-     - -0.010 ns, 2 endpoints
+     - -0.009 ns, 2 endpoints
      - no violating endpoint, both modes
    * - flat hold on sign-off's parasitics, slow / fast
      - +0.363 / +0.083 ns
