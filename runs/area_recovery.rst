@@ -208,3 +208,42 @@ that break their timing, so it would change the function and the model, and it w
 By the arithmetic of the floorplan scripts, not by a synthesis run, the 864 latch bits that it
 would save (about 37,800 um2 a slice at the measured 43.7 um2 a bit) would take about 75 um off
 the slice's height at 63%, and the die to about 7.01 mm2, still over the limit.
+
+What a fourth attempt would need
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No single candidate closes the last 0.26 mm2 (3.7%). These are estimates by the floorplan
+scripts' arithmetic at 56% and 63%, on the die of the final layout; none was synthesized or laid
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Kind
+     - Estimate (mm2)
+   * - top core margin 10 um to 4 um on each side (pins and the die's margins beside the slice row
+       would need checking)
+     - packing
+     - 0.066
+   * - plain channels between slices 20 um to 14 um (the TopMetal1 strap in each channel, and the
+       clock and reset branches down them, would need checking)
+     - packing
+     - 0.039
+   * - two gain multipliers, each shared by two slices (8 of 16 cycles busy), about 52,600 um2
+     - RTL, same function
+     - 0.093
+   * - the crossbar's remaining queue words and the multipliers' operand copies, about 770 flops,
+       which rest on the output spacing with 3 or 4 cycles to spare
+     - RTL, same function
+     - 0.087
+   * - the top's coefficient copy (1,344 latch bits) replaced by a read path from the slices
+     - RTL, slice interface (design review first)
+     - 0.07
+   * - a dump store of about 40 entries (section above)
+     - RTL, changes the function for mistimed frames
+     - 0.25
+
+The first five together come to about 0.36 mm2, enough on paper, but four of them reopen the RTL
+freeze and one changes the slice's interface, and each moves the top's floorplan that the closure
+above was done on.
