@@ -446,7 +446,7 @@ $(foreach level,$(LEVELS),function-$(level)): function-%:
 
 # Bench and model at one, two and three MAC lanes
 lanes:
-	JOBS=$(THREADS) scripts/run_lanes.sh
+	JOBS=$$(nproc) scripts/run_lanes.sh
 
 # Everything that CI runs on a landing
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \

@@ -26,20 +26,22 @@ mapfile -t runs < <(python3 -c '
 import json, sys
 print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
-failed=()
-
-for lanes in $LANES; do
-  work=build/lanes/$lanes
+# Build and run each lane count in a folder of its own, all lane counts side by side
+# Each writes its report to lanes.out and its failures to failed.txt in its folder; the reports are printed in order.
+run_lane() {
+  local lanes=$1
+  local work=build/lanes/$lanes
+  local failed=()
   echo "== MAC_LANES $lanes in $work"
-
   # Copy the RTL and change only the default of MAC_LANES
-  rm -rf "$work"
   mkdir -p "$work"
   cp -r rtl "$work/rtl"
   sed -i -E "s/(parameter int MAC_LANES = )2\b/\1$lanes/" "$work/rtl/channel_slice.sv"
   if ! grep -q "parameter int MAC_LANES = $lanes\b" "$work/rtl/channel_slice.sv"; then
     echo "MAC_LANES default not found in rtl/channel_slice.sv"
-    exit 1
+    failed+=("$lanes:parameter")
+    printf '%s\n' "${failed[@]}" > "$work/failed.txt"
+    return
   fi
 
   sources=()
@@ -61,7 +63,8 @@ for lanes in $LANES; do
       echo "build failed, see $work/build.log"
       grep -m 5 "%Error" "$work/build.log" || true
       failed+=("$lanes:build")
-      continue
+      printf '%s\n' "${failed[@]}" > "$work/failed.txt"
+      return
     }
 
   # Run every entry
@@ -80,6 +83,28 @@ for lanes in $LANES; do
       failed+=("$lanes:$name")
     fi
   done
+  printf '%s\n' "${failed[@]}" > "$work/failed.txt"
+}
+
+lane_count=$(wc -w <<< "$LANES")
+lane_jobs=$(( JOBS / lane_count > 0 ? JOBS / lane_count : 1 ))
+for lanes in $LANES; do
+  rm -rf "build/lanes/$lanes"
+  mkdir -p "build/lanes/$lanes"
+  JOBS=$lane_jobs run_lane "$lanes" > "build/lanes/$lanes/lanes.out" 2>&1 &
+done
+wait
+
+failed=()
+for lanes in $LANES; do
+  cat "build/lanes/$lanes/lanes.out"
+  if [[ ! -f "build/lanes/$lanes/failed.txt" ]]; then
+    failed+=("$lanes:no-report")
+    continue
+  fi
+  while read -r entry; do
+    [[ -n "$entry" ]] && failed+=("$entry")
+  done < "build/lanes/$lanes/failed.txt"
 done
 
 if (( ${#failed[@]} > 0 )); then
