@@ -119,7 +119,9 @@ CI
 
 A dry run of ``.ci/run`` in a second fresh clone of commit 02ce4c6, with an empty ``HOME`` and
 only the tool paths in its environment, passed in 45 minutes 39 seconds beside the release run:
-``ci: every check passed or is listed in signoff/pending``.
+``ci: every check passed or is listed in signoff/pending``. Commit a47b64e, after the release, runs
+the bench at one, two and three MAC lanes side by side; a dry run of it, alone on the machine,
+passed in 30 minutes 25 seconds.
 
 Not done
 --------
