@@ -305,6 +305,27 @@ queue-free-bad: tests/cases/xbar_second_push.py
 	elif [ $$status -eq 0 ]; then echo "queue-free-bad: the broken case passed"; exit 1; \
 	else tail -3 $(QUEUE_BAD)/skew.log; echo "queue-free-bad: the bench did not run"; exit 1; fi
 
+# The output and history-write assertions must fire on a copy of the slice that reports each output twice and lets
+# its newest tap change during the schedule
+HOLD_BAD := $(BUILD)/own/output_hold_bad
+
+.PHONY: output-hold-bad
+output-hold-bad: tests/cases/output_hold_broken.py
+	@rm -rf $(HOLD_BAD) && mkdir -p $(HOLD_BAD)
+	@python3 tests/cases/output_hold_broken.py rtl/slice_output.sv rtl/slice_fir_ctrl.sv $(HOLD_BAD)
+	@printf '%s\n' $(KIT_MODELS) $(subst rtl/slice_fir_ctrl.sv,$(HOLD_BAD)/slice_fir_ctrl.sv,$(subst \
+		rtl/slice_output.sv,$(HOLD_BAD)/slice_output.sv,$(call rtl_files,sonar_rx))) $(call bench_files,sonar_rx) \
+		> $(HOLD_BAD)/files.f
+	@echo "output-hold-bad: running the workload run on the copy"
+	@$(SIM) -f $(HOLD_BAD)/files.f --top sonar_rx_tb --seed 1 $(SIM_RTL_OPTIONS) +define+FUNCTIONAL \
+		+test=workload +period_ns=7.692 > $(HOLD_BAD)/workload.log 2>&1; status=$$?; \
+	missing=""; for name in output_spacing newest_held write_held; do \
+		grep -q "Scope: .*\.$$name" $(HOLD_BAD)/workload.log || missing="$$missing $$name"; \
+	done; \
+	if [ $$status -ne 0 ] && [ -z "$$missing" ]; then echo "output-hold-bad: refused as it should be by all three assertions"; \
+	elif [ $$status -eq 0 ]; then echo "output-hold-bad: the broken case passed"; exit 1; \
+	else tail -3 $(HOLD_BAD)/workload.log; echo "output-hold-bad: no failure of$$missing"; exit 1; fi
+
 # Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, slack at both corners
 .PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad
 $(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl
@@ -452,7 +473,7 @@ lanes:
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
-		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad lanes queue-free-bad strict-antenna-bad
+		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad lanes queue-free-bad output-hold-bad strict-antenna-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end

@@ -70,9 +70,6 @@ module slice_fir_ctrl #(
   logic [31:0] newest;
   logic [31:0] oldest0;
   logic [31:0] oldest1;
-  logic [31:0] write0_low;
-  logic [31:0] write0_high;
-  logic [31:0] write1_low;
   logic [63:0] capture0;
   logic [63:0] capture1;
 
@@ -161,17 +158,16 @@ module slice_fir_ctrl #(
       mem_addr     <= {take_elem, taken_range[3:0] + 4'd2};
     end else if (access_active && (access_phase == LastRead)) begin
       mem_addr    <= {access_elem, access_range[3:0]};
-      write0_low  <= newest;
-      write0_high <= oldest1;
-      write1_low  <= oldest0;
     end else if (access_active) begin
       mem_addr[3:0] <= mem_addr[3:0] + 4'd1;
     end
   end
 
   // Write zero to the halves that no lane reads
-  assign mem0_wdata = {(LANES > 2) ? write0_high : 32'd0, write0_low};
-  assign mem1_wdata = {32'd0, (LANES > 1) ? write1_low : 32'd0};
+  // The write takes the newest and the two oldest taps straight from their registers, which load again only for the
+  // next output, at its start and its first reads, after this write.
+  assign mem0_wdata = {(LANES > 2) ? oldest1 : 32'd0, newest};
+  assign mem1_wdata = {32'd0, (LANES > 1) ? oldest0 : 32'd0};
 
   // Mark the taps older than the ping start
   always_comb begin
@@ -219,11 +215,20 @@ module slice_fir_ctrl #(
   end
 
   // Register the lane inputs
+  // Lane 0 takes the newest tap at phase 0, four cycles after the start that loaded it, and the next start comes 15
+  // cycles or more after that start, so the tap needs no register of its own.
+  assign tap_newest = newest;
+
   always_ff @(posedge clk) begin
-    tap_newest <= newest;
-    tap_mem0   <= capture0;
-    tap_mem1   <= capture1;
+    tap_mem0 <= capture0;
+    tap_mem1 <= capture1;
   end
+
+  // Check that lane 0 and the write find the taps as they were a cycle before, as registers between would give them
+  newest_held : assert property (@(posedge clk) disable iff (!rst_n)
+    tap_valid && (tap_phase == 4'd0) |-> $stable(newest));
+  write_held : assert property (@(posedge clk) disable iff (!rst_n)
+    mem_write |-> $stable(newest) && $stable(oldest0) && $stable(oldest1));
 
   // Hold the output tags from the last read
   always_ff @(posedge clk) begin

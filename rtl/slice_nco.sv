@@ -27,8 +27,6 @@ module slice_nco (
   logic signed [17:0] y;
   logic signed [31:0] z;
 
-  logic [3:0]         iteration_next;
-  logic [31:0]        angle_next;
   logic [31:0]        angle;
   logic               fold;
   logic signed [17:0] x_shifted;
@@ -63,32 +61,26 @@ module slice_nco (
     end
   end
 
-  // Look up the arctangent a step ahead
-  assign iteration_next = load ? 4'd0 : iteration + 4'd1;
-
+  // Look up the arctangent of this step
   always_comb begin
-    case (iteration_next)
-      4'd0:    angle_next = 32'd536870912;
-      4'd1:    angle_next = 32'd316933406;
-      4'd2:    angle_next = 32'd167458907;
-      4'd3:    angle_next = 32'd85004756;
-      4'd4:    angle_next = 32'd42667331;
-      4'd5:    angle_next = 32'd21354465;
-      4'd6:    angle_next = 32'd10679838;
-      4'd7:    angle_next = 32'd5340245;
-      4'd8:    angle_next = 32'd2670163;
-      4'd9:    angle_next = 32'd1335087;
-      4'd10:   angle_next = 32'd667544;
-      4'd11:   angle_next = 32'd333772;
-      4'd12:   angle_next = 32'd166886;
-      4'd13:   angle_next = 32'd83443;
-      4'd14:   angle_next = 32'd41722;
-      default: angle_next = 32'd20861;
+    case (iteration)
+      4'd0:    angle = 32'd536870912;
+      4'd1:    angle = 32'd316933406;
+      4'd2:    angle = 32'd167458907;
+      4'd3:    angle = 32'd85004756;
+      4'd4:    angle = 32'd42667331;
+      4'd5:    angle = 32'd21354465;
+      4'd6:    angle = 32'd10679838;
+      4'd7:    angle = 32'd5340245;
+      4'd8:    angle = 32'd2670163;
+      4'd9:    angle = 32'd1335087;
+      4'd10:   angle = 32'd667544;
+      4'd11:   angle = 32'd333772;
+      4'd12:   angle = 32'd166886;
+      4'd13:   angle = 32'd83443;
+      4'd14:   angle = 32'd41722;
+      default: angle = 32'd20861;
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    angle <= angle_next;
   end
 
   // Fold phases in the second and third quadrant by half a turn

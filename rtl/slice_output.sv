@@ -24,31 +24,14 @@ module slice_output (
 
   logic [30:0] rounding;
 
-  logic        pair_valid;
-  logic        pair_ping;
-  logic [11:0] pair_range;
-  logic [4:0]  pair_elem;
-  logic [4:0]  pair_shift;
-  logic [39:0] pair_re;
-  logic [39:0] pair_im;
-  logic [39:0] third_re;
-  logic [39:0] third_im;
-
   logic        sum_valid;
-  logic        sum_ping;
-  logic [11:0] sum_range;
-  logic [4:0]  sum_elem;
-  logic [4:0]  sum_shift;
+  logic        shift_valid;
+  logic        limit_valid;
   logic signed [39:0] sum_re;
   logic signed [39:0] sum_im;
 
-  logic        shift_valid;
-  logic        shift_ping;
-  logic [11:0] shift_range;
-  logic [4:0]  shift_elem;
   logic signed [39:0] shifted_re;
   logic signed [39:0] shifted_im;
-
   logic [15:0] limited_re;
   logic [15:0] limited_im;
 
@@ -62,61 +45,35 @@ module slice_output (
     end
   end
 
-  // Add the lanes in two steps
+  // Add the lanes and the rounding constant at once
+  // An output leaves the lanes at most once in 15 cycles, since the history schedule takes 15, so one sum register
+  // serves the four cycles to the port. The tags and the shift are read from the FIR controller, which holds them
+  // until the next output's last read, five cycles or more after this output reaches the port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
-      sum_valid  <= 1'b0;
+      sum_valid   <= 1'b0;
+      shift_valid <= 1'b0;
+      limit_valid <= 1'b0;
     end else begin
-      pair_valid <= lane_done;
-      sum_valid  <= pair_valid;
+      sum_valid   <= lane_done;
+      shift_valid <= sum_valid;
+      limit_valid <= shift_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (lane_done) begin
-      pair_ping  <= meta_ping;
-      pair_range <= meta_range;
-      pair_elem  <= meta_elem;
-      pair_shift <= meta_shift;
-      pair_re    <= {{4{lane0_re[35]}}, lane0_re} + {{4{lane1_re[35]}}, lane1_re};
-      pair_im    <= {{4{lane0_im[35]}}, lane0_im} + {{4{lane1_im[35]}}, lane1_im};
-      third_re   <= {{4{lane2_re[35]}}, lane2_re} + {9'd0, rounding};
-      third_im   <= {{4{lane2_im[35]}}, lane2_im} + {9'd0, rounding};
+      sum_re <= {{4{lane0_re[35]}}, lane0_re} + {{4{lane1_re[35]}}, lane1_re} + {{4{lane2_re[35]}}, lane2_re}
+        + {9'd0, rounding};
+      sum_im <= {{4{lane0_im[35]}}, lane0_im} + {{4{lane1_im[35]}}, lane1_im} + {{4{lane2_im[35]}}, lane2_im}
+        + {9'd0, rounding};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      sum_ping  <= pair_ping;
-      sum_range <= pair_range;
-      sum_elem  <= pair_elem;
-      sum_shift <= pair_shift;
-      sum_re    <= pair_re + third_re;
-      sum_im    <= pair_im + third_im;
-    end
-  end
+  // Shift and saturate
+  assign shifted_re = sum_re >>> meta_shift;
+  assign shifted_im = sum_im >>> meta_shift;
 
-  // Shift
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_valid <= 1'b0;
-    end else begin
-      shift_valid <= sum_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      shift_ping  <= sum_ping;
-      shift_range <= sum_range;
-      shift_elem  <= sum_elem;
-      shifted_re  <= sum_re >>> sum_shift;
-      shifted_im  <= sum_im >>> sum_shift;
-    end
-  end
-
-  // Saturate
   always_comb begin
     if (!shifted_re[39] && (shifted_re[38:15] != 24'd0)) begin
       limited_re = 16'h7fff;
@@ -143,15 +100,19 @@ module slice_output (
       out_i     <= 16'd0;
       out_q     <= 16'd0;
     end else begin
-      out_valid <= shift_valid;
-      if (shift_valid) begin
-        out_ping  <= shift_ping;
-        out_range <= shift_range;
-        out_elem  <= shift_elem;
+      out_valid <= limit_valid;
+      if (limit_valid) begin
+        out_ping  <= meta_ping;
+        out_range <= meta_range;
+        out_elem  <= meta_elem;
         out_i     <= limited_re;
         out_q     <= limited_im;
       end
     end
   end
+
+  // Check that no output enters while another is on its way to the port, and that the tags and shift hold meanwhile
+  output_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    sum_valid || shift_valid || limit_valid |-> !lane_done && $stable({meta_ping, meta_range, meta_elem, meta_shift}));
 
 endmodule
