@@ -2,7 +2,7 @@
 
 # Floorplan
 set utilization 0.56
-set core_margin 10.0
+set core_margin 3.78
 # At 5 um the banks' read data and their capture registers overflowed global routing along the south row's pins.
 set halo 10.0
 set slice_channel 20.0
