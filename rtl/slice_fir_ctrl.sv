@@ -225,10 +225,12 @@ module slice_fir_ctrl #(
   end
 
   // Check that lane 0 and the write find the taps as they were a cycle before, as registers between would give them
+  // A run may start from any state, and the benches reset the block within their first ten cycles, so the checks start
+  // at the sixteenth ($past of a constant is 0 before).
   newest_held : assert property (@(posedge clk) disable iff (!rst_n)
-    tap_valid && (tap_phase == 4'd0) |-> $stable(newest));
+    $past(1'b1, 16) && tap_valid && (tap_phase == 4'd0) |-> $stable(newest));
   write_held : assert property (@(posedge clk) disable iff (!rst_n)
-    mem_write |-> $stable(newest) && $stable(oldest0) && $stable(oldest1));
+    $past(1'b1, 16) && mem_write |-> $stable(newest) && $stable(oldest0) && $stable(oldest1));
 
   // Hold the output tags from the last read
   always_ff @(posedge clk) begin
