@@ -676,8 +676,9 @@ one cycle later, and the assertion must fail there.
        r0 that is not a multiple of 32, the gain of every beam, and Q sums of +32768 at
        range 50, which the integrator limits.
    * - ``commit``
-     - Coefficient, FIR shift, NCO and run updates committed with skewed slices. All 128 beams
-       must change at the same ping. A commit that lands near a ping mark, a commit that waits
+     - Coefficient, FIR shift, NCO and run updates committed with skewed slices, at FIR shift 27
+       with full-scale taps first and then at shifts 17 and 14. All 128 beams must change at the
+       same ping. A commit that lands near a ping mark, a commit that waits
        while the FIR still filters the last range sample of the previous ping, which closes a
        tile, and writes and commits while ``PENDING`` is 1, which must get ERROR and change
        nothing.

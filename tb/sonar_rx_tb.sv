@@ -986,7 +986,10 @@ module sonar_rx_tb;
     longint mark;
 
     skew = '{0, 40, 90, 130};
-    set_up(0, 1, 0, 15, 8000);
+
+    // Start at FIR shift 27 with full-scale taps. The sums still reach about 2^30, so bit 26 of the
+    // rounding constant decides about half of ping 3's outputs.
+    set_up(0, 1, 0, 27, 32767);
 
     // Pings 3 and 6 end on the last range sample of their tile
     request_commit();
@@ -999,7 +1002,7 @@ module sonar_rx_tb;
     plan_ping(128, SPREAD);
     plan_ping(12, SPREAD);
     await_commit(target, 2);
-    note("pings 2 and 3 run with the first settings");
+    note("pings 2 and 3 run at FIR shift 27");
 
     // Load new settings after the round of ping 2, then try to change them while pending
     wait_round(2);
