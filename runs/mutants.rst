@@ -4,8 +4,8 @@ Mutants
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
 logic, and needs 26 and 14 of them caught. It draws the same mutants on every run, so a survivor
 stays until the bench shows it or the RTL around it changes. Run it with
-``signoff run signoff/sonar_rx.toml --only mutants`` (about 10 minutes) and the same for
-``channel_slice`` (about 7 minutes). A hung run counts as caught.
+``signoff run signoff/sonar_rx.toml --only mutants`` (about 14 minutes) and the same for
+``channel_slice`` (about 8 minutes). A hung run counts as caught.
 
 .. list-table::
    :header-rows: 1
@@ -15,26 +15,31 @@ stays until the bench shows it or the RTL around it changes. Run it with
      - 5d3838e
      - ca426e0
      - af23ac1
+     - 2db432d
    * - ``sonar_rx``, all
      - 22 of 30
      - 26 of 30
      - 26 of 30
+     - 26 of 30 (86.7%)
      - 26 of 30 (86.7%)
    * - ``sonar_rx``, control
      - 13 of 20
      - 15 of 20
      - 15 of 20
      - 15 of 20 (75.0%)
+     - 14 of 20 (70.0%)
    * - ``channel_slice``, all
      - 27 of 30
      - 29 of 30
      - not run
      - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
    * - ``channel_slice``, control
      - 16 of 20
      - 16 of 20
      - not run
      - 16 of 20 (80.0%)
+     - 15 of 20 (75.0%)
 
 The runs on commits ca426e0 and af23ac1 drew the same mutants as those before. At the top 4 of
 the 26 and 1 of the 15 were caught by a hung run, and one control mutant was replaced as
@@ -59,6 +64,26 @@ integrator's Q limit in the ``skew`` run. The checks were repeated on its bench 
 at the top and a85dd05 in the slice, which change no run) and gave the same figures and
 survivors, in 756 s and 580 s on a loaded machine.
 
+Commit 9684d6c rebuilt the slice's output stage and parts of its FIR controller and NCO, which
+moved part of the draw, so the survivors below carry the numbers of the new draw. One new
+survivor at the top was a weakness of the bench: bit 26 of slice 3's rounding constant stuck
+at 0 (top 17). That bit is the whole constant at an FIR shift of 27, and no run used a shift
+above 17. Commit 2db432d starts the ``commit`` run at shift 27 with full-scale taps. The sums
+there reach about 2^30, so the bit decides about half of ping 3's outputs, and the run now
+catches the mutant. A copy of the output stage that clears bit 26 of the constant in every
+slice fails the run at the first beat of ping 3's tile:
+
+.. code-block:: text
+
+   MISS at 204787.962 ns: tile 0 of ping 3 beam 0 beat 0: expected 0002000000040002, got 0002000000040000
+     1869 of 2048 beats differ in that tile
+
+The RTL passes the same run. The run's simulated time stays at 616 us, and all runs took 97 s in
+the sign-off bench check, against 100 s before the change on the same machine. The top's mutant
+check took 822 s and the slice's 448 s. The new draw also left two survivors in control logic
+that no legal input shows (top 104 and slice 110 below), and slice 16 of the old draw is no
+longer drawn.
+
 Survivors and why no legal input shows them
 -------------------------------------------
 
@@ -81,22 +106,22 @@ at the ports, so none got a bench check. They are weaknesses of the bench, not p
      - ``u_slice0.u_config.delayed_valid`` inverted in the enable of shadow half-word 15's
        clock gate (``rtl/slice_config.sv:87``)
      - See below.
-   * - top 16
+   * - top 15
      - ``u_slice1.u_input.count`` never reset
      - Until the first mark after reset the input accepts nothing and reads the count nowhere,
        and the mark loads it with 1.
-   * - top 24, slice 108
+   * - top 24, slice 107
      - ``u_nco.finish`` inverted (top, slice 0), ``u_nco.limited`` inverted (slice)
      - The cosine and sine settle about 22 cycles after a frame starts and are used at the next
        frame start, at least 32 cycles later. Only a frame of fewer than 22 words shows the
        difference, and that is a frame error, after which the ping is undefined.
-   * - top 98
+   * - top 97
      - ``!rst_n`` stuck at 1 in the enable of crossbar head gate ``g_slice[3].g_queue[1]``
      - The gate stays open, so the head reloads from the stage that feeds the queue in every
        cycle. That stage holds the waiting word until the slice's next output reaches it, at
        least 9 cycles later, and a head waits at most 3 cycles, so every reload writes the same
        value.
-   * - top 103
+   * - top 102
      - ``u_bridge.fabric_idle`` stuck at 1
      - The flag holds a bridge start back while the acknowledge of the access before is still
        high. The ``registers`` run now makes six back-to-back transfer pairs (commit af23ac1),
@@ -104,12 +129,18 @@ at the ports, so none got a bench check. They are weaknesses of the bench, not p
        to 1 the run passes. The acknowledge therefore falls before the early request is seen,
        and the mutant only lets an access that follows another at once end a bus cycle sooner.
        The interface gives the round trip only as about 4 bus cycles plus 5 data path cycles.
-   * - top 104
+   * - top 103
      - Bit 0 of the constant in ``&round_age`` inverted, so a round of marks times out at 510
        instead of 511 cycles
      - The four marks of a ping come within one frame time (130 cycles) plus the bus delays,
        and the next ping's marks at least 8 frames later. The two limits differ only for a mark
        that arrives 510 to 511 cycles after the first, which the allowed skew excludes.
+   * - top 104
+     - ``u_slice0.u_output.limit_valid`` inverted as the load condition of ``out_q``
+     - ``out_q`` then loads in every cycle but the last before the port and holds in that one.
+       The sum and the shift hold from the first cycle after the lanes finish, so the value it
+       holds is the right one whenever ``out_valid`` is 1. It differs only while ``out_valid``
+       is 0, and the top's slice link takes the output word only with ``out_valid``.
    * - top 105
      - ``u_slice0.u_dump_store.write_valid`` stuck at 1 in the enable of entry 46's clock gate
      - The entry then also opens when the write index passes 46 without a write, and takes the
@@ -117,27 +148,29 @@ at the ports, so none got a bench check. They are weaknesses of the bench, not p
        frames of range r+2 on an entry of range r that the FIR read several frames
        before, and the entry is written again before it is read. A copy with the whole enable
        at 1 (a different mutant) fails ``workload`` and ``skew`` at beam 14.
-   * - top 110
+   * - top 109
      - ``u_slice3.u_input.in_valid`` stuck at 1 in the logic of ``beyond_next``
      - Idle data is judged as a word and can set or clear the flag that stops dumps beyond
        range 4095. The flag is 0 until frame 16,383 of a ping, so only a ping of 16.4 ms or
        more shows it, far beyond the bench's time limit.
-   * - slice 16
-     - ``u_output.out_i[11]`` inverted on the hold input of its multiplexer
-     - The bit toggles only while ``out_valid`` is 0. The top captures slice outputs only when
-       ``out_valid`` is 1, and the bench may not see the slice's ports.
-   * - slice 101
+   * - slice 100
      - ``u_fir_ctrl.range[11]`` stuck at 0
      - Range samples from 2,048 on need a ping of 8,192 frames or more, 8 ms of simulation.
-   * - slice 104
+   * - slice 103
      - ``u_fir_ctrl.tap_valid`` never reset
      - It is loaded from a reset register in every cycle, so the shortest reset clears it.
-   * - slice 105
+   * - slice 104
      - ``u_input.is_mark`` stuck at 0 in the logic of ``frame_start``
      - A mark word also has the head bit set, so once the slice is in a ping the head branch
        raises ``frame_start`` anyway. Only the first mark after reset loses its frame start, and
        it touches only ping 1, which is never processed because a commit applies at ping 2 at
        the earliest.
+   * - slice 110
+     - ``u_integrator.dump_valid`` never reset
+     - It is loaded from ``add_valid && add_dump`` in every cycle, and ``add_valid`` is reset,
+       so the register is 0 from the first clock edge of any reset. A write in that cycle
+       leaves the dump store's unread flags at 0, which the reset holds, so the entry is never
+       read.
 
 Survivor 5
 ~~~~~~~~~~
