@@ -18,7 +18,7 @@ Both outlines follow from the cell area that is placed, scan flops and latches i
 the starting utilizations of the specification (63% in the slice, 56% in the top logic).
 Utilization is the standard-cell area over the core that is left after macros, partitions and
 their halos (5 um round the slice's SRAMs, 10 um round the top's). The figures are those of
-commit 4f6e64d.
+commit d4c37c8.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -27,21 +27,21 @@ commit 4f6e64d.
      - ``channel_slice``
      - ``sonar_rx``
    * - Cells after synthesis
-     - 31,359 (2,571 flops, 5,121 latches)
-     - 18,468 (5,011 flops, 1,344 latches)
+     - 30,448 (2,139 flops, 5,121 latches)
+     - 18,507 (5,011 flops, 1,344 latches)
    * - Cell area with scan flops
-     - 534,435 um2
-     - 472,499 um2
+     - 500,402 um2
+     - 473,003 um2
    * - Core
-     - 800.16 x 1,451.52 um
-     - 3,303.36 x 2,162.16 um
+     - 800.16 x 1,383.48 um
+     - 3,303.36 x 2,094.12 um
    * - Die
-     - 810.72 x 1,466.64 um
-     - 3,323.52 x 2,184.84 um (7.26 mm2, aspect 1.521)
+     - 810.72 x 1,398.60 um
+     - 3,311.04 x 2,101.68 um (6.96 mm2, aspect 1.575)
 
 The slice core width is set in ``flow/channel_slice/settings.tcl`` and its height follows from
 the area. The top core width is four slices and three plain channels of 20 um, and its height
-follows from the top's own cell area. The die is 0.26 mm2 over the 7 mm2 of the specification
+follows from the top's own cell area. The die is 0.04 mm2 inside the 7 mm2 of the specification
 (runs record ``area recovery``).
 
 Slice
@@ -57,8 +57,8 @@ Top
 
 The slices stand in a row on the south edge in slice order, all R0, with plain channels of
 20 um that hold no cells, and a TopMetal1 strap runs down the middle of each channel. Their
-lower left corners are at x = 10.08, 840.96, 1,671.84 and 2,502.72 um, all at y = 19.90 um
-(final DEF of commit 4f6e64d). The tile banks stand in two rows of four. The south row is
+lower left corners are at x = 3.84, 834.72, 1,665.60 and 2,496.48 um, all at y = 12.34 um
+(final DEF of commit d4c37c8). The tile banks stand in two rows of four. The south row is
 mirrored (MX) so that its pins face north, and the north row is R0 with its pins facing south,
 so that both rows face the logic channel between them. Banks 0, 1, 4 and 5 form the south row
 and banks 2, 3, 6 and 7 the north row, set A in the west half and set B in the east half. The
@@ -69,7 +69,7 @@ strap's via stacks would take tracks from them. The pass-through stages ``u_pt_s
 ``u_pt_stage2`` are held by regions 60 um wide at one third and two thirds of the die width.
 
 Two rows of four banks were chosen over three rows because the slice row already sets the die
-width at 3,323.5 um. Two rows with 20 um gaps and halos need 3,198 um, which leaves a gap of
+width at 3,311.0 um. Two rows with 20 um gaps and halos need 3,198 um, which leaves a gap of
 105 um between the middle banks for the video port. A third row would add about 211 um of
 height (0.77 mm2) and a second channel, and would gain no width.
 
@@ -423,7 +423,7 @@ to Metal5.
 The pass-through keeps its bit order on both edges: bit i of ``pt_out_*`` leaves the east edge at
 exactly the height at which bit i of ``pt_in_*`` enters the west edge, and on the same layer.
 
-.. list-table:: ``sonar_rx`` pin positions (final DEF of commit 4f6e64d, um)
+.. list-table:: ``sonar_rx`` pin positions (final DEF of commit d4c37c8, um)
    :header-rows: 1
 
    * - Group
@@ -432,24 +432,24 @@ exactly the height at which bit i of ``pt_in_*`` enters the west edge, and on th
      - Last pin
    * - ``elem0_valid`` to ``elem3_data[15]``
      - south, y = 0
-     - x = 401.28 (``elem0_valid``)
-     - x = 2,924.64 (``elem3_data[15]``)
+     - x = 395.04 (``elem0_valid``)
+     - x = 2,918.40 (``elem3_data[15]``)
    * - video
-     - north, y = 2,184.84
-     - x = 1,582.08 (``video_tdata[0]``)
-     - x = 1,739.52 (``video_tready``)
+     - north, y = 2,101.68
+     - x = 1,575.84 (``video_tdata[0]``)
+     - x = 1,733.28 (``video_tready``)
    * - clocks, resets, AHB-Lite, scan
      - west, x = 0
-     - y = 1,836.66 (``sonar_clk``, Metal3)
-     - y = 1,895.04 (``scan_out[19]``, Metal5)
+     - y = 1,761.06 (``sonar_clk``, Metal3)
+     - y = 1,819.44 (``scan_out[19]``, Metal5)
    * - ``pt_in_*``
      - west, x = 0
-     - y = 1,901.34 (``pt_in_valid``, Metal3)
-     - y = 1,961.82 (``pt_in_data[127]``, Metal3)
+     - y = 1,825.74 (``pt_in_valid``, Metal3)
+     - y = 1,886.22 (``pt_in_data[127]``, Metal3)
    * - ``pt_out_*``
-     - east, x = 3,323.52
-     - y = 1,901.34 (``pt_out_valid``, Metal3)
-     - y = 1,961.82 (``pt_out_data[127]``, Metal3)
+     - east, x = 3,311.04
+     - y = 1,825.74 (``pt_out_valid``, Metal3)
+     - y = 1,886.22 (``pt_out_data[127]``, Metal3)
 
 All west and east pins lie within the height of the logic channel, since the banks block Metal1
 to Metal4. The pass-through group ends 10 um below the north bank row's halo. Each layer

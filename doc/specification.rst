@@ -483,13 +483,14 @@ Outline at RTL freeze
 
 The RTL was first frozen at commit 3079dd3 with a die of 3,644.16 x 2,377.62 um (8.66 mm2),
 because scan flops of 63.5 um2 took 68% of the slice's cell area. The freeze was reopened for
-area (runs record ``area recovery``) and set again at commit 4f6e64d. Words that are written
-seldom or one at a time are now latch words (section Test), the crossbar queues keep one word,
-the side pins alternate between two layers and the TopMetal1 straps are fitted to the slice row.
-The outline follows from the cell areas of the netlists that enter the floorplan, scan flops and
-latches counted at their own size, and from the starting utilizations of 63% in the slices and
-56% in the top logic. The scripts compute it in ``flow/channel_slice/floorplan.tcl`` and
-``flow/sonar_rx/floorplan.tcl``.
+area (runs record ``area recovery``), set again at commit 4f6e64d (7.26 mm2), reopened once more
+and set at commit 9684d6c. Words that are written seldom or one at a time are latch words
+(section Test), the crossbar queues keep one word, the slice stages that serve one output at a
+time keep each value once, the side pins alternate between two layers and the TopMetal1 straps
+are fitted to the slice row. The outline follows from the cell areas of the netlists that enter
+the floorplan, scan flops and latches counted at their own size, and from the starting
+utilizations of 63% in the slices and 56% in the top logic. The scripts compute it in
+``flow/channel_slice/floorplan.tcl`` and ``flow/sonar_rx/floorplan.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -498,30 +499,27 @@ latches counted at their own size, and from the starting utilizations of 63% in 
      - Slice
      - Top band
    * - cells entering the floorplan
-     - 31,359 cells, 2,571 scan flops, 5,121 latches, 534,435 um2
-     - 18,468 cells, 5,011 scan flops, 1,344 latches, 472,499 um2
+     - 30,448 cells, 2,139 scan flops, 5,121 latches, 500,402 um2
+     - 18,507 cells, 5,011 scan flops, 1,344 latches, 473,003 um2
    * - core for the cells at the starting utilization
-     - 534,435 / 0.63 = 848,310 um2
-     - 472,499 / 0.56 = 843,748 um2
+     - 500,402 / 0.63 = 794,289 um2
+     - 473,003 / 0.56 = 844,648 um2
    * - macros with halos
      - two strips with 5 um halos, 2 x 196.3 x 794.5 = 311,920 um2
      - 8 tile banks and the gain SRAM with 10 um halos
    * - core
-     - 800.16 x 1,451.52 um
-     - 3,303.36 x 2,162.16 um, with 20 um channels between slices and 20 um between the slices
-       and the south bank row
+     - 800.16 x 1,383.48 um, 5 um margins
+     - 3,303.36 x 2,094.12 um, with 20 um channels between slices and 20 um between the slices
+       and the south bank row, 3.78 um margins
    * - outline
-     - 810.72 x 1,466.64 um
-     - 3,323.52 x 2,184.84 um
+     - 810.72 x 1,398.60 um
+     - 3,311.04 x 2,101.68 um
 
-The die is 7.26 mm2 with an aspect of 1.521. The aspect lies inside 1.3 to 1.6, but the area is
-0.26 mm2 (3.7%) over the limit of 7 mm2, and the die area stays an open item
-(``signoff/pending``, row ``check_floorplan.sonar_rx.die_area``). The slice width of 800 um puts
-the aspect near 1.5; the area barely depends on it. The rest would need about 150,000 um2 less
-top logic or 40,000 um2 less in each slice. The candidates found are the crossbar's queue words
-and the gain multipliers' operand copies (about 770 flops), which rest on the slices' output
-spacing with a margin of three or four cycles, and the top's coefficient copy, which a read path
-from the slices could replace, a change of the slice's interface. Neither was made.
+The die is 6.96 mm2 with an aspect of 1.575, inside the limit of 7 mm2 by 0.04 mm2 (0.6%) and
+inside 1.3 to 1.6. Both margins are small. By the floorplan scripts' arithmetic, about 7,000 um2
+more in each slice, or about 24,000 um2 more top logic, would take the die over 7 mm2, and about
+17,000 um2 less in each slice would take the aspect over 1.6. The slice width of 800 um puts the
+aspect near 1.5 to 1.6; the area barely depends on it.
 
 Power
 -----
@@ -658,7 +656,13 @@ exactly two cycles, that the video port keeps the AXI4-Stream rules and that the
 keep the protocol. An assertion in the crossbar (``queue_free``) checks that a word never reaches a
 queue whose head is still waiting, which the one-word queues rely on. The target
 ``make queue-free-bad`` runs ``skew`` on a copy of the RTL whose crossbar pushes every word again
-one cycle later, and the assertion must fail there.
+one cycle later, and the assertion must fail there. In the slice, ``output_spacing`` checks that no
+output enters the output stage while another is on its way to the port and that the FIR
+controller's tags and shift hold meanwhile, and ``newest_held`` and ``write_held`` check that the
+newest and oldest taps are unchanged since the cycle before lane 0's first tap and the history
+write, which take them without registers of their own. The target ``make output-hold-bad`` runs
+``workload`` on a copy whose lanes report every output twice and whose newest tap steps during
+the schedule, and all three must fail there.
 
 .. list-table::
    :header-rows: 1

@@ -201,10 +201,30 @@ sign-off run reached them.
      - 0 (8 in routing)
      - 0 (router's checker; sign-off routing passes)
      - 583,036
+   * - `area recovery <area_recovery.rst>`_, fourth attempt
+     - d4c37c8
+     - ``channel_slice``
+     - sign-off
+     - met
+     - 0
+     - +0.130 (fast)
+     - 0
+     - 0 (KLayout deck)
+     - 538,728
+   * - `area recovery <area_recovery.rst>`_, fourth attempt
+     - d4c37c8
+     - ``sonar_rx``
+     - sign-off
+     - met
+     - 0
+     - +0.107 (fast)
+     - 0 (3 in routing)
+     - 0 (KLayout deck)
+     - 584,235
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
-``sonar_rx_final.png`` are drawn from the final DEFs of commit c13cea2 by ``make run-pictures``.
+``sonar_rx_final.png`` are drawn from the final DEFs of commit d4c37c8 by ``make run-pictures``.
 
 The `release 1.0 <release_1.0.rst>`_ and `release 1.1 <release_1.1.rst>`_ records give the
 release runs of ``make signoff`` from clean checkouts of commits 1b40d97 and 02ce4c6, with the

@@ -7,7 +7,7 @@ the die area (``signoff/pending``, rows ``sonar_rx:goals:die_area_um2`` and
 ``check_floorplan.sonar_rx.die_area``). The outline at that freeze was 3,644.16 x 2,377.62 um.
 
 Scan flops of 63.5 um2 (``sg13g2_sdfrbpq_1``) took 68% of the slice's cell area. Three attempts
-were made, each measured the same way:
+were made first, and a fourth after them (last section), each measured the same way:
 
 * cell area by unit from a synthesis at the slow corner that keeps every unit
   (``tools/unit_area.tcl``), counted by ``scripts/unit_area.py`` with every flop at the scan
@@ -177,8 +177,8 @@ The slice, from the synthesis that keeps every unit, before (commit cc8587a) and
 
 The top's units are in the register economy record. Its logic went from 581,951 to 476,297 um2.
 
-What limits the area
---------------------
+What limited the area after three attempts
+------------------------------------------
 
 The chosen outline is 7.16 mm2, 2.3% over the limit. Of it the four slices take 4.74 mm2
 (each 0.41 mm2 of SRAM strips with halos and 0.85 mm2 of core for 532,644 um2 of cells), the
@@ -209,41 +209,111 @@ By the arithmetic of the floorplan scripts, not by a synthesis run, the 864 latc
 would save (about 37,800 um2 a slice at the measured 43.7 um2 a bit) would take about 75 um off
 the slice's height at 63%, and the die to about 7.01 mm2, still over the limit.
 
-What a fourth attempt would need
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Fourth attempt: stages that serve one output at a time
+------------------------------------------------------
 
-No single candidate closes the last 0.26 mm2 (3.7%). These are estimates by the floorplan
-scripts' arithmetic at 56% and 63%, on the die of the final layout; none was synthesized or laid
-out.
+The estimates after the third attempt showed that a slice's cell area weighs about 3.7 times as
+much as the top's in the die: 10,000 um2 less in each slice takes about 20 um off the slice row's
+height at 63%, and the same at the top about 5 um off the logic channel at 56%. The fourth
+attempt therefore looked for slice registers that hold a value the function already keeps
+elsewhere, in stages that see at most one output in 15 cycles (the history schedule takes 14
+reads and one write, section FIR of the specification). Each change gives the same values in the
+same cycles at the slice's ports (commit 9684d6c):
+
+* The output stage added the lanes in two register steps and then shifted in a third, carrying
+  its tags along (469 flops). Since the next output leaves the lanes 15 cycles later at the
+  earliest, one register now takes the sum of the three lanes and the rounding constant, and
+  the shift and saturation read it and the FIR controller's tags, which hold until the next
+  output's last read, five cycles or more after the port register loads (165 flops).
+* The CORDIC in the NCO registered each step's arctangent a cycle ahead. The step counter equals
+  that cycle's look-up whenever the rotation runs, so the table is now read in the cycle of use
+  (32 flops).
+* The FIR controller kept a copy of the newest tap for lane 0 and of the three write taps for the
+  history write. Their registers load again only at the next output's start and first reads,
+  after both uses, so lane 0 and the write take them directly (96 flops).
+
+Assertions hold the spacing that these rest on: ``output_spacing`` (no output enters while one
+is on its way to the port, and the tags and shift stay unchanged meanwhile), ``newest_held`` and
+``write_held`` (the taps are unchanged since the cycle before lane 0's first tap and the write).
+``make output-hold-bad`` runs the ``workload`` run on a copy whose lanes report every output
+twice and whose newest tap steps during the schedule, and all three assertions fire there. The
+bench passed all runs at both levels with the new RTL.
+
+With the slimmer slice, the top's core margin went from 10 um to one row (3.78 um; only the pins
+and the closed margins beside the slice row stand there). The plain channels stay 20 um and the
+slice's own margins 5 um, so no routing band narrowed.
+
+Measured the same way (the flow's synthesis at the slow corner, the floorplan scripts at 63% and
+56%), on the floorplan of commit d4c37c8:
 
 .. list-table::
    :header-rows: 1
 
-   * - Candidate
-     - Kind
-     - Estimate (mm2)
-   * - top core margin 10 um to 4 um on each side (pins and the die's margins beside the slice row
-       would need checking)
-     - packing
-     - 0.066
-   * - plain channels between slices 20 um to 14 um (the TopMetal1 strap in each channel, and the
-       clock and reset branches down them, would need checking)
-     - packing
-     - 0.039
-   * - two gain multipliers, each shared by two slices (8 of 16 cycles busy), about 52,600 um2
-     - RTL, same function
-     - 0.093
-   * - the crossbar's remaining queue words and the multipliers' operand copies, about 770 flops,
-       which rest on the output spacing with 3 or 4 cycles to spare
-     - RTL, same function
-     - 0.087
-   * - the top's coefficient copy (1,344 latch bits) replaced by a read path from the slices
-     - RTL, slice interface (design review first)
-     - 0.07
-   * - a dump store of about 40 entries (section above)
-     - RTL, changes the function for mistimed frames
-     - 0.25
+   * - Case
+     - Slice flops / latches
+     - Slice cells (um2)
+     - Top cells (um2)
+     - Slice outline (um)
+     - Die (um)
+     - Area (mm2)
+     - Aspect
+   * - release 1.1 (RTL of 4f6e64d, layout of c13cea2)
+     - 2,571 / 5,184
+     - 534,435
+     - 472,499
+     - 810.72 x 1,466.64
+     - 3,323.52 x 2,184.84
+     - 7.26
+     - 1.521
+   * - 4, slice register economy
+     - 2,139 / 5,184
+     - 500,402
+     - 472,499
+     - 810.72 x 1,398.60
+     - 3,323.52 x 2,116.80
+     - 7.04
+     - 1.570
+   * - 4 and top core margin 3.78 um (chosen)
+     - 2,139 / 5,184
+     - 500,402
+     - 473,003
+     - 810.72 x 1,398.60
+     - 3,311.04 x 2,101.68
+     - 6.96
+     - 1.575
 
-The first five together come to about 0.36 mm2, enough on paper, but four of them reopen the RTL
-freeze and one changes the slice's interface, and each moves the top's floorplan that the closure
-above was done on.
+The top's cell area moved by 504 um2 only because its synthesis reads the new slice's timing
+views. By unit, from the synthesis that keeps every unit, run on both commits the same day
+(the figures of the table above differ from these by synthesis noise of about 1%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops before / after
+     - Area before (um2)
+     - Area after (um2)
+   * - ``u_output``
+     - 469 / 165
+     - 53,672
+     - 26,497
+   * - ``u_fir_ctrl``
+     - 386 / 290
+     - 29,974
+     - 22,576
+   * - ``u_nco``
+     - 207 / 175
+     - 26,932
+     - 25,057
+   * - other units (lanes, stores, mixer, input, status, own cells)
+     - 1,509 / 1,509
+     - 436,594
+     - 437,236
+   * - slice logic
+     - 2,571 / 2,139
+     - 547,172
+     - 511,366
+
+The die is 0.04 mm2 (0.6%) inside the limit. The remaining candidates of the third attempt's
+estimate (narrower channels, shared gain multipliers, the crossbar's queue words, a slice read
+path for the coefficient copy) were not needed and were not made.

@@ -342,6 +342,16 @@ places, since the rounds stop once only kept-back tracks are used. Of the 95 net
 7 are clock nets with the tree's double-spacing rule. Detailed routing ends with no violation,
 and sign-off's routing check passes. The item stays open.
 
+On the 6.96 mm2 outline of the fourth area attempt (commit d4c37c8) the same pass ends with 3
+edges one track over the kept-back capacity (two on Metal2, one on Metal4), all with free
+tracks, in the tightest area at (460.8, 1,728.0) to (489.6, 1,756.8) um beside the gain SRAM.
+The global-route stage ends with no overflow. Detailed routing again ends with no violation.
+
+.. code-block:: text
+
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (460.8, 1728.0) (489.6, 1756.8) um: 136% of what detailed routing can fill; 3.8% of the die is above 100%.
+
 Antenna check across the slice edge
 -----------------------------------
 
