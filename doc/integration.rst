@@ -6,10 +6,10 @@ used four times (``u_slice0`` to ``u_slice3``) by the top ``sonar_rx``, which re
 an abstract (LEF) and one timing view per corner (Liberty). You integrate ``sonar_rx`` as one
 hard macro with the views listed under Hand-off views. Figures marked as trial come from the
 trial netlist at placement, with ideal clocks and estimated wires. Every other figure names the
-run that made it. The slice's layout is that of commit 4f6e64d, unchanged since, and the top's
-that of commit c13cea2, which differs from release 1.0's (commit 9b5ce46) by three cells sized
-up in the routed repair and their routes. Figures that name commit 9b5ce46, 4f6e64d or d07135d
-for the top were taken on earlier top layouts, which had the same outline, pins and grid.
+run that made it. The layouts of both levels are those of commit d4c37c8 (release 1.2, commit
+362a21e, which builds them unchanged). Figures that name commit 9b5ce46, 4f6e64d, c13cea2 or
+d07135d were taken on the earlier layouts of the 7.26 mm2 outline, with the same pin order and
+grid but a slice 68 um taller and a top core margin of 10 um, and were not measured again.
 
 Outline
 -------
@@ -263,14 +263,13 @@ latest and earliest arrival at an input and the latest and earliest required tim
 the worst ``sonar_clk`` path through the pin, and counts them from the slice's reference, the mean
 clock arrival at its registers and latches (midway between early and late). It prints them against
 the budgets that the slice was closed to. A late margin is the budget less what the top uses, and
-an early margin is what the top leaves above the minimum budget. The reference lies at 2.773,
-2.768, 2.756 and 2.758 ns in slices 0 to 3 at the slow corner, and at 1.205, 1.201, 1.198 and
-1.199 ns at the fast one.
+an early margin is what the top leaves above the minimum budget. The reference lies at 2.483,
+2.481, 2.238 and 2.482 ns in slices 0 to 3 at the slow corner, and at 1.128, 1.125, 1.003 and
+1.125 ns at the fast one. Slice 2's clock branch is 0.24 ns shorter than the others'.
 
 The table gives the worst margin of each port group in each position over both modes and both
-corners, late / early in ns (``make slice-budgets`` on the layout of commit c13cea2). Every worst
-figure comes from func, except the early margin of ``u_slice2``'s outputs, which scan mode gives
-at the slow corner.
+corners, late / early in ns (``make slice-budgets`` on the layout of commit d4c37c8, in the
+``make signoff`` run of commit 4579a0a). Every worst figure comes from func.
 
 .. list-table:: Margins against the closing budgets (late / early, ns)
    :header-rows: 1
@@ -281,53 +280,57 @@ at the slow corner.
      - ``u_slice2``
      - ``u_slice3``
    * - ``elem_*``
-     - 0.089 / -0.031
-     - 0.095 / -0.027
-     - 0.193 / -0.024
-     - 0.089 / -0.025
+     - 0.253 / -0.060
+     - 0.251 / -0.057
+     - 0.004 / 0.065
+     - 0.252 / -0.057
    * - ``cfg_*``
-     - 0.652 / 0.258
-     - 1.201 / 0.137
-     - 1.013 / 0.151
-     - 1.072 / 0.126
+     - 0.971 / 0.232
+     - 0.695 / 0.106
+     - 0.550 / 0.197
+     - 0.826 / 0.101
    * - ``sonar_rst_n``
-     - 0.899 / 0.732
-     - 0.320 / 0.908
-     - -0.822 / 1.263
-     - -1.211 / 1.394
+     - 0.215 / 1.003
+     - -0.420 / 1.197
+     - -1.836 / 1.682
+     - -1.950 / 1.683
    * - ``scan_in``
-     - -1.164 / 0.079
-     - -1.926 / 0.291
-     - -1.880 / 0.338
-     - -2.156 / 0.447
+     - -1.438 / 0.079
+     - -2.007 / 0.248
+     - -1.792 / 0.428
+     - -1.855 / 0.432
    * - ``out_*``
-     - 2.515 / -0.155
-     - 2.493 / 0.054
-     - 1.330 / -0.103
-     - 1.011 / -0.076
+     - 2.477 / -0.061
+     - 2.437 / -0.075
+     - 1.406 / -0.051
+     - -0.671 / -0.027
    * - ``status_*``
-     - 2.949 / -0.022
-     - 3.107 / 0.050
-     - 3.007 / 0.034
-     - 0.680 / 0.116
+     - 2.762 / 0.106
+     - 2.946 / 0.123
+     - 2.373 / -0.169
+     - 0.381 / 0.091
    * - ``scan_out``
-     - -0.767 / 0.108
-     - -1.588 / 0.268
-     - -2.329 / 0.361
-     - -1.873 / 0.535
+     - -0.966 / 0.166
+     - -1.856 / 0.335
+     - -1.345 / 0.314
+     - -1.905 / 0.581
 
-The closing budgets hold in all four positions on the late side of the element, configuration,
-output and status ports. They do not hold for the rest:
+The closing budgets hold in all four positions on the late side of the element, configuration
+and status ports, and of the outputs of slices 0 to 2. They do not hold for the rest:
 
-* ``sonar_rst_n`` arrives up to 4.71 ns after the reference of slice 3, against 3.5 ns. Each
+* ``sonar_rst_n`` arrives up to 5.45 ns after the reference of slice 3, against 3.5 ns. Each
   slice's reset pin is driven from the synchronizer at the west end through repeaters of its own,
-  and slice 3 lies 4.6 mm away along the route.
-* The scan ports miss their functional budget of 3.5 ns by up to 2.33 ns. The top gives its own
+  and slice 3 lies farthest along the route.
+* Slice 3's ``out_valid`` leaves the top 0.671 ns less than its output budget. The slice's own
+  path to the pin is shorter than the budget allows, so the slice still meets the derived set
+  below, and flat timing meets setup on the path.
+* The scan ports miss their functional budget of 3.5 ns by up to 2.01 ns. The top gives its own
   scan ports 3.85 ns in func, more than the slice's budget before any wire. These paths end on
   the scan data pins, which only shift uses, and shift is timed at 40 ns.
-* The early margins of the element inputs, outputs and status ports reach -0.155 ns, because the top's link
-  registers are clocked later than the slice's port registers (the routed repair leaves them up to
-  0.15 ns after, section Clock tree plan). Flat timing meets hold on every one of these paths.
+* The early margins of the element inputs, outputs and status ports reach -0.169 ns, because the
+  top's link registers are clocked later than the slice's port registers (up to 0.377 ns later
+  for slice 2 at the slow corner, section Clock tree plan). Flat timing meets hold on every one
+  of these paths.
 
 Derived constraints
 ~~~~~~~~~~~~~~~~~~~
@@ -338,7 +341,7 @@ latest and earliest arrival at an input, the latest and earliest time that the t
 output), writes them into a copy of the slice's SDC as its input and output delays
 (``build/slice_budgets/channel_slice_derived_MODE_CORNER.sdc``), and times the slice's final
 netlist alone against it with the slice's extraction of that corner. Its verdict is the check's.
-On the layout of commit c13cea2 the slice meets every derived set:
+On the layout of commit d4c37c8 the slice meets every derived set:
 
 .. list-table:: Slice timing against the derived constraints
    :header-rows: 1
@@ -350,25 +353,25 @@ On the layout of commit c13cea2 the slice meets every derived set:
    * - func
      - slow
      - 0.000 (latch borrowing)
-     - 0.378
+     - 0.387
    * - func
      - fast
      - 0.000 (latch borrowing)
-     - 0.124
+     - 0.114
    * - scan
      - slow
      - 0.000 (latch borrowing)
-     - 0.378
+     - 0.387
    * - scan
      - fast
      - 0.000 (latch borrowing)
-     - 0.124
+     - 0.114
 
 ``make slice-derived-bad`` gives the configuration inputs 7.5 ns and sees the slice's timing
-refuse it (-1.065 ns). Use the derived sets as the slice's constraints at this top. A new top
-floorplan needs them measured again. In scan mode ``sonar_rst_n`` reaches the slices straight from
-the top's port through the synchronizer's bypass, so no ``sonar_clk`` path passes the slice pin,
-and the slice's own 13 ns budget stands for it.
+refuse it (-1.243 ns, CI dry run of the release commit). Use the derived sets as the slice's
+constraints at this top. A new top floorplan needs them measured again. In scan mode
+``sonar_rst_n`` reaches the slices straight from the top's port through the synchronizer's bypass,
+so no ``sonar_clk`` path passes the slice pin, and the slice's own 13 ns budget stands for it.
 
 Pins
 ----
@@ -480,19 +483,19 @@ those straps is not in the block's 3% and must fit in what the chip leaves for i
      - Limit
      - Run
    * - ``sonar_rx``
-     - 0.164% (1.97 mV), worst rail
+     - 0.161% (1.94 mV), worst rail
      - 
      - 1.5%
-     - top sign-off run of the figure checks on the layout of commit c13cea2, ir check (estimate)
+     - release run of commit 362a21e, ir check (estimate)
    * - ``channel_slice``
-     - 0.064% (0.77 mV)
-     - 0.063% (0.75 mV)
+     - 0.056% (0.68 mV), worst rail
+     - 
      - 1.5%
-     - slice sign-off run on the layout of commit 4f6e64d, ir check
+     - release run of commit 362a21e, ir check
 
 Both figures take the power of the bench's workload at the typical corner, with the cells and
 SRAMs by their typical views. The top's figure is an estimate, because it counts each slice as
-the power of the slice's own sign-off run (45.84 mW) rather than from the slice's layout.
+the power of the slice's own sign-off run (43.54 mW) rather than from the slice's layout.
 
 Layers
 ------
@@ -583,8 +586,12 @@ balances on estimated wires, and the extracted tree runs later than the TopMetal
 each slice, so the routed repair measures each slice against its facing registers and puts delay
 cells in front of the slice's branch. It adds a cell only while that leaves the slice's registers
 at most 0.15 ns after the facing registers at either corner, half the 0.3 ns that the budgets
-leave for skew between the levels. The top's SRAM clock pins aim 0.7 ns ahead of the registers
-that capture their read data, because bank 0 sends its read data round the gain SRAM.
+leave for skew between the levels. On the layout of commit d4c37c8 slices 0, 1 and 3 got one
+delay cell each. Slice 2, whose registers ran 0.203 ns before the facing ones at the slow corner
+but 0.005 ns after them at the fast one, got none, and flat timing on sign-off's parasitics puts
+its port registers 0.377 ns before the top's link registers at the slow corner, while setup and
+hold are met on every path between them. The top's SRAM clock pins aim 0.7 ns ahead of the
+registers that capture their read data, because bank 0 sends its read data round the gain SRAM.
 
 Hand-off views
 --------------
@@ -655,14 +662,11 @@ What was run on each view
      - Run
      - Result
    * - ``channel_slice.gds``
-     - sign-off run of the slice on the layout of commit 4f6e64d: DRC (KLayout decks), LVS,
-       antenna, routing, grid
-     - SIGNOFF PASS, 28 checks
+     - release run of commit 362a21e: DRC (KLayout decks), LVS, antenna, routing, grid
+     - SIGNOFF PASS
    * - ``sonar_rx.gds``
-     - whole sign-off run of the top on the layout of commit 614fee9, and the release run
-       (runs record release 1.0)
-     - DRC (KLayout decks) and LVS clean on 614fee9; the release run gives the verdict on the
-       final layout
+     - release run of commit 362a21e (runs record release 1.2)
+     - SIGNOFF PASS, DRC (KLayout decks) and LVS clean
    * - ``channel_slice.lef``
      - the top's sign-off run, check macros (the LEF is the one that the top was built with, and
        its pins match the Liberty and the RTL)
@@ -674,10 +678,11 @@ What was run on each view
        judged by sign-off, so the top's sign-off slack is an estimate; flat timing is the
        reference
    * - ``LEVEL_*.spef``
-     - ``make flat-timing`` at commit c13cea2, both modes at the slow and fast corners
-     - every run meets setup and hold (worst hold +0.087 ns at the fast corner). On the sign-off
-       run's parasitics flat timing has no violation either (worst hold +0.074 ns,
-       ``make flat-timing-signoff``, runs record ``closure``)
+     - ``make flat-timing`` in the release run of commit 362a21e, both modes at the slow
+       and fast corners
+     - every run meets setup and hold (worst hold +0.129 ns at the fast corner). On the sign-off
+       run's parasitics flat timing has no violation either (worst hold +0.124 ns,
+       ``make flat-timing-signoff``)
    * - ``LEVEL.v``
      - the slice's netlist against its RTL by equivalence (``make equiv-channel_slice``, CI);
        both levels' sign-off checks equiv, rtl and gatesim (the bench on the netlists)
@@ -686,7 +691,7 @@ What was run on each view
      - sign-off checks sdc, constrained and exceptions of both levels
      - pass
    * - slice SDC at the top
-     - ``make slice-budgets`` at commit c13cea2
+     - ``make slice-budgets`` in the release run of commit 362a21e
      - the closing budgets miss at some positions; the slice meets the derived constraints in
        both modes at both corners (Budgets at the four positions)
    * - ``sonar_rx.lef``, ``sonar_rx_*.lib``

@@ -226,9 +226,10 @@ Cell area counts standard cells with scan flops and without macros, except for t
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
 ``sonar_rx_final.png`` are drawn from the final DEFs of commit d4c37c8 by ``make run-pictures``.
 
-The `release 1.0 <release_1.0.rst>`_ and `release 1.1 <release_1.1.rst>`_ records give the
-release runs of ``make signoff`` from clean checkouts of commits 1b40d97 and 02ce4c6, with the
-flat timing reports across both levels.
+The `release 1.0 <release_1.0.rst>`_, `release 1.1 <release_1.1.rst>`_ and
+`release 1.2 <release_1.2.rst>`_ records give the release runs of ``make signoff`` from clean
+checkouts of commits 1b40d97, 02ce4c6 and 362a21e, with the flat timing reports across both
+levels.
 
 Records without a layout figure: `mutants <mutants.rst>`_ (the bench against the sign-off
 command's mutants), `reset read-back <reset_readback.rst>`_ (every register read back after each

@@ -314,6 +314,7 @@ views. By unit, from the synthesis that keeps every unit, run on both commits th
      - 547,172
      - 511,366
 
-The die is 0.04 mm2 (0.6%) inside the limit. The remaining candidates of the third attempt's
+The die is 0.04 mm2 (0.6%) inside the limit, and its layout signed off at both levels in the
+release run of commit 362a21e (runs record release 1.2). The remaining candidates of the third attempt's
 estimate (narrower channels, shared gain multipliers, the crossbar's queue words, a slice read
 path for the coefficient copy) were not needed and were not made.
