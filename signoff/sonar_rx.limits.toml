@@ -76,10 +76,11 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Outline
+# Outline: fixed at RTL freeze, 3,311.04 x 2,101.68 um (specification, Outline at RTL freeze),
+# inside the slot of 7 mm2 that the requirements give
 [[goal]]
 figure = "die_area_um2"
-max = 7000000.0
+max = 6960000.0
 
 [[goal]]
 figure = "die_aspect"
