@@ -114,9 +114,14 @@ foreach blockage [$block getBlockages] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set free_area [expr {$core_area - [union_area $kept_out]}]
 set used [expr {$cell_area / $free_area}]
-verdict utilization [expr {$used >= $utilization - 0.02 && $used <= $utilization + 0.10}] \
-    [format "%.1f%% placed (%.0f um2 of cells over %.0f um2 free), start %.0f%%" \
-        [expr {100 * $used}] $cell_area $free_area [expr {100 * $utilization}]]
+verdict utilization [expr {$used <= $utilization + 0.10}] \
+    [format "%.1f%% placed inside the fixed outline (%.0f um2 of cells over %.0f um2 free), start %.0f%%, at most %.0f%%" \
+        [expr {100 * $used}] $cell_area $free_area [expr {100 * $utilization}] [expr {100 * ($utilization + 0.10)}]]
+
+# Hold the die to the outline fixed at RTL freeze
+lassign $die_size fixed_width fixed_height
+verdict outline [expr {abs($die_width - $fixed_width) < 0.001 && abs($die_height - $fixed_height) < 0.001}] \
+    [format "die %.2f x %.2f um, fixed %.2f x %.2f um" $die_width $die_height $fixed_width $fixed_height]
 
 # Keep cells out of macro halos
 set intruders 0

@@ -10,6 +10,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+# Derive the outline from the starting utilizations in place of the fixed one
+export OUTLINE=derive
+
 views_from=${VIEWS_FROM:-}
 threads=${THREADS:-4}
 final=build/channel_slice/final

@@ -11,16 +11,24 @@ set sram [[lindex $history 0] getMaster]
 set sram_length [expr {double([$sram getWidth]) / $dbu}]
 set sram_depth [expr {double([$sram getHeight]) / $dbu}]
 
-# Size the core from the cell area and the strips with their inner halos
+# Size the core from the fixed outline, or from the cell area and the strips with their inner halos
 set site_width 0.48
 set row_height 3.78
-set core_width [snap $core_width $site_width]
 set strip_area [expr {2 * ($sram_depth + $halo) * ($sram_length + 2 * $halo)}]
-set core_height [snap [expr {($cell_area / $utilization + $strip_area) / $core_width}] $row_height]
 set core_x [snap $core_margin $site_width]
 set core_y [snap $core_margin $row_height]
-set die_width [expr {$core_width + 2 * $core_x}]
-set die_height [expr {$core_height + 2 * $core_y}]
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "derive"} {
+    set core_width [snap $core_width $site_width]
+    set core_height [snap [expr {($cell_area / $utilization + $strip_area) / $core_width}] $row_height]
+    set die_width [expr {$core_width + 2 * $core_x}]
+    set die_height [expr {$core_height + 2 * $core_y}]
+} else {
+    lassign $die_size die_width die_height
+    set core_width [expr {$die_width - 2 * $core_x}]
+    set core_height [expr {$die_height - 2 * $core_y}]
+}
+puts [format "floorplan: cells fill %.1f%% of the core left free of the strips" \
+    [expr {100 * $cell_area / ($core_width * $core_height - $strip_area)}]]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]

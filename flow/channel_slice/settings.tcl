@@ -1,6 +1,9 @@
 # Channel slice settings
 
 # Floorplan
+# The outline is the one fixed at RTL freeze, so a change of cell area moves the utilization and never the outline.
+# The starting utilization and core width derive it again when OUTLINE=derive is set (scripts/derive_outline.sh).
+set die_size {810.72 1398.60}
 set utilization 0.63
 # The width puts the die's aspect near 1.5 once the slices' height follows their area.
 set core_width 800.0

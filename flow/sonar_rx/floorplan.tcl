@@ -47,6 +47,7 @@ set blocked [expr {$core_width * ($strip_height + 1.0 + $slice_height + $slice_g
     + 4 * ($bank_length + 2 * $halo) * ($bank_depth + $halo) \
     + ($gain_length + 2 * $halo) * ($gain_depth + 2 * $halo)}]
 set core_height [snap [expr {($cell_area / $utilization + $blocked) / $core_width}] $row_height]
+set derive [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "derive"}]
 
 # Keep the logic channel tall enough for the pass-through and west pins on the west edge
 # Clock gating shrank the top's logic until the channel that its area gives could no longer hold the 284 pins stacked
@@ -64,8 +65,23 @@ if {$pin_height > $core_height} {
 }
 set core_x [snap $core_margin $site_width]
 set core_y [snap $core_margin $row_height]
+
+# Take the fixed outline unless it is being derived, and refuse one that the slices or the west pins no longer fit
+if {!$derive} {
+    lassign $die_size die_width die_height
+    if {abs($die_width - 2 * $core_x - $core_width) > 0.001} {
+        error [format "floorplan: the slice row needs a core %.2f um wide, the outline gives %.2f um" $core_width \
+            [expr {$die_width - 2 * $core_x}]]
+    }
+    set core_height [expr {$die_height - 2 * $core_y}]
+    if {$core_height < $pin_height} {
+        error [format "floorplan: the west pins need a core %.1f um high, the outline gives %.1f um" $pin_height $core_height]
+    }
+}
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
+puts [format "floorplan: cells fill %.1f%% of the core left free of slices, banks and halos" \
+    [expr {100 * $cell_area / ($core_width * $core_height - $blocked)}]]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]

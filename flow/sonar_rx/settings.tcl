@@ -1,6 +1,9 @@
 # Sonar receive top settings
 
 # Floorplan
+# The outline is the one fixed at RTL freeze, so a change of cell area moves the utilization and never the outline.
+# The starting utilization derives it again when OUTLINE=derive is set (scripts/derive_outline.sh).
+set die_size {3311.04 2101.68}
 set utilization 0.56
 set core_margin 3.78
 # At 5 um the banks' read data and their capture registers overflowed global routing along the south row's pins.
