@@ -209,7 +209,10 @@ foreach inst [$block getInsts] {
         }
         foreach gate $gates {
             set cell [odb::dbInst_create $block $antenna antenna_$antenna_cells]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
             [$cell findITerm A] connect $net
+            $net setDoNotTouch $kept
             set box [$gate getBBox]
             $cell setLocation [$box xMin] [$box yMin]
             $cell setPlacementStatus PLACED

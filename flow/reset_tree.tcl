@@ -93,7 +93,9 @@ foreach inst [$block getInsts] {
 # Synthesis reaches these pins through inverter pairs that the trees above do not follow, and repair then strung two
 # dozen small buffers along the route, so that the release reached the slice farthest along 0.44 ns after its recovery
 # limit. The repeaters stand at most about 600 um apart, along the channel and then down to the pin, and neither they
-# nor their nets are touched by later repair.
+# nor their nets are touched by later repair. Each repeater is found by the name that the insertion returns, since
+# the name given gets a number appended; looked up by the given name, only the repeater at the pin was chained, and
+# repair filled the rest of the route with small buffers (slice 3's release 5.45 ns after its registers' clock).
 set synchronizer [$block findInst u_sonar_reset.u_bypass]
 if {$synchronizer ne "NULL"} {
     set root [[$synchronizer findITerm X] getNet]
@@ -123,11 +125,11 @@ if {$synchronizer ne "NULL"} {
                 set y [expr {($root_y - ($distance - $along) * $dbu) / double($dbu)}]
             }
             set name ${slice}_reset_repeater_$step
-            set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load -location [list $x $y] \
-                -buffer_name $name -net_name $name]
+            set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load -location [list $x $y] \
+                -buffer_name $name -net_name $name]]
             lappend ::reset_tree_buffers $buffer
-            set_dont_touch [get_nets $name]
-            set load [get_pins $name/A]
+            set_dont_touch [get_nets [[[[$block findInst $buffer] findITerm X] getNet] getName]]
+            set load [get_pins $buffer/A]
         }
         puts [format "place: %s reset pin %.0f um from the synchronizer, %d repeaters" $slice $length $count]
     }
