@@ -108,7 +108,8 @@ views-sonar_rx:
 SLICE := $(BUILD)/channel_slice
 SLICE_BACK_END := flow/clock_report.tcl flow/channel_slice/settings.tcl constraints/channel_slice_func.sdc $(FLOW_COMMON)
 SLICE_FINAL := $(addprefix $(SLICE)/final/channel_slice,.def .gds .lef .v _func.sdc _scan.sdc) \
-	$(foreach corner,slow typ fast,$(SLICE)/final/channel_slice_$(corner).lib $(SLICE)/final/channel_slice_$(corner).spef)
+	$(foreach corner,slow typ fast,$(SLICE)/final/channel_slice_$(corner).lib $(SLICE)/final/channel_slice_$(corner).spef \
+	$(SLICE)/final/channel_slice_$(corner).latency)
 
 $(SLICE)/cts.stamp: $(SLICE)/4_groute.odb flow/clock_tree.tcl $(SLICE_BACK_END) FORCE
 	@$(STAMP)
@@ -164,11 +165,12 @@ picture-final-channel_slice: $(SLICE)/final/channel_slice.def scripts/layout_pic
 # Top back end: clock tree, detailed routing, routed repair, hand-off views and GDS
 # Each stage runs at the slow and fast corners together.
 TOP := $(BUILD)/sonar_rx
-TOP_BACK_END := flow/clock_report.tcl flow/sonar_rx/settings.tcl constraints/sonar_rx_func.sdc $(FLOW_COMMON) $(SLICE_HANDOFF)
+TOP_BACK_END := flow/clock_report.tcl flow/sonar_rx/settings.tcl constraints/sonar_rx_func.sdc $(FLOW_COMMON) $(SLICE_HANDOFF) \
+	$(foreach corner,slow fast,$(SLICE)/final/channel_slice_$(corner).latency)
 TOP_FINAL := $(addprefix $(TOP)/final/sonar_rx,.def .gds .lef .v _func.sdc _scan.sdc) \
 	$(foreach corner,slow typ fast,$(TOP)/final/sonar_rx_$(corner).lib $(TOP)/final/sonar_rx_$(corner).spef)
 
-$(TOP)/cts.stamp: $(TOP)/4_groute.odb flow/clock_tree.tcl $(TOP_BACK_END) FORCE
+$(TOP)/cts.stamp: $(TOP)/4_groute.odb flow/clock_tree.tcl flow/slice_clock.tcl $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp

@@ -109,25 +109,14 @@ proc report_port_registers {scenes} {
     }
 }
 
-# Read the clock tree path of a hardened block's timing view at a clock slew, in ns
-proc view_insertion {master scene slew} {
-    set file [open build/$master/final/${master}_$scene.lib]
-    set text [read $file]
+# Read a hardened block's mean register latency behind its clock pin, in ns
+# The block's finish stage writes it for each corner; the timing view gives only the earliest and latest register.
+proc partition_latency {master scene} {
+    set file [open build/$master/final/${master}_$scene.latency]
+    set latency [string trim [read $file]]
     close $file
-    set at [string first "timing_type : max_clock_tree_path" $text]
-    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
-    regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> slews
-    set slews [split [string map {" " ""} $slews] ,]
-    set values [split [string map {" " ""} $values] ,]
-
-    # Interpolate along the slew index, holding the ends
-    if {$slew <= [lindex $slews 0]} { return [lindex $values 0] }
-    foreach low [lrange $slews 0 end-1] high [lrange $slews 1 end] low_value [lrange $values 0 end-1] high_value [lrange $values 1 end] {
-        if {$slew <= $high} {
-            return [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
-        }
-    }
-    return [lindex $values end]
+    if {![string is double -strict $latency]} { error "no latency of $master at $scene" }
+    return $latency
 }
 
 # List the clock pins of the registers that face a hardened block
@@ -145,12 +134,12 @@ proc facing_clock_pins {inst} {
 }
 
 # Measure a hardened block's clock at one corner against the registers that face it
-# A block's registers see the clock at its pin plus the clock tree path of its timing view.
-# The result is the pin's arrival, the view's insertion, the mean of the facing registers and their count.
+# A block's registers see the clock at its pin plus their mean latency behind it.
+# The result is the pin's arrival, the mean latency behind it, the mean of the facing registers and their count.
 proc partition_clock {inst facing scene} {
     set clock [get_pins [$inst getName]/sonar_clk]
     set arrival [rise_arrival $clock $scene]
-    set insertion [view_insertion [[$inst getMaster] getName] $scene [get_property $clock slew_max_rise]]
+    set insertion [partition_latency [[$inst getMaster] getName] $scene]
     set arrivals [lsearch -all -inline -not [lmap pin $facing { rise_arrival $pin $scene }] {}]
     list $arrival $insertion [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}] [llength $arrivals]
 }
@@ -158,7 +147,7 @@ proc partition_clock {inst facing scene} {
 # Report each hardened block's clock against the registers that face it
 proc report_block_clocks {scenes} {
     puts "Hardened block clocks (ns): registers behind the clock pin against the registers that face the block"
-    puts [format "%-10s %-6s %9s %9s %9s %9s %9s %6s" block corner pin insertion registers facing gap count]
+    puts [format "%-10s %-6s %9s %9s %9s %9s %9s %6s" block corner pin latency registers facing gap count]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![is_partition $inst]} continue
         set facing [facing_clock_pins $inst]

@@ -22,7 +22,8 @@ foreach sram $srams {
 }
 
 # Build the register trees
-# Hardened blocks stay on the clock net, and the builder allows for the clock tree path of their timing views.
+# The slices stay on the clock net, so that the builder sets the top's latency by the clock tree path of their timing
+# views. Their branches are then built again alike (flow/slice_clock.tcl).
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -114,6 +115,11 @@ foreach sram $srams {
         $name [$tap getName] $arrival [expr {$capture_mean - $arrival}]]
     set_dont_touch $buffer
 }
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[is_partition $inst]} { lappend partitions $inst }
+}
+if {[llength $partitions]} { source flow/slice_clock.tcl }
 detailed_placement
 
 # Buffer each port that meets logic directly

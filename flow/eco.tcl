@@ -34,50 +34,45 @@ set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
 
-# Measure a hardened block's clock gap to its facing registers at each corner
-proc partition_gaps {inst facing} {
-    lmap scene $::timing_corners {
-        lassign [partition_clock $inst $facing $scene] arrival insertion mean
-        expr {$arrival + $insertion - $mean}
+# Measure the slices' clock gaps to their facing registers at each corner
+proc partition_gaps {partitions} {
+    set gaps {}
+    foreach inst $partitions {
+        set facing [facing_clock_pins $inst]
+        foreach scene $::timing_corners {
+            lassign [partition_clock $inst $facing $scene] arrival insertion mean
+            lappend gaps [expr {$arrival + $insertion - $mean}]
+        }
     }
+    return $gaps
 }
 
-# Delay each hardened block's clock branch until its registers meet the registers that face it
-# The tree was balanced on estimated wires, and the extracted tree runs later than the TopMetal1 branch to each block.
-# Cells go in front of the branch's last driver while the gap, taken as the mean over the corners, is under -0.1 ns.
-# A cell that puts the block's registers more than 0.15 ns after the facing ones at any corner is taken out again,
-# since the budgets leave 0.3 ns for skew between the levels.
+# Delay the slices' common clock trunk until their registers meet the registers that face them
+# The tree was balanced on estimated wires, and the extracted tree runs later than the branch to the slices. Cells go
+# in front of the trunk, so that the four branches stay alike, while the mean gap over slices and corners is under
+# -0.1 ns. A cell that puts any slice's registers more than 0.15 ns after the facing ones at any corner is taken out
+# again, since the budgets leave 0.3 ns for skew between the levels.
+set partitions {}
 foreach inst [$block getInsts] {
-    if {![is_partition $inst]} continue
-    set name [$inst getName]
-    set facing [facing_clock_pins $inst]
-    set label [string map {. _} $name]_clock
-    set net [[$inst findITerm sonar_clk] getNet]
-    set last [[$net getFirstOutput] getInst]
-
-    # Give the block a branch of its own
-    set others 0
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $inst && $master ne "sg13g2_antennanp"} { incr others }
-    }
-    if {$others} {
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name/sonar_clk] -buffer_name $label -net_name $label]
-        set last [$block findInst [get_full_name $buffer]]
-        set_dont_touch [get_full_name $buffer]
-    }
-
-    # Add delay cells, the longest first, and keep them from repair once they are all in
+    if {[is_partition $inst]} { lappend partitions $inst }
+}
+set last ""
+foreach inst [$block getInsts] {
+    if {[string match slice_clock_trunk* [$inst getName]]} { set last $inst }
+}
+if {[llength $partitions] && $last ne ""} {
     set kept {}
-    set gaps [partition_gaps $inst $facing]
-    puts "eco: $name registers [join [lmap gap $gaps { format %+.3f $gap }] { / }] ns against the facing registers"
+    set gaps [partition_gaps $partitions]
+    puts "eco: slice registers [join [lmap gap $gaps { format %+.3f $gap }] { / }] ns against the facing registers"
     foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
         while {[tcl::mathop::+ {*}$gaps] / [llength $gaps] < -0.1} {
             set input [$last findITerm A]
             set feed [$input getNet]
+            unset_dont_touch [$last getName]
             set cell [$block findInst [get_full_name [insert_buffer -buffer_cell $master -load_pins [get_pins [$last getName]/A] \
-                -buffer_name ${label}_delay -net_name ${label}_delay]]]
-            set trial [partition_gaps $inst $facing]
+                -buffer_name slice_clock_delay -net_name slice_clock_delay]]]
+            set_dont_touch [$last getName]
+            set trial [partition_gaps $partitions]
             if {[tcl::mathfunc::max {*}$trial] > 0.15} {
                 set branch [$input getNet]
                 $input disconnect
@@ -89,7 +84,7 @@ foreach inst [$block getInsts] {
             lappend kept [$cell getName]
             set last $cell
             set gaps $trial
-            puts "eco: $name registers [join [lmap gap $gaps { format %+.3f $gap }] { / }] ns after [$cell getName]"
+            puts "eco: slice registers [join [lmap gap $gaps { format %+.3f $gap }] { / }] ns after [$cell getName]"
         }
     }
     foreach cell $kept { set_dont_touch $cell }

@@ -39,3 +39,22 @@ puts "finish: written $final/${level}_$corner.spef"
 # Write the timing model of this corner
 write_timing_model -library_name ${level}_$corner $final/${level}_$corner.lib
 puts "finish: written $final/${level}_$corner.lib"
+
+# Write the mean register latency behind the clock pin at this corner
+# The top aims its slice clock branches with it, on the extraction of this corner.
+if {$level eq "channel_slice"} {
+    read_spef $final/${level}_$corner.spef
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || abs($late) > 1e20} continue
+        lappend times [expr {($early + $late) / 2}]
+    }
+    if {![llength $times]} { error "finish: no clocked register" }
+    set latency [open $final/${level}_$corner.latency w]
+    puts $latency [format %.4f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    close $latency
+    puts "finish: written $final/${level}_$corner.latency"
+}

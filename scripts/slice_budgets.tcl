@@ -146,6 +146,35 @@ foreach slice $slices {
     puts [format "slice_budgets: %s reference %.3f ns, mean of %d registers" $slice [dict get $reference $slice] [llength $times]]
 }
 
+# Measure the top registers that face each slice
+# These launch the slice's inputs or capture its outputs in one cycle; the clock tree plan keeps the slice's registers
+# within 0.15 ns of them at every corner.
+set arrivals [open $out/clock_${mode}_$corner.tsv w]
+puts $arrivals [join {mode corner slice slice_registers_ns facing_registers_ns facing_count difference_ns} \t]
+foreach slice $slices {
+    set cells [concat \
+        [get_fanout -from [get_pins "$slice/out_* $slice/status_*"] -endpoints_only -only_cells -flat] \
+        [get_fanin -to [get_pins "$slice/cfg_* $slice/sonar_rst_n"] -startpoints_only -only_cells -flat]]
+    set times {}
+    foreach cell [lsort -unique [lmap cell $cells { get_full_name $cell }]] {
+        if {[string match u_slice* $cell]} continue
+        set pin [get_pins -quiet $cell/CLK]
+        if {![llength $pin]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || abs($late) > 1e20} continue
+        lappend times [expr {($early + $late) / 2}]
+    }
+    if {![llength $times]} { give_up "no top register faces $slice" }
+    set facing [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set own [dict get $reference $slice]
+    puts $arrivals [join [list $mode $corner $slice [format %.3f $own] [format %.3f $facing] [llength $times] \
+        [format %.3f [expr {$own - $facing}]]] \t]
+    puts [format "slice_budgets: %s facing registers %.3f ns, mean of %d, slice %+.3f ns from them" $slice $facing \
+        [llength $times] [expr {$own - $facing}]]
+}
+close $arrivals
+
 # Follow the worst sonar_clk path through a slice pin
 # The pin itself is no point of the path, so an input is read at the slice's first cell and an output at its last.
 # The wire between that cell and the edge then counts against the top, which is safe for the late budgets and

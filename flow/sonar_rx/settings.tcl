@@ -57,6 +57,8 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 # The bank under the gain SRAM sends its read data round that SRAM, so the top's SRAMs run earlier than the slice's.
 set sram_clock_advance 0.7
+# The slice branches are three stages of one strong buffer, since their trunk wires run 830 um along the port strip.
+set slice_clock_cell sg13g2_buf_16
 set hold_margin 0.1
 
 # Detailed routing
