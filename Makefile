@@ -387,6 +387,35 @@ flat-timing-bad: $(SLICE_FINAL) $(TOP_FINAL) scripts/flat_timing.tcl \
 	elif [ $$status -eq 0 ]; then echo "flat-timing-bad: the broken case passed"; exit 1; \
 	else echo "flat-timing-bad: the check did not run or failed elsewhere"; exit 1; fi
 
+# Setup margins behind latch borrowing: each level alone and both flat, at the slow corner in both modes
+# Every latch word borrows, so the worst setup slack of each run reads 0. Each run reports the worst endpoint that is
+# no latch data pin, the largest borrow in each latch store and the worst path out of it.
+MARGINS := $(BUILD)/setup_margins
+MARGIN_RUNS := channel_slice_func channel_slice_scan sonar_rx_func sonar_rx_scan flat_func flat_scan
+.PHONY: setup-margins setup-margins-bad
+setup-margins: $(SLICE_FINAL) $(TOP_FINAL) scripts/setup_margins.tcl
+	@mkdir -p $(MARGINS)
+	@status=0; failed=""; for run in $(MARGIN_RUNS); do \
+		{ LEVEL=$${run%_*} MODE=$${run##*_} CORNER=slow OUT=$(MARGINS) $(PNR) $(MARGINS)/$$run.log \
+			scripts/setup_margins.tcl; echo $$? > $(MARGINS)/$$run.status; } | grep --line-buffered '^setup_margins:'; \
+		result=$$(cat $(MARGINS)/$$run.status); \
+		[ $$result -eq 0 ] || failed="$$failed $$run"; \
+		[ $$result -le $$status ] || status=$$result; \
+	done; \
+	if [ -n "$$failed" ]; then echo "setup-margins: not passed:$$failed (exit $$status)"; else echo "setup-margins: every run passed"; fi; \
+	exit $$status
+
+# The margins must refuse the slice with its clock cut to 7 ns, where its worst flop path misses
+setup-margins-bad: $(SLICE_FINAL) scripts/setup_margins.tcl tests/cases/setup_margins_short_period.tcl
+	@mkdir -p $(MARGINS)/bad
+	@CASE=tests/cases/setup_margins_short_period.tcl LEVEL=channel_slice MODE=func CORNER=slow OUT=$(MARGINS)/bad \
+		$(PNR) $(MARGINS)/bad/channel_slice_func.log scripts/setup_margins.tcl > /dev/null; status=$$?; \
+	grep -E '^setup_margins: (flops|worst|cannot|channel_slice func)' $(MARGINS)/bad/channel_slice_func.log; \
+	if [ $$status -eq 1 ] && grep -Eq '^setup_margins: flops .* FAIL$$' $(MARGINS)/bad/channel_slice_func.log; then \
+		echo "setup-margins-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "setup-margins-bad: the broken case passed"; exit 1; \
+	else echo "setup-margins-bad: the check did not run or did not refuse a flop"; exit 1; fi
+
 # Slice budgets at the four slice positions of the top, one session for each mode and corner
 # The closing budgets are compared and printed; the verdict is the slice's own timing against the delays measured at
 # its four positions, worst of the four, which make the slice's derived constraints.
@@ -473,7 +502,8 @@ lanes:
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
-		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad lanes queue-free-bad output-hold-bad strict-antenna-bad
+		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad setup-margins-bad lanes queue-free-bad \
+		output-hold-bad strict-antenna-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end
@@ -484,7 +514,7 @@ signoff: finish-channel_slice finish-sonar_rx
 		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
 	for check in check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff slice-budgets \
+			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff setup-margins slice-budgets \
 			current-density-channel_slice current-density-sonar_rx strict-antenna; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
