@@ -373,6 +373,89 @@ constraints at this top. A new top floorplan needs them measured again. In scan 
 ``sonar_rst_n`` reaches the slices straight from the top's port through the synchronizer's bypass,
 so no ``sonar_clk`` path passes the slice pin, and the slice's own 13 ns budget stands for it.
 
+Setup margins
+-------------
+
+Every word of the latch stores opens on the edge at which its write register loads, so it borrows
+time from its window, and the worst setup slack reads 0.000 ns at both levels and in flat timing.
+``make setup-margins`` looks past the borrowing. It times each level alone (the slice with its own
+constraints, the top with the slice's Liberty view) and both levels flat as ``make flat-timing``
+loads them, at the slow corner in both modes, and writes a table for each run into
+``build/setup_margins``. The figures in this section come from ``make setup-margins`` on the layout
+of release 1.2, run at commit 48b2fb3.
+
+The first table gives the worst setup slack over the flops, SRAMs, clock gates and output ports,
+with the latch data pins left out. At the top alone the slices' pins count too, and their worst is
+0.472 ns.
+
+.. list-table:: Worst setup slack without the latch data pins (ns)
+   :header-rows: 1
+
+   * - Run
+     - func
+     - Endpoint in func (path group)
+     - scan
+   * - ``channel_slice`` alone
+     - 0.016
+     - ``u_fir_ctrl.newest[31]`` (``sonar_clk``)
+     - 2.400
+   * - ``sonar_rx`` alone
+     - 0.039
+     - ``u_gain0.acc_i[18]`` (``sonar_clk``)
+     - 7.193
+   * - flat
+     - 0.016
+     - ``u_slice2/u_fir_ctrl.newest[31]`` (``sonar_clk``)
+     - 7.193
+
+The second table gives, for each store in func, the largest time that one word borrows against the
+most that it could borrow, and the worst setup slack of a path out of the store's words. The flat
+columns give the slice that keeps the least of its window (``u_slice2``) and the worst path out of
+the four slices.
+
+.. list-table:: Latch stores in func (ns)
+   :header-rows: 1
+
+   * - Store
+     - Borrow / window, alone
+     - Path out, alone
+     - Borrow / window, flat
+     - Path out, flat
+   * - ``u_dump_store.g_entry*.u_word.*``
+     - 1.352 / 3.542 (38%)
+     - 0.507
+     - 1.352 / 3.550 (38%)
+     - 0.392
+   * - ``u_integrator.g_acc*.u_word.*``
+     - 1.191 / 3.527 (34%)
+     - 4.564
+     - 1.191 / 3.534 (34%)
+     - 4.450
+   * - ``u_config.g_shadow*.u_word.*``
+     - 1.870 / 3.673 (51%)
+     - into ``u_config.u_working``
+     - 1.869 / 3.681 (51%)
+     - into ``u_config.u_working``
+   * - ``u_config.u_working.*``
+     - 2.262 / 3.610 (63%)
+     - 3.737
+     - 2.352 / 3.617 (65%)
+     - 3.623
+   * - ``u_regs.g_coef*``
+     - 3.633 / 3.728 (97%)
+     - 0.985
+     - 3.633 / 3.728 (97%)
+     - 0.985
+
+No store misses, but the top's coefficient words keep only 0.095 ns of their window. Their worst
+path is the release of the sonar reset, because synthesis folds each word's clear into its data and
+its gate, so the reset tree from the synchronizer at the west end reaches every word. The shadow
+words of the slice borrow about half of theirs, and the working words take that borrow over from
+them. In scan the stores borrow at most 18% of their 19.8 ns window at the top and in flat timing.
+The slice alone borrows up to 83% in scan, because its scan constraints let ``sonar_rst_n`` arrive
+13 ns after the clock and the reset reaches the shadow words' data. The fast corner is not run for
+these margins.
+
 Pins
 ----
 
