@@ -23,3 +23,6 @@ SIM_RTL_OPTIONS = --threads 4
 
 # Equivalence of a level's netlist with its RTL: $(EQUIV_LEVEL) LEVEL NETLIST "CLOCKS" "BLACKBOXES"
 EQUIV_LEVEL = tools/equiv.sh
+
+# Slice budget paths that the top's repair stages read after their constraints
+export BUDGET_PATHS := tools/budget_paths.tcl
