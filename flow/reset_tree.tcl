@@ -89,50 +89,79 @@ foreach inst [$block getInsts] {
 }
 
 
-# Drive each slice's reset pin from the synchronizer through repeaters of its own
-# Synthesis reaches these pins through inverter pairs that the trees above do not follow, and repair then strung two
-# dozen small buffers along the route, so that the release reached the slice farthest along 0.44 ns after its recovery
-# limit. The repeaters stand at most about 600 um apart, along the channel and then down to the pin, and neither they
-# nor their nets are touched by later repair. Each repeater is found by the name that the insertion returns, since
-# the name given gets a number appended; looked up by the given name, only the repeater at the pin was chained, and
-# repair filled the rest of the route with small buffers (slice 3's release 5.45 ns after its registers' clock).
+# Drive the slices' reset pins through one balanced branch along the port strip
+# The pins stand on the slices' south edges, beside their clock pins. A repeater chain of its own to each pin, along
+# the channel and down over its slice, put slice 3's pin 4.4 mm from the synchronizer and its release 4.25 ns after its
+# registers' clock. Here repeaters at most 600 um apart take the release from the synchronizer to the top of the
+# plain channel in the middle of the slice row; one wire drops down that channel to a trunk buffer in the port strip,
+# which feeds a buffer midway between each pair of slices and one beside each pin, as the slice clock branches do.
+# Neither the buffers nor their nets are touched by later repair.
+proc insert_repeater {load x y name} {
+    set block [ord::get_db_block]
+    set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load -location [list $x $y] \
+        -buffer_name $name -net_name $name]]
+    lappend ::reset_tree_buffers $buffer
+    set_dont_touch [get_nets [[[[$block findInst $buffer] findITerm X] getNet] getName]]
+    return $buffer
+}
+proc reset_pin_x {inst} {
+    lassign [[$inst findITerm sonar_rst_n] getAvgXY] found x y
+    if {!$found} { error "reset tree: no place for [$inst getName]/sonar_rst_n" }
+    expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
 set synchronizer [$block findInst u_sonar_reset.u_bypass]
 if {$synchronizer ne "NULL"} {
     set root [[$synchronizer findITerm X] getNet]
-    lassign [$synchronizer getLocation] root_x root_y
     set dbu [$block getDbUnitsPerMicron]
     set slices {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "channel_slice"} { lappend slices [$inst getName] }
+        if {[[$inst getMaster] getName] eq "channel_slice"} { lappend slices $inst }
     }
-    foreach slice [lsort $slices] {
-        set iterm [[$block findInst $slice] findITerm sonar_rst_n]
+    set slices [lsort -command {apply {{a b} { expr {[reset_pin_x $a] > [reset_pin_x $b] ? 1 : -1} }}} $slices]
+    if {[llength $slices] != 4} { error "reset tree: expected four slices, found [llength $slices]" }
+    set strip_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+    set band_y [expr {[[[lindex $slices 0] getBBox] yMax] / double($dbu) + 12.0}]
+
+    # Put a buffer beside each pin, one midway between each pair and the trunk midway between the pairs
+    set drivers {}
+    foreach inst $slices {
+        set iterm [$inst findITerm sonar_rst_n]
         $iterm disconnect
         $iterm connect $root
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        if {!$found} { error "reset tree: no place for $slice/sonar_rst_n" }
-        set length [expr {(abs($pin_x - $root_x) + abs($pin_y - $root_y)) / double($dbu)}]
-        set count [expr {max(1, int(ceil($length / 600.0)))}]
-        set load [get_pins $slice/sonar_rst_n]
-        set along [expr {abs($pin_x - $root_x) / double($dbu)}]
-        for {set step $count} {$step >= 1} {incr step -1} {
-            set distance [expr {$length * ($step - 0.5) / $count}]
-            if {$distance <= $along} {
-                set x [expr {($root_x + ($pin_x > $root_x ? 1 : -1) * $distance * $dbu) / double($dbu)}]
-                set y [expr {$root_y / double($dbu)}]
-            } else {
-                set x [expr {$pin_x / double($dbu)}]
-                set y [expr {($root_y - ($distance - $along) * $dbu) / double($dbu)}]
-            }
-            set name ${slice}_reset_repeater_$step
-            set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load -location [list $x $y] \
-                -buffer_name $name -net_name $name]]
-            lappend ::reset_tree_buffers $buffer
-            set_dont_touch [get_nets [[[[$block findInst $buffer] findITerm X] getNet] getName]]
-            set load [get_pins $buffer/A]
-        }
-        puts [format "place: %s reset pin %.0f um from the synchronizer, %d repeaters" $slice $length $count]
+        lappend drivers [insert_repeater [get_pins [$inst getName]/sonar_rst_n] [reset_pin_x $inst] $strip_y \
+            [$inst getName]_reset]
     }
+    set pairs {}
+    foreach {west east} $drivers side {west east} {
+        set x [expr {([lindex [[$block findInst $west] getLocation] 0] + [lindex [[$block findInst $east] getLocation] 0]) / 2.0 / $dbu}]
+        lappend pairs [insert_repeater [get_pins "$west/A $east/A"] $x $strip_y slice_reset_$side]
+    }
+    set trunk_x [expr {([lindex [[$block findInst [lindex $pairs 0]] getLocation] 0] + \
+        [lindex [[$block findInst [lindex $pairs 1]] getLocation] 0]) / 2.0 / $dbu}]
+    set load [get_pins "[lindex $pairs 0]/A [lindex $pairs 1]/A"]
+    set load [get_pins [insert_repeater $load $trunk_x $strip_y slice_reset_trunk]/A]
+    set load [get_pins [insert_repeater $load $trunk_x $band_y slice_reset_drop]/A]
+
+    # Repeat the release from the synchronizer to the top of the middle channel
+    lassign [$synchronizer getLocation] root_x root_y
+    set root_x [expr {double($root_x) / $dbu}]
+    set root_y [expr {double($root_y) / $dbu}]
+    set along [expr {abs($trunk_x - $root_x)}]
+    set length [expr {$along + abs($root_y - $band_y)}]
+    set count [expr {int(ceil($length / 600.0)) - 1}]
+    for {set step $count} {$step >= 1} {incr step -1} {
+        set distance [expr {$length * $step / ($count + 1)}]
+        if {$distance <= $along} {
+            set x [expr {$root_x + ($trunk_x > $root_x ? 1 : -1) * $distance}]
+            set y $root_y
+        } else {
+            set x $trunk_x
+            set y [expr {$root_y + ($band_y > $root_y ? 1 : -1) * ($distance - $along)}]
+        }
+        set load [get_pins [insert_repeater $load $x $y slice_reset_repeater]/A]
+    }
+    puts [format "place: slice reset branch %.0f um from the synchronizer to the middle channel, %d repeaters, then %.0f um down to the strip" \
+        $length $count [expr {$band_y - $strip_y}]]
 }
 
 # Keep the trees from later repair, once they are built (a buffer under dont_touch takes no new driver)
