@@ -6,6 +6,8 @@ read_db $build/6_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
+# Hold the top's share of each slice boundary path to the slice's budgets
+if {$level eq "sonar_rx"} { source $::env(BUDGET_PATHS) }
 source flow/wires.tcl
 read_spef $build/6_route.spef
 set block [ord::get_db_block]
@@ -47,11 +49,13 @@ proc partition_gaps {partitions} {
     return $gaps
 }
 
-# Delay the slices' common clock trunk until their registers meet the registers that face them
+# Delay the slices' common clock trunk while that brings their registers nearer the registers that face them
 # The tree was balanced on estimated wires, and the extracted tree runs later than the branch to the slices. Cells go
-# in front of the trunk, so that the four branches stay alike, while the mean gap over slices and corners is under
-# -0.1 ns. A cell that puts any slice's registers more than 0.15 ns after the facing ones at any corner is taken out
-# again, since the budgets leave 0.3 ns for skew between the levels.
+# in front of the trunk, so that the four branches stay alike. Each round tries every delay cell and keeps the one that
+# most lowers the largest gap over slices and corners, and the rounds end when none lowers it.
+proc largest_gap {gaps} {
+    tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
 set partitions {}
 foreach inst [$block getInsts] {
     if {[is_partition $inst]} { lappend partitions $inst }
@@ -64,28 +68,34 @@ if {[llength $partitions] && $last ne ""} {
     set kept {}
     set gaps [partition_gaps $partitions]
     puts "eco: slice registers [join [lmap gap $gaps { format %+.3f $gap }] { / }] ns against the facing registers"
-    foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
-        while {[tcl::mathop::+ {*}$gaps] / [llength $gaps] < -0.1} {
+    while 1 {
+        set best ""
+        foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
             set input [$last findITerm A]
             set feed [$input getNet]
             unset_dont_touch [$last getName]
             set cell [$block findInst [get_full_name [insert_buffer -buffer_cell $master -load_pins [get_pins [$last getName]/A] \
                 -buffer_name slice_clock_delay -net_name slice_clock_delay]]]
-            set_dont_touch [$last getName]
             set trial [partition_gaps $partitions]
-            if {[tcl::mathfunc::max {*}$trial] > 0.15} {
-                set branch [$input getNet]
-                $input disconnect
-                $input connect $feed
-                odb::dbInst_destroy $cell
-                odb::dbNet_destroy $branch
-                break
+            set branch [$input getNet]
+            $input disconnect
+            $input connect $feed
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $branch
+            set_dont_touch [$last getName]
+            if {[largest_gap $trial] < [largest_gap $gaps] - 0.005 && ($best eq "" || [largest_gap $trial] < [lindex $best 1])} {
+                set best [list $master [largest_gap $trial]]
             }
-            lappend kept [$cell getName]
-            set last $cell
-            set gaps $trial
-            puts "eco: slice registers [join [lmap gap $gaps { format %+.3f $gap }] { / }] ns after [$cell getName]"
         }
+        if {$best eq ""} break
+        unset_dont_touch [$last getName]
+        set cell [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $best 0] \
+            -load_pins [get_pins [$last getName]/A] -buffer_name slice_clock_delay -net_name slice_clock_delay]]]
+        set_dont_touch [$last getName]
+        lappend kept [$cell getName]
+        set last $cell
+        set gaps [partition_gaps $partitions]
+        puts "eco: slice registers [join [lmap gap $gaps { format %+.3f $gap }] { / }] ns after [$cell getName]"
     }
     foreach cell $kept { set_dont_touch $cell }
 }
