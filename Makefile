@@ -16,7 +16,7 @@ rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 STAMP = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo "$(STAMP_NOTE)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 
-FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/macro_pins.tcl
+FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/macro_pins.tcl $(BUDGET_PATHS) constraints/channel_slice_budgets.tsv
 
 # Stages of one level
 define level_rules
@@ -419,37 +419,36 @@ setup-margins-bad: $(SLICE_FINAL) scripts/setup_margins.tcl tests/cases/setup_ma
 	else echo "setup-margins-bad: the check did not run or did not refuse a flop"; exit 1; fi
 
 # Slice budgets at the four slice positions of the top, one session for each mode and corner
-# The closing budgets are compared and printed; the verdict is the slice's own timing against the delays measured at
-# its four positions, worst of the four, which make the slice's derived constraints.
+# The top must meet the slice's own constraint set at every position, late and early, with no margin negative.
 BUDGETS := $(BUILD)/slice_budgets
 BUDGET_RUNS := func_slow func_fast scan_slow scan_fast
-.PHONY: slice-budgets slice-budgets-bad slice-derived-bad
-slice-budgets: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl scripts/slice_budget_table.py scripts/slice_derived.tcl
+.PHONY: slice-budgets slice-budgets-bad slice-constraints slice-constraints-check slice-constraints-bad
+slice-budgets: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl scripts/slice_budget_table.py
 	@mkdir -p $(BUDGETS)
 	@status=0; for run in $(BUDGET_RUNS); do \
 		OUT=$(BUDGETS) MODE=$${run%_*} CORNER=$${run#*_} $(PNR) $(BUDGETS)/$$run.log scripts/slice_budgets.tcl > /dev/null; result=$$?; \
-		grep -E '^slice_budgets: (FAIL|cannot|func |scan )' $(BUDGETS)/$$run.log | sed 's/: FAIL /: closing budget missed: /'; \
-		[ $$result -le 1 ] || status=2; \
-	done; \
-	python3 scripts/slice_budget_table.py $(addprefix $(BUDGETS)/,$(addsuffix .tsv,$(BUDGET_RUNS))) > $(BUDGETS)/margins.txt; \
-	cat $(BUDGETS)/margins.txt; \
-	for run in $(BUDGET_RUNS); do \
-		OUT=$(BUDGETS) MODE=$${run%_*} CORNER=$${run#*_} $(PNR) $(BUDGETS)/derived_$$run.log scripts/slice_derived.tcl > /dev/null; result=$$?; \
-		grep -E '^slice_derived: (PASS|FAIL|cannot)' $(BUDGETS)/derived_$$run.log || result=2; \
+		grep -E '^slice_budgets: (FAIL|cannot|func |scan |u_slice[0-3] facing)' $(BUDGETS)/$$run.log || result=2; \
 		[ $$result -le $$status ] || status=$$result; \
-	done; exit $$status
+	done; \
+	python3 scripts/slice_budget_table.py $(addprefix $(BUDGETS)/,$(addsuffix .tsv,$(BUDGET_RUNS))) > $(BUDGETS)/margins.txt || status=2; \
+	cat $(BUDGETS)/margins.txt; exit $$status
 
-# The slice's timing must refuse configuration inputs that arrive 7.5 ns after its clock
-slice-derived-bad: $(SLICE_FINAL) scripts/slice_derived.tcl tests/cases/slice_derived_late_config.tcl
-	@test -f $(BUDGETS)/func_slow.tsv || { echo "slice-derived-bad: run make slice-budgets first"; exit 1; }
-	@mkdir -p $(BUDGETS)/bad
-	@CASE=tests/cases/slice_derived_late_config.tcl MEASURED=$(BUDGETS)/func_slow.tsv OUT=$(BUDGETS)/bad MODE=func CORNER=slow \
-		$(PNR) $(BUDGETS)/bad/derived_func_slow.log scripts/slice_derived.tcl > /dev/null; status=$$?; \
-	grep -E '^slice_derived: (PASS|FAIL|cannot)' $(BUDGETS)/bad/derived_func_slow.log; \
-	if [ $$status -eq 1 ] && grep -q '^slice_derived: FAIL func slow setup' $(BUDGETS)/bad/derived_func_slow.log; then \
-		echo "slice-derived-bad: refused as it should be"; \
-	elif [ $$status -eq 0 ]; then echo "slice-derived-bad: the broken case passed"; exit 1; \
-	else echo "slice-derived-bad: the check did not run"; exit 1; fi
+# Write the slice's constraints of both modes from its budget table
+slice-constraints:
+	python3 scripts/slice_constraints.py
+
+# The committed constraints and the sign-off configuration must match the budget table
+slice-constraints-check:
+	@python3 scripts/slice_constraints.py --check
+
+# The comparison must refuse a copy of the constraints with one budget changed
+slice-constraints-bad: tests/cases/slice_constraints_edited.py
+	@rm -rf $(BUILD)/own/slice_constraints_bad && mkdir -p $(BUILD)/own/slice_constraints_bad
+	@python3 tests/cases/slice_constraints_edited.py constraints $(BUILD)/own/slice_constraints_bad
+	@python3 scripts/slice_constraints.py --check --out $(BUILD)/own/slice_constraints_bad; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "slice-constraints-bad: refused as it should be"; \
+	elif [ $$status -eq 0 ]; then echo "slice-constraints-bad: the edited copy passed"; exit 1; \
+	else echo "slice-constraints-bad: the check did not run"; exit 1; fi
 
 # The budget check must refuse configuration inputs held to 1 ns, which pass with their own budget
 slice-budgets-bad: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl tests/cases/slice_budgets_short_config.tcl
@@ -504,7 +503,7 @@ lanes:
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
-		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad setup-margins-bad lanes queue-free-bad \
+		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-constraints-check slice-constraints-bad setup-margins-bad lanes queue-free-bad \
 		output-hold-bad strict-antenna-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 

@@ -156,6 +156,7 @@ puts "cts: $port_buffers port buffers"
 # Time the port budgets against the built tree, then repair
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
+if {$level eq "sonar_rx"} { source $::env(BUDGET_PATHS) }
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

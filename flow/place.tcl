@@ -3,6 +3,8 @@
 source flow/libraries.tcl
 read_db $build/2_grid.odb
 read_sdc constraints/${level}_func.sdc
+# Hold the top's share of each slice boundary path to the slice's budgets
+if {$level eq "sonar_rx"} { source $::env(BUDGET_PATHS) }
 source flow/wires.tcl
 set block [ord::get_db_block]
 

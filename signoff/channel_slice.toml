@@ -32,21 +32,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; scan_mode only bypasses the reset stage"
 
-# Port budgets of the slice, derived from the top floorplan for the worst of the four positions
+# Port budgets of the slice, the same as the constraint set's budget table (constraints/channel_slice_budgets.tsv),
+# which make slice-budgets holds the top to at all four slice positions
 [[timing.port]]
 name = ["elem_*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.2, 4.0]
 
 [[timing.port]]
-name = ["cfg_*", "sonar_rst_n", "scan_in*"]
+name = ["cfg_*", "sonar_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 3.5]
 
 [[timing.port]]
-name = ["out_*", "status_*", "scan_out*"]
+name = ["out_*", "status_*"]
 modes = ["func"]
-output_ns = [0.0, 3.5]
+output_ns = [-0.1, 3.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.1, 6.0]
 
 [[timing.port]]
 name = ["*"]
@@ -55,9 +66,22 @@ driver = "sg13g2_buf_4"
 load_ff = 20.0
 
 [[timing.port]]
-name = ["*"]
+name = ["elem_*"]
+modes = ["scan"]
+input_ns = [-0.2, 13.0]
+
+[[timing.port]]
+name = ["cfg_*", "sonar_rst_n", "scan_in*"]
 modes = ["scan"]
 input_ns = [0.0, 13.0]
-output_ns = [0.0, 13.0]
+
+[[timing.port]]
+name = ["out_*", "status_*", "scan_out*"]
+modes = ["scan"]
+output_ns = [-0.1, 13.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
