@@ -49,7 +49,7 @@ $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/grid.stamp
 	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/2_grid.log flow/power_grid.tcl > /dev/null
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/2_grid.odb flow/place.tcl flow/place_captures.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/first_stages.tcl flow/report_timing.tcl \
-		constraints/$(1)_func.sdc constraints/$(1)_scan.sdc $(FLOW_COMMON) FORCE
+		flow/spare_cells.tcl flow/$(1)/settings.tcl constraints/$(1)_func.sdc constraints/$(1)_scan.sdc $(FLOW_COMMON) FORCE
 	@$$(STAMP)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.stamp

@@ -16,6 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 set captures {}
 if {[info exists capture_beside_pins] && $capture_beside_pins} { source flow/place_captures.tcl }
 source flow/scan_stitch.tcl
+source flow/spare_cells.tcl
 
 # Place again with the chains, then free the capture registers for legalization
 global_placement -density [expr {$utilization + 0.12}] -skip_io -incremental -timing_driven

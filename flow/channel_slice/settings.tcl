@@ -22,6 +22,15 @@ set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 set chain_count 4
 set chain_base 0
 
+# Spares
+# Clusters for metal-only changes stand on columns of this pitch (x and y, um) over the logic area.
+set spare_pitch {190.0 160.0}
+set spare_rows 2
+set spare_cells {
+    dff sg13g2_sdfrbpq_1 1 dffr sg13g2_sdfbbp_1 1 mux2 sg13g2_mux2_1 1 aoi21 sg13g2_a21oi_1 1 oai21 sg13g2_o21ai_1 1
+    nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 inv sg13g2_inv_2 2 buf sg13g2_buf_2 2
+}
+
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too.
 # No buffer distance is given: 200 um made the tree 17 levels deep and 0.45 ns later than the builder's own spacing.

@@ -48,6 +48,15 @@ set chain_count 3
 set chain_base 16
 set fabric_chain 19
 
+# Spares
+# Clusters for metal-only changes stand on columns of this pitch (x and y, um) over the logic area.
+set spare_pitch {260.0 130.0}
+set spare_rows 2
+set spare_cells {
+    dff sg13g2_sdfrbpq_1 1 dffr sg13g2_sdfbbp_1 1 mux2 sg13g2_mux2_1 1 aoi21 sg13g2_a21oi_1 1 oai21 sg13g2_o21ai_1 1
+    nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 inv sg13g2_inv_2 2 buf sg13g2_buf_2 2
+}
+
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too.
 set cts_cluster_size 8
