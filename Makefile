@@ -220,18 +220,29 @@ clean:
 
 # Floorplan and scan check of the placed design
 .PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) early-$(level)) check-floorplan-bad
-$(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/3_place.odb scripts/check_floorplan.tcl flow/first_stages.tcl
+$(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/3_place.odb scripts/check_floorplan.tcl scripts/spares.tcl \
+		flow/first_stages.tcl
 	LEVEL=$* $(PNR) $(BUILD)/$*/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || (grep '^check:' $(BUILD)/$*/check_floorplan.log; exit 1)
 	@grep '^check:' $(BUILD)/$*/check_floorplan.log
 
-# The check must refuse a slice with a turned SRAM, a stray pin, an open chain and a layer too many
-check-floorplan-bad: $(BUILD)/channel_slice/3_place.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad_slice.tcl
+# The check must refuse a slice with a turned SRAM, a stray pin, an open chain, a design flop named as a spare and a
+# layer too many
+check-floorplan-bad: $(BUILD)/channel_slice/3_place.odb scripts/check_floorplan.tcl scripts/spares.tcl tests/cases/floorplan_bad_slice.tcl
 	@if LEVEL=channel_slice CASE=tests/cases/floorplan_bad_slice.tcl $(PNR) $(BUILD)/channel_slice/check_floorplan_bad.log \
 		scripts/check_floorplan.tcl > /dev/null; then \
 		grep '^check:' $(BUILD)/channel_slice/check_floorplan_bad.log; echo "check-floorplan-bad: the broken case passed"; exit 1; \
-	elif grep -Eq '^check: [1-9][0-9]* failed' $(BUILD)/channel_slice/check_floorplan_bad.log; then \
+	elif grep -Eq '^check: [1-9][0-9]* failed' $(BUILD)/channel_slice/check_floorplan_bad.log && \
+		grep -q '^check: FAIL check_floorplan.channel_slice.spares ' $(BUILD)/channel_slice/check_floorplan_bad.log; then \
 		grep '^check:' $(BUILD)/channel_slice/check_floorplan_bad.log; echo "check-floorplan-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/check_floorplan_bad.log; echo "check-floorplan-bad: the check did not run"; exit 1; fi
+
+# Lists of the spare cells in the final layouts
+.PHONY: spare-lists $(foreach level,$(LEVELS),spare-list-$(level))
+spare-lists: $(foreach level,$(LEVELS),spare-list-$(level))
+spare-list-channel_slice: $(SLICE)/final/channel_slice.def scripts/spare_list.py
+	python3 scripts/spare_list.py channel_slice $(SLICE)/final/channel_slice.def runs/spare_cells_channel_slice.txt
+spare-list-sonar_rx: $(TOP)/final/sonar_rx.def scripts/spare_list.py
+	python3 scripts/spare_list.py sonar_rx $(TOP)/final/sonar_rx.def runs/spare_cells_sonar_rx.txt
 
 # Layout picture after global route
 .PHONY: $(foreach level,$(LEVELS),picture-$(level))

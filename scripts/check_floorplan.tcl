@@ -2,6 +2,7 @@
 
 source flow/libraries.tcl
 source flow/first_stages.tcl
+source scripts/spares.tcl
 read_db $build/3_place.odb
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     puts "check: applying $::env(CASE)"
@@ -241,10 +242,22 @@ proc check_chains {first last} {
     list $chains $mixed $ends $stitched
 }
 
+# Count the scan flops, with the spares apart
+# A cell named as a spare but wired into the design counts as a design cell, and fails the spares item below.
 set flop_count 0
+set spares {}
+set false_spares {}
 foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+        if {[spare_cell $inst] && [regexp {^spare_\d+_} [$inst getName]]} {
+            lappend spares $inst
+            continue
+        }
+        lappend false_spares [$inst getName]
+    }
     if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} { incr flop_count }
 }
+set spare_flops [llength [lmap inst $spares { if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue; set inst }]]
 set plain_flops 0
 foreach inst $cells {
     if {[string match "sg13g2_dfrbp*" [[$inst getMaster] getName]]} { incr plain_flops }
@@ -276,7 +289,7 @@ if {$level eq "channel_slice"} {
     # Chains
     lassign [check_chains 0 3] chains mixed ends stitched
     verdict chains [expr {$chains == $chain_count && $mixed == 0 && $ends == 0 && $stitched == $flop_count && $plain_flops == 0}] \
-        "$chains chains, $stitched of $flop_count scan flops stitched, $plain_flops plain flops, $mixed mixing clocks, $ends ending on a first stage"
+        "$chains chains, $stitched of $flop_count scan flops stitched, $plain_flops plain flops, $mixed mixing clocks, $ends ending on a first stage, $spare_flops spare flops apart"
 
 } else {
 
@@ -354,8 +367,25 @@ if {$level eq "channel_slice"} {
     # Chains of the top's own registers
     lassign [check_chains 16 19] chains mixed ends stitched
     verdict chains [expr {$chains == $chain_count + 1 && $mixed == 0 && $ends == 0 && $stitched == $flop_count && $plain_flops == 0}] \
-        "$chains chains, $stitched of $flop_count scan flops stitched, $plain_flops plain flops, $mixed mixing clocks, $ends ending on a first stage"
+        "$chains chains, $stitched of $flop_count scan flops stitched, $plain_flops plain flops, $mixed mixing clocks, $ends ending on a first stage, $spare_flops spare flops apart"
 }
+
+# Spares in whole clusters, clear of the hardened blocks and the strip under them
+set clusters [dict create]
+foreach inst $spares {
+    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} { dict incr clusters $cluster }
+}
+set cluster_size [tcl::mathop::+ 0 {*}[lmap {kind cell count} $spare_cells { set count }]]
+set incomplete [llength [lmap {cluster size} $clusters { if {$size == $cluster_size} continue; set cluster }]]
+set band 0
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ni $memories} { set band [expr {max($band, [[$inst getBBox] yMax])}] }
+}
+set low [llength [lmap inst $spares { if {[[$inst getBBox] yMin] >= $band} continue; set inst }]]
+verdict spares [expr {[dict size $clusters] > 0 && $incomplete == 0 && [llength $false_spares] == 0 && $low == 0}] \
+    "[llength $spares] cells in [dict size $clusters] clusters of $cluster_size and their tie cells, $incomplete incomplete,\
+ [llength $false_spares] named spare but wired into the design [lrange $false_spares 0 4], $low below the top of the hardened blocks"
 
 # Follow scan_en through buffers to the clock gates
 proc enable_loads {net} {

@@ -94,15 +94,22 @@ for {set index 0} {$index < $chains} {incr index} {
     if {$status ne "ok"} { incr broken }
 }
 
-# Count the scan flops that no chain reaches
+# Count the scan flops that no chain reaches, with the spares apart
+source scripts/spares.tcl
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} { incr flops }
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+    if {[spare_cell $inst]} {
+        incr spares
+    } else {
+        incr flops
+    }
 }
 set stray [expr {$flops - [dict size $on_chain]}]
 puts $table "flops $flops stray $stray"
 close $table
-puts "netlist: $flops scan flops in the level, $stray on no chain, $broken chains broken"
+puts "netlist: $flops scan flops in the level, $stray on no chain, $broken chains broken, $spares spare flops apart"
 
 # Write the netlist for the simulator
 write_verilog $output/$level.v

@@ -23,5 +23,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Name a stitched flop as a spare
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && [incr count] == 700} {
+        $inst rename spare_99_dff_0
+        break
+    }
+}
+
 # Route signals one layer too high
 set max_layer TopMetal1
