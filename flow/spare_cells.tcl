@@ -22,6 +22,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Keep clear of the regions, whose registers fill them
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend kept_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # Keep clear of cells that are already fixed
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
@@ -147,8 +154,8 @@ proc spare_width {y x1 x2} {
 }
 
 # Lay the columns over the core, centred, and spread each column's clusters evenly over each stretch where they fit
-# A stretch gets one cluster for each pitch by pitch of free area in its column, rounded, so that narrow gaps between
-# macros take no more than their share.
+# A stretch gets one cluster for each pitch by pitch of free area in its column's band, rounded, so that narrow gaps
+# between macros take no more than their share.
 lassign $spare_pitch pitch_x pitch_y
 set pitch_x [expr {round($pitch_x * $dbu)}]
 set pitch_y [expr {round($pitch_y * $dbu)}]
@@ -157,27 +164,46 @@ set start_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch_x) / 2 -
 set row_heights [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
 set points {}
 for {set column 0} {$column < $columns} {incr column} {
-    set x1 [expr {$start_x + $column * $pitch_x}]
-    set x2 [expr {$x1 + $cluster_width}]
-    set band_x1 [expr {$x1 + $cluster_width / 2 - $pitch_x / 2}]
-    set band_x2 [expr {$band_x1 + $pitch_x}]
-    set stretches {}
-    set previous ""
-    foreach y $row_heights {
-        if {[spare_row $y $x1 $x2] eq "NULL" || ![spare_free $x1 $y $x2 [expr {$y + $row_height}]]} continue
-        set free [expr {double([spare_width $y $band_x1 $band_x2]) * $row_height}]
-        if {$previous ne "" && $y == $previous + $row_height} {
-            lset stretches end 1 [expr {$y + $row_height}]
-            lset stretches end 2 [expr {[lindex $stretches end 2] + $free}]
-        } else {
-            lappend stretches [list $y [expr {$y + $row_height}] $free]
+
+    # Find the stretches of the column where a cluster fits, moved sideways by up to two cluster widths where that
+    # finds more of them
+    set best {}
+    set best_height 0
+    foreach shift {0 -1 1 -2 2} {
+        set x1 [expr {$start_x + $column * $pitch_x + $shift * $cluster_width}]
+        set x2 [expr {$x1 + $cluster_width}]
+        set stretches {}
+        set previous ""
+        set height 0
+        foreach y $row_heights {
+            if {[spare_row $y $x1 $x2] eq "NULL" || ![spare_free $x1 $y $x2 [expr {$y + $row_height}]]} continue
+            if {$previous ne "" && $y == $previous + $row_height} {
+                lset stretches end 1 [expr {$y + $row_height}]
+            } else {
+                lappend stretches [list $y [expr {$y + $row_height}]]
+            }
+            set previous $y
+            incr height $row_height
         }
-        set previous $y
+        if {$height > $best_height} {
+            set best [list $x1 $stretches]
+            set best_height $height
+        }
     }
+    if {![llength $best]} continue
+    lassign $best x1 stretches
+
+    # Give each stretch its share of clusters by the free area of the column's band beside it
+    set band_x1 [expr {$start_x + $column * $pitch_x + $cluster_width / 2 - $pitch_x / 2}]
+    set band_x2 [expr {$band_x1 + $pitch_x}]
     foreach stretch $stretches {
-        lassign $stretch y1 y2 free
-        set count [expr {round($free / $pitch_x / $pitch_y)}]
+        lassign $stretch y1 y2
         if {$y2 - $y1 < $cluster_height} continue
+        set free 0.0
+        for {set y $y1} {$y < $y2} {incr y $row_height} {
+            set free [expr {$free + double([spare_width $y $band_x1 $band_x2]) * $row_height}]
+        }
+        set count [expr {round($free / $pitch_x / $pitch_y)}]
         for {set index 0} {$index < $count} {incr index} {
             lappend points [list $x1 [expr {$y1 + round(($index + 0.5) * ($y2 - $y1) / $count) - $cluster_height / 2}]]
         }
