@@ -24,7 +24,7 @@ set chain_base 0
 
 # Spares
 # Clusters for metal-only changes stand on columns of this pitch (x and y, um) over the logic area.
-set spare_pitch {190.0 160.0}
+set spare_pitch {180.0 160.0}
 set spare_rows 2
 set spare_cells {
     dff sg13g2_sdfrbpq_1 1 dffr sg13g2_sdfbbp_1 1 mux2 sg13g2_mux2_1 1 aoi21 sg13g2_a21oi_1 1 oai21 sg13g2_o21ai_1 1
