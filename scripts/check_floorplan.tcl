@@ -385,7 +385,8 @@ foreach inst $macros {
 set low [llength [lmap inst $spares { if {[[$inst getBBox] yMin] >= $band} continue; set inst }]]
 verdict spares [expr {[dict size $clusters] > 0 && $incomplete == 0 && [llength $false_spares] == 0 && $low == 0}] \
     "[llength $spares] cells in [dict size $clusters] clusters of $cluster_size and their tie cells, $incomplete incomplete,\
- [llength $false_spares] named spare but wired into the design [lrange $false_spares 0 4], $low below the top of the hardened blocks"
+ $low below the top of the hardened blocks, [llength $false_spares] named spare but wired into the design\
+ [lrange $false_spares 0 4]"
 
 # Follow scan_en through buffers to the clock gates
 proc enable_loads {net} {
