@@ -556,6 +556,126 @@ The longest chain takes 1,622 shift cycles, 64.9 us at the 25 MHz shift clock. A
 mixes clocks, and a synchronizer's first stage is moved to the head of a chain that would
 otherwise end on it.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later change can be made in the metal layers
+alone. The clusters are placed after the first global placement and after the scan stitching, so
+the second placement works round them and no chain reaches them. Each cluster stands in two rows
+(38.40 x 7.56 um, 261.3 um2) and holds the cells below.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Serves
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - inversion, a repeater
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 2
+     - a repeater, a delay on a hold path
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - gating and decoding
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to an existing condition
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold path for a register
+   * - ``dff``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register with a clear, or without reset while ``RESET_B`` stays tied high
+   * - ``dffr``
+     - ``sg13g2_sdfbbp_1``
+     - 1
+     - a register that is set or cleared at reset
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - the cluster's own inputs, and a constant for the change
+
+The kit has no flop without a reset pin, so a register without reset is a ``dff`` whose
+``RESET_B`` is left on its tie cell, as synthesis maps one. Every input of a spare is held by a
+tie cell of its cluster: set and reset inputs high, every other input low, clock pins included.
+A tie cell takes at most eight inputs, the fanout limit of the cells' Liberty. Every output is
+open. The spares are placed fixed, and every spare and tie net is under ``set_dont_touch``, so
+no repair sizes, moves or removes them. Because a tie cell holds their clock pins, the spare flops
+are no sinks of the clock tree, and sign-off counts them as tied registers, not as unclocked
+ones.
+
+.. list-table:: Spare cells by level (``make all`` and ``make spare-lists`` at commit 86db07b)
+   :header-rows: 1
+
+   * - Figure
+     - ``channel_slice``
+     - ``sonar_rx``
+   * - Clusters
+     - 26
+     - 22
+   * - Column pitch x height pitch
+     - 180 x 160 um
+     - 260 x 130 um
+   * - ``inv``, ``buf``, ``nand2``, ``nor2``
+     - 52 each
+     - 44 each
+   * - ``aoi21``, ``oai21``, ``mux2``, ``dff``, ``dffr``, ``tiehi``
+     - 26 each
+     - 22 each
+   * - ``tielo``
+     - 104
+     - 88
+   * - Spare cells
+     - 468, 1.34% of the 35,002 cells other than fill
+     - 396, 1.38% of the 28,679 cells other than fill
+   * - Spare area
+     - 6,793 um2, 1.30% of the placed cell area
+     - 5,748 um2, 1.10% of the placed cell area
+
+The count was chosen at about 1.4% of each level's cells. That puts a cluster within about one
+pitch of every gate of the logic area, which keeps the wires of a change of a few gates short,
+for a little over 1% of the cell area. The clusters stand on columns set one pitch apart and
+centred on the core. Along each column, every stretch where a cluster fits gets one cluster for
+each pitch-by-pitch area of free rows in the column's band, spread evenly over the stretch. The
+SRAMs with their halos and the pass-through regions take none, and neither does the band from
+the top's south core edge to the top of the slice row, which holds the slices and the port strip
+under them. A column that meets a region is moved sideways to a free stretch.
+
+* In the slice the four columns stand at x = 116 to 656 um. Each outer column has two clusters
+  south and two north of the history SRAMs, and each middle column has nine, about 155 um apart.
+* At the top most columns have two clusters in the logic channel, about 125 um apart. The
+  columns beside the pass-through regions and the column west of the gain SRAM have one, and the
+  column through the gap between banks 1 and 4 has three, south of the channel, in it and north
+  of it.
+
+The slice's columns were first set 190 um apart. The top's routed repair then missed setup on the
+slow corner's scaled capacitance by 0.21 ns on the gain multiplier of slice 0 after its three
+rounds, because the slice's new timing views changed the top's synthesis and placement. At 180 um
+both levels close in the first round. Any other change of the slice's timing views can move the
+top's closure as much.
+
+Every spare is named ``spare_NN_KIND_I``, for cluster NN and the I-th cell of its kind, and its
+tie nets ``spare_NN_low_I`` and ``spare_NN_high_I``, so ``get_cells spare_07_*`` gives one
+cluster. ``make spare-lists`` writes the list of each level from its final DEF, with the cell,
+cluster and place of every spare, to ``runs/spare_cells_channel_slice.txt`` and
+``runs/spare_cells_sonar_rx.txt``. The floorplan check reports the spares in an item of their own
+and counts the spare flops apart from the chains. A cell named as a spare but wired into the logic
+counts as a design cell again, so a spare flop that a change takes into use must be stitched into
+a chain like any other.
+
+To use a spare, take ``set_dont_touch`` off the spare and its tie net first, since the layout tool
+refuses to disconnect a pin of either. Then move its inputs from the tie net to the logic and
+connect its output.
+
 Clock tree plan
 ---------------
 
