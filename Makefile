@@ -17,6 +17,7 @@ STAMP = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo "$(STAMP_NOTE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 
 FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/macro_pins.tcl
+WIRE_RULES := flow/wire_rules.tcl flow/wire_rule_nets.tcl
 
 # Stages of one level
 define level_rules
@@ -119,7 +120,7 @@ $(SLICE)/5_cts.odb: $(SLICE)/cts.stamp
 	@grep -E '^cts: ' $(SLICE)/5_cts.log
 	@cat $(SLICE)/reports/cts_clocks.rpt
 
-$(SLICE)/route.stamp: $(SLICE)/5_cts.odb flow/route.tcl $(SLICE_BACK_END) FORCE
+$(SLICE)/route.stamp: $(SLICE)/5_cts.odb flow/route.tcl $(WIRE_RULES) $(SLICE_BACK_END) FORCE
 	@$(STAMP)
 
 $(SLICE)/6_route.odb: $(SLICE)/route.stamp
@@ -128,7 +129,7 @@ $(SLICE)/6_route.odb: $(SLICE)/route.stamp
 	@sed -n '/Final congestion report/,/^Total/p' $(SLICE)/6_route.log
 	@grep -E '^route: |Number of violations|ANT-000[12]' $(SLICE)/6_route.log | tail -5
 
-$(SLICE)/eco.stamp: $(SLICE)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(SLICE_BACK_END) FORCE
+$(SLICE)/eco.stamp: $(SLICE)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(WIRE_RULES) $(SLICE_BACK_END) FORCE
 	@$(STAMP)
 
 $(SLICE)/7_eco.odb: $(SLICE)/eco.stamp
@@ -177,7 +178,7 @@ $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	@grep -E '^cts: ' $(TOP)/5_cts.log
 	@cat $(TOP)/reports/cts_clocks.rpt
 
-$(TOP)/route.stamp: $(TOP)/5_cts.odb flow/route.tcl $(TOP_BACK_END) FORCE
+$(TOP)/route.stamp: $(TOP)/5_cts.odb flow/route.tcl $(WIRE_RULES) $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
 $(TOP)/6_route.odb: $(TOP)/route.stamp
@@ -186,7 +187,7 @@ $(TOP)/6_route.odb: $(TOP)/route.stamp
 	@sed -n '/Final congestion report/,/^Total/p' $(TOP)/6_route.log
 	@grep -E '^route: |Number of violations|ANT-000[12]' $(TOP)/6_route.log | tail -5
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(TOP_BACK_END) FORCE
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(WIRE_RULES) $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
 $(TOP)/7_eco.odb: $(TOP)/eco.stamp

@@ -159,6 +159,7 @@ dict for {name members} $after {
     incr touched
 }
 puts "eco: [expr {[dict size $after] - [dict size $before]}] nets added, $touched nets rerouted"
+source flow/wire_rules.tcl
 global_route -end_incremental
 
 # Refill the rows and route the touched nets in detail
@@ -264,6 +265,7 @@ for {set round 1} {$round <= 3} {incr round} {
         incr touched
     }
     puts "eco: round $round: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets routed again"
+    source flow/wire_rules.tcl
     global_route -end_incremental
     filler_placement $fill_cells
     global_connect

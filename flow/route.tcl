@@ -11,6 +11,7 @@ source flow/wires.tcl
 # Bar clock gates, scan flops and three-state cells from repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 set_routing_layers -signal $min_layer-$max_layer
+source flow/wire_rules.tcl
 
 # Route globally, refusing any overflow
 dict for {layer share} $layer_adjustments {

@@ -61,6 +61,19 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
+# Wire rule of the upper clock nets and the asynchronous resets
+# Twice each layer's spacing keeps the next track on each side free. The width stays the layer's own: the router took
+# twice the width on every layer, but the wider clock wires added capacitance that the tree was not sized for, and the
+# registers' clock arrived later than with spacing alone. The upper clock nets keep to Metal4 and above, where the
+# clock wire estimates put them, since their spare tracks on the lower layers overflowed global routing in the latch
+# arrays.
+set wire_rule double_space
+set wire_rule_spacing *2
+set wire_rule_width *1
+set wire_rule_clock_layers Metal4-TopMetal1
+# The slices' reset pins end reset nets too.
+set wire_rule_reset_pins {RESET_B SET_B sonar_rst_n}
+
 # ECO
 # Routed repair aims past zero, since sign-off extracts its own wires and scales their capacitance by 1.12 at the
 # slow corner, which the top's long wires feel most.
