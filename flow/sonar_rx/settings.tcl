@@ -80,8 +80,10 @@ set wire_rule_reset_pins {RESET_B SET_B sonar_rst_n}
 set eco_setup_margin 0.25
 set eco_design_margin 15
 # Setup margin of the rounds on the slow corner's scaled capacitance after the routed repair, which flat timing on the
-# flow's extraction reads too.
-set eco_scaled_setup_margin 0.05
+# flow's extraction reads too. The rounds' repair times the nets that it reroutes on estimates, and on the gain
+# multipliers' operand nets (500 to 800 um from one small scan flop) the extraction then read up to 0.14 ns worse: at
+# 0.05 a rebuild after new slice views, with or without the wire rule, ended its third round 0.07 to 0.09 ns short.
+set eco_scaled_setup_margin 0.2
 # Sign-off allows 150 ps at register clock pins at the typical corner, about 195 ps at the slow corner that routed
 # repair times. The repair aims at 150 ps there, since the routing after it moved one latch word's branch from under
 # 180 ps to 270 ps.
