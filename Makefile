@@ -327,9 +327,9 @@ output-hold-bad: tests/cases/output_hold_broken.py
 	elif [ $$status -eq 0 ]; then echo "output-hold-bad: the broken case passed"; exit 1; \
 	else tail -3 $(HOLD_BAD)/workload.log; echo "output-hold-bad: no failure of$$missing"; exit 1; fi
 
-# Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, slack at both corners
-.PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad
-$(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl
+# Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, wire rule, slack at both corners
+.PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad gate-rule-bad
+$(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl flow/wire_rule_nets.tcl
 	@for corner in slow fast; do \
 		LEVEL=$* CORNER=$$corner $(PNR) $(BUILD)/$*/gate_$$corner.log scripts/flow_gate.tcl > /dev/null; status=$$?; \
 		grep '^gate:' $(BUILD)/$*/gate_$$corner.log || { echo "gate: $* $$corner did not run"; exit 1; }; \
@@ -344,6 +344,15 @@ gate-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl tests/cases/gat
 	elif grep -Eq '^gate: [1-9][0-9]* failed' $(BUILD)/channel_slice/gate_bad.log; then \
 		grep '^gate:' $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: the check did not run"; exit 1; fi
+
+# The gate must refuse a slice with one net off its wire rule
+gate-rule-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl flow/wire_rule_nets.tcl tests/cases/gate_rule_dropped.tcl
+	@if LEVEL=channel_slice CORNER=slow CASE=tests/cases/gate_rule_dropped.tcl $(PNR) $(BUILD)/channel_slice/gate_rule_bad.log \
+		scripts/flow_gate.tcl > /dev/null; then \
+		grep '^gate:' $(BUILD)/channel_slice/gate_rule_bad.log; echo "gate-rule-bad: the broken case passed"; exit 1; \
+	elif grep -q '^gate: FAIL flow_gate.channel_slice.wire_rule ' $(BUILD)/channel_slice/gate_rule_bad.log; then \
+		grep '^gate:' $(BUILD)/channel_slice/gate_rule_bad.log; echo "gate-rule-bad: refused as it should be"; \
+	else tail -3 $(BUILD)/channel_slice/gate_rule_bad.log; echo "gate-rule-bad: the check did not run"; exit 1; fi
 
 # Static drop at the typical corner, by default on the last routed database
 # POWER may name a sign-off run's power/instances.tsv, whose instance powers then replace the timer's.
@@ -473,7 +482,7 @@ lanes:
 # Everything that CI runs on a landing
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
+		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad gate-rule-bad equiv-channel_slice equiv-bad \
 		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-derived-bad lanes queue-free-bad output-hold-bad strict-antenna-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 

@@ -103,6 +103,30 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/$stage.spef
+
+# Hold the wire rule on the clock nets above the leaves and on the reset nets
+source flow/wire_rule_nets.tcl
+set clock_nets [clock_tree_nets $block]
+set reset_nets [reset_nets $block $wire_rule_reset_pins]
+set rule_nets [concat $clock_nets $reset_nets]
+set unruled {}
+foreach net $rule_nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $wire_rule} { lappend unruled [$net getName] }
+}
+set all_nets [lmap net [$block getNets] { if {[$net isSpecial]} continue; set net }]
+judge wire_rule [expr {[llength $unruled] == 0}] [format "%d clock and %d reset nets under %s, %.0f of %.0f um of wire,\
+    %d without it %s" [llength $clock_nets] [llength $reset_nets] $wire_rule [routed_length $block $rule_nets] \
+    [routed_length $block $all_nets] [llength $unruled] [lrange $unruled 0 4]]
+
+# Note the softest clock edge at a register
+set softest 0.0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $softest} { set softest $slew }
+}
+puts [format "gate: note: softest clock edge at a register pin %.3f ns" $softest]
+
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 judge setup_$corner [expr {$setup >= 0}] [format "worst setup slack %.3f ns" $setup]
