@@ -221,6 +221,26 @@ sign-off run reached them.
      - 0 (3 in routing)
      - 0 (KLayout deck)
      - 584,235
+   * - `wire rules <wire_rules.rst>`_
+     - 2248182
+     - ``channel_slice``
+     - sign-off slack, electrical, clocks
+     - met
+     - 0
+     - +0.125 (fast)
+     - 0 (16 in routing)
+     - 0 (router)
+     - not measured
+   * - `wire rules <wire_rules.rst>`_
+     - 2248182
+     - ``sonar_rx``
+     - sign-off slack, electrical, clocks
+     - met
+     - 0
+     - +0.122 (fast)
+     - 0 (2 in routing)
+     - 0 (router)
+     - not measured
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
