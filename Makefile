@@ -17,6 +17,7 @@ STAMP = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo "$(STAMP_NOTE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 
 FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/macro_pins.tcl $(BUDGET_PATHS) constraints/channel_slice_budgets.tsv
+WIRE_RULES := flow/wire_rules.tcl flow/wire_rule_nets.tcl
 
 # Stages of one level
 define level_rules
@@ -120,7 +121,7 @@ $(SLICE)/5_cts.odb: $(SLICE)/cts.stamp
 	@grep -E '^cts: ' $(SLICE)/5_cts.log
 	@cat $(SLICE)/reports/cts_clocks.rpt
 
-$(SLICE)/route.stamp: $(SLICE)/5_cts.odb flow/route.tcl $(SLICE_BACK_END) FORCE
+$(SLICE)/route.stamp: $(SLICE)/5_cts.odb flow/route.tcl $(WIRE_RULES) $(SLICE_BACK_END) FORCE
 	@$(STAMP)
 
 $(SLICE)/6_route.odb: $(SLICE)/route.stamp
@@ -129,7 +130,7 @@ $(SLICE)/6_route.odb: $(SLICE)/route.stamp
 	@sed -n '/Final congestion report/,/^Total/p' $(SLICE)/6_route.log
 	@grep -E '^route: |Number of violations|ANT-000[12]' $(SLICE)/6_route.log | tail -5
 
-$(SLICE)/eco.stamp: $(SLICE)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(SLICE_BACK_END) FORCE
+$(SLICE)/eco.stamp: $(SLICE)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(WIRE_RULES) $(SLICE_BACK_END) FORCE
 	@$(STAMP)
 
 $(SLICE)/7_eco.odb: $(SLICE)/eco.stamp
@@ -179,7 +180,7 @@ $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	@grep -E '^cts: ' $(TOP)/5_cts.log
 	@cat $(TOP)/reports/cts_clocks.rpt
 
-$(TOP)/route.stamp: $(TOP)/5_cts.odb flow/route.tcl $(TOP_BACK_END) FORCE
+$(TOP)/route.stamp: $(TOP)/5_cts.odb flow/route.tcl $(WIRE_RULES) $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
 $(TOP)/6_route.odb: $(TOP)/route.stamp
@@ -188,7 +189,7 @@ $(TOP)/6_route.odb: $(TOP)/route.stamp
 	@sed -n '/Final congestion report/,/^Total/p' $(TOP)/6_route.log
 	@grep -E '^route: |Number of violations|ANT-000[12]' $(TOP)/6_route.log | tail -5
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(TOP_BACK_END) FORCE
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/eco.tcl flow/parasitics.tcl $(WIRE_RULES) $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
 $(TOP)/7_eco.odb: $(TOP)/eco.stamp
@@ -339,9 +340,9 @@ output-hold-bad: tests/cases/output_hold_broken.py
 	elif [ $$status -eq 0 ]; then echo "output-hold-bad: the broken case passed"; exit 1; \
 	else tail -3 $(HOLD_BAD)/workload.log; echo "output-hold-bad: no failure of$$missing"; exit 1; fi
 
-# Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, slack at both corners
-.PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad
-$(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl
+# Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, wire rule, slack at both corners
+.PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad gate-rule-bad
+$(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl flow/wire_rule_nets.tcl
 	@for corner in slow fast; do \
 		LEVEL=$* CORNER=$$corner $(PNR) $(BUILD)/$*/gate_$$corner.log scripts/flow_gate.tcl > /dev/null; status=$$?; \
 		grep '^gate:' $(BUILD)/$*/gate_$$corner.log || { echo "gate: $* $$corner did not run"; exit 1; }; \
@@ -356,6 +357,15 @@ gate-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl tests/cases/gat
 	elif grep -Eq '^gate: [1-9][0-9]* failed' $(BUILD)/channel_slice/gate_bad.log; then \
 		grep '^gate:' $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/gate_bad.log; echo "gate-bad: the check did not run"; exit 1; fi
+
+# The gate must refuse a slice with one net off its wire rule
+gate-rule-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl flow/wire_rule_nets.tcl tests/cases/gate_rule_dropped.tcl
+	@if LEVEL=channel_slice CORNER=slow CASE=tests/cases/gate_rule_dropped.tcl $(PNR) $(BUILD)/channel_slice/gate_rule_bad.log \
+		scripts/flow_gate.tcl > /dev/null; then \
+		grep '^gate:' $(BUILD)/channel_slice/gate_rule_bad.log; echo "gate-rule-bad: the broken case passed"; exit 1; \
+	elif grep -q '^gate: FAIL flow_gate.channel_slice.wire_rule ' $(BUILD)/channel_slice/gate_rule_bad.log; then \
+		grep '^gate:' $(BUILD)/channel_slice/gate_rule_bad.log; echo "gate-rule-bad: refused as it should be"; \
+	else tail -3 $(BUILD)/channel_slice/gate_rule_bad.log; echo "gate-rule-bad: the check did not run"; exit 1; fi
 
 # Static drop at the typical corner, by default on the last routed database
 # POWER may name a sign-off run's power/instances.tsv, whose instance powers then replace the timer's.
@@ -513,9 +523,9 @@ lanes:
 # Everything that CI runs on a landing
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad equiv-channel_slice equiv-bad \
-		finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-constraints-check slice-constraints-bad setup-margins-bad lanes queue-free-bad \
-		output-hold-bad strict-antenna-bad
+		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad gate-rule-bad equiv-channel_slice \
+		equiv-bad finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-constraints-check slice-constraints-bad \
+		setup-margins-bad lanes queue-free-bad output-hold-bad strict-antenna-bad
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end

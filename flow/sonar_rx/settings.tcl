@@ -75,14 +75,29 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
+# Wire rule of the upper clock nets and the asynchronous resets
+# Twice each layer's spacing keeps the next track on each side free. The width stays the layer's own: the router took
+# twice the width on every layer, but the wider clock wires added capacitance that the tree was not sized for, and the
+# registers' clock arrived later than with spacing alone. The upper clock nets keep to Metal4 and above, where the
+# clock wire estimates put them, since their spare tracks on the lower layers overflowed global routing in the latch
+# arrays.
+set wire_rule double_space
+set wire_rule_spacing *2
+set wire_rule_width *1
+set wire_rule_clock_layers Metal4-TopMetal1
+# The slices' reset pins end reset nets too.
+set wire_rule_reset_pins {RESET_B SET_B sonar_rst_n}
+
 # ECO
 # Routed repair aims past zero, since sign-off extracts its own wires and scales their capacitance by 1.12 at the
 # slow corner, which the top's long wires feel most.
 set eco_setup_margin 0.25
 set eco_design_margin 15
 # Setup margin of the rounds on the slow corner's scaled capacitance after the routed repair, which flat timing on the
-# flow's extraction reads too.
-set eco_scaled_setup_margin 0.05
+# flow's extraction reads too. The rounds' repair times the nets that it reroutes on estimates, and on the gain
+# multipliers' operand nets (500 to 800 um from one small scan flop) the extraction then read up to 0.14 ns worse: at
+# 0.05 a rebuild after new slice views, with or without the wire rule, ended its third round 0.07 to 0.09 ns short.
+set eco_scaled_setup_margin 0.2
 # Sign-off allows 150 ps at register clock pins at the typical corner, about 195 ps at the slow corner that routed
 # repair times. The repair aims at 150 ps there, since the routing after it moved one latch word's branch from under
 # 180 ps to 270 ps.
