@@ -47,5 +47,5 @@ set_input_delay {*}$outside -min 0.0 $ports
 
 # Scan chain outputs, used in shift only, so the functional budget leaves the top's chain wiring its length
 set ports [get_ports {scan_out*}]
-set_output_delay {*}$outside -max 6.0 $ports
+set_output_delay {*}$outside -max 6.3 $ports
 set_output_delay {*}$outside -min -0.1 $ports

@@ -57,7 +57,7 @@ input_ns = [0.0, 6.5]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.1, 6.0]
+output_ns = [-0.1, 6.3]
 
 [[timing.port]]
 name = ["*"]
