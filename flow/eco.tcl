@@ -12,8 +12,10 @@ source flow/wires.tcl
 read_spef $build/6_route.spef
 set block [ord::get_db_block]
 
-# Bar clock gates, scan flops and three-state cells from repair
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+# Bar clock gates, other scan flops and three-state cells from repair
+# The scan flop may grow to its double drive here, once its chain is stitched: a small scan flop left driving a
+# gain multiplier's operand wiring (145 fF, about 1 ns) held the top's routed repair 0.29 ns short.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdfbbp_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 set_routing_layers -signal $min_layer-$max_layer
 
 # Record each net's pins with their cells and places
@@ -221,7 +223,7 @@ proc size_up {name} {
 }
 set slow_corner [lindex $timing_corners 0]
 set scaled_setup_margin [expr {[info exists eco_scaled_setup_margin] ? $eco_scaled_setup_margin : 0.0}]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build/7_eco_round.spef
     write_corner_spef $build/7_eco_round.spef $build/7_eco_round_$slow_corner.spef $slow_corner
@@ -238,8 +240,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set setup [json_worst $paths]
     puts [format "eco: round %d on the %s corner's capacitance: %d drivers over their load limit, worst setup %.3f ns" \
         $round $slow_corner [llength $drivers] $setup]
-    if {![llength $drivers] && $setup >= 0} break
-    if {$round == 3} { error "eco: loads or setup still short after two rounds, loads listed in $report" }
+    # A latch whose borrowing takes up its input path reads zero slack only to within the timer's rounding.
+    if {![llength $drivers] && $setup >= -0.0005} break
+    if {$round == 5} { error "eco: loads or setup still short after four rounds, loads listed in $report" }
 
     remove_fillers
     global_route -start_incremental

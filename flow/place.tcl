@@ -29,7 +29,7 @@ repair_design
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}[expr {[info exists place_setup_margin] ? [list -setup_margin $place_setup_margin] : {}}]
 detailed_placement
 check_placement
 

@@ -64,4 +64,7 @@ set wire_rule_reset_pins {RESET_B SET_B}
 # slow corner. At 0.1 the FIR control's dump store reads met with nothing to spare in the flow and missed by 0.165 ns at
 # sign-off.
 set eco_setup_margin 0.3
-set eco_design_margin 0
+# Repair keeps 15% of each slew and load limit in hand. The setup repair reads the dump store's read paths as met
+# through the latches' borrowing, and with no margin a small NAND4 in the read multiplexer was left driving its load
+# with a 1.34 ns edge; flat timing, whose longer clock path carries more variation, then missed setup by 0.068 ns there.
+set eco_design_margin 15

@@ -46,6 +46,11 @@ set capture_beside_pins 1
 # The reset synchronizers' outputs get buffer trees of their own before repair.
 set reset_trees 1
 
+# Repair at placement aims 0.3 ns past zero. Without it the gain multipliers' operand registers (small scan flops
+# that drive 500 to 800 um of operand wiring) reached the routed repair with too little slack, and a rebuild after new
+# slice views ended the repair's rounds up to 0.29 ns short.
+set place_setup_margin 0.3
+
 # Scan
 set chain_count 3
 set chain_base 16
@@ -90,14 +95,17 @@ set wire_rule_reset_pins {RESET_B SET_B sonar_rst_n}
 
 # ECO
 # Routed repair aims past zero, since sign-off extracts its own wires and scales their capacitance by 1.12 at the
-# slow corner, which the top's long wires feel most.
-set eco_setup_margin 0.25
+# slow corner, which the top's long wires feel most. At 0.25 the rounds after it did not settle on the layout with
+# the wire rule and the slices' budget paths.
+set eco_setup_margin 0.4
 set eco_design_margin 15
 # Setup margin of the rounds on the slow corner's scaled capacitance after the routed repair, which flat timing on the
 # flow's extraction reads too. The rounds' repair times the nets that it reroutes on estimates, and on the gain
 # multipliers' operand nets (500 to 800 um from one small scan flop) the extraction then read up to 0.14 ns worse: at
 # 0.05 a rebuild after new slice views, with or without the wire rule, ended its third round 0.07 to 0.09 ns short.
-set eco_scaled_setup_margin 0.2
+# At 0.2 each round's repair moved so many nets that the next extraction undid it (-0.40, -0.08, -0.28 ns); at 0.1
+# and up to five rounds it settles in the fourth.
+set eco_scaled_setup_margin 0.1
 # Sign-off allows 150 ps at register clock pins at the typical corner, about 195 ps at the slow corner that routed
 # repair times. The repair aims at 150 ps there, since the routing after it moved one latch word's branch from under
 # 180 ps to 270 ps.
