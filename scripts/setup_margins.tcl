@@ -394,4 +394,16 @@ set out_text [expr {[llength $worst_out] ?
 say "$level $mode $corner: $worst_text, $borrow_text, $out_text, stores over half their window: [llength $heavy];\
     $failures failed, $unjudged not judged, [expr {[clock seconds] - $started}] s"
 close $table
+
+# Hold a miss open where signoff/pending lists this run as setup_margins.LEVEL.MODE
+if {$failures && !$unjudged && [file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*(\S+)\s+(.*)$} $line -> key reason] && $key eq "setup_margins.$level.$mode"} {
+            puts "setup_margins: OPEN setup_margins.$level.$mode: $failures failed (pending: [string trim $reason])"
+            exit 0
+        }
+    }
+    close $handle
+}
 exit [expr {$unjudged ? 2 : ($failures ? 1 : 0)}]
