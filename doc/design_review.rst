@@ -3,8 +3,10 @@ Design review
 
 The plan of the sonar receive block was reviewed against the requirements before any design
 work. The reviewers worked concrete cases through it and recomputed its budgets. Rows 1 to 11
-come from the first review, rows 12 to 16 from a second review of the plan, and rows 17 to 19 are
-changes that the design made beyond the plan. A row is serious when its case gives wrong data, a
+come from the first review, rows 12 to 16 from a second review of the plan, rows 17 to 19 are
+changes that the design made beyond the plan, and rows 20 to 24 are gaps in the partition
+boundary and the closure records that were found when the block was read as a hand-off to chip
+integration. A row is serious when its case gives wrong data, a
 lost transfer or a missed target, and minor when it leaves behavior unstated or a layout step
 unplanned.
 
@@ -188,3 +190,44 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
      - A slice's writes to one queue are at least 4 cycles apart and a head waits at most 3; the
        assertion ``queue_free`` checks it from the sixteenth cycle of every run.
      - Every bench run, and ``make queue-free-bad``, whose copy pushes every word twice.
+   * - 20
+     - The slice was signed off against closing budgets that the top broke at four positions
+       (``sonar_rst_n`` 5.45 ns after slice 3's reference against 3.5, slice 3's ``out_valid``
+       0.671 ns short, scan ports up to 2.01 ns short, early margins to -0.169 ns), beside a
+       derived set that only the project's script timed.
+     - serious
+     - One budget table per mode and port group writes the slice's constraint files and is
+       repeated in its sign-off configuration; the top's reset branch, clock branches and repair
+       were fixed at their causes (integration notes, section Slice budgets).
+     - ``make slice-budgets`` (no margin below zero at any position), ``make slice-constraints-check``
+       and ``-bad`` in CI, ``channel_slice`` sign-off in the release run of release 1.3.
+   * - 21
+     - Slice 2's clock branch was 0.24 ns shorter than the others' and its gap to the facing
+       registers changed sign between corners (0.377 ns early at the slow corner).
+     - serious
+     - The four branches are built alike after the tree, fed from one tap chosen at both corners,
+       and only their common trunk takes delay cells.
+     - ``make slice-budgets``, which records each slice's arrival and its facing registers' per
+       corner (release run of release 1.3).
+   * - 22
+     - Latch borrowing made the worst setup slack read 0.000 ns at both levels and flat, so no
+       record gave the real margin.
+     - minor
+     - ``make setup-margins`` reports the worst slack without latch data pins and each store's
+       borrow; the heaviest borrowers are traced to the reset folded into the latch words' data,
+       whose fix is not made (integration notes, section Setup margins).
+     - ``make setup-margins`` and ``-bad`` (CI) in the release run of release 1.3; flat setup
+       behind the dump store is pending.
+   * - 23
+     - No crosstalk analysis runs, and the routed repair warned that neighbours could flip nets
+       ahead of set or reset pins (up to 0.67 of the supply).
+     - minor
+     - Clock nets above the leaves and every asynchronous reset net are routed at twice the
+       spacing; no shielding command exists in the layout tool.
+     - Flow gate item ``wire_rule`` and ``make gate-rule-bad`` (CI), runs record wire rules.
+   * - 24
+     - A metal-only change had no spare cells to use.
+     - minor
+     - Clusters of spare cells at both levels, about 1.3% of each level's cells, listed with place
+       and kind (integration notes, section Spare cells).
+     - Floorplan check item ``spares`` and ``make check-floorplan-bad`` (CI), ``make spare-lists``.

@@ -201,77 +201,85 @@ hold check.
 Slice budgets
 -------------
 
-One constraint set is meant to hold in all four slice positions. Every slice data port is registered
-inside the slice, and every top register that faces a slice sits in the logic channel just
-above the south bank row. The budgets are counted from the mean clock arrival at the slice's
-registers (``at_mean_arrival``), like the top's port budgets, and were sized for the farthest
-position:
+The slice has one constraint set, and the top meets it at all four positions. Every boundary path
+is split at the slice pin. The budgets are counted from the mean clock arrival at the slice's
+registers (``at_mean_arrival``), like the top's port budgets. An input's late budget is the latest
+time after that reference at which the top delivers it, and its early budget the earliest. An
+output's late budget is the time that the top needs after the pin, and its early budget the
+negated time after the reference until which the slice holds the old value. The slice's share is
+what the period leaves: 7.692 ns less the 0.2308 ns setup uncertainty less the top's share.
 
-* The slice's north pins lie about 225 um below the logic channel (the south bank row and its
-  halos), and at most 450 um to the side of the register that they face, so a wire crosses at
-  most about 700 um on TopMetal1 with two repeaters.
-* The top's share is then about 0.45 ns of clock-to-output, 0.5 ns of wire and repeaters, and
-  0.3 ns of skew between the top's tree and the slice's, or 1.25 ns in all.
-* ``sonar_rst_n`` comes from the top's one synchronizer at the west end, up to 2.7 mm from
-  slice 3. With repeaters that takes about 2.5 ns, which still fits the same 3.5 ns budget.
-* Each element pin of the top lies 18.9 um straight below its slice pin, and its port buffer
-  stands in the two rows of the port strip between them, so the top adds only that buffer and
-  about 20 um of wire to the 3.5 ns element budget of the specification. Before the strip, the
-  buffer stood in the band 1.7 mm up, the element wire crossed its slice twice on TopMetal1, and
-  sign-off missed setup on the element inputs by up to 0.45 ns.
+The budgets stand in one table per mode and port group, ``constraints/channel_slice_budgets.tsv``.
+``make slice-constraints`` writes both of the slice's constraint files from it
+(``constraints/channel_slice_func.sdc`` and ``constraints/channel_slice_scan.sdc``, each marked as
+generated), and the slice's sign-off configuration repeats the same figures under
+``[[timing.port]]``, so that ``channel_slice``'s SIGNOFF PASS is against this set.
+``make slice-constraints-check`` (in CI) fails when the committed files or the sign-off
+configuration differ from the table, and ``make slice-constraints-bad`` shows it refuse a copy
+with one budget changed.
 
-.. list-table:: Slice port budgets
+.. list-table:: Slice port budgets in func (ns)
    :header-rows: 1
 
    * - Ports
-     - Mode
-     - Input delay (ns)
-     - Output delay (ns)
+     - Top's share, late
+     - Slice's share, late
+     - Early budget
      - Reason
-   * - ``elem_valid``, ``elem_data``
-     - func
-     - 4.0 max, 0.0 min
-     -
-     - 3.5 ns at the top's pin and up to 0.5 ns for its port buffer and wire
-   * - ``cfg_*``, ``sonar_rst_n``, ``scan_in``
-     - func
-     - 3.5 max, 0.0 min
-     -
-     - 1.25 ns at the top, 2.25 ns held in reserve
-   * - ``out_*``, ``status_*``, ``scan_out``
-     - func
-     -
-     - 3.5 max, 0.0 min
+   * - ``elem_*``
+     - 4.0
+     - 3.461
+     - -0.2
+     - 3.5 ns at the top's pin and up to 0.5 ns for its port buffer; the slice's hold cells on the
+       element inputs take up to 0.2 ns of early arrival
+   * - ``cfg_*``, ``sonar_rst_n``
+     - 3.5
+     - 3.961
+     - 0.0
+     - the top's link registers and its reset branch
+   * - ``out_*``, ``status_*``
+     - 3.5
+     - 3.961
+     - -0.1
+     - the top's link registers; the slice holds its outputs at least 0.1 ns after its reference
+   * - ``scan_in*``
+     - 6.5
+     - 0.961
+     - 0.0
+     - used in shift only; the top gives its own scan ports 3.85 ns in func, and the chain wiring
+       across the die comes on top
+   * - ``scan_out*``
+     - 6.3
+     - 1.161
+     - -0.1
      - as above
-   * - every data port
-     - scan
-     - 13.0 max, 0.0 min
-     - 13.0 max, 0.0 min
-     - 10 ns at the top's pins and up to 3 ns across the die
 
-Both modes drive every input by ``sg13g2_buf_4`` and load every output with 20 fF. The clock
-uncertainty is that of the specification (setup 0.2308 ns in func and 1.2 ns in scan, hold
-0.05 ns), with 5% on-chip variation on cells and nets.
+In scan mode every input has 13.0 ns late (the elements -0.2 ns early, the rest 0.0) and every
+output 13.0 ns late and -0.1 ns early, against the 40 ns shift period. Both modes drive every
+input by ``sg13g2_buf_4`` and load every output with 20 fF, with 5% on-chip variation on cells
+and nets. The scan data ports have paths in func, since the timer times the scan flops' data
+pins while ``scan_en`` is held low, so they carry a functional budget of their own rather than an
+exception.
+
+The top's placement, clock tree and routed repair time the top's share of every configuration,
+reset, output and status path beside the whole path, from the same table (a layout hook named in
+``tools/README.rst``), so that repair closes the top to the budget and not only to the whole path's
+slack. Outputs are held to their budget less the setup uncertainty and the 0.15 ns that the clock
+tree plan allows between the levels, inputs to their budget less those 0.15 ns.
 
 Budgets at the four positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make slice-budgets`` measures what the top gives each of the four positions. It times the top's
-final layout flat, with the four extracted slices and the hand-off SPEF of each corner, in both
-modes at the slow and fast corners. For every slice pin that the slice's SDC budgets, it reads the
-latest and earliest arrival at an input and the latest and earliest required time at an output on
-the worst ``sonar_clk`` path through the pin, and counts them from the slice's reference, the mean
-clock arrival at its registers and latches (midway between early and late). It prints them against
-the budgets that the slice was closed to. A late margin is the budget less what the top uses, and
-an early margin is what the top leaves above the minimum budget. The reference lies at 2.483,
-2.481, 2.238 and 2.482 ns in slices 0 to 3 at the slow corner, and at 1.128, 1.125, 1.003 and
-1.125 ns at the fast one. Slice 2's clock branch is 0.24 ns shorter than the others'.
+``make slice-budgets`` times the top's final layout flat, with the four extracted slices and the
+hand-off SPEF of each corner, in both modes at the slow and fast corners. For every slice pin it
+reads the latest and earliest arrival at an input and the latest and earliest required time at an
+output on the worst ``sonar_clk`` path through the pin, counts them from the slice's reference,
+and fails on any margin below zero. Its broken case (``make slice-budgets-bad``) cuts the
+configuration inputs to 1 ns and sees the check refuse them. The table gives the worst margin of
+each port group at each position over both modes and corners, late / early in ns
+(``make slice-budgets`` in the release run of release 1.3). Every worst figure comes from func.
 
-The table gives the worst margin of each port group in each position over both modes and both
-corners, late / early in ns (``make slice-budgets`` on the layout of commit d4c37c8, in the
-``make signoff`` run of commit 4579a0a). Every worst figure comes from func.
-
-.. list-table:: Margins against the closing budgets (late / early, ns)
+.. list-table:: Margins of the top against the slice budgets (late / early, ns)
    :header-rows: 1
 
    * - Ports
@@ -280,98 +288,45 @@ corners, late / early in ns (``make slice-budgets`` on the layout of commit d4c3
      - ``u_slice2``
      - ``u_slice3``
    * - ``elem_*``
-     - 0.253 / -0.060
-     - 0.251 / -0.057
-     - 0.004 / 0.065
-     - 0.252 / -0.057
+     - 0.250 / 0.150
+     - 0.251 / 0.149
+     - 0.239 / 0.151
+     - 0.248 / 0.151
    * - ``cfg_*``
-     - 0.971 / 0.232
-     - 0.695 / 0.106
-     - 0.550 / 0.197
-     - 0.826 / 0.101
+     - 0.507 / 0.221
+     - 1.678 / 0.166
+     - 0.803 / 0.175
+     - 1.081 / 0.197
    * - ``sonar_rst_n``
-     - 0.215 / 1.003
-     - -0.420 / 1.197
-     - -1.836 / 1.682
-     - -1.950 / 1.683
+     - 0.517 / 1.141
+     - 0.522 / 1.137
+     - 0.554 / 1.117
+     - 0.530 / 1.135
    * - ``scan_in``
-     - -1.438 / 0.079
-     - -2.007 / 0.248
-     - -1.792 / 0.428
-     - -1.855 / 0.432
+     - 1.864 / 0.124
+     - 1.098 / 0.230
+     - 0.367 / 0.450
+     - 0.539 / 0.576
    * - ``out_*``
-     - 2.477 / -0.061
-     - 2.437 / -0.075
-     - 1.406 / -0.051
-     - -0.671 / -0.027
+     - 1.187 / 0.305
+     - 0.822 / 0.322
+     - 1.043 / 0.273
+     - 0.359 / 0.343
    * - ``status_*``
-     - 2.762 / 0.106
-     - 2.946 / 0.123
-     - 2.373 / -0.169
-     - 0.381 / 0.091
+     - 1.924 / 0.386
+     - 1.837 / 0.364
+     - 1.727 / 0.368
+     - 1.621 / 0.355
    * - ``scan_out``
-     - -0.966 / 0.166
-     - -1.856 / 0.335
-     - -1.345 / 0.314
-     - -1.905 / 0.581
+     - 2.013 / 0.238
+     - 1.273 / 0.391
+     - 0.687 / 0.598
+     - 0.796 / 0.628
 
-The closing budgets hold in all four positions on the late side of the element, configuration
-and status ports, and of the outputs of slices 0 to 2. They do not hold for the rest:
-
-* ``sonar_rst_n`` arrives up to 5.45 ns after the reference of slice 3, against 3.5 ns. Each
-  slice's reset pin is driven from the synchronizer at the west end through repeaters of its own,
-  and slice 3 lies farthest along the route.
-* Slice 3's ``out_valid`` leaves the top 0.671 ns less than its output budget. The slice's own
-  path to the pin is shorter than the budget allows, so the slice still meets the derived set
-  below, and flat timing meets setup on the path.
-* The scan ports miss their functional budget of 3.5 ns by up to 2.01 ns. The top gives its own
-  scan ports 3.85 ns in func, more than the slice's budget before any wire. These paths end on
-  the scan data pins, which only shift uses, and shift is timed at 40 ns.
-* The early margins of the element inputs, outputs and status ports reach -0.169 ns, because the
-  top's link registers are clocked later than the slice's port registers (up to 0.377 ns later
-  for slice 2 at the slow corner, section Clock tree plan). Flat timing meets hold on every one
-  of these paths.
-
-Derived constraints
-~~~~~~~~~~~~~~~~~~~
-
-The constraint set that holds in all four positions is derived from these measurements. For each
-mode and corner, ``make slice-budgets`` takes at every pin the worst of the four positions (the
-latest and earliest arrival at an input, the latest and earliest time that the top needs at an
-output), writes them into a copy of the slice's SDC as its input and output delays
-(``build/slice_budgets/channel_slice_derived_MODE_CORNER.sdc``), and times the slice's final
-netlist alone against it with the slice's extraction of that corner. Its verdict is the check's.
-On the layout of commit d4c37c8 the slice meets every derived set:
-
-.. list-table:: Slice timing against the derived constraints
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Worst setup (ns)
-     - Worst hold (ns)
-   * - func
-     - slow
-     - 0.000 (latch borrowing)
-     - 0.387
-   * - func
-     - fast
-     - 0.000 (latch borrowing)
-     - 0.114
-   * - scan
-     - slow
-     - 0.000 (latch borrowing)
-     - 0.387
-   * - scan
-     - fast
-     - 0.000 (latch borrowing)
-     - 0.114
-
-``make slice-derived-bad`` gives the configuration inputs 7.5 ns and sees the slice's timing
-refuse it (-1.243 ns, CI dry run of the release commit). Use the derived sets as the slice's
-constraints at this top. A new top floorplan needs them measured again. In scan mode
-``sonar_rst_n`` reaches the slices straight from the top's port through the synchronizer's bypass,
-so no ``sonar_clk`` path passes the slice pin, and the slice's own 13 ns budget stands for it.
+The top meets every budget at every position by at least 0.239 ns late and 0.124 ns early. The
+elements are the tightest late group, because the top's pin budget of 3.5 ns fills most of
+their share. In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through
+the synchronizer's bypass, so no ``sonar_clk`` path passes the slice pin.
 
 Setup margins
 -------------
@@ -381,12 +336,12 @@ time from its window, and the worst setup slack reads 0.000 ns at both levels an
 ``make setup-margins`` looks past the borrowing. It times each level alone (the slice with its own
 constraints, the top with the slice's Liberty view) and both levels flat as ``make flat-timing``
 loads them, at the slow corner in both modes, and writes a table for each run into
-``build/setup_margins``. The figures in this section come from ``make setup-margins`` on the layout
-of release 1.2, run at commit 48b2fb3.
+``build/setup_margins``. The figures in this section come from ``make setup-margins`` in the
+release run of release 1.3.
 
 The first table gives the worst setup slack over the flops, SRAMs, clock gates and output ports,
 with the latch data pins left out. At the top alone the slices' pins count too, and their worst is
-0.472 ns.
+0.263 ns.
 
 .. list-table:: Worst setup slack without the latch data pins (ns)
    :header-rows: 1
@@ -396,22 +351,21 @@ with the latch data pins left out. At the top alone the slices' pins count too, 
      - Endpoint in func (path group)
      - scan
    * - ``channel_slice`` alone
-     - 0.016
-     - ``u_fir_ctrl.newest[31]`` (``sonar_clk``)
-     - 2.400
+     - 0.000
+     - ``u_fir_ctrl.newest[22]`` (``sonar_clk``)
+     - 2.359
    * - ``sonar_rx`` alone
-     - 0.039
-     - ``u_gain0.acc_i[18]`` (``sonar_clk``)
-     - 7.193
+     - 0.097
+     - ``u_gain1.acc_i[20]`` (``sonar_clk``)
+     - 8.057
    * - flat
-     - 0.016
-     - ``u_slice2/u_fir_ctrl.newest[31]`` (``sonar_clk``)
-     - 7.193
+     - -0.127 (pending)
+     - ``u_slice1/u_fir_ctrl.newest[22]`` (``sonar_clk``), the same in every slice
+     - 8.057
 
 The second table gives, for each store in func, the largest time that one word borrows against the
 most that it could borrow, and the worst setup slack of a path out of the store's words. The flat
-columns give the slice that keeps the least of its window (``u_slice2``) and the worst path out of
-the four slices.
+columns are the same in all four slices.
 
 .. list-table:: Latch stores in func (ns)
    :header-rows: 1
@@ -422,39 +376,45 @@ the four slices.
      - Borrow / window, flat
      - Path out, flat
    * - ``u_dump_store.g_entry*.u_word.*``
-     - 1.352 / 3.542 (38%)
-     - 0.507
-     - 1.352 / 3.550 (38%)
-     - 0.392
+     - 1.388 / 3.519 (39%)
+     - 0.021
+     - 1.388 / 3.589 (39%)
+     - -0.127
    * - ``u_integrator.g_acc*.u_word.*``
-     - 1.191 / 3.527 (34%)
-     - 4.564
-     - 1.191 / 3.534 (34%)
-     - 4.450
+     - 1.157 / 3.510 (33%)
+     - 4.554
+     - 1.157 / 3.580 (32%)
+     - 4.406
    * - ``u_config.g_shadow*.u_word.*``
-     - 1.870 / 3.673 (51%)
+     - 1.844 / 3.673 (50%)
      - into ``u_config.u_working``
-     - 1.869 / 3.681 (51%)
+     - 1.844 / 3.743 (49%)
      - into ``u_config.u_working``
    * - ``u_config.u_working.*``
-     - 2.262 / 3.610 (63%)
-     - 3.737
-     - 2.352 / 3.617 (65%)
-     - 3.623
+     - 2.269 / 3.615 (63%)
+     - 3.685
+     - 2.416 / 3.682 (66%)
+     - 3.537
    * - ``u_regs.g_coef*``
-     - 3.633 / 3.728 (97%)
-     - 0.985
-     - 3.633 / 3.728 (97%)
-     - 0.985
+     - 3.335 / 3.770 (88%)
+     - 0.498
+     - 3.335 / 3.770 (88%)
+     - 0.498
 
-No store misses, but the top's coefficient words keep only 0.095 ns of their window. Their worst
-path is the release of the sonar reset, because synthesis folds each word's clear into its data and
-its gate, so the reset tree from the synchronizer at the west end reaches every word. The shadow
-words of the slice borrow about half of theirs, and the working words take that borrow over from
-them. In scan the stores borrow at most 18% of their 19.8 ns window at the top and in flat timing.
-The slice alone borrows up to 83% in scan, because its scan constraints let ``sonar_rst_n`` arrive
-13 ns after the clock and the reset reaches the shadow words' data. The fast corner is not run for
-these margins.
+The dump store's read path into the FIR control's newest tap keeps nothing in the slice alone:
+its words borrow up to 1.39 ns and leave the path out of them no slack. Flat timing gives latch
+paths the variation of the top's longer clock path without taking back the common part, so the
+same path misses by 0.127 ns there in every slice. It is listed in ``signoff/pending``. The top's
+coefficient words and the slice's shadow and working words borrow most of their window for one
+cause: synthesis folds each word's clear into its data and gate, because the register policy that
+the RTL check needs keeps latch clears out of the cells' reset pins, so the release of the reset
+reaches every latch bit through a deep buffer tree. The working words take the shadow words'
+borrow over. The fix at the cause is the clear on the latch cell's reset pin, through the latch
+wrapper or a synthesis setting for latch clears, which would take the release out of the data
+paths; it is not made in this release. In scan the stores borrow at most 20% of their 19.9 ns
+window at the top and in flat timing. The slice alone borrows up to 83% in scan, because its scan
+constraints let ``sonar_rst_n`` arrive 13 ns after the clock and the reset reaches the shadow
+words' data. The fast corner is not run for these margins.
 
 Pins
 ----
@@ -607,6 +567,13 @@ layer that it occupies (``write_abstract_lef -bloat_occupied_layers``), so the c
 signal across it. Chip wires reach the block only at its pins, on Metal3 to Metal5 at the
 edges and on TopMetal2 for the supply.
 
+No crosstalk analysis is run on either level. In its place the clock nets above the tree's
+leaves and every asynchronous reset net, the slices' reset pins included, are routed at twice
+each layer's spacing (rule ``double_space``), the upper clock nets on Metal4 and above; the flow
+gate checks that every such net keeps the rule in the final layout. The wires beside them are not
+shielded, because the layout tool has no command for it, and the rule limits coupling to
+neighbours on the same layer only (runs record wire rules).
+
 Scan chains
 -----------
 
@@ -696,7 +663,7 @@ no repair sizes, moves or removes them. Because a tie cell holds their clock pin
 are no sinks of the clock tree, and sign-off counts them as tied registers, not as unclocked
 ones.
 
-.. list-table:: Spare cells by level (``make all`` and ``make spare-lists`` at commit 86db07b)
+.. list-table:: Spare cells by level (``make spare-lists`` on the layout of release 1.3)
    :header-rows: 1
 
    * - Figure
@@ -718,8 +685,8 @@ ones.
      - 104
      - 88
    * - Spare cells
-     - 468, 1.34% of the 35,002 cells other than fill
-     - 396, 1.38% of the 28,679 cells other than fill
+     - 468, 1.33% of the 35,149 cells other than fill
+     - 396, 1.34% of the 29,537 cells other than fill
    * - Spare area
      - 6,793 um2, 1.30% of the placed cell area
      - 5,748 um2, 1.10% of the placed cell area
@@ -782,19 +749,51 @@ at the top. The clock tree stage will build the advance as follows:
 The slice's timing views are written after its tree, so that the top sees the advance and the
 slice's insertion delay.
 
-The top's tree is built by the same stage. The tree builder balances each slice's clock pin by
-the clock tree path of the slice's routed timing view, so that the slice's registers and the top
-registers that face it (``u_link0`` to ``u_link3``) see the clock together. The tree builder
-balances on estimated wires, and the extracted tree runs later than the TopMetal1 branch that feeds
-each slice, so the routed repair measures each slice against its facing registers and puts delay
-cells in front of the slice's branch. It adds a cell only while that leaves the slice's registers
-at most 0.15 ns after the facing registers at either corner, half the 0.3 ns that the budgets
-leave for skew between the levels. On the layout of commit d4c37c8 slices 0, 1 and 3 got one
-delay cell each. Slice 2, whose registers ran 0.203 ns before the facing ones at the slow corner
-but 0.005 ns after them at the fast one, got none, and flat timing on sign-off's parasitics puts
-its port registers 0.377 ns before the top's link registers at the slow corner, while setup and
-hold are met on every path between them. The top's SRAM clock pins aim 0.7 ns ahead of the
-registers that capture their read data, because bank 0 sends its read data round the gain SRAM.
+The top's tree is built by the same stage, with the slices' clock pins as sinks, so that the tree
+builder sets the top's latency by the clock tree path of the slices' timing views. The branches
+that it gives the slices are then taken off and built again alike (``flow/slice_clock.tcl``): a
+trunk buffer midway along the port strip feeds one buffer between each pair of slices, which feeds
+one beside each slice's clock pin, all ``sg13g2_buf_16`` over wires of about 830 um and 415 um.
+The trunk is fed from the tap of the tree that puts the slices' registers nearest the registers
+that face them at both corners, counting the slice's mean register latency behind its pin, which
+the slice's finish stage writes for each corner (``channel_slice_CORNER.latency``). The routed
+repair then puts delay cells in front of the trunk alone, the cell that most lowers the largest
+gap over slices and corners in each round. Left to the tree builder, slice 2 got a leaf beside
+its pin and the others a 420 um wire and a delay cell, so its registers ran 0.34 ns before the
+facing ones at the slow corner and level with them at the fast one.
+
+``make slice-budgets`` records the mean clock arrival at each slice's registers and at the top
+registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 1.3, func:
+
+.. list-table:: Slice clock against the facing registers (ns)
+   :header-rows: 1
+
+   * - Slice
+     - Slow, slice / facing / gap
+     - Fast, slice / facing / gap
+   * - ``u_slice0``
+     - 2.813 / 2.836 / -0.022
+     - 1.228 / 1.260 / -0.033
+   * - ``u_slice1``
+     - 2.814 / 2.822 / -0.008
+     - 1.229 / 1.239 / -0.010
+   * - ``u_slice2``
+     - 2.813 / 2.848 / -0.035
+     - 1.227 / 1.268 / -0.041
+   * - ``u_slice3``
+     - 2.812 / 2.849 / -0.036
+     - 1.227 / 1.274 / -0.047
+
+Every slice lies within 0.05 ns of its facing registers at both corners, inside the plan's
+0.15 ns. The four slices' own arrivals differ by at most 0.002 ns. The top's SRAM clock pins aim
+0.7 ns ahead of the registers that capture their read data, because bank 0 sends its read data
+round the gain SRAM.
+
+The slices' reset pins, which stand on their south edges beside the clock pins, are reached the
+same way: repeaters from the sonar reset synchronizer to the top of the middle channel, one drop
+down that channel to a trunk buffer in the port strip, a buffer between each pair of slices and
+one at each pin (``flow/reset_tree.tcl``). The release reaches every slice about 2.95 ns after its
+reference, against the 3.5 ns budget.
 
 Hand-off views
 --------------
@@ -894,9 +893,9 @@ What was run on each view
      - sign-off checks sdc, constrained and exceptions of both levels
      - pass
    * - slice SDC at the top
-     - ``make slice-budgets`` in the release run of commit 362a21e
-     - the closing budgets miss at some positions; the slice meets the derived constraints in
-       both modes at both corners (Budgets at the four positions)
+     - ``make slice-budgets`` in the release run of release 1.3; ``make slice-constraints-check``
+       in CI
+     - pass, every margin at every position at least 0.124 ns (Budgets at the four positions)
    * - ``sonar_rx.lef``, ``sonar_rx_*.lib``
      - none
      - not checked. The top's own abstract and timing model have not been read by any tool,

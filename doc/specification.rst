@@ -521,6 +521,13 @@ more in each slice, or about 24,000 um2 more top logic, would take the die over 
 17,000 um2 less in each slice would take the aspect over 1.6. The slice width of 800 um puts the
 aspect near 1.5 to 1.6; the area barely depends on it.
 
+Since release 1.3 both outlines stand in the floorplan settings as fixed dimensions
+(``die_size`` in ``flow/channel_slice/settings.tcl`` and ``flow/sonar_rx/settings.tcl``), so a
+change of cell area moves the utilization and never the outline. The derivation above runs again
+with ``OUTLINE=derive`` (``scripts/derive_outline.sh``). The floorplan check holds each die to
+its fixed size and reports the utilization inside it: 65.6% in the slice and 59.7% in the top's
+free core on the layout of release 1.3, with the spare cells.
+
 Power
 -----
 

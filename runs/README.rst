@@ -244,7 +244,7 @@ sign-off run reached them.
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
-``sonar_rx_final.png`` are drawn from the final DEFs of commit d4c37c8 by ``make run-pictures``.
+``sonar_rx_final.png`` are drawn from the final DEFs of commit a55448e by ``make run-pictures``.
 
 The `release 1.0 <release_1.0.rst>`_, `release 1.1 <release_1.1.rst>`_ and
 `release 1.2 <release_1.2.rst>`_ records give the release runs of ``make signoff`` from clean

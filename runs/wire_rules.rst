@@ -179,7 +179,9 @@ Top routed repair
   on paths from ``u_gain0.operand_q`` to ``u_gain0.acc_q``. Without the rule the same layout
   stopped at -0.070 ns. The operand nets run 500 to 800 um from one small scan flop, and the
   rounds time the nets that they reroute on estimates, which read these up to 0.14 ns better
-  than their extraction. The rounds now aim at 0.2 ns, and the repair meets in its second round.
+  than their extraction. The rounds were set to aim at 0.2 ns, and the repair met in its second round.
+  On the later layout with the slices' budget paths they undid each other at 0.2 ns, and they now
+  aim at 0.1 ns for up to five rounds (runs record slice boundary).
 
 Not run or open
 ---------------
