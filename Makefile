@@ -448,7 +448,7 @@ slice-budgets: $(SLICE_FINAL) $(TOP_FINAL) scripts/slice_budgets.tcl scripts/sli
 	@mkdir -p $(BUDGETS)
 	@status=0; for run in $(BUDGET_RUNS); do \
 		OUT=$(BUDGETS) MODE=$${run%_*} CORNER=$${run#*_} $(PNR) $(BUDGETS)/$$run.log scripts/slice_budgets.tcl > /dev/null; result=$$?; \
-		grep -E '^slice_budgets: (FAIL|cannot|func |scan |u_slice[0-3] facing)' $(BUDGETS)/$$run.log || result=2; \
+		grep -E '^slice_budgets: (FAIL|OPEN|cannot|func |scan |u_slice[0-3] facing)' $(BUDGETS)/$$run.log || result=2; \
 		[ $$result -le $$status ] || status=$$result; \
 	done; \
 	python3 scripts/slice_budget_table.py $(addprefix $(BUDGETS)/,$(addsuffix .tsv,$(BUDGET_RUNS))) > $(BUDGETS)/margins.txt || status=2; \

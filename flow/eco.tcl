@@ -142,6 +142,7 @@ if {[info exists clock_pin_slew]} {
 # Repair slew, load and fanout, then setup, then hold with scan_en free
 # The estimates before routing put the wires' resistance about four times under the extraction, so long nets can
 # break the Liberty limits only now.
+if {[info exists eco_max_slew]} { set_max_transition $eco_max_slew [current_design] }
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]

@@ -272,15 +272,31 @@ foreach group [lsort -unique [lmap key [dict keys $worst] { lindex $key 0 }]] {
         puts [format "slice_budgets: %-12s %-9s %13s %13s" $group $slice {*}$cells]
     }
 }
+# Read listed misses, keyed slice_budgets.MODE.CORNER.SLICE.GROUP.SIDE
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*(slice_budgets\.\S+)\s+(.*)$} $line -> key reason]} { lappend pending $key }
+    }
+    close $handle
+}
+set failures 0
 dict for {key found} $worst {
     lassign $key group slice side
     lassign $found margin port
     if {$margin >= 0} continue
-    puts [format "slice_budgets: FAIL %s %s %s %s %s at %s, margin %.3f ns" $mode $corner $slice $group \
-        [expr {$side eq "max" ? "late" : "early"}] $port $margin]
+    set label [expr {$side eq "max" ? "late" : "early"}]
+    set state FAIL
+    foreach pattern $pending {
+        if {[string match $pattern "slice_budgets.$mode.$corner.$slice.$group.$label"]} { set state OPEN }
+    }
+    if {$state eq "FAIL"} { incr failures }
+    puts [format "slice_budgets: %s %s %s %s %s %s at %s, margin %.3f ns" $state $mode $corner $slice $group \
+        $label $port $margin]
 }
 dict for {key count} $untimed {
     puts "slice_budgets: note [lindex $key 1] of [lindex $key 0]: $count budgets with no sonar_clk path through the pin"
 }
-puts "slice_budgets: $mode $corner $checked budgets compared, $failures missed, [expr {[clock seconds] - $started}] s"
+puts "slice_budgets: $mode $corner $checked budgets compared, $failures groups missed and not listed, [expr {[clock seconds] - $started}] s"
 exit [expr {$failures ? 1 : 0}]

@@ -68,3 +68,7 @@ set eco_setup_margin 0.3
 # through the latches' borrowing, and with no margin a small NAND4 in the read multiplexer was left driving its load
 # with a 1.34 ns edge; flat timing, whose longer clock path carries more variation, then missed setup by 0.068 ns there.
 set eco_design_margin 15
+# Repair holds every edge in the slice to 1 ns at the routed repair. The setup repair left a NAND4 of the dump store's
+# read multiplexer driving 116 fF with a 2.07 ns edge (1.74 ns of delay), and sign-off missed setup into the FIR
+# control's newest tap by 0.010 ns; flat timing, with the top's longer clock path, by 0.127 ns.
+set eco_max_slew 1.0
