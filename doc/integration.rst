@@ -288,44 +288,48 @@ each port group at each position over both modes and corners, late / early in ns
      - ``u_slice2``
      - ``u_slice3``
    * - ``elem_*``
-     - 0.250 / 0.150
-     - 0.251 / 0.149
-     - 0.239 / 0.151
-     - 0.248 / 0.151
+     - 0.245 / 0.156
+     - 0.238 / 0.156
+     - 0.243 / 0.158
+     - 0.242 / 0.158
    * - ``cfg_*``
-     - 0.507 / 0.221
-     - 1.678 / 0.166
-     - 0.803 / 0.175
-     - 1.081 / 0.197
+     - 0.800 / 0.163
+     - 1.365 / 0.192
+     - 1.391 / 0.142
+     - 0.640 / 0.153
    * - ``sonar_rst_n``
-     - 0.517 / 1.141
-     - 0.522 / 1.137
-     - 0.554 / 1.117
-     - 0.530 / 1.135
+     - 0.627 / 1.046
+     - 0.628 / 1.045
+     - 0.687 / 1.004
+     - 0.656 / 1.027
    * - ``scan_in``
-     - 1.864 / 0.124
-     - 1.098 / 0.230
-     - 0.367 / 0.450
-     - 0.539 / 0.576
+     - 1.877 / 0.095
+     - 1.016 / 0.180
+     - 0.893 / 0.343
+     - 1.072 / 0.468
    * - ``out_*``
-     - 1.187 / 0.305
-     - 0.822 / 0.322
-     - 1.043 / 0.273
-     - 0.359 / 0.343
+     - 0.847 / 0.339
+     - 1.310 / 0.398
+     - 0.896 / 0.441
+     - 0.929 / 0.420
    * - ``status_*``
-     - 1.924 / 0.386
-     - 1.837 / 0.364
-     - 1.727 / 0.368
-     - 1.621 / 0.355
+     - 1.932 / 0.348
+     - 1.989 / 0.405
+     - 1.842 / 0.448
+     - 0.991 / 0.457
    * - ``scan_out``
-     - 2.013 / 0.238
-     - 1.273 / 0.391
-     - 0.687 / 0.598
-     - 0.796 / 0.628
+     - 1.866 / 0.267
+     - 1.276 / 0.427
+     - 1.230 / 0.476
+     - -0.114 / 0.800
 
-The top meets every budget at every position by at least 0.239 ns late and 0.124 ns early. The
-elements are the tightest late group, because the top's pin budget of 3.5 ns fills most of
-their share. In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through
+The top meets every budget at every position but one, by at least 0.238 ns late and 0.095 ns
+early. The one miss is slice 3's scan chain output in func, 0.114 ns over its 6.3 ns budget: the
+top's share of that path is its own scan port's functional output delay of 3.85 ns and the chain
+wiring across the die with its shift-mode hold cells, and the slice needs about 1.0 ns of what is
+left, so the whole path keeps only about 0.04 ns (listed in ``signoff/pending``, runs record
+slice boundary). The elements are the tightest group that holds, because the top's pin budget of
+3.5 ns fills most of their share. In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through
 the synchronizer's bypass, so no ``sonar_clk`` path passes the slice pin.
 
 Setup margins
@@ -341,7 +345,7 @@ release run of release 1.3.
 
 The first table gives the worst setup slack over the flops, SRAMs, clock gates and output ports,
 with the latch data pins left out. At the top alone the slices' pins count too, and their worst is
-0.263 ns.
+0.793 ns.
 
 .. list-table:: Worst setup slack without the latch data pins (ns)
    :header-rows: 1
@@ -351,21 +355,21 @@ with the latch data pins left out. At the top alone the slices' pins count too, 
      - Endpoint in func (path group)
      - scan
    * - ``channel_slice`` alone
-     - 0.000
-     - ``u_fir_ctrl.newest[22]`` (``sonar_clk``)
-     - 2.359
+     - 0.007
+     - ``g_lane1.u_lane1.product_qq_high[21]`` (``sonar_clk``)
+     - 2.333
    * - ``sonar_rx`` alone
-     - 0.097
-     - ``u_gain1.acc_i[20]`` (``sonar_clk``)
-     - 8.057
+     - 0.017
+     - output port ``scan_out[13]`` (``sonar_clk``); flops 0.143 at ``u_regs.rdata[29]``
+     - 8.156
    * - flat
-     - -0.127 (pending)
-     - ``u_slice1/u_fir_ctrl.newest[22]`` (``sonar_clk``), the same in every slice
-     - 8.057
+     - -0.052 (pending)
+     - output port ``scan_out[13]`` (``sonar_clk``); flops 0.007 in slice 1
+     - 8.156
 
 The second table gives, for each store in func, the largest time that one word borrows against the
 most that it could borrow, and the worst setup slack of a path out of the store's words. The flat
-columns are the same in all four slices.
+columns give slice 0, and the four slices differ by under 0.01 ns.
 
 .. list-table:: Latch stores in func (ns)
    :header-rows: 1
@@ -376,42 +380,44 @@ columns are the same in all four slices.
      - Borrow / window, flat
      - Path out, flat
    * - ``u_dump_store.g_entry*.u_word.*``
-     - 1.388 / 3.519 (39%)
-     - 0.021
-     - 1.388 / 3.589 (39%)
-     - -0.127
+     - 1.384 / 3.518 (39%)
+     - 0.331
+     - 1.384 / 3.536 (39%)
+     - 0.185
    * - ``u_integrator.g_acc*.u_word.*``
      - 1.157 / 3.510 (33%)
      - 4.554
-     - 1.157 / 3.580 (32%)
-     - 4.406
+     - 1.157 / 3.528 (33%)
+     - 4.408
    * - ``u_config.g_shadow*.u_word.*``
-     - 1.844 / 3.673 (50%)
+     - 1.841 / 3.674 (50%)
      - into ``u_config.u_working``
-     - 1.844 / 3.743 (49%)
+     - 1.840 / 3.691 (50%)
      - into ``u_config.u_working``
    * - ``u_config.u_working.*``
-     - 2.269 / 3.615 (63%)
-     - 3.685
-     - 2.416 / 3.682 (66%)
-     - 3.537
+     - 2.266 / 3.615 (63%)
+     - 3.686
+     - 2.411 / 3.631 (66%)
+     - 3.541
    * - ``u_regs.g_coef*``
-     - 3.335 / 3.770 (88%)
-     - 0.498
-     - 3.335 / 3.770 (88%)
-     - 0.498
+     - 3.807 / 3.854 (99%)
+     - 0.143
+     - 3.807 / 3.854 (99%)
+     - 0.143
 
-The dump store's read path into the FIR control's newest tap keeps nothing in the slice alone:
-its words borrow up to 1.39 ns and leave the path out of them no slack. Flat timing gives latch
-paths the variation of the top's longer clock path without taking back the common part, so the
-same path misses by 0.127 ns there in every slice. It is listed in ``signoff/pending``. The top's
+The flat miss is the end of slice 3's scan chain at the top's scan port in func, the same path
+that misses its slice budget (section Budgets at the four positions), and it is listed in
+``signoff/pending``. On an earlier layout of this release the dump store's read path into the FIR
+control's newest tap kept nothing in the slice alone and missed by 0.127 ns flat, because flat
+timing gives latch paths the variation of the top's longer clock path without taking back the
+common part. Holding the slice's edges to 1 ns in its routed repair cleared it. The top's
 coefficient words and the slice's shadow and working words borrow most of their window for one
 cause: synthesis folds each word's clear into its data and gate, because the register policy that
 the RTL check needs keeps latch clears out of the cells' reset pins, so the release of the reset
 reaches every latch bit through a deep buffer tree. The working words take the shadow words'
 borrow over. The fix at the cause is the clear on the latch cell's reset pin, through the latch
 wrapper or a synthesis setting for latch clears, which would take the release out of the data
-paths; it is not made in this release. In scan the stores borrow at most 20% of their 19.9 ns
+paths; it is not made in this release. In scan the stores borrow at most 18% of their 19.8 ns
 window at the top and in flat timing. The slice alone borrows up to 83% in scan, because its scan
 constraints let ``sonar_rst_n`` arrive 13 ns after the clock and the reset reaches the shadow
 words' data. The fast corner is not run for these margins.
@@ -772,27 +778,28 @@ registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 
      - Slow, slice / facing / gap
      - Fast, slice / facing / gap
    * - ``u_slice0``
-     - 2.813 / 2.836 / -0.022
-     - 1.228 / 1.260 / -0.033
+     - 2.791 / 2.831 / -0.040
+     - 1.226 / 1.221 / +0.005
    * - ``u_slice1``
-     - 2.814 / 2.822 / -0.008
-     - 1.229 / 1.239 / -0.010
+     - 2.793 / 2.736 / +0.057
+     - 1.227 / 1.185 / +0.042
    * - ``u_slice2``
-     - 2.813 / 2.848 / -0.035
-     - 1.227 / 1.268 / -0.041
+     - 2.789 / 2.846 / -0.057
+     - 1.225 / 1.212 / +0.013
    * - ``u_slice3``
-     - 2.812 / 2.849 / -0.036
-     - 1.227 / 1.274 / -0.047
+     - 2.789 / 2.820 / -0.031
+     - 1.225 / 1.214 / +0.011
 
-Every slice lies within 0.05 ns of its facing registers at both corners, inside the plan's
-0.15 ns. The four slices' own arrivals differ by at most 0.002 ns. The top's SRAM clock pins aim
+Every slice lies within 0.06 ns of its facing registers at both corners, inside the plan's
+0.15 ns. The four slices' own arrivals differ by at most 0.004 ns; the gaps differ because the
+top's tree reaches the facing registers of each slice at slightly different times. The top's SRAM clock pins aim
 0.7 ns ahead of the registers that capture their read data, because bank 0 sends its read data
 round the gain SRAM.
 
 The slices' reset pins, which stand on their south edges beside the clock pins, are reached the
 same way: repeaters from the sonar reset synchronizer to the top of the middle channel, one drop
 down that channel to a trunk buffer in the port strip, a buffer between each pair of slices and
-one at each pin (``flow/reset_tree.tcl``). The release reaches every slice about 2.95 ns after its
+one at each pin (``flow/reset_tree.tcl``). The release reaches every slice about 2.85 ns after its
 reference, against the 3.5 ns budget.
 
 Hand-off views
@@ -895,7 +902,8 @@ What was run on each view
    * - slice SDC at the top
      - ``make slice-budgets`` in the release run of release 1.3; ``make slice-constraints-check``
        in CI
-     - pass, every margin at every position at least 0.124 ns (Budgets at the four positions)
+     - every margin at every position at least 0.095 ns but slice 3's scan chain output in func,
+       -0.114 ns, listed as pending (Budgets at the four positions)
    * - ``sonar_rx.lef``, ``sonar_rx_*.lib``
      - none
      - not checked. The top's own abstract and timing model have not been read by any tool,
