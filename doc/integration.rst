@@ -6,8 +6,11 @@ used four times (``u_slice0`` to ``u_slice3``) by the top ``sonar_rx``, which re
 an abstract (LEF) and one timing view per corner (Liberty). You integrate ``sonar_rx`` as one
 hard macro with the views listed under Hand-off views. Figures marked as trial come from the
 trial netlist at placement, with ideal clocks and estimated wires. Every other figure names the
-run that made it. The layouts of both levels are those of commit d4c37c8 (release 1.2, commit
-362a21e, which builds them unchanged). Figures that name commit 9b5ce46, 4f6e64d, c13cea2 or
+run that made it. The layouts of both levels are those of commit d8e32ae (release 1.3), on the
+outline of release 1.2 (commit d4c37c8). Figures that name commit d4c37c8 or 362a21e were taken on
+the release 1.2 layout of the same outline and pins, before the slice constraint set, the clock and
+reset branches, the wire rule and the spare cells, and were not all measured again. Figures that
+name commit 9b5ce46, 4f6e64d, c13cea2 or
 d07135d were taken on the earlier layouts of the 7.26 mm2 outline, with the same pin order and
 grid but a slice 68 um taller and a top core margin of 10 um, and were not measured again.
 
@@ -532,19 +535,19 @@ those straps is not in the block's 3% and must fit in what the chip leaves for i
      - Limit
      - Run
    * - ``sonar_rx``
-     - 0.161% (1.94 mV), worst rail
-     - 
+     - 0.186% (2.23 mV)
+     - 0.138% (1.66 mV)
      - 1.5%
-     - release run of commit 362a21e, ir check (estimate)
+     - release run of release 1.3, ir check (estimate)
    * - ``channel_slice``
-     - 0.056% (0.68 mV), worst rail
-     - 
+     - 0.068% (0.81 mV)
+     - 0.049% (0.59 mV)
      - 1.5%
-     - release run of commit 362a21e, ir check
+     - release run of release 1.3, ir check
 
 Both figures take the power of the bench's workload at the typical corner, with the cells and
 SRAMs by their typical views. The top's figure is an estimate, because it counts each slice as
-the power of the slice's own sign-off run (43.54 mW) rather than from the slice's layout.
+the power of the slice's own sign-off run (43.17 mW) rather than from the slice's layout.
 
 Layers
 ------
@@ -871,10 +874,10 @@ What was run on each view
      - Run
      - Result
    * - ``channel_slice.gds``
-     - release run of commit 362a21e: DRC (KLayout decks), LVS, antenna, routing, grid
+     - release run of release 1.3: DRC (KLayout decks), LVS, antenna, routing, grid
      - SIGNOFF PASS
    * - ``sonar_rx.gds``
-     - release run of commit 362a21e (runs record release 1.2)
+     - release run of release 1.3 (runs record release 1.3)
      - SIGNOFF PASS, DRC (KLayout decks) and LVS clean
    * - ``channel_slice.lef``
      - the top's sign-off run, check macros (the LEF is the one that the top was built with, and
@@ -887,10 +890,11 @@ What was run on each view
        judged by sign-off, so the top's sign-off slack is an estimate; flat timing is the
        reference
    * - ``LEVEL_*.spef``
-     - ``make flat-timing`` in the release run of commit 362a21e, both modes at the slow
+     - ``make flat-timing`` in the release run of release 1.3, both modes at the slow
        and fast corners
-     - every run meets setup and hold (worst hold +0.129 ns at the fast corner). On the sign-off
-       run's parasitics flat timing has no violation either (worst hold +0.124 ns,
+     - hold is met everywhere (worst +0.079 ns at the fast corner) and setup in every run but one
+       endpoint in func at the slow corner, the top's ``scan_out[13]`` at -0.052 ns (pending). On
+       the sign-off run's parasitics flat timing has no violation (worst hold +0.086 ns,
        ``make flat-timing-signoff``)
    * - ``LEVEL.v``
      - the slice's netlist against its RTL by equivalence (``make equiv-channel_slice``, CI);

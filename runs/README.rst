@@ -241,15 +241,35 @@ sign-off run reached them.
      - 0 (2 in routing)
      - 0 (router)
      - not measured
+   * - `slice boundary <slice_boundary.rst>`_, release 1.3
+     - d8e32ae
+     - ``channel_slice``
+     - sign-off
+     - met
+     - 0
+     - +0.122 (fast)
+     - 1 (14 in routing)
+     - 0 (KLayout deck)
+     - 545,844
+   * - `slice boundary <slice_boundary.rst>`_, release 1.3
+     - d8e32ae
+     - ``sonar_rx``
+     - sign-off
+     - met
+     - 0
+     - +0.095 (fast)
+     - 1 (3 in routing)
+     - 0 (KLayout deck)
+     - 596,455
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
 ``sonar_rx_final.png`` are drawn from the final DEFs of commit a55448e by ``make run-pictures``.
 
-The `release 1.0 <release_1.0.rst>`_, `release 1.1 <release_1.1.rst>`_ and
-`release 1.2 <release_1.2.rst>`_ records give the release runs of ``make signoff`` from clean
-checkouts of commits 1b40d97, 02ce4c6 and 362a21e, with the flat timing reports across both
-levels.
+The `release 1.0 <release_1.0.rst>`_, `release 1.1 <release_1.1.rst>`_,
+`release 1.2 <release_1.2.rst>`_ and `release 1.3 <release_1.3.rst>`_ records give the release
+runs of ``make signoff`` from clean checkouts of commits 1b40d97, 02ce4c6, 362a21e and d8e32ae,
+with the flat timing reports across both levels.
 
 Records without a layout figure: `mutants <mutants.rst>`_ (the bench against the sign-off
 command's mutants), `reset read-back <reset_readback.rst>`_ (every register read back after each
