@@ -14,7 +14,7 @@ record file of release 1.2 no longer matched the new layout, so while the run we
 checks were run with ``--record`` on the run's own build in the same checkout (the top's power
 once the slice's run had passed, since it counts each slice at its own run's power), before either
 level's record check read the file; that file is commit 3feed15, and no other file of the
-checkout changed. @DURATION@
+checkout changed. It took 97 minutes, beside the CI dry run below.
 
 Verdicts
 --------
@@ -92,9 +92,9 @@ Own checks
    * - current density
      - pass: 0.411 of the limit at the top (Metal1), 0.209 in the slice
    * - stricter antenna reading, top's merged GDS
-     - ANTENNA_RESULT
+     - pass: no marker in 31 rules (1,259 s)
 
-The run ended with @END_LINE@
+The run ended with ``signoff: every level and every own check passed``; the own checks count a miss that ``signoff/pending`` lists as open, not as passed.
 
 Excerpts
 --------
