@@ -26,3 +26,6 @@ EQUIV_LEVEL = tools/equiv.sh
 
 # Slice budget paths that the top's repair stages read after their constraints
 export BUDGET_PATHS := tools/budget_paths.tcl
+
+# Repair option that changes only the cells of failing paths, with no area recovery on paths that meet
+export REPAIR_FAILING_ONLY := -few_cells
