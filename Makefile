@@ -16,7 +16,7 @@ rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 STAMP = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo "$(STAMP_NOTE)"; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 
-FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/macro_pins.tcl $(BUDGET_PATHS) constraints/channel_slice_budgets.tsv
+FLOW_COMMON := tools/tools.mk flow/libraries.tcl flow/wires.tcl flow/macro_pins.tcl $(BUDGET_PATHS) constraints/channel_slice_budgets.tsv
 WIRE_RULES := flow/wire_rules.tcl flow/wire_rule_nets.tcl
 
 # Stages of one level

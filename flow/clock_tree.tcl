@@ -159,7 +159,8 @@ set_propagated_clock [all_clocks]
 if {$level eq "sonar_rx"} { source $::env(BUDGET_PATHS) }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+set failing_only [expr {[info exists cts_failing_paths_only] && $cts_failing_paths_only ? $::env(REPAIR_FAILING_ONLY) : {}}]
+repair_timing -setup -skip_pin_swap {*}$failing_only
 detailed_placement
 
 # Put one delay cell on each SRAM data and mask pin

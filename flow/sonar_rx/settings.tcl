@@ -74,6 +74,10 @@ set sram_clock_advance 0.7
 # The slice branches are three stages of one strong buffer, since their trunk wires run 830 um along the port strip.
 set slice_clock_cell sg13g2_buf_16
 set hold_margin 0.1
+# Repair after the tree changes only failing paths. With area recovery it took the repeaters off slice 3's scan chain
+# outputs, which cross the die to the west ports, on estimates that met by 1.8 ns; the routed wire behind one buf_2
+# then took 2.29 ns, against 1.63 ns with the repeaters kept.
+set cts_failing_paths_only 1
 
 # Detailed routing
 set antenna_margin 10
