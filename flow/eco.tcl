@@ -12,6 +12,14 @@ source flow/wires.tcl
 read_spef $build/6_route.spef
 set block [ord::get_db_block]
 
+# Give the slow corner the capacitance that sign-off scales
+# The repair below then reads the routed wires as the rounds after it and sign-off do, so the rounds only mend what
+# the new routes change.
+source flow/parasitics.tcl
+set slow_corner [lindex $timing_corners 0]
+write_corner_spef $build/6_route.spef $build/6_route_$slow_corner.spef $slow_corner
+read_spef -corner $slow_corner $build/6_route_$slow_corner.spef
+
 # Bar clock gates, other scan flops and three-state cells from repair
 # The scan flop may grow to its double drive here, once its chain is stitched: a small scan flop left driving a
 # gain multiplier's operand wiring (145 fF, about 1 ns) held the top's routed repair 0.29 ns short.
