@@ -12,6 +12,13 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 set_routing_layers -signal $min_layer-$max_layer
 
+# Pad the cells of crowded arrays
+if {[info exists padded_cells]} {
+    foreach {pattern sites} $padded_cells {
+        set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+    }
+}
+
 # Place a first time for the chain order
 global_placement -density [expr {$utilization + 0.12}] -skip_io -timing_driven
 set dbu [$block getDbUnitsPerMicron]

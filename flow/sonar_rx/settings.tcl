@@ -51,6 +51,11 @@ set reset_trees 1
 # slice views ended the repair's rounds up to 0.29 ns short.
 set place_setup_margin 0.3
 
+# The coefficient words' latches keep a site free on each side. With their clears on the latch cells' reset pins the
+# reset and gated clock nets under the wire rule reach every bit, and without the padding the routed repair's
+# rerouting left 2,174 router violations in the array.
+set padded_cells {u_regs.g_coef* 1}
+
 # Scan
 set chain_count 3
 set chain_base 16
