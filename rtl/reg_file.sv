@@ -368,7 +368,8 @@ module reg_file (
     );
 
     storage_latch #(
-      .WIDTH (32)
+      .WIDTH     (32),
+      .KIT_CELLS (1'b1)
     ) u_word (
       .gate    (word_clk),
       .reset_n (rst_n),

@@ -90,7 +90,8 @@ module slice_config #(
     );
 
     storage_latch #(
-      .WIDTH (16)
+      .WIDTH     (16),
+      .KIT_CELLS (1'b1)
     ) u_word (
       .gate    (half_clk),
       .reset_n (rst_n),
