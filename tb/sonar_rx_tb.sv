@@ -645,10 +645,11 @@ module sonar_rx_tb;
     end
   endtask
 
-  // Load random taps scaled to keep most outputs in range; taps from count on are zero
-  task automatic load_taps(int scale, int count = MAX_TAPS);
+  // Load random taps scaled to keep most outputs in range; taps from count on are zero, and taps from
+  // written on are left as they are
+  task automatic load_taps(int scale, int count = MAX_TAPS, int written = MAX_TAPS);
     logic [15:0] re, im;
-    for (int k = 0; k < MAX_TAPS; k++) begin
+    for (int k = 0; k < written; k++) begin
       re = 16'($signed($urandom_range(2 * scale, 0)) - scale);
       im = 16'($signed($urandom_range(2 * scale, 0)) - scale);
       if (k >= count) {im, re} = '0;
@@ -881,12 +882,13 @@ module sonar_rx_tb;
   endtask
 
   // Common set-up: a run of processed pings after one warm-up ping
-  task automatic set_up(int first, int count, int gain_shift, int fir_shift, int tap_scale);
+  task automatic set_up(int first, int count, int gain_shift, int fir_shift, int tap_scale,
+                        int written_taps = MAX_TAPS);
     int last_entry;
     last_entry = (first + 32 * count) >> gain_shift;
     if (last_entry > 255) last_entry = 255;
     load_gain(0, last_entry);
-    load_taps(tap_scale);
+    load_taps(tap_scale, MAX_TAPS, written_taps);
     write_frequency($urandom);
     write_ctrl(1, fir_shift);
     write_geometry(first, count, gain_shift);
@@ -1057,6 +1059,9 @@ module sonar_rx_tb;
     skew = '{0, 20, 40, 60};
     fixed_offset = 10;
     set_up(0, 2, 0, 16, 12000);
+
+    // Set every coefficient bit, so that a shadow bit that the reset fails to clear shows after it
+    for (int k = 0; k < MAX_TAPS; k++) write_coef(k, '1);
     write_gain(200, 32'h0001_2345);
     old_gain = 32'h0001_2345;
 
@@ -1098,10 +1103,12 @@ module sonar_rx_tb;
     expect_read(PING_COUNT, 32'h0, 32'hFF);
     expect_read(COMMIT, 32'h0, 32'h1);
 
-    // Recover with a fresh ping
+    // Recover with a fresh ping, writing only the first two taps
+    // The other taps must come from the cleared shadow words. The small taps and shift let one stray
+    // coefficient bit change the outputs.
     tiles_checked = 0;
     schedule_reset();
-    set_up(3, 1, 0, 16, 12000);
+    set_up(3, 1, 0, 8, 64, 2);
     request_commit();
     warm_up(FIXED);
     plan_ping((3 + 32) * 4 + 4, FIXED);
