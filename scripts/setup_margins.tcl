@@ -230,7 +230,6 @@ foreach cell [all_registers -edge_triggered -cells] {
 }
 
 # Sort the register pins by owner
-# Synthesis folds the words' resets into their data and gates and ties their reset pins high, so latches give none.
 set pin_sets [dict create flop {} sram {} view {}]
 set seen [dict create]
 foreach pin [concat [all_registers -edge_triggered -data_pins] [all_registers -edge_triggered -async_pins]] {
@@ -254,8 +253,14 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_pat
 }
 dict set pin_sets port [all_outputs]
 
+# Collect the latch clear pins
+# Words with a clear take it on the latch cell's reset pin, whose recovery check against the closing gate edge
+# falls outside the store reports below. The other words tie that pin high, so a level without a cleared word
+# finds no path here and is not counted as unjudged for it.
+dict set pin_sets clear [all_registers -level_sensitive -async_pins]
+
 # Report the worst endpoint of each class
-set classes {flop "flops" sram "SRAMs" gate "clock gates" port "output ports"}
+set classes {flop "flops" sram "SRAMs" gate "clock gates" clear "latch clears" port "output ports"}
 if {$level eq "sonar_rx"} { lappend classes view "slice views" }
 set unjudged 0
 say [format "%-14s %7s %10s  %-14s %s" endpoints pins "slack_ns" group endpoint]
@@ -265,7 +270,7 @@ foreach {class label} $classes {
     set found [worst_path $class -to $pins]
     if {![llength $found]} {
         say [format "%-14s %7d %10s  %-14s %s" $label [llength $pins] - - "no path found"]
-        incr unjudged
+        if {$class ne "clear"} { incr unjudged }
         continue
     }
     set slack [dict get $found slack]
