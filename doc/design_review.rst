@@ -214,8 +214,9 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
        record gave the real margin.
      - minor
      - ``make setup-margins`` reports the worst slack without latch data pins and each store's
-       borrow; the heaviest borrowers are traced to the reset folded into the latch words' data,
-       whose fix is not made (integration notes, section Setup margins).
+       borrow; the heaviest borrowers were traced to the reset folded into the latch words' data,
+       and the words with a clear now take it on the latch cell's reset pin
+       (``runs/latch_clear.rst``).
      - ``make setup-margins`` and ``-bad`` (CI) in the release run of release 1.3; flat setup
        behind the dump store is pending.
    * - 23

@@ -413,14 +413,15 @@ that misses its slice budget (section Budgets at the four positions), and it is 
 ``signoff/pending``. On an earlier layout of this release the dump store's read path into the FIR
 control's newest tap kept nothing in the slice alone and missed by 0.127 ns flat, because flat
 timing gives latch paths the variation of the top's longer clock path without taking back the
-common part. Holding the slice's edges to 1 ns in its routed repair cleared it. The top's
-coefficient words and the slice's shadow and working words borrow most of their window for one
-cause: synthesis folds each word's clear into its data and gate, because the register policy that
-the RTL check needs keeps latch clears out of the cells' reset pins, so the release of the reset
-reaches every latch bit through a deep buffer tree. The working words take the shadow words'
-borrow over. The fix at the cause is the clear on the latch cell's reset pin, through the latch
-wrapper or a synthesis setting for latch clears, which would take the release out of the data
-paths; it is not made in this release. In scan the stores borrow at most 18% of their 19.8 ns
+common part. Holding the slice's edges to 1 ns in its routed repair cleared it. In this
+release the top's coefficient words and the slice's shadow and working words borrowed most of
+their window for one cause: synthesis folded each word's clear into its data and gate, because
+the register policy that the RTL check needs keeps latch clears out of the cells' reset pins, so
+the release of the reset reached every latch bit through a deep buffer tree, and the working
+words took the shadow words' borrow over. The words with a clear are now kit latch cells with the
+clear on their reset pin (``storage_latch`` with ``KIT_CELLS``), and ``make setup-margins``
+times those pins as latch clears. The margins after that change are given in
+``runs/latch_clear.rst``. In scan the stores borrow at most 18% of their 19.8 ns
 window at the top and in flat timing. The slice alone borrows up to 83% in scan, because its scan
 constraints let ``sonar_rst_n`` arrive 13 ns after the clock and the reset reaches the shadow
 words' data. The fast corner is not run for these margins.

@@ -261,6 +261,26 @@ sign-off run reached them.
      - 1 (3 in routing)
      - 0 (KLayout deck)
      - 596,455
+   * - `latch clears <latch_clear.rst>`_
+     - 4e8ad20
+     - ``channel_slice``
+     - routed repair
+     - met
+     - 0
+     - +0.103 (fast)
+     - 0 (10 in routing)
+     - 0 (router)
+     - not measured
+   * - `latch clears <latch_clear.rst>`_
+     - 4e8ad20
+     - ``sonar_rx``
+     - routed repair
+     - met
+     - 0
+     - +0.082 (fast)
+     - 0 (12 in routing)
+     - 0 (router)
+     - not measured
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
