@@ -171,13 +171,20 @@ and an 8-bit shift. With that clear forced off, the run fails:
 The coverage counts lost two lines and one branch, both in ``storage_latch``, whose text
 changed.
 
-The scan shift runs (4 chains of the slice, 20 of the top) and the four-state reset run pass on
-the new placements, in a few seconds each.
+Other checks
+------------
+
+On the new layout these pass: the scan shift runs (4 chains of the slice, 20 of the top), the
+four-state reset run, the floorplan checks and the flow gate of both levels, and
+``make setup-margins-bad``. ``make flat-timing`` meets setup and hold in both modes at both
+corners (worst hold +0.094 ns at the fast corner), and ``make slice-budgets`` leaves no margin
+negative (slice 3's ``scan_out`` +0.812 ns in func at the slow corner). The three misses that
+``signoff/pending`` lists for release 1.3 did not appear on this layout, and the list was left
+as it is.
 
 Not run
 -------
 
-The gate-level runs of the sign-off command, the whole sign-off of either level,
-``make flat-timing``, ``make slice-budgets``, the flow gate and the floorplan checks were not run
+The gate-level runs of the sign-off command and the whole sign-off of either level were not run
 on this layout. The wall times were taken on a shared machine and move by some tens of seconds
 with its load.
