@@ -198,9 +198,11 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
      - serious
      - One budget table per mode and port group writes the slice's constraint files and is
        repeated in its sign-off configuration; the top's reset branch, clock branches and repair
-       were fixed at their causes (integration notes, section Slice budgets).
+       were fixed at their causes (integration notes, section Slice budgets). Slice 3's scan chain
+       outputs keep the repeaters that placement gives them (runs record slice boundary).
      - ``make slice-budgets`` (no margin below zero at any position), ``make slice-constraints-check``
-       and ``-bad`` in CI, ``channel_slice`` sign-off in the release run of release 1.3.
+       and ``-bad`` in CI, ``channel_slice`` sign-off in the release run of release 1.3 (commit
+       3d4a6fa).
    * - 21
      - Slice 2's clock branch was 0.24 ns shorter than the others' and its gap to the facing
        registers changed sign between corners (0.377 ns early at the slow corner).
@@ -215,17 +217,19 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
      - minor
      - ``make setup-margins`` reports the worst slack without latch data pins and each store's
        borrow; the heaviest borrowers were traced to the reset folded into the latch words' data,
-       and the words with a clear now take it on the latch cell's reset pin
-       (``runs/latch_clear.rst``).
-     - ``make setup-margins`` and ``-bad`` (CI) in the release run of release 1.3; flat setup
-       behind the dump store is pending.
+       and the words with a clear now take it on the latch cell's reset pin (runs record latch
+       clear).
+     - ``make setup-margins`` and ``-bad`` (CI) in the release run of release 1.3 (commit
+       3d4a6fa).
    * - 23
      - No crosstalk analysis runs, and the routed repair warned that neighbours could flip nets
        ahead of set or reset pins (up to 0.67 of the supply).
      - minor
      - Clock nets above the leaves and every asynchronous reset net are routed at twice the
-       spacing; no shielding command exists in the layout tool.
-     - Flow gate item ``wire_rule`` and ``make gate-rule-bad`` (CI), runs record wire rules.
+       spacing; no shielding command exists in the layout tool. The final routed repairs leave no
+       such net.
+     - Flow gate item ``wire_rule`` and ``make gate-rule-bad`` (CI), runs records wire rules and
+       slice boundary.
    * - 24
      - A metal-only change had no spare cells to use.
      - minor

@@ -291,48 +291,46 @@ each port group at each position over both modes and corners, late / early in ns
      - ``u_slice2``
      - ``u_slice3``
    * - ``elem_*``
-     - 0.245 / 0.156
-     - 0.238 / 0.156
-     - 0.243 / 0.158
-     - 0.242 / 0.158
+     - 0.266 / 0.147
+     - 0.267 / 0.145
+     - 0.264 / 0.146
+     - 0.267 / 0.145
    * - ``cfg_*``
-     - 0.800 / 0.163
-     - 1.365 / 0.192
-     - 1.391 / 0.142
-     - 0.640 / 0.153
+     - 0.654 / 0.216
+     - 1.241 / 0.127
+     - 1.925 / 0.088
+     - 0.882 / 0.140
    * - ``sonar_rst_n``
-     - 0.627 / 1.046
-     - 0.628 / 1.045
-     - 0.687 / 1.004
-     - 0.656 / 1.027
+     - 0.673 / 1.021
+     - 0.677 / 1.019
+     - 0.706 / 1.000
+     - 0.683 / 1.018
    * - ``scan_in``
-     - 1.877 / 0.095
-     - 1.016 / 0.180
-     - 0.893 / 0.343
-     - 1.072 / 0.468
+     - 1.865 / 0.085
+     - 1.450 / 0.206
+     - 0.482 / 0.420
+     - 1.049 / 0.413
    * - ``out_*``
-     - 0.847 / 0.339
-     - 1.310 / 0.398
-     - 0.896 / 0.441
-     - 0.929 / 0.420
+     - 0.300 / 0.408
+     - 1.240 / 0.324
+     - 0.384 / 0.360
+     - 0.580 / 0.399
    * - ``status_*``
-     - 1.932 / 0.348
-     - 1.989 / 0.405
-     - 1.842 / 0.448
-     - 0.991 / 0.457
+     - 1.087 / 0.340
+     - 2.421 / 0.435
+     - 1.439 / 0.461
+     - 1.371 / 0.425
    * - ``scan_out``
-     - 1.866 / 0.267
-     - 1.276 / 0.427
-     - 1.230 / 0.476
-     - -0.114 / 0.800
+     - 2.039 / 0.203
+     - 1.303 / 0.391
+     - 1.128 / 0.508
+     - 1.000 / 0.629
 
-The top meets every budget at every position but one, by at least 0.238 ns late and 0.095 ns
-early. The one miss is slice 3's scan chain output in func, 0.114 ns over its 6.3 ns budget: the
-top's share of that path is its own scan port's functional output delay of 3.85 ns and the chain
-wiring across the die with its shift-mode hold cells, and the slice needs about 1.0 ns of what is
-left, so the whole path keeps only about 0.04 ns (listed in ``signoff/pending``, runs record
-slice boundary). The elements are the tightest group that holds, because the top's pin budget of
-3.5 ns fills most of their share. In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through
+The top meets every budget at every position, by at least 0.264 ns late and 0.085 ns early.
+Slice 3's scan chain outputs run about 3 mm to the west ports, and they keep 1.000 ns since the
+top's repair after the tree leaves the repeaters that placement put on them (runs record slice
+boundary). The elements are the tightest late group, because the top's pin budget of 3.5 ns fills
+most of their share. In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through
 the synchronizer's bypass, so no ``sonar_clk`` path passes the slice pin.
 
 Setup margins
@@ -348,7 +346,9 @@ release run of release 1.3.
 
 The first table gives the worst setup slack over the flops, SRAMs, clock gates and output ports,
 with the latch data pins left out. At the top alone the slices' pins count too, and their worst is
-0.793 ns.
+0.337 ns. The latch words with a clear take it on the latch cell's reset pin, and these pins are
+timed as recovery checks of their own: 0.323 ns in the slice alone, 0.875 ns at the top alone and
+0.368 ns flat, in func.
 
 .. list-table:: Worst setup slack without the latch data pins (ns)
    :header-rows: 1
@@ -358,17 +358,17 @@ with the latch data pins left out. At the top alone the slices' pins count too, 
      - Endpoint in func (path group)
      - scan
    * - ``channel_slice`` alone
-     - 0.007
-     - ``g_lane1.u_lane1.product_qq_high[21]`` (``sonar_clk``)
-     - 2.333
+     - 0.046
+     - ``g_lane1.u_lane1.sum_re[22]`` (``sonar_clk``)
+     - 2.406
    * - ``sonar_rx`` alone
-     - 0.017
-     - output port ``scan_out[13]`` (``sonar_clk``); flops 0.143 at ``u_regs.rdata[29]``
-     - 8.156
+     - 0.151
+     - ``u_gain1.acc_i[19]`` (``sonar_clk``)
+     - 7.664
    * - flat
-     - -0.052 (pending)
-     - output port ``scan_out[13]`` (``sonar_clk``); flops 0.007 in slice 1
-     - 8.156
+     - 0.141
+     - ``u_slice1/u_lane0.product_rr_high[23]`` (``sonar_clk``)
+     - 7.664
 
 The second table gives, for each store in func, the largest time that one word borrows against the
 most that it could borrow, and the worst setup slack of a path out of the store's words. The flat
@@ -383,48 +383,42 @@ columns give slice 0, and the four slices differ by under 0.01 ns.
      - Borrow / window, flat
      - Path out, flat
    * - ``u_dump_store.g_entry*.u_word.*``
-     - 1.384 / 3.518 (39%)
-     - 0.331
-     - 1.384 / 3.536 (39%)
-     - 0.185
+     - 1.574 / 3.554 (44%)
+     - 0.884
+     - 1.573 / 3.598 (44%)
+     - 0.745
    * - ``u_integrator.g_acc*.u_word.*``
-     - 1.157 / 3.510 (33%)
-     - 4.554
-     - 1.157 / 3.528 (33%)
-     - 4.408
+     - 1.280 / 3.588 (36%)
+     - 4.428
+     - 1.280 / 3.632 (35%)
+     - 4.288
    * - ``u_config.g_shadow*.u_word.*``
-     - 1.841 / 3.674 (50%)
+     - 1.440 / 3.636 (40%)
      - into ``u_config.u_working``
-     - 1.840 / 3.691 (50%)
+     - 1.440 / 3.680 (39%)
      - into ``u_config.u_working``
    * - ``u_config.u_working.*``
-     - 2.266 / 3.615 (63%)
-     - 3.686
-     - 2.411 / 3.631 (66%)
-     - 3.541
+     - 1.820 / 3.634 (50%)
+     - 4.252
+     - 1.960 / 3.677 (53%)
+     - 4.113
    * - ``u_regs.g_coef*``
-     - 3.807 / 3.854 (99%)
-     - 0.143
-     - 3.807 / 3.854 (99%)
-     - 0.143
+     - 2.291 / 3.625 (63%)
+     - 1.631
+     - 2.291 / 3.625 (63%)
+     - 1.631
 
-The flat miss is the end of slice 3's scan chain at the top's scan port in func, the same path
-that misses its slice budget (section Budgets at the four positions), and it is listed in
-``signoff/pending``. On an earlier layout of this release the dump store's read path into the FIR
-control's newest tap kept nothing in the slice alone and missed by 0.127 ns flat, because flat
-timing gives latch paths the variation of the top's longer clock path without taking back the
-common part. Holding the slice's edges to 1 ns in its routed repair cleared it. In this
-release the top's coefficient words and the slice's shadow and working words borrowed most of
-their window for one cause: synthesis folded each word's clear into its data and gate, because
-the register policy that the RTL check needs keeps latch clears out of the cells' reset pins, so
-the release of the reset reached every latch bit through a deep buffer tree, and the working
+Before release 1.3 was cut again, the top's coefficient words and the slice's shadow and working
+words borrowed most of their window for one cause: synthesis folded each word's clear into its
+data and gate, because the register policy that the RTL check needs keeps latch clears out of
+the cells' reset pins, so the release of the reset reached every latch bit through a deep buffer
+tree (99% in the coefficient words, 50% and 63% in the shadow and working words), and the working
 words took the shadow words' borrow over. The words with a clear are now kit latch cells with the
-clear on their reset pin (``storage_latch`` with ``KIT_CELLS``), and ``make setup-margins``
-times those pins as latch clears. The margins after that change are given in
-``runs/latch_clear.rst``. In scan the stores borrow at most 18% of their 19.8 ns
-window at the top and in flat timing. The slice alone borrows up to 83% in scan, because its scan
-constraints let ``sonar_rst_n`` arrive 13 ns after the clock and the reset reaches the shadow
-words' data. The fast corner is not run for these margins.
+clear on their reset pin (``storage_latch`` with ``KIT_CELLS``, runs record latch clear). What the
+coefficient words still borrow comes from their write data register, which feeds all 42 words
+through its buffer tree and launches on the edge that opens the word; the paths out keep
+1.631 ns. In scan the stores borrow at most 16% of their 19.8 ns window at the top, in flat timing
+and in the slice alone. The fast corner is not run for these margins.
 
 Pins
 ----
@@ -695,15 +689,15 @@ ones.
      - 104
      - 88
    * - Spare cells
-     - 468, 1.33% of the 35,149 cells other than fill
-     - 396, 1.34% of the 29,537 cells other than fill
+     - 468, 1.34% of the 34,825 cells other than fill
+     - 396, 1.28% of the 31,022 cells other than fill
    * - Spare area
-     - 6,793 um2, 1.30% of the placed cell area
-     - 5,748 um2, 1.10% of the placed cell area
+     - 6,793 um2, 1.25% of the placed cell area
+     - 5,748 um2, 0.94% of the placed cell area
 
 The count was chosen at about 1.4% of each level's cells. That puts a cluster within about one
 pitch of every gate of the logic area, which keeps the wires of a change of a few gates short,
-for a little over 1% of the cell area. The clusters stand on columns set one pitch apart and
+for about 1% of the cell area. The clusters stand on columns set one pitch apart and
 centred on the core. Along each column, every stretch where a cluster fits gets one cluster for
 each pitch-by-pitch area of free rows in the column's band, spread evenly over the stretch. The
 SRAMs with their halos and the pass-through regions take none, and neither does the band from
@@ -773,7 +767,8 @@ its pin and the others a 420 um wire and a delay cell, so its registers ran 0.34
 facing ones at the slow corner and level with them at the fast one.
 
 ``make slice-budgets`` records the mean clock arrival at each slice's registers and at the top
-registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 1.3, func:
+registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 1.3, func, in the
+release run of commit 3d4a6fa:
 
 .. list-table:: Slice clock against the facing registers (ns)
    :header-rows: 1
@@ -782,28 +777,29 @@ registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 
      - Slow, slice / facing / gap
      - Fast, slice / facing / gap
    * - ``u_slice0``
-     - 2.791 / 2.831 / -0.040
-     - 1.226 / 1.221 / +0.005
+     - 2.703 / 2.640 / +0.063
+     - 1.245 / 1.200 / +0.045
    * - ``u_slice1``
-     - 2.793 / 2.736 / +0.057
-     - 1.227 / 1.185 / +0.042
+     - 2.705 / 2.788 / -0.083
+     - 1.246 / 1.252 / -0.006
    * - ``u_slice2``
-     - 2.789 / 2.846 / -0.057
-     - 1.225 / 1.212 / +0.013
+     - 2.705 / 2.687 / +0.018
+     - 1.246 / 1.230 / +0.016
    * - ``u_slice3``
-     - 2.789 / 2.820 / -0.031
-     - 1.225 / 1.214 / +0.011
+     - 2.705 / 2.562 / +0.143
+     - 1.246 / 1.199 / +0.047
 
-Every slice lies within 0.06 ns of its facing registers at both corners, inside the plan's
-0.15 ns. The four slices' own arrivals differ by at most 0.004 ns; the gaps differ because the
-top's tree reaches the facing registers of each slice at slightly different times. The top's SRAM clock pins aim
+Every slice lies within 0.15 ns of its facing registers at both corners, as the plan asks, but
+slice 3 keeps only 0.007 ns of it at the slow corner. The four slices' own arrivals differ by at
+most 0.002 ns; the gaps differ because the
+top's tree reaches the facing registers of the four slices up to 0.23 ns apart. The top's SRAM clock pins aim
 0.7 ns ahead of the registers that capture their read data, because bank 0 sends its read data
 round the gain SRAM.
 
 The slices' reset pins, which stand on their south edges beside the clock pins, are reached the
 same way: repeaters from the sonar reset synchronizer to the top of the middle channel, one drop
 down that channel to a trunk buffer in the port strip, a buffer between each pair of slices and
-one at each pin (``flow/reset_tree.tcl``). The release reaches every slice about 2.85 ns after its
+one at each pin (``flow/reset_tree.tcl``). The release reaches every slice 2.79 to 2.83 ns after its
 reference, against the 3.5 ns budget.
 
 Hand-off views

@@ -241,7 +241,7 @@ sign-off run reached them.
      - 0 (2 in routing)
      - 0 (router)
      - not measured
-   * - `slice boundary <slice_boundary.rst>`_, release 1.3
+   * - `slice boundary <slice_boundary.rst>`_, first cut of release 1.3
      - d8e32ae
      - ``channel_slice``
      - sign-off
@@ -251,7 +251,7 @@ sign-off run reached them.
      - 1 (14 in routing)
      - 0 (KLayout deck)
      - 545,844
-   * - `slice boundary <slice_boundary.rst>`_, release 1.3
+   * - `slice boundary <slice_boundary.rst>`_, first cut of release 1.3
      - d8e32ae
      - ``sonar_rx``
      - sign-off
@@ -261,26 +261,26 @@ sign-off run reached them.
      - 1 (3 in routing)
      - 0 (KLayout deck)
      - 596,455
-   * - `latch clears <latch_clear.rst>`_
-     - 4e8ad20
+   * - `latch clears <latch_clear.rst>`_ and `slice boundary <slice_boundary.rst>`_, release 1.3
+     - 3d4a6fa
      - ``channel_slice``
-     - routed repair
+     - sign-off
      - met
      - 0
-     - +0.103 (fast)
-     - 0 (10 in routing)
-     - 0 (router)
-     - not measured
-   * - `latch clears <latch_clear.rst>`_
-     - 4e8ad20
+     - +0.119 (fast)
+     - 0 (9 in routing)
+     - 0 (KLayout deck)
+     - 543,783
+   * - `latch clears <latch_clear.rst>`_ and `slice boundary <slice_boundary.rst>`_, release 1.3
+     - 3d4a6fa
      - ``sonar_rx``
-     - routed repair
+     - sign-off
      - met
      - 0
-     - +0.082 (fast)
-     - 0 (12 in routing)
-     - 0 (router)
-     - not measured
+     - +0.098 (fast)
+     - 1 (8 in routing)
+     - 0 (KLayout deck)
+     - 614,539
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and

@@ -4,8 +4,8 @@ Latch clears
 Two latch stores have a clear: the slice's shadow coefficient words
 (``u_config.g_shadow*.u_word``, 896 bits a slice) and the top's coefficient words
 (``u_regs.g_coef*.u_word``, 1344 bits). The dump store, the integrator and the working
-coefficients tie their clear off. Up to release 1.3 every store was one process a word in
-``rtl/storage_latch.sv``.
+coefficients tie their clear off. Up to the first cut of release 1.3 (commit d8e32ae) every
+store was one process a word in ``storage_latch``.
 
 Cause
 -----
@@ -21,8 +21,8 @@ their borrowing on the reset's release:
    heavy: u_regs.g_coef* borrows 3.807 of 3.854 ns at u_regs.g_coef[24].u_word.q[15]$_DLATCH_P_, from u_sonar_reset.stage2$_DFF_PN0_
    u_config.g_shadow*.u_word.*    896    896     1.841     3.674    50%  ... a word that borrows in turn
 
-No synthesis setting lifts the rule under the register policy (``tools/README.rst``, section
-Latch clears).
+No synthesis setting lifts the rule under the register policy (tools notes, section Latch
+clears).
 
 Fix
 ---
@@ -54,10 +54,13 @@ register and the word's clock gate directly.
 Results
 -------
 
-Figures from ``make setup-margins`` at the slow corner in func, before on the release 1.3 layout
-and after on the layout that ``make all`` rebuilt from the fix.
+Figures from ``make setup-margins`` at the slow corner in func. Before is the layout of commit
+d8e32ae. After is the final layout of release 1.3 (commit 3d4a6fa), which also carries the top's
+repair on failing paths after the tree, the routed repair on scaled capacitance and the padding of
+the coefficient words (runs record slice boundary). A first layout of the RTL change alone, on the
+flow of d8e32ae, gave 70% in the coefficient words and 0.009 ns flat; it is not kept.
 
-.. list-table:: Borrow against window (ns)
+.. list-table:: Borrow against window, each level alone (ns)
    :header-rows: 1
 
    * - Store
@@ -65,16 +68,16 @@ and after on the layout that ``make all`` rebuilt from the fix.
      - After
    * - ``u_regs.g_coef*``
      - 3.807 / 3.854 (99%), from ``u_sonar_reset.stage2``
-     - 2.549 / 3.628 (70%), from ``u_regs.coef_wdata[16]``
+     - 2.291 / 3.625 (63%), from ``u_regs.coef_wdata[28]``
    * - ``u_config.g_shadow*.u_word.*``
      - 1.841 / 3.674 (50%), from ``rst_stage``
-     - 1.442 / 3.635 (40%), from ``u_config.shadow_data``
+     - 1.440 / 3.636 (40%), from ``u_config.shadow_data``
    * - ``u_config.u_working.*``
      - 2.266 / 3.615 (63%)
-     - 1.824 / 3.634 (50%)
+     - 1.820 / 3.634 (50%)
    * - ``u_dump_store.g_entry*.u_word.*``
      - 1.384 / 3.518 (39%)
-     - 1.569 / 3.556 (44%)
+     - 1.574 / 3.554 (44%)
    * - ``u_integrator.g_acc*.u_word.*``
      - 1.157 / 3.510 (33%)
      - 1.280 / 3.588 (36%)
@@ -87,35 +90,46 @@ and after on the layout that ``make all`` rebuilt from the fix.
      - After
    * - ``channel_slice`` alone
      - 0.007
-     - 0.009
+     - 0.046
    * - ``sonar_rx`` alone
      - 0.017 (``scan_out[13]``)
-     - 0.149
+     - 0.151
    * - flat
      - -0.052 (``scan_out[13]``, pending)
-     - 0.009
-   * - latch clear pins (recovery), slice / top
+     - 0.141
+   * - latch clear pins (recovery), slice / top / flat
      - none timed
-     - 0.324 / 0.181
+     - 0.323 / 0.875 / 0.368
 
 In scan the slice alone borrowed up to 16.316 of 19.733 ns (83%) in its working words, because
 its scan constraints let ``sonar_rst_n`` arrive 13 ns after the clock and the reset reached the
-shadow words' data. After the fix the largest borrow there is 2.794 of 19.788 ns (14%), and the
-slice's worst scan endpoint is a shadow bit's clear pin at 2.338 ns. At the top and flat the scan
-figures stay near 18% of the window.
+shadow words' data. After the fix the largest borrow there is 2.790 of 19.788 ns (14%), and the
+slice's worst scan endpoint is a shadow bit's clear pin at 2.406 ns. At the top and flat the scan
+figures are at most 16% of the window.
 
-The top's coefficient words still borrow most of their window, now from the write data register
-that loads all 42 words, so they are listed as heavy again. The dump store and the integrator
-did not change; their figures moved with the new placement. ``make equiv-channel_slice`` proved
-the slice's final netlist equal to its RTL.
+The top's coefficient words still borrow more than half their window, now from the write data
+register that loads all 42 words through its buffer tree on the edge that opens the word, so
+they are listed as heavy again; the paths out of them keep 1.631 ns. The dump store and the
+integrator did not change; their figures moved with the new placement. ``make equiv-channel_slice``
+proved the slice's final netlist equal to its RTL.
+
+Layout
+------
+
+The clears bring the reset nets to every cleared bit, and the wire rule doubles their spacing
+(runs record wire rules). Ruled nets grew from 470 clock and 58 reset nets to 556 and 207 in the
+slice, and from 492 and 321 to 543 and 736 at the top, since the word gates now drive their latch
+gates directly and the tree builder gives them trees. At the top the routed repair's rerouting
+then left 2,174 router violations in the coefficient array. A site of padding on each side of its
+latches cleared them (``padded_cells`` in the top's settings).
 
 Bench and mutants
 -----------------
 
 The sign-off bench runs in Verilator, where each kit latch is a process of its own, so the
 cleared words cost about three times the bench time that the whole design took before. The
-project's own simulator runs the ten runs in about 46 s, as before (51 s on release 1.3 in the
-same session).
+project's own simulator runs the ten runs in about 46 s, as before (51 s on commit d8e32ae on the
+same machine).
 
 The new text of ``storage_latch`` moved the top's mutant draw. One drawn mutant left the clear
 off one shadow bit of slice 3 (``u_slice3.u_config.g_shadow[4]``, bit 5), and no run caught it,
@@ -132,7 +146,7 @@ and an 8-bit shift. With that clear forced off, the run fails:
    :header-rows: 1
 
    * - Figure
-     - Release 1.3
+     - Commit d8e32ae
      - Kit cells
      - Kit cells and the new reset run
    * - ``channel_slice`` wall time (s)
@@ -174,17 +188,5 @@ changed.
 Other checks
 ------------
 
-On the new layout these pass: the scan shift runs (4 chains of the slice, 20 of the top), the
-four-state reset run, the floorplan checks and the flow gate of both levels, and
-``make setup-margins-bad``. ``make flat-timing`` meets setup and hold in both modes at both
-corners (worst hold +0.094 ns at the fast corner), and ``make slice-budgets`` leaves no margin
-negative (slice 3's ``scan_out`` +0.812 ns in func at the slow corner). The three misses that
-``signoff/pending`` lists for release 1.3 did not appear on this layout, and the list was left
-as it is.
-
-Not run
--------
-
-The gate-level runs of the sign-off command and the whole sign-off of either level were not run
-on this layout. The wall times were taken on a shared machine and move by some tens of seconds
-with its load.
+The release run of release 1.3 ran every own check and both sign-off runs on the final layout
+(runs record release 1.3).

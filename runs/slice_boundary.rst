@@ -5,8 +5,9 @@ Release 1.2 signed the slice off against closing budgets that the top broke at s
 positions, and a derived constraint set that only the project's own script timed stood beside
 them. This record covers the work that made one slice constraint set the contract between the
 levels, built the slices' clock and reset branches alike, and the routed repair and flat timing
-faults that the new layouts brought. The figures after come from the layout of commit d8e32ae,
-which the release run of release 1.3 rebuilt from a clean checkout.
+faults that the new layouts brought. The figures down to section Routed repair come from the layout
+of commit d8e32ae. The sections from Scan chain outputs across the die on come from the layout of
+commit 3d4a6fa, which the release run of release 1.3 rebuilt from a clean checkout.
 
 Before
 ------
@@ -120,31 +121,74 @@ The setup repair had read the path as met behind the dump store's borrowing. Hol
 in the slice to 1 ns at the routed repair cleared it, and the same endpoints in flat timing, which
 had missed by 0.127 ns, now meet.
 
+Scan chain outputs across the die
+---------------------------------
+
+On the layout of commit d8e32ae slice 3's ``scan_out[1]`` missed its 6.3 ns functional budget by
+0.114 ns, and flat timing missed setup by 0.052 ns at the top's ``scan_out[13]``, the end of the
+same chain. The chain end runs about 3 mm from slice 3 to the west ports. The top's routed repair
+had left it behind one buf_2 and one buf_4, which drove 0.44 pF with a 1.39 ns edge:
+
+.. code-block:: text
+
+   Fanout      Cap     Slew    Delay     Time   Description
+        1    0.058    0.191    2.140    3.754 ^ u_slice3/scan_out[1] (channel_slice)
+        2    0.441    1.385    0.926    4.692 ^ rebuffer13692/X (sg13g2_buf_2)
+        1    0.190    0.327    0.759    5.914 ^ max_length3364/X (sg13g2_buf_4)
+                             0.130    6.043 ^ scan_out[13] (out)
+
+Placement had buffered the wire with three repeaters (buf_4, buf_8, buf_4) and estimated it at
+0.9 ns. The setup repair after the tree then sized every cell for slack and area together, and on
+estimates that met by 1.8 ns it took two of the repeaters out and shrank the third to a buf_1
+(995 buffers removed and 1,553 cells sized down over the top). The routed wire was slower than
+those estimates, and the routed repair could not win the time back. The top's repair after the
+tree now changes the cells of failing paths only (``cts_failing_paths_only`` in the top's settings;
+the option is named in ``tools/``). The repeaters stay, and the same wire takes 1.63 ns from the
+slice pin to the port on the routed layout, against 2.29 ns. The top's cell area grew by
+about 8,200 um2 (1.4%).
+
+Two runs that did not serve are kept here. Holding the top's repair to the scan ports' share of
+the budget table, as the cfg, out and status ports are held, failed: the scan inputs come from the
+top's own ports, whose input delay fills the share, so the repair chased scan inputs 1.5 ns over
+it. Holding every edge at the top to 1 ns, as in the slice, was not tried alone.
+
+Routed repair on sign-off's capacitance
+---------------------------------------
+
+With the repair after the tree changed, and the coefficient words' clears on their latch cells'
+reset pins (runs record latch clear), the top's rounds on the slow corner's scaled capacitance
+again ended short (-0.062 to -0.169 ns, gain multiplier and coefficient word paths), because the
+main routed repair timed the routed wires without the 1.12 scale that the rounds and sign-off
+apply. The routed repair now reads the slow corner's scaled extraction from the start, at both
+levels, and the rounds only mend what the new routes change. On the final layouts the top's
+repair settles in its second round and the slice's in its first.
+
+Flip warnings of the routed repair
+---------------------------------
+
+On the final layouts the routed repair finds 20 nets at the top and 2 in the slice ahead of set or
+reset pins that switching neighbours could flip, and leaves none (no ``RSZ-9971`` line in either
+``7_eco.log``). The layout of commit d8e32ae had left five at the top, the worst (``net4538``) by
+0.71 of the supply. Placement's estimate still names one at the top
+(``u_sonar_reset_tree_0_311317``, 0.63 of the supply), which the later stages mend. The wire rule
+doubles the spacing on each net's own layer only and does not bound coupling from the layers above
+and below (runs record wire rules). No crosstalk analysis is run.
+
 Open
 ----
 
-Scan chain output of slice 3
-  ``make slice-budgets`` finds slice 3's ``scan_out[1]`` 0.114 ns over its 6.3 ns functional
-  budget, and flat timing misses setup by 0.052 ns at the top's ``scan_out[13]``, the end of the
-  same chain, in func. The top's share is its own scan port's 3.85 ns functional output delay and
-  the chain wiring across the die, shift-mode hold cells included; the slice needs about 1.0 ns of
-  what is left (its own sign-off keeps 0.156 ns at 6.3 ns), so the whole path keeps about 0.04 ns
-  and flat timing's variation on the longer clock path takes it. Attempts: the budget at 6.0 ns
-  and then 6.3 ns, and the top's repair held to the scan outputs' share (it could not shorten the
-  wiring and stopped 0.12 ns short). Both are listed in ``signoff/pending``. The path carries
-  scan data only in shift, where it has 40 ns.
-
-Flip warnings of the routed repair
-  The wire rule did not clear the repair's warnings on the final top: its routed repair still
-  names five nets ahead of reset pins that neighbours could move, the worst (``net4538``) by 0.71
-  of the supply. The rule doubles the spacing on each net's own layer only, and does not bound
-  coupling from the layers above and below (runs record wire rules). No crosstalk analysis is run.
-
 Global routing in the routing stage
-  The routing stage's own global route ends with 14 edges in the slice and 3 at the top, each one
-  track over the share that the layer adjustments keep back, with free tracks left; the
-  global-route stage ends with 1 at each level, and detailed routing is clean. The slice's edges lie over
-  the dump store's latch words, whose gated trees' upper nets now carry the wire rule. More
-  congestion rounds (150, 400) changed nothing, smaller kept-back shares left 3 to 16 edges, and
-  padding the dump store's and the coefficient store's cells took the counts to 7 and 10 but left
-  the top's routed repair 0.6 ns short. The count stays open.
+  The routing stage's own global route ends with 9 edges in the slice and 8 at the top, each one
+  track over the share that the layer adjustments keep back (10 and 8 tracks), with free tracks
+  left; the global-route stage ends with none in the slice and 1 at the top, and detailed routing
+  is clean. The slice's edges lie over the dump store's latch words, whose 64 gated trees' upper
+  nets carry the wire rule across the whole store; the top's lie over the coefficient words and
+  beside the gain SRAM. With the rule's spacing taken back to the layer's own, the slice's count
+  falls to 1 (global route demand 187,230 against 216,338), so the rule is the cause. More
+  congestion rounds (150, 400), smaller kept-back shares (3 to 16 edges, Metal4 at 0.05: 13),
+  padding the dump store's cells (14), a lower placement density (11), a density cap of 55% over
+  the store's centre (36), global placement without the option that leaves the ports free, which in the layout tool
+  also turns off its timing and routing aims (25), the upper clock nets on Metal3 to Metal5 (23) and copies of the clock gates (none made)
+  did not clear it. A lasting cure needs each entry's latches placed together, so that its gated
+  tree stays short, which the dump store's bit-sliced read multiplexers pull apart. The count
+  stays open.
