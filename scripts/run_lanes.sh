@@ -12,7 +12,6 @@ JOBS=${JOBS:-4}
 PERIOD_NS=${PERIOD_NS:-7.692}
 design=${DESIGN:-designs/sonar_rx.json}
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # Read the file lists and runs from the design description
 mapfile -t rtl_files < <(python3 -c '
@@ -49,7 +48,8 @@ run_lane() {
     sources+=("$work/${file}")
   done
 
-  # Build
+  # Build, with own models of the kit cells that the RTL places
+  # The kit's latch model read back zero here, since its delayed reset is left undriven.
   echo "building"
   "$VERILATOR" --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
@@ -58,7 +58,7 @@ run_lane() {
     "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$cell_dir/sg13g2_udp.v" "$cell_dir/sg13g2_stdcell.v" \
+    tb/cell_models.v \
     "${sources[@]}" "${bench_files[@]}" > "$work/build.log" 2>&1 || {
       echo "build failed, see $work/build.log"
       grep -m 5 "%Error" "$work/build.log" || true
