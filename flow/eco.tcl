@@ -199,18 +199,33 @@ if {[file exists $build/reports/eco_drc.rpt] && [file size $build/reports/eco_dr
 # beside the gain SRAM drove 317 and 310 fF against the 300 fF of their Liberty there, since their routes grew round
 # the SRAM, and flat timing on the scaled extraction missed setup by 0.009 ns in slice 0's gain multiplier. Each round
 # extracts the routed wires and gives the slow corner their scaled capacitance, the fast corner the unscaled one. It
-# takes every driver over its load limit one drive strength up in its place and, where the slow corner's setup is
-# negative on these wires, repairs setup again with the level's margin. Cells that neither step touched stay where
-# they are, and the nets whose pins moved are routed again.
+# takes every driver over its load limit, and the driver of every pin over its slew limit, one drive strength up in
+# its place and, where the slow corner's setup is negative on these wires, repairs setup again with the level's margin.
+# Cells that neither step touched stay where they are, and the nets whose pins moved are routed again. The slew limits
+# came in after a buf_2 drove a tile bank SRAM's A_MEN over 340 um of wire with a 0.63 ns edge against the SRAM's
+# 0.595 ns, which sign-off's electrical check refused on the top of commit 3d4a6fa.
 source flow/parasitics.tcl
 proc load_violators {report} {
     set drivers {}
     set file [open $report]
     foreach line [split [read $file] \n] {
         if {![string match {*VIOLATED*} $line]} continue
-        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst pin]} {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
             close $file
             error "eco: unread line in $report: $line"
+        }
+        # Take a load pin or an output port over its slew limit back to the driver of its net
+        set block [ord::get_db_block]
+        if {[regexp {^(.+)/([^/]+)$} $name -> inst pin]} {
+            set iterm [[$block findInst $inst] findITerm $pin]
+            set net [expr {[$iterm getIoType] eq "INPUT" ? [$iterm getNet] : "NULL"}]
+        } else {
+            set net [[$block findBTerm $name] getNet]
+        }
+        if {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { error "eco: no driver for $name in $report" }
+            set inst [[$driver getInst] getName]
         }
         if {[lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
     }
@@ -243,11 +258,11 @@ for {set round 1} {$round <= 5} {incr round} {
         read_spef $build/7_eco_round_$slow_corner.spef
     }
     set report $build/reports/eco_loads_$round.rpt
-    report_check_types -max_capacitance -violators -digits 4 > $report
+    report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
     set drivers [load_violators $report]
     with_output_to_variable paths [list report_checks -path_delay max -scenes $slow_corner -group_path_count 1 -format json]
     set setup [json_worst $paths]
-    puts [format "eco: round %d on the %s corner's capacitance: %d drivers over their load limit, worst setup %.3f ns" \
+    puts [format "eco: round %d on the %s corner's capacitance: %d drivers over their load or slew limit, worst setup %.3f ns" \
         $round $slow_corner [llength $drivers] $setup]
     # A latch whose borrowing takes up its input path reads zero slack only to within the timer's rounding.
     if {![llength $drivers] && $setup >= -0.0005} break
