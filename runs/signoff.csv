@@ -13,7 +13,7 @@ channel_slice,synth_cells,29845
 channel_slice,timed_endpoints,21818
 channel_slice,wire_length_um,1.37961e+06
 sonar_rx,bench_video_msps,32.001
-sonar_rx,cell_area_um2,614539
+sonar_rx,cell_area_um2,614545
 sonar_rx,core_area_um2,6.91763e+06
 sonar_rx,die_area_um2,6.95875e+06
 sonar_rx,die_aspect,1.57543
@@ -26,5 +26,5 @@ sonar_rx,period_ns,7.692
 sonar_rx,power_mw,206.256
 sonar_rx,setup_slack_ns,0
 sonar_rx,synth_cells,18551
-sonar_rx,timed_endpoints,28325
-sonar_rx,wire_length_um,3.61583e+06
+sonar_rx,timed_endpoints,30929
+sonar_rx,wire_length_um,3.61623e+06
