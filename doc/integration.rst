@@ -280,7 +280,7 @@ output on the worst ``sonar_clk`` path through the pin, counts them from the sli
 and fails on any margin below zero. Its broken case (``make slice-budgets-bad``) cuts the
 configuration inputs to 1 ns and sees the check refuse them. The table gives the worst margin of
 each port group at each position over both modes and corners, late / early in ns
-(``make slice-budgets`` in the release run of release 1.3). Every worst figure comes from func.
+(``make slice-budgets`` on the working build of commit 672c97d). Every worst figure comes from func.
 
 .. list-table:: Margins of the top against the slice budgets (late / early, ns)
    :header-rows: 1
@@ -291,28 +291,28 @@ each port group at each position over both modes and corners, late / early in ns
      - ``u_slice2``
      - ``u_slice3``
    * - ``elem_*``
-     - 0.266 / 0.147
+     - 0.267 / 0.147
      - 0.267 / 0.145
      - 0.264 / 0.146
-     - 0.267 / 0.145
+     - 0.267 / 0.144
    * - ``cfg_*``
-     - 0.654 / 0.216
+     - 0.654 / 0.217
      - 1.241 / 0.127
      - 1.925 / 0.088
      - 0.882 / 0.140
    * - ``sonar_rst_n``
-     - 0.673 / 1.021
-     - 0.677 / 1.019
-     - 0.706 / 1.000
-     - 0.683 / 1.018
+     - 0.675 / 1.022
+     - 0.678 / 1.019
+     - 0.707 / 1.000
+     - 0.684 / 1.017
    * - ``scan_in``
-     - 1.865 / 0.085
+     - 1.865 / 0.086
      - 1.450 / 0.206
      - 0.482 / 0.420
      - 1.049 / 0.413
    * - ``out_*``
-     - 0.300 / 0.408
-     - 1.240 / 0.324
+     - 0.301 / 0.408
+     - 1.241 / 0.324
      - 0.384 / 0.360
      - 0.580 / 0.399
    * - ``status_*``
@@ -321,13 +321,13 @@ each port group at each position over both modes and corners, late / early in ns
      - 1.439 / 0.461
      - 1.371 / 0.425
    * - ``scan_out``
-     - 2.039 / 0.203
-     - 1.303 / 0.391
-     - 1.128 / 0.508
-     - 1.000 / 0.629
+     - 2.021 / 0.204
+     - 1.209 / 0.390
+     - 1.188 / 0.508
+     - 1.016 / 0.646
 
-The top meets every budget at every position, by at least 0.264 ns late and 0.085 ns early.
-Slice 3's scan chain outputs run about 3 mm to the west ports, and they keep 1.000 ns since the
+The top meets every budget at every position, by at least 0.264 ns late and 0.086 ns early.
+Slice 3's scan chain outputs run about 3 mm to the west ports, and they keep 1.016 ns since the
 top's repair after the tree leaves the repeaters that placement put on them (runs record slice
 boundary). The elements are the tightest late group, because the top's pin budget of 3.5 ns fills
 most of their share. In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through
@@ -342,12 +342,12 @@ time from its window, and the worst setup slack reads 0.000 ns at both levels an
 constraints, the top with the slice's Liberty view) and both levels flat as ``make flat-timing``
 loads them, at the slow corner in both modes, and writes a table for each run into
 ``build/setup_margins``. The figures in this section come from ``make setup-margins`` in the
-release run of release 1.3.
+working build of commit 672c97d.
 
 The first table gives the worst setup slack over the flops, SRAMs, clock gates and output ports,
 with the latch data pins left out. At the top alone the slices' pins count too, and their worst is
-0.337 ns. The latch words with a clear take it on the latch cell's reset pin, and these pins are
-timed as recovery checks of their own: 0.323 ns in the slice alone, 0.875 ns at the top alone and
+0.339 ns. The latch words with a clear take it on the latch cell's reset pin, and these pins are
+timed as recovery checks of their own: 0.323 ns in the slice alone, 0.876 ns at the top alone and
 0.368 ns flat, in func.
 
 .. list-table:: Worst setup slack without the latch data pins (ns)
@@ -403,10 +403,10 @@ columns give slice 0, and the four slices differ by under 0.01 ns.
      - 1.960 / 3.677 (53%)
      - 4.113
    * - ``u_regs.g_coef*``
-     - 2.291 / 3.625 (63%)
-     - 1.631
-     - 2.291 / 3.625 (63%)
-     - 1.631
+     - 2.299 / 3.625 (63%)
+     - 1.674
+     - 2.299 / 3.625 (63%)
+     - 1.674
 
 Before release 1.3 was cut again, the top's coefficient words and the slice's shadow and working
 words borrowed most of their window for one cause: synthesis folded each word's clear into its
@@ -417,7 +417,7 @@ words took the shadow words' borrow over. The words with a clear are now kit lat
 clear on their reset pin (``storage_latch`` with ``KIT_CELLS``, runs record latch clear). What the
 coefficient words still borrow comes from their write data register, which feeds all 42 words
 through its buffer tree and launches on the edge that opens the word; the paths out keep
-1.631 ns. In scan the stores borrow at most 16% of their 19.8 ns window at the top, in flat timing
+1.674 ns. In scan the stores borrow at most 16% of their 19.8 ns window at the top, in flat timing
 and in the slice alone. The fast corner is not run for these margins.
 
 Pins
@@ -533,16 +533,16 @@ those straps is not in the block's 3% and must fit in what the chip leaves for i
      - 0.186% (2.23 mV)
      - 0.138% (1.66 mV)
      - 1.5%
-     - release run of release 1.3, ir check (estimate)
+     - sign-off on the working build of commit 672c97d, ir check (estimate)
    * - ``channel_slice``
-     - 0.068% (0.81 mV)
-     - 0.049% (0.59 mV)
+     - 0.069% (0.83 mV)
+     - 0.066% (0.79 mV)
      - 1.5%
-     - release run of release 1.3, ir check
+     - release run of commit 3d4a6fa, ir check
 
 Both figures take the power of the bench's workload at the typical corner, with the cells and
 SRAMs by their typical views. The top's figure is an estimate, because it counts each slice as
-the power of the slice's own sign-off run (43.17 mW) rather than from the slice's layout.
+the power of the slice's own sign-off run (43.26 mW) rather than from the slice's layout.
 
 Layers
 ------
@@ -767,8 +767,8 @@ its pin and the others a 420 um wire and a delay cell, so its registers ran 0.34
 facing ones at the slow corner and level with them at the fast one.
 
 ``make slice-budgets`` records the mean clock arrival at each slice's registers and at the top
-registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 1.3, func, in the
-release run of commit 3d4a6fa:
+registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 1.3, func, on the
+working build of commit 672c97d:
 
 .. list-table:: Slice clock against the facing registers (ns)
    :header-rows: 1
@@ -778,9 +778,9 @@ release run of commit 3d4a6fa:
      - Fast, slice / facing / gap
    * - ``u_slice0``
      - 2.703 / 2.640 / +0.063
-     - 1.245 / 1.200 / +0.045
+     - 1.244 / 1.200 / +0.045
    * - ``u_slice1``
-     - 2.705 / 2.788 / -0.083
+     - 2.705 / 2.789 / -0.084
      - 1.246 / 1.252 / -0.006
    * - ``u_slice2``
      - 2.705 / 2.687 / +0.018
@@ -871,10 +871,11 @@ What was run on each view
      - Run
      - Result
    * - ``channel_slice.gds``
-     - release run of release 1.3: DRC (KLayout decks), LVS, antenna, routing, grid
+     - the release run of commit 3d4a6fa, whose slice commit 672c97d keeps byte for byte: DRC
+       (KLayout decks), LVS, antenna, routing, grid
      - SIGNOFF PASS
    * - ``sonar_rx.gds``
-     - release run of release 1.3 (runs record release 1.3)
+     - sign-off on the working build of commit 672c97d (runs record release 1.3)
      - SIGNOFF PASS, DRC (KLayout decks) and LVS clean
    * - ``channel_slice.lef``
      - the top's sign-off run, check macros (the LEF is the one that the top was built with, and
@@ -887,11 +888,10 @@ What was run on each view
        judged by sign-off, so the top's sign-off slack is an estimate; flat timing is the
        reference
    * - ``LEVEL_*.spef``
-     - ``make flat-timing`` in the release run of release 1.3, both modes at the slow
+     - ``make flat-timing`` on the working build of commit 672c97d, both modes at the slow
        and fast corners
-     - hold is met everywhere (worst +0.079 ns at the fast corner) and setup in every run but one
-       endpoint in func at the slow corner, the top's ``scan_out[13]`` at -0.052 ns (pending). On
-       the sign-off run's parasitics flat timing has no violation (worst hold +0.086 ns,
+     - setup and hold are met everywhere (worst hold +0.095 ns at the fast corner). On the
+       sign-off run's parasitics flat timing has no violation either (worst hold FLATSOHOLD,
        ``make flat-timing-signoff``)
    * - ``LEVEL.v``
      - the slice's netlist against its RTL by equivalence (``make equiv-channel_slice``, CI);
@@ -901,10 +901,10 @@ What was run on each view
      - sign-off checks sdc, constrained and exceptions of both levels
      - pass
    * - slice SDC at the top
-     - ``make slice-budgets`` in the release run of release 1.3; ``make slice-constraints-check``
+     - ``make slice-budgets`` on the working build of commit 672c97d; ``make slice-constraints-check``
        in CI
-     - every margin at every position at least 0.095 ns but slice 3's scan chain output in func,
-       -0.114 ns, listed as pending (Budgets at the four positions)
+     - every margin at every position at least 0.264 ns late and 0.086 ns early (Budgets at the
+       four positions)
    * - ``sonar_rx.lef``, ``sonar_rx_*.lib``
      - none
      - not checked. The top's own abstract and timing model have not been read by any tool,

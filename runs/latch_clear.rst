@@ -55,7 +55,7 @@ Results
 -------
 
 Figures from ``make setup-margins`` at the slow corner in func. Before is the layout of commit
-d8e32ae. After is the final layout of release 1.3 (commit 3d4a6fa), which also carries the top's
+d8e32ae. After is the final layout of release 1.3 (commit 672c97d, working build), which also carries the top's
 repair on failing paths after the tree, the routed repair on scaled capacitance and the padding of
 the coefficient words (runs record slice boundary). A first layout of the RTL change alone, on the
 flow of d8e32ae, gave 70% in the coefficient words and 0.009 ns flat; it is not kept.
@@ -68,7 +68,7 @@ flow of d8e32ae, gave 70% in the coefficient words and 0.009 ns flat; it is not 
      - After
    * - ``u_regs.g_coef*``
      - 3.807 / 3.854 (99%), from ``u_sonar_reset.stage2``
-     - 2.291 / 3.625 (63%), from ``u_regs.coef_wdata[28]``
+     - 2.299 / 3.625 (63%), from ``u_regs.coef_wdata[28]``
    * - ``u_config.g_shadow*.u_word.*``
      - 1.841 / 3.674 (50%), from ``rst_stage``
      - 1.440 / 3.636 (40%), from ``u_config.shadow_data``
@@ -99,7 +99,7 @@ flow of d8e32ae, gave 70% in the coefficient words and 0.009 ns flat; it is not 
      - 0.141
    * - latch clear pins (recovery), slice / top / flat
      - none timed
-     - 0.323 / 0.875 / 0.368
+     - 0.323 / 0.876 / 0.368
 
 In scan the slice alone borrowed up to 16.316 of 19.733 ns (83%) in its working words, because
 its scan constraints let ``sonar_rst_n`` arrive 13 ns after the clock and the reset reached the
@@ -109,7 +109,7 @@ figures are at most 16% of the window.
 
 The top's coefficient words still borrow more than half their window, now from the write data
 register that loads all 42 words through its buffer tree on the edge that opens the word, so
-they are listed as heavy again; the paths out of them keep 1.631 ns. The dump store and the
+they are listed as heavy again; the paths out of them keep 1.674 ns. The dump store and the
 integrator did not change; their figures moved with the new placement. ``make equiv-channel_slice``
 proved the slice's final netlist equal to its RTL.
 
@@ -184,6 +184,14 @@ and an 8-bit shift. With that clear forced off, the run fails:
 
 The coverage counts lost two lines and one branch, both in ``storage_latch``, whose text
 changed.
+
+The first CI dry run after the change failed at the bench at one, two and three MAC lanes, every
+run of every lane count (``register 100: expected c0de0000, got 00000000``). That bench is built
+in Verilator with the kit's cell models, and the kit's latch model takes its reset through a
+delayed copy that only its specify block drives; the simulator drops specify blocks, so the latch
+cells sat in reset. The project's own simulator and the sign-off command's bench, which builds
+its cells from Liberty, were not affected. The lanes bench now takes own models of the three kit
+cells that the RTL places (``tb/cell_models.v``), written from their Liberty functions.
 
 Other checks
 ------------

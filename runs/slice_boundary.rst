@@ -7,7 +7,9 @@ them. This record covers the work that made one slice constraint set the contrac
 levels, built the slices' clock and reset branches alike, and the routed repair and flat timing
 faults that the new layouts brought. The figures down to section Routed repair come from the layout
 of commit d8e32ae. The sections from Scan chain outputs across the die on come from the layout of
-commit 3d4a6fa, which the release run of release 1.3 rebuilt from a clean checkout.
+commit 3d4a6fa, which a release run rebuilt byte for byte from a clean checkout, and whose slice
+and top commit 672c97d keeps but for seven drivers that its routed repair sizes up (runs record
+release 1.3).
 
 Before
 ------
