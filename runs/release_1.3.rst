@@ -3,8 +3,8 @@ Release 1.3
 
 Release 1.3 is commit 9aeaf6b: the design and flow of commit 672c97d with the sign-off record
 file written on its layout. The commits after it hold documents only. Since the first cut of
-this release (commit d8e32ae, section First cut), the latch words with a clear take it on the latch cell's own reset pin (runs
-record latch clear), the top's repair after the clock tree changes failing paths only, the routed
+this release (commit d8e32ae, section First cut), the latch words with a clear take it on the
+latch cell's own reset pin (runs record latch clear), the top's repair after the clock tree changes failing paths only, the routed
 repair reads sign-off's scaled capacitance from its start and sizes up the drivers of pins over
 their slew limit there, and the top's coefficient words keep a site free beside each latch (runs
 record slice boundary). The three misses that the first cut listed as pending are met, and
@@ -18,7 +18,8 @@ Release run of commit 3d4a6fa
 -----------------------------
 
 ``make signoff`` in a fresh clone of commit 3d4a6fa with an empty ``build/``, at the default of
-8 threads. Its DEFs and GDS were byte for byte those of the working build.
+8 threads, beside the first CI dry run. Its DEFs and GDS were byte for byte those of the working
+build. It ran 90 minutes before it was stopped (below).
 
 .. code-block:: text
 
