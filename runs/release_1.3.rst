@@ -194,6 +194,13 @@ because the kit's latch model loses its delayed reset in that simulator (runs re
 clear). Commit 3ef7ed4 gives that bench own models of the three kit cells that the RTL places,
 and ``make lanes`` then passed at all three lane counts.
 
+A second dry run, in a fresh clone of commit 672c97d, passed in 58 minutes 41 seconds beside the
+top's sign-off run and the own checks (``ci: every check passed or is listed in signoff/pending``,
+with ``signoff/pending`` empty). It includes ``make slice-constraints-check``,
+``slice-constraints-bad``, ``setup-margins-bad`` and ``gate-rule-bad``, each refusing its broken
+case. The sign-off bench's three-fold slowdown with the kit latch cells puts CI about half an hour
+over the 30 minutes that it aims at.
+
 First cut
 ---------
 
