@@ -29,3 +29,9 @@ export BUDGET_PATHS := tools/budget_paths.tcl
 
 # Repair option that changes only the cells of failing paths, with no area recovery on paths that meet
 export REPAIR_FAILING_ONLY := -few_cells
+
+# Reader of a global route's overflow in the tool's log
+export ROUTE_LOG := tools/route_log.tcl
+
+# Excerpt of a routing log whose global route ended over capacity, for the gate's own test
+ROUTE_OVERFLOW_EXCERPT := tools/route_overflow_excerpt.log
