@@ -8,6 +8,7 @@
     "rtl/slice_mixer.sv",
     "rtl/slice_integrator.sv",
     "rtl/storage_latch.sv",
+    "rtl/latch_word.sv",
     "rtl/slice_dump_store.sv",
     "rtl/slice_fir_ctrl.sv",
     "rtl/slice_mac_lane.sv",

@@ -593,10 +593,14 @@ contents are tested only through the functional paths.
 
 Words that are written seldom or one at a time are held in latches, which the chains do not
 include. Each word is a row of latches (``sg13g2_dlhrq_1``, behind the wrapper
-``storage_latch``) that the word's clock gate opens in the first half of the cycle after a write,
+``storage_latch``) that the word's clock gates open in the first half of the cycle after a write,
 and all words of a store load from one shared, scanned write data register. The word then reads
 exactly as a register loaded at the same edge would, and a register that samples it on that edge
-still takes the old value.
+still takes the old value. In the stores of many words (coefficient copy, dump store, integrator
+sums, shadow coefficients) each lane of up to eight bits of a word has a clock gate of its own,
+all on the word's enable (wrapper ``latch_word``), so that each gate drives its lane's latches
+within the kit's fanout limit of 8 and no clock tree spans a whole store (runs record
+``lane gates``). The working coefficients, one word, keep one gate.
 
 .. list-table::
    :header-rows: 1

@@ -358,20 +358,13 @@ module reg_file (
   end
 
   for (genvar k = 0; k < COEF_COUNT; k++) begin : g_coef
-    logic word_clk;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    ((idle_access && write && !commit_pending && is_coef && (coef_index == 6'(k))) || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (word_clk)
-    );
-
-    storage_latch #(
+    latch_word #(
       .WIDTH     (32),
       .KIT_CELLS (1'b1)
     ) u_word (
-      .gate    (word_clk),
+      .clk     (clk),
+      .enable  ((idle_access && write && !commit_pending && is_coef && (coef_index == 6'(k))) || !rst_n),
+      .scan_en (scan_en),
       .reset_n (rst_n),
       .d       (coef_wdata),
       .q       (coef[k])

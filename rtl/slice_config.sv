@@ -80,20 +80,13 @@ module slice_config #(
 
   // Write the shadow coefficients, one latch half-word each
   for (genvar n = 0; n < 2 * TAPS; n++) begin : g_shadow
-    logic half_clk;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (delayed_valid && (delayed_addr == n)),
-      .scan_en   (scan_en),
-      .gated_clk (half_clk)
-    );
-
-    storage_latch #(
+    latch_word #(
       .WIDTH     (16),
       .KIT_CELLS (1'b1)
     ) u_word (
-      .gate    (half_clk),
+      .clk     (clk),
+      .enable  (delayed_valid && (delayed_addr == n)),
+      .scan_en (scan_en),
       .reset_n (rst_n),
       .d       (shadow_data),
       .q       (shadow_coefs[n*16 +: 16])

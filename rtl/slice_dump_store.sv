@@ -38,7 +38,6 @@ module slice_dump_store (
 
   logic [63:0]      valid;
   logic [Width-1:0] entry [64];
-  logic [63:0]      entry_clk;
   logic [5:0]       write_index;
   logic [5:0]       take_index;
   logic [5:0]       next_index;
@@ -62,17 +61,12 @@ module slice_dump_store (
   // A word opens in the first half of the cycle after its write and takes the held entry, so it shows the entry
   // from the same cycle as a register on the gated clock would.
   for (genvar n = 0; n < 64; n++) begin : g_entry
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write_valid && (write_index == n)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk[n])
-    );
-
-    storage_latch #(
+    latch_word #(
       .WIDTH (Width)
     ) u_word (
-      .gate    (entry_clk[n]),
+      .clk     (clk),
+      .enable  (write_valid && (write_index == n)),
+      .scan_en (scan_en),
       .reset_n (1'b1),
       .d       (write_entry),
       .q       (entry[n])

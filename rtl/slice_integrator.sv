@@ -27,7 +27,6 @@ module slice_integrator (
 );
 
   logic [33:0] acc_value [32];
-  logic [31:0] acc_clk;
 
   logic        ping_run;
 
@@ -110,17 +109,12 @@ module slice_integrator (
   end
 
   for (genvar e = 0; e < 32; e++) begin : g_acc
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (store_valid && (store_elem == e)),
-      .scan_en   (scan_en),
-      .gated_clk (acc_clk[e])
-    );
-
-    storage_latch #(
+    latch_word #(
       .WIDTH (34)
     ) u_word (
-      .gate    (acc_clk[e]),
+      .clk     (clk),
+      .enable  (store_valid && (store_elem == e)),
+      .scan_en (scan_en),
       .reset_n (1'b1),
       .d       (write_sum),
       .q       (acc_value[e])

@@ -45,11 +45,11 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave treats bursts as single transfers, ignores the protection bits and tells an active transfer by the high bit of the transfer type alone"
 
-# The register file's copy of the coefficients is held in latch words behind the word clock gates.
+# The register file's copy of the coefficients is held in latch words behind the words' lane clock gates.
 [[allow]]
 what = "latch"
 names = ["u_regs.g_coef*"]
-reason = "each coefficient word is a latch that its clock gate opens in the first half of the cycle after a write, loaded from one shared write data register"
+reason = "each coefficient word is a row of latches that its lane clock gates open in the first half of the cycle after a write, loaded from one shared write data register"
 
 # Clock-domain crossings of the bus bridge and the resets
 [[crossing]]
