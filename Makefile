@@ -341,8 +341,8 @@ output-hold-bad: tests/cases/output_hold_broken.py
 	else tail -3 $(HOLD_BAD)/workload.log; echo "output-hold-bad: no failure of$$missing"; exit 1; fi
 
 # Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, wire rule, slack at both corners
-.PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad gate-rule-bad
-$(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl flow/wire_rule_nets.tcl
+.PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad gate-rule-bad gate-overflow-bad
+$(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl flow/wire_rule_nets.tcl $(ROUTE_LOG)
 	@for corner in slow fast; do \
 		LEVEL=$* CORNER=$$corner $(PNR) $(BUILD)/$*/gate_$$corner.log scripts/flow_gate.tcl > /dev/null; status=$$?; \
 		grep '^gate:' $(BUILD)/$*/gate_$$corner.log || { echo "gate: $* $$corner did not run"; exit 1; }; \
@@ -366,6 +366,15 @@ gate-rule-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl flow/wire_
 	elif grep -q '^gate: FAIL flow_gate.channel_slice.wire_rule ' $(BUILD)/channel_slice/gate_rule_bad.log; then \
 		grep '^gate:' $(BUILD)/channel_slice/gate_rule_bad.log; echo "gate-rule-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/gate_rule_bad.log; echo "gate-rule-bad: the check did not run"; exit 1; fi
+
+# The gate must refuse a routing log whose global route ended over capacity (an excerpt of such a log)
+gate-overflow-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl $(ROUTE_LOG) $(ROUTE_OVERFLOW_EXCERPT)
+	@if LEVEL=channel_slice CORNER=slow ROUTE_LOG_FILE=$(ROUTE_OVERFLOW_EXCERPT) $(PNR) $(BUILD)/channel_slice/gate_overflow_bad.log \
+		scripts/flow_gate.tcl > /dev/null; then \
+		grep '^gate:' $(BUILD)/channel_slice/gate_overflow_bad.log; echo "gate-overflow-bad: the broken case passed"; exit 1; \
+	elif grep -q '^gate: FAIL flow_gate.channel_slice.route_overflow ' $(BUILD)/channel_slice/gate_overflow_bad.log; then \
+		grep '^gate:.*route_overflow' $(BUILD)/channel_slice/gate_overflow_bad.log; echo "gate-overflow-bad: refused as it should be"; \
+	else tail -3 $(BUILD)/channel_slice/gate_overflow_bad.log; echo "gate-overflow-bad: the check did not run"; exit 1; fi
 
 # Static drop at the typical corner, by default on the last routed database
 # POWER may name a sign-off run's power/instances.tsv, whose instance powers then replace the timer's.
@@ -523,7 +532,7 @@ lanes:
 # Everything that CI runs on a landing
 ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
 		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad gate-rule-bad equiv-channel_slice \
+		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad gate-rule-bad gate-overflow-bad equiv-channel_slice \
 		equiv-bad finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-constraints-check slice-constraints-bad \
 		setup-margins-bad lanes queue-free-bad output-hold-bad strict-antenna-bad
 	@echo "ci: every check passed or is listed in signoff/pending"

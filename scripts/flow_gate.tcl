@@ -98,6 +98,33 @@ foreach report [list $build/reports/route_drc.rpt $build/reports/eco_drc.rpt] {
 }
 judge router_drc [expr {$markers == 0}] "$markers markers in the route reports"
 
+# Read the overflow that the routing stage's own global route ended with
+# The routing log must hold the router's final congestion table, so that a stage that never routed cannot pass. A
+# run without overflow writes no congestion report, and one with overflow lists its places there.
+# ROUTE_LOG_FILE names another log, for the check's own test.
+source $::env(ROUTE_LOG)
+set route_log [expr {[info exists ::env(ROUTE_LOG_FILE)] ? $::env(ROUTE_LOG_FILE) : "$build/6_route.log"}]
+set congestion $build/reports/route_congestion.rpt
+if {![file exists $route_log]} {
+    judge route_overflow 0 "no routing log $route_log"
+} else {
+    lassign [route_log_overflow $route_log] ran edges tracks
+    set listed 0
+    if {[file exists $congestion]} {
+        set handle [open $congestion]
+        set listed [regexp -all -line {^\s*violation type} [read $handle]]
+        close $handle
+    }
+    if {!$ran} {
+        judge route_overflow 0 "no final congestion table in $route_log"
+    } elseif {$edges == 0 && $listed > 0} {
+        judge route_overflow 0 "$listed congested places in [file tail $congestion] against none in the routing log"
+    } else {
+        judge route_overflow [expr {$edges == 0}] "$edges gcell edges over their adjusted capacity by $tracks tracks\
+            at the routing stage's global route, $listed places in [file tail $congestion]"
+    }
+}
+
 # Time the extracted layout at this corner, in ns
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
