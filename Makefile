@@ -530,12 +530,25 @@ lanes:
 	JOBS=$$(nproc) scripts/run_lanes.sh
 
 # Everything that CI runs on a landing
-ci: function-sonar_rx function-channel_slice all check-floorplan-channel_slice check-floorplan-sonar_rx \
-		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad gate-rule-bad gate-overflow-bad equiv-channel_slice \
-		equiv-bad finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-constraints-check slice-constraints-bad \
-		setup-margins-bad lanes queue-free-bad output-hold-bad strict-antenna-bad
+# Three branches run side by side, each in order: the top's function checks and the bench's broken cases, the slice's
+# function checks and the MAC lane counts, and the layout with its checks. The function checks read no layout.
+.PHONY: ci-function-top ci-function-slice ci-layout
+ci:
+	@$(MAKE) --no-print-directory -j3 ci-function-top ci-function-slice ci-layout
 	@echo "ci: every check passed or is listed in signoff/pending"
+
+ci-function-top:
+	@$(MAKE) --no-print-directory -j1 function-sonar_rx queue-free-bad output-hold-bad
+
+ci-function-slice:
+	@$(MAKE) --no-print-directory -j1 function-channel_slice lanes
+
+ci-layout:
+	@$(MAKE) --no-print-directory -j1 all check-floorplan-channel_slice check-floorplan-sonar_rx \
+		check-floorplan-bad early-channel_slice early-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
+		scan-shift-bad four-state four-state-bad finish-channel_slice gate-channel_slice gate-bad gate-rule-bad gate-overflow-bad \
+		equiv-channel_slice equiv-bad finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-constraints-check \
+		slice-constraints-bad setup-margins-bad strict-antenna-bad
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end
 .PHONY: signoff
