@@ -7,7 +7,8 @@
 # allows between a slice's registers and the registers that face it; an input's share is its late budget less that
 # gap. Outputs keep 0.1 ns of delay after the pin, which the early budgets assume. The element and scan ports come
 # from or go to the top's own ports, whose budgets fill most of their share, and are left out.
-set budget_gap 0.15
+# The level's budget_margin, if set, holds each share that much inside its budget.
+set budget_gap [expr {0.15 + ([info exists budget_margin] ? $budget_margin : 0.0)}]
 set budget_uncertainty 0.2308
 set table [open constraints/channel_slice_budgets.tsv]
 set budget_slices {}
@@ -29,4 +30,4 @@ foreach line [split [read $table] \n] {
     }
 }
 close $table
-puts "budget paths: [llength $budget_slices] slices held to constraints/channel_slice_budgets.tsv"
+puts "budget paths: [llength $budget_slices] slices held to constraints/channel_slice_budgets.tsv, [format %.2f [expr {$budget_gap - 0.15}]] ns inside"
