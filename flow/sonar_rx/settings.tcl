@@ -40,6 +40,12 @@ set pin_pitch_side 0.42
 # and 0.1 on Metal5 they overflowed by one track at the straps, where the detailed router found room on every run.
 set layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
 
+# Slice boundary
+# The top's repairs hold each share of a slice boundary path 0.1 ns inside the slice's budget. Held to the budget
+# itself, the layout with lane clock gates kept 0.009 ns on slice 3's out_valid and 0.004 ns early on slice 2's
+# cfg_data, since a slice's registers may run up to 0.15 ns after the registers that face them.
+set budget_margin 0.1
+
 # Placement
 # The tile banks' read-data capture registers stand in the first row off their pins.
 set capture_beside_pins 1
