@@ -77,6 +77,7 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=backpressure",
       "+test=ping",
+      "+test=limits",
       "+test=frame_error",
       "+test=registers"
     ]

@@ -718,6 +718,11 @@ the schedule, and all three must fail there.
      - Ping and run changes, a short ping that abandons a tile, a ping of exactly one tile with
        slice 0 leading slice 3 by 130 cycles (the tile must be sent intact), and the settings of
        tiles per ping and r0.
+   * - ``limits``
+     - Every sample -8192 in frames 168 to 171 on all 128 elements, at phase 0 in ping 2 and near
+       three quarters of a turn in ping 4, so that the I sums and then the Q sums of range 42 reach
+       -32768 through negative partial sums. The integrator passes -32768 unchanged, so a stored
+       sum that loses its sign bit shows in the tile.
    * - ``frame_error``
      - Frames with too few and too many words on each stream (a word after the 33rd is dropped
        without a second count), counted per slice, the interrupt, and recovery at the next

@@ -1050,6 +1050,42 @@ module sonar_rx_tb;
     expect_read(TILE_ABANDONS, 32'h2, 32'hFFFF);
   endtask
 
+  // Test: limits
+  task automatic test_limits();
+    int target;
+    skew = '{0, 50, 100, 130};
+    fixed_offset = 30;
+    extreme_percent = 25;
+    set_up(20, 1, 0, 15, 12000);
+
+    // Hold the phase at 0 for ping 2, where the cosine is 32767. With every sample -8192 in frames
+    // 168 to 171, the I sums of range 42 reach -32768 through negative partial sums.
+    write_frequency(32'd0);
+    pinned_frame = 168;
+    note("range 42 at the negative limit of the integrator's I sum");
+
+    // Ping 3 only carries the next commit
+    request_commit();
+    warm_up(FIXED);
+    plan_ping(4 * (20 + 32) + 4, FIXED);
+    plan_ping(8, FIXED);
+    plan_ping(4 * (20 + 32) + 4, FIXED);
+    await_commit(target, 2);
+
+    // Step the phase back by 6334760 a frame for ping 4, so that frames 168 to 171 lie near three
+    // quarters of a turn, where the sine is -32767. The Q sums of range 42 then reach -32768.
+    wait_round(2);
+    write_frequency(-32'sd6334760);
+    request_commit();
+    await_commit(target, 4);
+    note("range 42 at the negative limit of the integrator's Q sum");
+
+    wait_stream();
+    drain_video();
+    if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
+    expect_read(FRAME_ERRORS, 32'h0);
+  endtask
+
   // Test: sonar_reset
   task automatic test_sonar_reset();
     int target;
@@ -1772,6 +1808,7 @@ module sonar_rx_tb;
       "reset_min":    test_reset_min();
       "backpressure": test_backpressure();
       "ping":         test_ping();
+      "limits":       test_limits();
       "frame_error":  test_frame_error();
       "registers":    test_registers();
       default:        miss({"unknown test ", test_name});
