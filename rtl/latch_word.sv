@@ -16,9 +16,9 @@ module latch_word #(
   localparam int Lanes = (WIDTH + LANE - 1) / LANE;
 
   // Open each lane of up to LANE bits through a clock gate of its own
-  // With LANE at the kit's fanout limit of 8, each gate drives its lane's latches without a tree below it. A word
-  // store's latches lie by bit, so that one gate for a whole word had a tree over the whole store, and the trees of
-  // all its words took the same ways.
+  // A word store's latches lie by bit, so that one gate for a whole word had a tree over the whole store, and the
+  // trees of all its words took the same ways. A lane of LANE bits, at most the kit's fanout limit of 8, lies near
+  // its gate, so each gate's tree stays short.
   for (genvar l = 0; l < Lanes; l++) begin : g_lane
     localparam int Low  = l * LANE;
     localparam int High = ((Low + LANE < WIDTH) ? Low + LANE : WIDTH) - 1;
