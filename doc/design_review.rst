@@ -4,7 +4,7 @@ Design review
 The plan of the sonar receive block was reviewed against the requirements before any design
 work. The reviewers worked concrete cases through it and recomputed its budgets. Rows 1 to 11
 come from the first review, rows 12 to 16 from a second review of the plan, rows 17 to 19 are
-changes that the design made beyond the plan, and rows 20 to 24 are gaps in the partition
+changes that the design made beyond the plan, and rows 20 to 25 are gaps in the partition
 boundary and the closure records that were found when the block was read as a hand-off to chip
 integration. A row is serious when its case gives wrong data, a
 lost transfer or a missed target, and minor when it leaves behavior unstated or a layout step
@@ -199,10 +199,11 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
      - One budget table per mode and port group writes the slice's constraint files and is
        repeated in its sign-off configuration; the top's reset branch, clock branches and repair
        were fixed at their causes (integration notes, section Slice budgets). Slice 3's scan chain
-       outputs keep the repeaters that placement gives them (runs record slice boundary).
-     - ``make slice-budgets`` (no margin below zero at any position), ``make slice-constraints-check``
-       and ``-bad`` in CI, ``channel_slice`` sign-off in the release run of release 1.3 (commit
-       3d4a6fa).
+       outputs keep the repeaters that placement gives them (runs record slice boundary), and the
+       top's repairs hold each share 0.1 ns inside its budget.
+     - ``make slice-budgets`` (no margin below zero at any position; at least 0.230 ns late and
+       0.076 ns early), ``make slice-constraints-check`` and ``-bad`` in CI, ``channel_slice``
+       sign-off in the release run of release 1.3 (commit 644b558).
    * - 21
      - Slice 2's clock branch was 0.24 ns shorter than the others' and its gap to the facing
        registers changed sign between corners (0.377 ns early at the slow corner).
@@ -210,7 +211,7 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
      - The four branches are built alike after the tree, fed from one tap chosen at both corners,
        and only their common trunk takes delay cells.
      - ``make slice-budgets``, which records each slice's arrival and its facing registers' per
-       corner (release run of release 1.3).
+       corner (release run of release 1.3, commit 644b558).
    * - 22
      - Latch borrowing made the worst setup slack read 0.000 ns at both levels and flat, so no
        record gave the real margin.
@@ -220,19 +221,32 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
        and the words with a clear now take it on the latch cell's reset pin (runs record latch
        clear).
      - ``make setup-margins`` and ``-bad`` (CI) in the release run of release 1.3 (commit
-       3d4a6fa).
+       644b558).
    * - 23
      - No crosstalk analysis runs, and the routed repair warned that neighbours could flip nets
        ahead of set or reset pins (up to 0.67 of the supply).
      - minor
      - Clock nets above the leaves and every asynchronous reset net are routed at twice the
-       spacing; no shielding command exists in the layout tool. The final routed repairs leave no
-       such net.
-     - Flow gate item ``wire_rule`` and ``make gate-rule-bad`` (CI), runs records wire rules and
-       slice boundary.
+       spacing; no shielding command exists in the layout tool. The top's final routed repair
+       leaves two long reset branches at up to 0.68 of the supply, listed as a weakness (runs record
+       lane gates).
+     - Flow gate item ``wire_rule`` and ``make gate-rule-bad`` (CI), runs records wire rules, slice
+       boundary and lane gates.
    * - 24
      - A metal-only change had no spare cells to use.
      - minor
      - Clusters of spare cells at both levels, about 1.3% of each level's cells, listed with place
        and kind (integration notes, section Spare cells).
-     - Floorplan check item ``spares`` and ``make check-floorplan-bad`` (CI), ``make spare-lists``.
+     - Floorplan check item ``spares`` and ``make check-floorplan-bad`` (CI), ``make spare-lists``
+       in the release run of release 1.3 (commit 644b558).
+   * - 25
+     - The routing stage's own global route ended with 9 edges over their adjusted capacity in the
+       slice and 8 at the top. The slice's lay where the 64 dump store words' gated trees, all of
+       one shape, branched at the store's middle under the wire rule.
+     - minor
+     - Each lane of up to eight bits in the words of the four many-word latch stores has a clock
+       gate of its own (``latch_word``), so that no gated tree spans a store; the slice now ends
+       with none. The top's 5 edges at its bank row's strap via stacks stay pending with three
+       attempts (runs record lane gates).
+     - Flow gate item ``route_overflow`` and ``make gate-overflow-bad`` (CI), release run of
+       release 1.3 (commit 644b558).

@@ -280,7 +280,7 @@ output on the worst ``sonar_clk`` path through the pin, counts them from the sli
 and fails on any margin below zero. Its broken case (``make slice-budgets-bad``) cuts the
 configuration inputs to 1 ns and sees the check refuse them. The table gives the worst margin of
 each port group at each position over both modes and corners, late / early in ns
-(``make slice-budgets`` on the working build of commit 672c97d). Every worst figure comes from func.
+(``make slice-budgets`` in the release run of commit 644b558). Every worst figure comes from func.
 
 .. list-table:: Margins of the top against the slice budgets (late / early, ns)
    :header-rows: 1
@@ -291,45 +291,48 @@ each port group at each position over both modes and corners, late / early in ns
      - ``u_slice2``
      - ``u_slice3``
    * - ``elem_*``
-     - 0.267 / 0.147
-     - 0.267 / 0.145
-     - 0.264 / 0.146
-     - 0.267 / 0.144
+     - 0.237 / 0.133
+     - 0.240 / 0.131
+     - 0.230 / 0.136
+     - 0.238 / 0.133
    * - ``cfg_*``
-     - 0.654 / 0.217
-     - 1.241 / 0.127
-     - 1.925 / 0.088
-     - 0.882 / 0.140
+     - 0.700 / 0.239
+     - 1.888 / 0.097
+     - 1.323 / 0.101
+     - 1.298 / 0.159
    * - ``sonar_rst_n``
-     - 0.675 / 1.022
-     - 0.678 / 1.019
-     - 0.707 / 1.000
-     - 0.684 / 1.017
+     - 0.389 / 1.077
+     - 0.389 / 1.078
+     - 0.429 / 1.050
+     - 0.401 / 1.072
    * - ``scan_in``
-     - 1.865 / 0.086
-     - 1.450 / 0.206
-     - 0.482 / 0.420
-     - 1.049 / 0.413
+     - 1.895 / 0.076
+     - 1.541 / 0.149
+     - 0.625 / 0.428
+     - 0.603 / 0.499
    * - ``out_*``
-     - 0.301 / 0.408
-     - 1.241 / 0.324
-     - 0.384 / 0.360
-     - 0.580 / 0.399
+     - 1.338 / 0.369
+     - 1.069 / 0.372
+     - 0.801 / 0.462
+     - 1.239 / 0.338
    * - ``status_*``
-     - 1.087 / 0.340
-     - 2.421 / 0.435
-     - 1.439 / 0.461
-     - 1.371 / 0.425
+     - 1.782 / 0.474
+     - 2.203 / 0.385
+     - 1.495 / 0.527
+     - 1.019 / 0.515
    * - ``scan_out``
-     - 2.021 / 0.204
-     - 1.209 / 0.390
-     - 1.188 / 0.508
-     - 1.016 / 0.646
+     - 2.068 / 0.230
+     - 1.438 / 0.307
+     - 1.027 / 0.490
+     - 0.619 / 0.673
 
-The top meets every budget at every position, by at least 0.264 ns late and 0.086 ns early.
-Slice 3's scan chain outputs run about 3 mm to the west ports, and they keep 1.016 ns since the
-top's repair after the tree leaves the repeaters that placement put on them (runs record slice
-boundary). The elements are the tightest late group, because the top's pin budget of 3.5 ns fills
+The top meets every budget at every position, by at least 0.230 ns late and 0.076 ns early. The
+top's repairs hold each share of a boundary path 0.1 ns inside its budget (level setting
+``budget_margin``). Held to the budget itself, the layout with lane clock gates had kept only
+0.009 ns on slice 3's ``out_valid`` and 0.004 ns early on slice 2's ``cfg_data``, because a
+slice's registers may run up to 0.15 ns after the registers that face them. Slice 3's scan chain
+outputs run about 3 mm to the west ports, and they keep 0.619 ns since the top's repair after the
+tree leaves the repeaters that placement put on them (runs record slice boundary). The elements are the tightest late group, because the top's pin budget of 3.5 ns fills
 most of their share. In scan mode ``sonar_rst_n`` reaches the slices straight from the top's port through
 the synchronizer's bypass, so no ``sonar_clk`` path passes the slice pin.
 
@@ -342,13 +345,13 @@ time from its window, and the worst setup slack reads 0.000 ns at both levels an
 constraints, the top with the slice's Liberty view) and both levels flat as ``make flat-timing``
 loads them, at the slow corner in both modes, and writes a table for each run into
 ``build/setup_margins``. The figures in this section come from ``make setup-margins`` in the
-working build of commit 672c97d.
+release run of commit 644b558.
 
 The first table gives the worst setup slack over the flops, SRAMs, clock gates and output ports,
 with the latch data pins left out. At the top alone the slices' pins count too, and their worst is
-0.339 ns. The latch words with a clear take it on the latch cell's reset pin, and these pins are
-timed as recovery checks of their own: 0.323 ns in the slice alone, 0.876 ns at the top alone and
-0.368 ns flat, in func.
+0.546 ns. The latch words with a clear take it on the latch cell's reset pin, and these pins are
+timed as recovery checks of their own: 0.651 ns in the slice alone, 0.327 ns at the top alone and
+0.327 ns flat, in func.
 
 .. list-table:: Worst setup slack without the latch data pins (ns)
    :header-rows: 1
@@ -358,17 +361,17 @@ timed as recovery checks of their own: 0.323 ns in the slice alone, 0.876 ns at 
      - Endpoint in func (path group)
      - scan
    * - ``channel_slice`` alone
-     - 0.046
-     - ``g_lane1.u_lane1.sum_re[22]`` (``sonar_clk``)
-     - 2.406
+     - 0.075
+     - ``scan_out[0]`` (``sonar_clk``)
+     - 2.661
    * - ``sonar_rx`` alone
-     - 0.151
-     - ``u_gain1.acc_i[19]`` (``sonar_clk``)
-     - 7.664
+     - 0.293
+     - ``u_regs.rdata[24]`` (``sonar_clk``)
+     - 7.936
    * - flat
-     - 0.141
-     - ``u_slice1/u_lane0.product_rr_high[23]`` (``sonar_clk``)
-     - 7.664
+     - 0.148
+     - ``u_slice3/u_lane0.product_qq_low[23]`` (``sonar_clk``)
+     - 7.936
 
 The second table gives, for each store in func, the largest time that one word borrows against the
 most that it could borrow, and the worst setup slack of a path out of the store's words. The flat
@@ -383,30 +386,30 @@ columns give slice 0, and the four slices differ by under 0.01 ns.
      - Borrow / window, flat
      - Path out, flat
    * - ``u_dump_store.g_entry*.u_word.*``
-     - 1.574 / 3.554 (44%)
-     - 0.884
-     - 1.573 / 3.598 (44%)
-     - 0.745
+     - 1.594 / 3.548 (45%)
+     - 0.362
+     - 1.593 / 3.636 (44%)
+     - 0.189
    * - ``u_integrator.g_acc*.u_word.*``
-     - 1.280 / 3.588 (36%)
-     - 4.428
-     - 1.280 / 3.632 (35%)
-     - 4.288
+     - 1.172 / 3.546 (33%)
+     - 4.617
+     - 1.172 / 3.634 (32%)
+     - 4.444
    * - ``u_config.g_shadow*.u_word.*``
-     - 1.440 / 3.636 (40%)
+     - 1.360 / 3.562 (38%)
      - into ``u_config.u_working``
-     - 1.440 / 3.680 (39%)
+     - 1.360 / 3.650 (37%)
      - into ``u_config.u_working``
    * - ``u_config.u_working.*``
-     - 1.820 / 3.634 (50%)
-     - 4.252
-     - 1.960 / 3.677 (53%)
-     - 4.113
+     - 1.748 / 3.602 (49%)
+     - 4.178
+     - 1.922 / 3.687 (52%)
+     - 4.005
    * - ``u_regs.g_coef*``
-     - 2.299 / 3.625 (63%)
-     - 1.674
-     - 2.299 / 3.625 (63%)
-     - 1.674
+     - 1.939 / 3.654 (53%)
+     - 0.293
+     - 1.939 / 3.654 (53%)
+     - 0.293
 
 Before release 1.3 was cut again, the top's coefficient words and the slice's shadow and working
 words borrowed most of their window for one cause: synthesis folded each word's clear into its
@@ -416,9 +419,12 @@ tree (99% in the coefficient words, 50% and 63% in the shadow and working words)
 words took the shadow words' borrow over. The words with a clear are now kit latch cells with the
 clear on their reset pin (``storage_latch`` with ``KIT_CELLS``, runs record latch clear). What the
 coefficient words still borrow comes from their write data register, which feeds all 42 words
-through its buffer tree and launches on the edge that opens the word; the paths out keep
-1.674 ns. In scan the stores borrow at most 16% of their 19.8 ns window at the top, in flat timing
-and in the slice alone. The fast corner is not run for these margins.
+through its buffer tree and launches on the edge that opens the word (63% of the window before
+the lane gates, 53% with them, runs record lane gates); the worst path out keeps 0.293 ns, into
+the AHB read data register. The dump store's worst path out, through its read multiplexer into
+the FIR controller's memory address, keeps 0.189 ns flat (0.745 ns before the lane gates). In scan
+the stores borrow at most 15% of their 19.8 ns window at the top, in flat timing and in the slice
+alone. The fast corner is not run for these margins.
 
 Pins
 ----
@@ -530,19 +536,19 @@ those straps is not in the block's 3% and must fit in what the chip leaves for i
      - Limit
      - Run
    * - ``sonar_rx``
-     - 0.186% (2.23 mV)
-     - 0.138% (1.66 mV)
+     - 0.154% (1.85 mV)
+     - 0.144% (1.72 mV)
      - 1.5%
-     - sign-off on the working build of commit 672c97d, ir check (estimate)
+     - release run of commit 644b558, ir check (estimate)
    * - ``channel_slice``
-     - 0.069% (0.83 mV)
-     - 0.066% (0.79 mV)
+     - 0.047% (0.57 mV)
+     - 0.064% (0.77 mV)
      - 1.5%
-     - release run of commit 3d4a6fa, ir check
+     - release run of commit 644b558, ir check
 
 Both figures take the power of the bench's workload at the typical corner, with the cells and
 SRAMs by their typical views. The top's figure is an estimate, because it counts each slice as
-the power of the slice's own sign-off run (43.26 mW) rather than from the slice's layout.
+the power of the slice's own sign-off run (44.93 mW) rather than from the slice's layout.
 
 Layers
 ------
@@ -689,11 +695,11 @@ ones.
      - 104
      - 88
    * - Spare cells
-     - 468, 1.34% of the 34,825 cells other than fill
-     - 396, 1.28% of the 31,022 cells other than fill
+     - 468, 1.33% of the 35,190 cells other than fill
+     - 396, 1.35% of the 29,390 cells other than fill
    * - Spare area
-     - 6,793 um2, 1.25% of the placed cell area
-     - 5,748 um2, 0.94% of the placed cell area
+     - 6,793 um2, 1.22% of the placed cell area
+     - 5,748 um2, 0.97% of the placed cell area
 
 The count was chosen at about 1.4% of each level's cells. That puts a cluster within about one
 pitch of every gate of the logic area, which keeps the wires of a change of a few gates short,
@@ -767,8 +773,8 @@ its pin and the others a 420 um wire and a delay cell, so its registers ran 0.34
 facing ones at the slow corner and level with them at the fast one.
 
 ``make slice-budgets`` records the mean clock arrival at each slice's registers and at the top
-registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 1.3, func, on the
-working build of commit 672c97d:
+registers that face it (``build/slice_budgets/clock_MODE_CORNER.tsv``). Release 1.3, func, in the
+release run of commit 644b558:
 
 .. list-table:: Slice clock against the facing registers (ns)
    :header-rows: 1
@@ -777,22 +783,21 @@ working build of commit 672c97d:
      - Slow, slice / facing / gap
      - Fast, slice / facing / gap
    * - ``u_slice0``
-     - 2.703 / 2.640 / +0.063
-     - 1.244 / 1.200 / +0.045
+     - 3.100 / 3.100 / -0.000
+     - 1.349 / 1.330 / +0.018
    * - ``u_slice1``
-     - 2.705 / 2.789 / -0.084
-     - 1.246 / 1.252 / -0.006
+     - 3.102 / 3.055 / +0.046
+     - 1.350 / 1.301 / +0.049
    * - ``u_slice2``
-     - 2.705 / 2.687 / +0.018
-     - 1.246 / 1.230 / +0.016
+     - 3.100 / 3.084 / +0.016
+     - 1.349 / 1.302 / +0.047
    * - ``u_slice3``
-     - 2.705 / 2.562 / +0.143
-     - 1.246 / 1.199 / +0.047
+     - 3.100 / 3.052 / +0.048
+     - 1.349 / 1.314 / +0.035
 
-Every slice lies within 0.15 ns of its facing registers at both corners, as the plan asks, but
-slice 3 keeps only 0.007 ns of it at the slow corner. The four slices' own arrivals differ by at
-most 0.002 ns; the gaps differ because the
-top's tree reaches the facing registers of the four slices up to 0.23 ns apart. The top's SRAM clock pins aim
+Every slice lies within 0.05 ns of its facing registers at both corners, inside the plan's
+0.15 ns. The four slices' own arrivals differ by at most 0.002 ns; the gaps differ because the
+top's tree reaches the facing registers of the four slices up to 0.05 ns apart. The top's SRAM clock pins aim
 0.7 ns ahead of the registers that capture their read data, because bank 0 sends its read data
 round the gain SRAM.
 
@@ -871,11 +876,10 @@ What was run on each view
      - Run
      - Result
    * - ``channel_slice.gds``
-     - the release run of commit 3d4a6fa, whose slice commit 672c97d keeps byte for byte: DRC
-       (KLayout decks), LVS, antenna, routing, grid
+     - the release run of commit 644b558: DRC (KLayout decks), LVS, antenna, routing, grid
      - SIGNOFF PASS
    * - ``sonar_rx.gds``
-     - sign-off on the working build of commit 672c97d (runs record release 1.3)
+     - the release run of commit 644b558 (runs record release 1.3)
      - SIGNOFF PASS, DRC (KLayout decks) and LVS clean
    * - ``channel_slice.lef``
      - the top's sign-off run, check macros (the LEF is the one that the top was built with, and
@@ -884,14 +888,14 @@ What was run on each view
    * - ``channel_slice_*.lib``
      - the top's sign-off timing reads them at every corner; ``make flat-timing`` times the same
        paths through the slice's netlist and SPEF
-     - the top's slack check passes (54 items). The model's accuracy against the layout is not
+     - the top's slack check passes (48 items). The model's accuracy against the layout is not
        judged by sign-off, so the top's sign-off slack is an estimate; flat timing is the
        reference
    * - ``LEVEL_*.spef``
-     - ``make flat-timing`` on the working build of commit 672c97d, both modes at the slow
-       and fast corners
-     - setup and hold are met everywhere (worst hold +0.095 ns at the fast corner). On the
-       sign-off run's parasitics flat timing has no violation either (worst hold FLATSOHOLD,
+     - ``make flat-timing`` in the release run of commit 644b558, both modes at the slow and
+       fast corners
+     - setup and hold are met everywhere (worst hold +0.104 ns at the fast corner). On the
+       sign-off run's parasitics flat timing has no violation either (worst hold +0.063 ns,
        ``make flat-timing-signoff``)
    * - ``LEVEL.v``
      - the slice's netlist against its RTL by equivalence (``make equiv-channel_slice``, CI);
@@ -901,9 +905,9 @@ What was run on each view
      - sign-off checks sdc, constrained and exceptions of both levels
      - pass
    * - slice SDC at the top
-     - ``make slice-budgets`` on the working build of commit 672c97d; ``make slice-constraints-check``
-       in CI
-     - every margin at every position at least 0.264 ns late and 0.086 ns early (Budgets at the
+     - ``make slice-budgets`` in the release run of commit 644b558; ``make
+       slice-constraints-check`` in CI
+     - every margin at every position at least 0.230 ns late and 0.076 ns early (Budgets at the
        four positions)
    * - ``sonar_rx.lef``, ``sonar_rx_*.lib``
      - none

@@ -598,9 +598,8 @@ and all words of a store load from one shared, scanned write data register. The 
 exactly as a register loaded at the same edge would, and a register that samples it on that edge
 still takes the old value. In the stores of many words (coefficient copy, dump store, integrator
 sums, shadow coefficients) each lane of up to eight bits of a word has a clock gate of its own,
-all on the word's enable (wrapper ``latch_word``), so that each gate drives its lane's latches
-within the kit's fanout limit of 8 and no clock tree spans a whole store (runs record
-``lane gates``). The working coefficients, one word, keep one gate.
+all on the word's enable (wrapper ``latch_word``), so that a lane stays within the kit's fanout
+limit of 8 and no clock tree spans a whole store (runs record lane gates). The working coefficients, one word, keep one gate.
 
 .. list-table::
    :header-rows: 1
@@ -659,10 +658,10 @@ which the writer fills the other set.
 Bench runs
 ~~~~~~~~~~
 
-You select a run with the plusarg ``+test=NAME``. All runs together take about 88 s in Verilator
-(sign-off's bench check on commit af23ac1, and 94 s on commit 2ba96e9 on a loaded machine),
-against 30 s before the latch words; with one kit
-latch cell a bit in the RTL they took 1,338 s. In every run, assertions check that the pass-through takes
+You select a run with the plusarg ``+test=NAME``. All runs together take about 620 s (616 s in the slice's and 623 s in the top's) in Verilator
+in sign-off's bench check (release run of commit 644b558), since the latch words with a clear are
+kit latch cells. They took 88 s on commit af23ac1, before those cells, and 30 s before the latch
+words. In every run, assertions check that the pass-through takes
 exactly two cycles, that the video port keeps the AXI4-Stream rules and that the AHB-Lite responses
 keep the protocol. An assertion in the crossbar (``queue_free``) checks that a word never reaches a
 queue whose head is still waiting, which the one-word queues rely on. The target

@@ -281,16 +281,35 @@ sign-off run reached them.
      - 1 (8 in routing)
      - 0 (KLayout deck)
      - 614,545
+   * - `lane gates <lane_gates.rst>`_, release 1.3
+     - 644b558
+     - ``channel_slice``
+     - sign-off
+     - met
+     - 0
+     - +0.125 (fast)
+     - 0 (0 in routing)
+     - 0 (KLayout deck)
+     - 555,489
+   * - `lane gates <lane_gates.rst>`_, release 1.3
+     - 644b558
+     - ``sonar_rx``
+     - sign-off
+     - met
+     - 0
+     - +0.114 (fast)
+     - 0 (5 in routing)
+     - 0 (KLayout deck)
+     - 591,239
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
-``sonar_rx_final.png`` are drawn from the final DEFs of commit 672c97d by ``make run-pictures``.
+``sonar_rx_final.png`` are drawn from the final DEFs of commit 644b558 by ``make run-pictures``.
 
 The `release 1.0 <release_1.0.rst>`_, `release 1.1 <release_1.1.rst>`_,
 `release 1.2 <release_1.2.rst>`_ and `release 1.3 <release_1.3.rst>`_ records give the release
 runs of ``make signoff`` from clean checkouts of commits 1b40d97, 02ce4c6, 362a21e and, for
-release 1.3, 3d4a6fa, with the flat timing reports across both levels. Release 1.3's final commit
-672c97d was signed off on the working build, not from a clean checkout.
+release 1.3, 644b558, with the flat timing reports across both levels.
 
 Records without a layout figure: `mutants <mutants.rst>`_ (the bench against the sign-off
 command's mutants), `reset read-back <reset_readback.rst>`_ (every register read back after each

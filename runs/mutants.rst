@@ -4,8 +4,9 @@ Mutants
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
 logic, and needs 26 and 14 of them caught. It draws the same mutants on every run, so a survivor
 stays until the bench shows it or the RTL around it changes. Run it with
-``signoff run signoff/sonar_rx.toml --only mutants`` (about 14 minutes) and the same for
-``channel_slice`` (about 8 minutes). A hung run counts as caught.
+``signoff run signoff/sonar_rx.toml --only mutants`` and the same for ``channel_slice``, each
+about half an hour since the latch words with a clear became kit latch cells (1,898 s and
+1,936 s in the sign-off runs on the working builds of release 1.3). A hung run counts as caught.
 
 .. list-table::
    :header-rows: 1
@@ -16,30 +17,35 @@ stays until the bench shows it or the RTL around it changes. Run it with
      - ca426e0
      - af23ac1
      - 2db432d
+     - 644b558
    * - ``sonar_rx``, all
      - 22 of 30
      - 26 of 30
      - 26 of 30
      - 26 of 30 (86.7%)
      - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
    * - ``sonar_rx``, control
      - 13 of 20
      - 15 of 20
      - 15 of 20
      - 15 of 20 (75.0%)
      - 14 of 20 (70.0%)
+     - 16 of 20 (80.0%)
    * - ``channel_slice``, all
      - 27 of 30
      - 29 of 30
      - not run
      - 29 of 30 (96.7%)
      - 30 of 30 (100%)
+     - 29 of 30 (96.7%)
    * - ``channel_slice``, control
      - 16 of 20
      - 16 of 20
      - not run
      - 16 of 20 (80.0%)
      - 15 of 20 (75.0%)
+     - 17 of 20 (85.0%)
 
 The runs on commits ca426e0 and af23ac1 drew the same mutants as those before. At the top 4 of
 the 26 and 1 of the 15 were caught by a hung run, and one control mutant was replaced as
@@ -84,6 +90,23 @@ check took 822 s and the slice's 448 s. The new draw also left two survivors in 
 that no legal input shows (top 104 and slice 110 below), and slice 16 of the old draw is no
 longer drawn.
 
+Commit 3035087 split each latch store word into lanes of up to eight bits, each behind a clock
+gate of its own (runs record lane gates), which moved the draw in both levels. In the slice the
+new draw first caught 28 of 30 and 17 of 20. One new survivor was a weakness of the bench: bit 16
+of element 20's stored Q sum stuck at 0 (slice survivor 0). The integrator limits only the sum +32768, so a
+stored sum that loses its sign bit shows only when a final sum of -32768 follows negative partial
+sums, and no run reached the negative limit. Commit 235dc8f adds the run ``limits``, which drives
+every sample to -8192 in four frames of one range in two pings, at phase 0 and near three quarters
+of a turn, so that the I sums and then the Q sums of all 128 elements reach -32768. On a copy of
+the integrator with either bit 16 stuck at 0 in element 20 it fails (5 beats differ), while
+``skew`` and ``workload`` pass; the slice's check then caught 29 of 30 and 17 of 20. The second
+new survivor (slice 3) is the shadow write strobe inverted in the gate of half-word 27's low
+byte, which no legal input shows, for the reasons given under survivor 5 below. Slice 101, 107
+and 108 are slice 100, 103 and 104 of the earlier draw. The release run of release 1.3 (commit
+644b558) caught 29 of 30 (96.7%) and 17 of 20 (85.0%) in the slice, and 27 of 30 (90.0%) and 16
+of 20 (80.0%) at the top, where every survivor is one of the table below (top 2 and 14 are top 3
+and 15 of the earlier draw) and top 5, 105 and 109 are no longer drawn.
+
 Survivors and why no legal input shows them
 -------------------------------------------
 
@@ -97,7 +120,7 @@ at the ports, so none got a bench check. They are weaknesses of the bench, not p
    * - Number
      - Mutant
      - Reason
-   * - top 3
+   * - top 3 (2 in the draw of commit 3035087)
      - ``u_store_ctrl.full_pipe_valid`` never reset
      - The register still shifts while the domain is in reset, and a reset of 120 ns (15
        cycles, 17 with the synchronizer) fills its 8 stages with the zeros of the cleared
@@ -106,7 +129,7 @@ at the ports, so none got a bench check. They are weaknesses of the bench, not p
      - ``u_slice0.u_config.delayed_valid`` inverted in the enable of shadow half-word 15's
        clock gate (``rtl/slice_config.sv:87``)
      - See below.
-   * - top 15
+   * - top 15 (14)
      - ``u_slice1.u_input.count`` never reset
      - Until the first mark after reset the input accepts nothing and reads the count nowhere,
        and the mark loads it with 1.
@@ -153,13 +176,18 @@ at the ports, so none got a bench check. They are weaknesses of the bench, not p
      - Idle data is judged as a word and can set or clear the flag that stops dumps beyond
        range 4095. The flag is 0 until frame 16,383 of a ping, so only a ping of 16.4 ms or
        more shows it, far beyond the bench's time limit.
-   * - slice 100
+   * - slice 3 (draw of commit 3035087)
+     - ``u_config.delayed_valid`` inverted in the enable of the clock gate of shadow half-word
+       27's low byte (``rtl/slice_config.sv:88``)
+     - As survivor 5 below: the half-word takes the right data one cycle late, and the working
+       set never loads in that cycle.
+   * - slice 100 (101 in the draw of commit 3035087)
      - ``u_fir_ctrl.range[11]`` stuck at 0
      - Range samples from 2,048 on need a ping of 8,192 frames or more, 8 ms of simulation.
-   * - slice 103
+   * - slice 103 (107)
      - ``u_fir_ctrl.tap_valid`` never reset
      - It is loaded from a reset register in every cycle, so the shortest reset clears it.
-   * - slice 104
+   * - slice 104 (108)
      - ``u_input.is_mark`` stuck at 0 in the logic of ``frame_start``
      - A mark word also has the head bit set, so once the slice is in a ping the head branch
        raises ``frame_start`` anyway. Only the first mark after reset loses its frame start, and

@@ -166,7 +166,7 @@ levels, and the rounds only mend what the new routes change. On the final layout
 repair settles in its second round and the slice's in its first.
 
 Flip warnings of the routed repair
----------------------------------
+----------------------------------
 
 On the final layouts the routed repair finds 20 nets at the top and 2 in the slice ahead of set or
 reset pins that switching neighbours could flip, and leaves none (no ``RSZ-9971`` line in either
@@ -192,5 +192,6 @@ Global routing in the routing stage
   the store's centre (36), global placement without the option that leaves the ports free, which in the layout tool
   also turns off its timing and routing aims (25), the upper clock nets on Metal3 to Metal5 (23) and copies of the clock gates (none made)
   did not clear it. A lasting cure needs each entry's latches placed together, so that its gated
-  tree stays short, which the dump store's bit-sliced read multiplexers pull apart. The count
-  stays open.
+  tree stays short, which the dump store's bit-sliced read multiplexers pull apart. Commit
+  3035087 later gave each lane of eight bits a clock gate of its own, which ended the slice's
+  overflow and left 5 edges at the top (runs record lane gates).
