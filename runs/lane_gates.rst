@@ -79,7 +79,8 @@ and for the top with lane gates alone (``make THREADS=8 all``), and of commit eb
 whose repairs also hold the slice boundary shares 0.1 ns inside their budgets (integration notes,
 section Slice budgets); the slice of eb53648 is byte for byte that of 5fccd34. Edges and wire
 come from the routing logs (``6_route.log``), cells, gates, tree cells and ruled wire from the
-last routed database (``7_eco.odb``), fill cells left out.
+last routed database (``7_eco.odb``), fill cells left out. The release run of commit 644b558
+rebuilt both final layouts byte for byte (runs record release 1.3).
 
 .. list-table::
    :header-rows: 1
