@@ -520,21 +520,25 @@ strict-antenna-bad: scripts/strict_antenna.sh tests/cases/antenna_long_wire.py
 	elif [ $$status -eq 0 ]; then echo "strict-antenna-bad: the broken case passed"; exit 1; \
 	else echo "strict-antenna-bad: the check did not run"; exit 1; fi
 
-# Function checks of the sign-off command: lock, design, bench, coverage and mutants
-.PHONY: $(foreach level,$(LEVELS),function-$(level)) lanes ci
+# Function checks of the sign-off command: lock, design, bench and coverage, and the mutant check apart
+.PHONY: $(foreach level,$(LEVELS),function-$(level) mutants-$(level)) lanes ci
 $(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/function_$*
+
+$(foreach level,$(LEVELS),mutants-$(level)): mutants-%:
+	signoff run signoff/$*.toml --only mutants --out $(BUILD)/ci/mutants_$*
 
 # Bench and model at one, two and three MAC lanes
 lanes:
 	JOBS=$$(nproc) scripts/run_lanes.sh
 
 # Everything that CI runs on a landing
-# Three branches run side by side, each in order: the top's function checks and the bench's broken cases, the slice's
-# function checks and the MAC lane counts, and the layout with its checks. The function checks read no layout.
+# Five branches run side by side, each in order: each level's mutant check, which takes longest, the top's other
+# function checks and the bench's broken cases, the slice's with the MAC lane counts, and the layout with its checks.
+# The function checks read no layout.
 .PHONY: ci-function-top ci-function-slice ci-layout
 ci:
-	@$(MAKE) --no-print-directory -j3 ci-function-top ci-function-slice ci-layout
+	@$(MAKE) --no-print-directory -j5 mutants-sonar_rx mutants-channel_slice ci-function-top ci-function-slice ci-layout
 	@echo "ci: every check passed or is listed in signoff/pending"
 
 ci-function-top:
