@@ -14,7 +14,8 @@ this release (commit 9aeaf6b, section Second cut):
   the top's 5 edges open;
 * the bench has the run ``limits``, which drives the integrator sums to -32768 (runs record
   mutants);
-* CI runs as three branches side by side.
+* CI runs its checks as branches side by side, each level's mutant check in one of its own since
+  commit 6c8259b.
 
 Release run
 -----------
@@ -185,12 +186,16 @@ CI
 
 A dry run of ``.ci/run`` in a fresh clone of commit 644b558, with an empty ``HOME`` and only the
 tool paths in the environment, passed in 48 minutes 46 seconds beside the release run
-(``ci: every check passed or is listed in signoff/pending``). CI now runs three branches side by
+(``ci: every check passed or is listed in signoff/pending``), with CI in three branches side by
 side. The layout branch, with every own check's broken case (``gate-overflow-bad`` included), had
-ended within about 25 minutes. The function branches set the time: their mutant checks took
-2,304 s in the slice and 2,769 s at the top under the release run's load, since the sign-off
-bench takes about 570 s a level with the kit latch cells. CI stays over the 30 minutes that it
-aims at.
+ended within about 25 minutes; the function branches set the time, since their mutant checks
+(2,304 s in the slice and 2,769 s at the top under the release run's load) followed the bench and
+coverage checks.
+
+Commit 6c8259b runs each level's mutant check as a branch of its own, and changes nothing that
+``make signoff`` builds or runs. Its dry run, alone on the machine, passed in 28 minutes 47
+seconds: the slice's mutant check took 1,334 s and the top's 1,724 s, and they caught the same
+mutants as the release run.
 
 Second cut
 ----------
