@@ -46,7 +46,9 @@ Reset of one domain alone
 ``sonar_rst_n`` alone clears the whole data path: the slices, the settings in the register
 file, the gain multipliers, the tile store state, the corner-turn reader, the video output and
 the counters. Every register in the sonar domain returns to its reset value, and the gain
-curve in the gain SRAM is kept. ``video_tvalid`` falls as soon as the reset is asserted, since the
+curve in the gain SRAM is kept. ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0, ``APPLIED`` and its
+enable included. A commit that is in flight is dropped with the slices' settings: ``PENDING``
+returns to 0 with the reset, and ``APPLIED`` is not set, then or after the release. ``video_tvalid`` falls as soon as the reset is asserted, since the
 sonar domain's reset synchronizer asserts asynchronously (a tile in progress on the video port
 is cut off, and no further beat of it is sent). The
 pass-through stages have no reset and keep moving data. The AHB slave stays in service: any
@@ -61,7 +63,10 @@ An access that starts 4 or more ``fabric_clk`` cycles after that ends normally.
 ``ahb_hresetn`` alone clears the AHB slave and the fabric half of the bridge. ``ahb_hreadyout``
 is 1 and ``ahb_hresp`` OKAY during reset. A register write that is in flight is either
 completed in the sonar domain or not performed at all, never in part. The data path keeps
-running, and the settings already written stay. ``fabric_irq`` is 0 during reset. The first
+running, and the settings already written stay, ``IRQ_STATUS`` and ``IRQ_ENABLE`` included. A
+commit that is in flight goes on, and ``APPLIED`` is set when all four slices have applied it,
+during the reset or after. ``fabric_irq`` is 0 during reset, and follows the enabled bits of
+``IRQ_STATUS`` again a few cycles after the release. The first
 access after release may be placed in the first cycle after ``ahb_hresetn`` rises: the slave
 holds ``ahb_hreadyout`` low in its data phase until the logic behind the bus-facing registers
 is out of reset, so the access is not lost.
@@ -392,12 +397,13 @@ through the clock-domain bridge to the register file in the sonar domain, so the
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - Bit 0 ``SKIP``, bit 1 ``ABANDON``, bit 2 ``FRAME_ERROR``. Write 1 to clear.
+     - Bit 0 ``SKIP``, bit 1 ``ABANDON``, bit 2 ``FRAME_ERROR``, bit 3 ``APPLIED``. Write 1 to
+       clear.
    * - 0x01C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Enables for the bits of ``IRQ_STATUS``.
+     - Bits 3:0, enables for the bits of ``IRQ_STATUS``.
    * - 0x020
      - ``TILE_SKIPS``
      - RO
@@ -452,10 +458,21 @@ sample of that ping, so every output of the ping before uses the old values. The
 pulses ``status_applied``, and ``PENDING`` clears when all four slices have done so.
 
 While ``PENDING`` is 1, a write to ``CTRL``, ``NCO_FREQ``, ``COEF[k]`` or ``COMMIT`` gets an ERROR
-response and changes nothing, so an update that is waiting cannot take later writes. Reads are
+response and changes nothing, so an update that is waiting cannot take later writes, and
+no second commit is started. Reads are
 always served. A write to a read-only register ends OKAY and changes nothing, and
-``ahb_hrdata`` is 0 in the data phase of a write. When software sets and hardware clears a bit
-of ``IRQ_STATUS`` in the same cycle, the bit stays set.
+``ahb_hrdata`` is 0 in the data phase of a write. When hardware sets a bit of ``IRQ_STATUS``
+in the same cycle in which a write of 1 clears it, the bit stays set.
+
+``IRQ_STATUS.APPLIED`` is set in the cycle in which ``PENDING`` falls, that is the first
+``sonar_clk`` cycle in which ``PENDING`` is 0 after a cycle in which it was 1. It is therefore set
+exactly once for each commit that all four slices have applied, and reads 1 from the next cycle
+on. Software can therefore enable it in ``IRQ_ENABLE`` and wait for
+``fabric_irq`` instead of polling ``PENDING``. A write to ``COMMIT`` that gets an ERROR response
+starts no commit and sets nothing. A write of 1 to bit 3 of ``IRQ_STATUS`` in the same cycle
+in which ``APPLIED`` is set leaves it set. Like the other causes, ``APPLIED`` reaches
+``fabric_irq`` through the interrupt register of the sonar domain and the two-flop synchronizer
+and output register of the fabric domain.
 
 A ping begins when the first slice reports its mark while no round of marks is open, or when
 a slice reports a second mark before the open round is complete. ``PING_COUNT`` counts these,

@@ -165,6 +165,22 @@ clears. After reset the shadow registers hold coefficients 0, frequency 0, run b
 schedule with one lane. Without a pending
 commit, a ping takes the run bit and settings of the ping before.
 
+Commit interrupt
+~~~~~~~~~~~~~~~~
+
+The register file keeps a copy of ``PENDING`` from the cycle before, and sets
+``IRQ_STATUS.APPLIED`` (bit 3) in every cycle in which the copy is 1 and ``PENDING`` is 0. A
+write that gets ERROR changes neither ``PENDING`` nor the copy, so each commit sets ``APPLIED``
+exactly once, when its last slice has applied it. A write of 1 to bit 3 of ``IRQ_STATUS``
+clears it, and a set in the same cycle wins. ``IRQ_ENABLE`` bit 3 lets ``APPLIED`` into the
+interrupt register like bits 2:0, and bits 31:4 of both registers read 0.
+
+``sonar_rst_n`` clears ``APPLIED``, its enable, ``PENDING`` and the copy together. A commit in
+flight is then dropped, and the fall of ``PENDING`` under reset sets nothing. ``ahb_hresetn``
+alone changes neither bit. A commit in flight goes on and sets ``APPLIED`` when it is applied,
+and ``fabric_irq``, which is 0 during that reset, shows it after the release if it is enabled.
+No reset sets ``APPLIED``.
+
 Time-varied gain
 ~~~~~~~~~~~~~~~~
 
