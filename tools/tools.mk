@@ -35,3 +35,7 @@ export ROUTE_LOG := tools/route_log.tcl
 
 # Excerpt of a routing log whose global route ended over capacity, for the gate's own test
 ROUTE_OVERFLOW_EXCERPT := tools/route_overflow_excerpt.log
+
+# Mapping of a functional patch onto the spare cells' kinds: $(PATCH_MAP) PATCH.v MAPPED.v CELL...
+PATCH_MAP_SCRIPT := tools/patch_map.tcl
+PATCH_MAP = gatesyn $(PATCH_MAP_SCRIPT)
