@@ -33,13 +33,13 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
 	$$(SYNTH) $(1) $$(@D) constraints/$(1)_func.sdc $$(@D)/files.txt "$(3)" $$(THREADS) $(5) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 	@grep -E '$$(SYNTH_SUMMARY)' $$(@D)/synth.log
 
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
+$(BUILD)/$(1)/floorplan.stamp: $(6) flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
 		flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/straps.tcl) $(FLOW_COMMON) $(4) FORCE
 	@$$(STAMP)
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	@echo "floorplan: $(1)"
-	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/1_floorplan.log flow/floorplan.tcl > /dev/null
+	LEVEL=$(1) NETLIST=$(6) $$(PNR) $(BUILD)/$(1)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
 $(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/grid.tcl \
 		$(wildcard flow/$(1)/grid_additions.tcl flow/$(1)/straps.tcl) $(FLOW_COMMON) FORCE
@@ -85,9 +85,21 @@ SLICE_VIEWS := $(BUILD)/channel_slice/views/channel_slice.lef \
 SLICE_HANDOFF := $(BUILD)/channel_slice/final/channel_slice.lef \
 	$(foreach corner,slow typ fast,$(BUILD)/channel_slice/final/channel_slice_$(corner).lib)
 
+# The top's layout starts from the release 1.3 netlist and is patched in the metal layers (TOP_START = release), or
+# is laid out anew from the synthesis of the RTL (TOP_START = rtl) for the next full layout
+TOP_START ?= release
+BASE_NETLIST := netlists/sonar_rx_release_1.3.v
+ifeq ($(TOP_START),release)
+TOP_START_NETLIST := $(BASE_NETLIST)
+else ifeq ($(TOP_START),rtl)
+TOP_START_NETLIST := $(BUILD)/sonar_rx/synth/sonar_rx.v
+else
+$(error TOP_START must be release or rtl, not $(TOP_START))
+endif
+
 # Neither level takes inferred clock gates, since they saved no area or slack once placed
-$(eval $(call level_rules,channel_slice,,,,plain))
-$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/final/channel_slice_slow.lib,channel_slice,$(SLICE_HANDOFF),plain))
+$(eval $(call level_rules,channel_slice,,,,plain,$(BUILD)/channel_slice/synth/channel_slice.v))
+$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/final/channel_slice_slow.lib,channel_slice,$(SLICE_HANDOFF),plain,$(TOP_START_NETLIST)))
 
 # Slice views, one session a corner
 $(BUILD)/channel_slice/views.stamp: $(BUILD)/channel_slice/3_place.odb flow/views.tcl constraints/channel_slice_func.sdc $(FLOW_COMMON) FORCE
@@ -197,7 +209,64 @@ $(TOP)/7_eco.odb: $(TOP)/eco.stamp
 	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/7_eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco: |Number of violations|ANT-000[12]' $(TOP)/7_eco.log | tail -7
 
-$(TOP)/finish.stamp: $(TOP)/7_eco.odb flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py constraints/sonar_rx_scan.sdc \
+# Metal-only patch of the top's routed layout (TOP_START = release)
+# The start is the routed top as released, written again with its GDS. The patch takes the registers whose next
+# state differs in the synthesis of the RTL, maps their logic onto the spare cells' kinds, places it on the spares,
+# joins the new registers to the clock, reset and a scan chain, and routes the touched nets on the patch's layers
+# beside the held wires of all others.
+PATCH := $(TOP)/patch
+PATCH_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_1
+CELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TOP_START_FILES := $(addprefix $(TOP)/start/sonar_rx,.def .v .gds)
+
+$(TOP)/start.stamp: $(TOP)/7_eco.odb flow/start.tcl flow/merge_gds.py $(SLICE)/final/channel_slice.gds FORCE
+	@$(STAMP)
+
+$(TOP_START_FILES) &: $(TOP)/start.stamp
+	@echo "start: sonar_rx"
+	LEVEL=sonar_rx $(PNR) $(TOP)/start.log flow/start.tcl > /dev/null
+	python3 flow/merge_gds.py sonar_rx $(TOP)/start/sonar_rx.def $(TOP)/start/sonar_rx.gds \
+		$(SLICE)/final/channel_slice.lef $(SLICE)/final/channel_slice.gds
+	@sha256sum $(TOP)/start/sonar_rx.def $(TOP)/start/sonar_rx.gds | sed 's/^/start: /'
+
+$(TOP)/patch.stamp: $(TOP_START_FILES) $(TOP)/synth/sonar_rx.v scripts/patch_logic.py scripts/patch_plan.py \
+		scripts/patch_routes.py $(PATCH_MAP_SCRIPT) flow/patch.tcl flow/patch_route.tcl flow/patch_splice.tcl $(TOP_BACK_END) FORCE
+	@$(STAMP)
+
+$(TOP)/8_patch.odb: $(TOP)/patch.stamp
+	@echo "patch: sonar_rx"
+	@rm -rf $(PATCH) && mkdir -p $(PATCH)
+	python3 scripts/patch_logic.py --base $(TOP)/start/sonar_rx.v --new $(TOP)/synth/sonar_rx.v \
+		--liberty $(CELL_SLOW_LIB) --def $(TOP)/start/sonar_rx.def --ignore 'port/scan_out*' --out $(PATCH) \
+		> $(PATCH)/logic.log 2>&1 || { tail -3 $(PATCH)/logic.log; exit 1; }
+	@grep -E '^patch: ' $(PATCH)/logic.log
+	$(PATCH_MAP) $(PATCH)/patch.v $(PATCH)/mapped.v $(PATCH_CELLS) > $(PATCH)/map.log 2>&1 || { tail -5 $(PATCH)/map.log; exit 1; }
+	python3 scripts/patch_plan.py --patch $(PATCH) --mapped $(PATCH)/mapped.v --base $(TOP)/start/sonar_rx.v \
+		--def $(TOP)/start/sonar_rx.def --liberty $(CELL_SLOW_LIB) --out $(PATCH) > $(PATCH)/plan.log 2>&1 || \
+		{ tail -3 $(PATCH)/plan.log; exit 1; }
+	@grep -E '^plan: ' $(PATCH)/plan.log
+	LEVEL=sonar_rx PATCH_DIR=$(PATCH) $(PNR) $(TOP)/8_patch.log flow/patch.tcl > /dev/null
+	@grep -E '^patch: ' $(TOP)/8_patch.log
+	LEVEL=sonar_rx $(PNR) $(TOP)/8_patch_route.log flow/patch_route.tcl > /dev/null
+	@grep -E '^patch route: |ANT-000[12]' $(TOP)/8_patch_route.log
+	python3 scripts/patch_routes.py $(TOP)/8_patch_open.def $(TOP)/8_patch_routes.def $(TOP)/reports/patch_nets.txt \
+		$(TOP)/reports/patch_joins.txt $(TOP)/8_patch_spliced.def
+	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/8_patch_splice.log flow/patch_splice.tcl > /dev/null
+	@grep -E '^patch|ANT-000[12]' $(TOP)/8_patch_splice.log
+
+.PHONY: start-sonar_rx patch-sonar_rx
+start-sonar_rx: $(TOP_START_FILES)
+patch-sonar_rx: $(TOP)/8_patch.odb
+
+# The top's last routed stage
+ifeq ($(TOP_START),release)
+TOP_ROUTED_STAGE := 8_patch
+else
+TOP_ROUTED_STAGE := 7_eco
+endif
+TOP_ROUTED := $(TOP)/$(TOP_ROUTED_STAGE).odb
+
+$(TOP)/finish.stamp: $(TOP_ROUTED) flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py constraints/sonar_rx_scan.sdc \
 		$(SLICE)/final/channel_slice.gds $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
@@ -207,7 +276,7 @@ $(TOP_FINAL) &: $(TOP)/finish.stamp
 	@mkdir -p $(TOP)/final
 	@for corner in slow typ fast; do \
 		echo "finish: sonar_rx $$corner"; \
-		LEVEL=sonar_rx CORNER=$$corner $(PNR) $(TOP)/final/$$corner.log flow/finish.tcl > /dev/null || exit 1; \
+		LEVEL=sonar_rx STAGE=$(TOP_ROUTED_STAGE) CORNER=$$corner $(PNR) $(TOP)/final/$$corner.log flow/finish.tcl > /dev/null || exit 1; \
 	done
 	python3 flow/merge_gds.py sonar_rx $(TOP)/final/sonar_rx.def $(TOP)/final/sonar_rx.gds \
 		$(SLICE)/final/channel_slice.lef $(SLICE)/final/channel_slice.gds
@@ -271,10 +340,11 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb
 export SIM_NETLIST_OPTIONS
 scan-shift-channel_slice: $(BUILD)/channel_slice/3_place.odb
 	scripts/scan_shift.sh channel_slice
-scan-shift-sonar_rx: $(BUILD)/channel_slice/3_place.odb $(BUILD)/sonar_rx/3_place.odb
-	scripts/scan_shift.sh sonar_rx
-four-state: $(BUILD)/channel_slice/3_place.odb $(BUILD)/sonar_rx/3_place.odb
-	scripts/four_state.sh
+# The top is read from its last routed stage, so that a patch's registers are shifted and reset too
+scan-shift-sonar_rx: $(BUILD)/channel_slice/3_place.odb $(TOP_ROUTED)
+	TOP_STAGE=$(TOP_ROUTED_STAGE) scripts/scan_shift.sh sonar_rx
+four-state: $(BUILD)/channel_slice/3_place.odb $(TOP_ROUTED)
+	TOP_STAGE=$(TOP_ROUTED_STAGE) scripts/four_state.sh
 
 # Each check must refuse its broken case with exit 1, since 2 means that it could not run
 scan-shift-bad: $(BUILD)/channel_slice/3_place.odb
@@ -342,9 +412,10 @@ output-hold-bad: tests/cases/output_hold_broken.py
 
 # Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, wire rule, slack at both corners
 .PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad gate-rule-bad gate-overflow-bad
+gate-sonar_rx: $(TOP_ROUTED)
 $(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl flow/wire_rule_nets.tcl $(ROUTE_LOG)
 	@for corner in slow fast; do \
-		LEVEL=$* CORNER=$$corner $(PNR) $(BUILD)/$*/gate_$$corner.log scripts/flow_gate.tcl > /dev/null; status=$$?; \
+		LEVEL=$* STAGE=$(if $(filter sonar_rx,$*),$(TOP_ROUTED_STAGE),7_eco) CORNER=$$corner $(PNR) $(BUILD)/$*/gate_$$corner.log scripts/flow_gate.tcl > /dev/null; status=$$?; \
 		grep '^gate:' $(BUILD)/$*/gate_$$corner.log || { echo "gate: $* $$corner did not run"; exit 1; }; \
 		[ $$status -eq 0 ] || exit 1; \
 	done

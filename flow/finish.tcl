@@ -1,7 +1,9 @@
 # Hand-off views of one corner
 
 source flow/libraries.tcl
-read_db $build/7_eco.odb
+# The last routed stage: the routed repair, or a metal-only patch after it
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_eco"}]
+read_db $build/$stage.odb
 set final $build/final
 file mkdir $final
 
@@ -16,7 +18,7 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $final/${level}_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/7_eco.spef
+read_spef $build/$stage.spef
 
 # Write the layout, netlist, constraints and abstract once
 if {$corner eq "slow"} {
@@ -33,7 +35,7 @@ if {$corner eq "slow"} {
 # Write this corner's parasitics
 # The timing model below still reads the unscaled file.
 source flow/parasitics.tcl
-write_corner_spef $build/7_eco.spef $final/${level}_$corner.spef $corner
+write_corner_spef $build/$stage.spef $final/${level}_$corner.spef $corner
 puts "finish: written $final/${level}_$corner.spef"
 
 # Write the timing model of this corner

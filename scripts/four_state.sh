@@ -7,6 +7,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 stage=${STAGE:-3_place}
+# The top may be read from a later stage than the slice, such as its patched layout
+top_stage=${TOP_STAGE:-$stage}
 case_file=${CASE:-}
 work=build/own/four_state/sonar_rx${case_file:+_$(basename "$case_file" .tcl)}
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -27,7 +29,7 @@ if [[ ! -f "$cells/sg13g2_stdcell.v" ]]; then
   echo "state: no cell models under PDK_ROOT (${PDK_ROOT:-unset})"
   exit 2
 fi
-for database in build/channel_slice/$stage.odb build/sonar_rx/$stage.odb; do
+for database in build/channel_slice/$stage.odb build/sonar_rx/$top_stage.odb; do
   if [[ ! -f "$database" ]]; then
     echo "state: $database is missing, build it first (make place-sonar_rx)"
     exit 2
@@ -39,7 +41,7 @@ if [[ -n "$case_file" && ! -f "$case_file" ]]; then
 fi
 rm -rf "$work"
 mkdir -p "$work"
-echo "state: sonar_rx with its slices from $stage in $work${case_file:+, with $case_file}"
+echo "state: sonar_rx with its slices from $stage (the top from $top_stage) in $work${case_file:+, with $case_file}"
 start=$(date +%s)
 
 # Write the netlists of both levels
@@ -48,7 +50,7 @@ for level in channel_slice sonar_rx; do
   level_case=""
   [[ "$level" == sonar_rx ]] && level_case=$case_file
   echo "state: writing the $level netlist"
-  if ! LEVEL=$level DATABASE=build/$level/$stage.odb OUTPUT=$work/$level \
+  if ! LEVEL=$level DATABASE=build/$level/$([[ $level == sonar_rx ]] && echo $top_stage || echo $stage).odb OUTPUT=$work/$level \
       SLICE_CHAINS=$work/channel_slice/chains.txt CASE=$level_case \
       $PNR "$work/$level/netlist.log" scripts/stitched_netlist.tcl > /dev/null 2>&1 ||
       [[ ! -s "$work/$level/$level.v" ]]; then

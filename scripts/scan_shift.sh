@@ -12,6 +12,8 @@ if [[ "$level" != channel_slice && "$level" != sonar_rx ]]; then
   exit 2
 fi
 stage=${STAGE:-3_place}
+# The top may be read from a later stage than the slice, such as its patched layout
+top_stage=${TOP_STAGE:-$stage}
 case_file=${CASE:-}
 work=build/own/scan_shift/$level${case_file:+_$(basename "$case_file" .tcl)}
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -32,7 +34,7 @@ if [[ ! -f "$cells/sg13g2_stdcell.v" ]]; then
   echo "scan: no cell models under PDK_ROOT (${PDK_ROOT:-unset})"
   exit 2
 fi
-for database in build/channel_slice/$stage.odb build/$level/$stage.odb; do
+for database in build/channel_slice/$stage.odb build/$level/$([[ $level == sonar_rx ]] && echo $top_stage || echo $stage).odb; do
   if [[ ! -f "$database" ]]; then
     echo "scan: $database is missing, build it first (make place-$level)"
     exit 2
@@ -44,7 +46,7 @@ if [[ -n "$case_file" && ! -f "$case_file" ]]; then
 fi
 rm -rf "$work"
 mkdir -p "$work"
-echo "scan: $level from $stage in $work${case_file:+, with $case_file}"
+echo "scan: $level from $stage (the top from $top_stage) in $work${case_file:+, with $case_file}"
 start=$(date +%s)
 
 # Write a netlist and trace its chains
@@ -53,7 +55,7 @@ write_netlist() {
   local netlist_case=$2
   mkdir -p "$work/$netlist_level"
   echo "scan: writing the $netlist_level netlist"
-  if ! LEVEL=$netlist_level DATABASE=build/$netlist_level/$stage.odb OUTPUT=$work/$netlist_level \
+  if ! LEVEL=$netlist_level DATABASE=build/$netlist_level/$([[ $netlist_level == sonar_rx ]] && echo $top_stage || echo $stage).odb OUTPUT=$work/$netlist_level \
       SLICE_CHAINS=$work/channel_slice/chains.txt CASE=$netlist_case \
       $PNR "$work/$netlist_level/netlist.log" scripts/stitched_netlist.tcl > /dev/null 2>&1 ||
       [[ ! -s "$work/$netlist_level/$netlist_level.v" ]]; then

@@ -95,6 +95,12 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
+# Metal-only patch
+# A patch routes on Metal2 to Metal4 alone, so that Metal5 and the top metals stay as released.
+set patch_max_layer Metal4
+# The patch is routed in a window round its cells, with the other nets' wires in it held as obstructions.
+set patch_route_margin 40.0
+
 # Wire rule of the upper clock nets and the asynchronous resets
 # Twice each layer's spacing keeps the next track on each side free. The width stays the layer's own: the router took
 # twice the width on every layer, but the wider clock wires added capacitance that the tree was not sized for, and the

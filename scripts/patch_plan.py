@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+# Spare cell plan of a functional patch
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+from patch_logic import fail, read_liberty, read_netlist  # noqa: E402
+
+MAX_FANOUT = 8
+KINDS = {
+    "sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2", "sg13g2_a21oi_1": "aoi21", "sg13g2_o21ai_1": "oai21",
+    "sg13g2_inv_2": "inv", "sg13g2_buf_2": "buf", "sg13g2_mux2_1": "mux2",
+}
+FLOP_KINDS = ("dff", "dffr")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="spare cell plan of a functional patch")
+    parser.add_argument("--patch", required=True, help="folder of the patch logic")
+    parser.add_argument("--mapped", required=True, help="patch logic mapped onto the spare cells' kinds")
+    parser.add_argument("--base", required=True, help="netlist of the routed layout")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    inputs, outputs, instances = read_netlist(arguments.base, cells)
+    loads = defaultdict(int)
+    members = defaultdict(list)
+    driver_of = {}
+    for cell, instance, pins in instances:
+        library = cells.get(cell)
+        for pin, net in pins.items():
+            info = library["pins"].get(pin) if library else None
+            if info and info["direction"] == "output":
+                driver_of[net] = instance
+                members[net].append(instance)
+            elif info is None or info["direction"] == "input":
+                if cell.startswith("sg13g2_fill") or cell == "sg13g2_antennanp":
+                    continue
+                loads[net] += 1
+                members[net].append(instance)
+    for port in outputs:
+        loads[port] += 1
+
+    # Places of the layout's cells, and its spare cells by kind
+    places = {}
+    spares = defaultdict(list)
+    with open(arguments.def_file) as handle:
+        for line in handle:
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                places[name] = (int(match.group(3)) / 1000, int(match.group(4)) / 1000)
+                spare = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_(\d+)", name)
+                if spare:
+                    spares[spare.group(2)].append(name)
+    if not spares:
+        fail(f"no spare cells in {arguments.def_file}")
+
+    def place_of_net(net):
+        if net in driver_of and driver_of[net] in places:
+            return places[driver_of[net]]
+        return None
+
+    # Read the patch: points, new registers and base nets of equal function
+    points, registers = [], {}
+    with open(f"{arguments.patch}/points.tsv") as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "new":
+                registers[fields[4]] = fields[1]
+            else:
+                points.append(fields)
+    alternates = json.load(open(f"{arguments.patch}/alternates.json"))
+    mapped_inputs, mapped_outputs, mapped = read_netlist(arguments.mapped, cells)
+    for cell, instance, pins in mapped:
+        if cell not in KINDS:
+            fail(f"the mapped patch uses {cell}, which no spare cell is")
+
+    # Base instance of each changed register, by name without the synthesis suffix
+    base_registers = {}
+    for cell, instance, pins in instances:
+        base_registers[re.sub(r"\$_[A-Za-z0-9_]+_$", "", instance)] = instance
+
+    used = set()
+
+    def nearest(kinds, place):
+        free = [name for kind in kinds for name in spares[kind] if name not in used]
+        if not free:
+            fail(f"no free spare cell of kind {'/'.join(kinds)}")
+        best = min(free, key=lambda name: (abs(places[name][0] - place[0]) + abs(places[name][1] - place[1]), name))
+        used.add(best)
+        return best
+
+    def centre(found):
+        found = [place for place in found if place]
+        if not found:
+            return None
+        return (sum(p[0] for p in found) / len(found), sum(p[1] for p in found) / len(found))
+
+    # Put each new register on the free spare flop nearest its siblings, or nearest what feeds it
+    register_spare = {}
+    for q_net, register in sorted(registers.items(), key=lambda item: item[1]):
+        pattern = re.compile(re.escape(re.sub(r"\[\d+\]$", "", register)) + r"\[\d+\]$")
+        siblings = [places[base_registers[name]] for name in base_registers
+                    if pattern.fullmatch(name) and base_registers[name] in places]
+        if not siblings:
+            siblings = [place_of_net(fields[4]) for fields in points
+                        if fields[1] == register and fields[3] == "base" and fields[2] == "D"]
+        anchor = centre(siblings)
+        if anchor is None:
+            fail(f"no place to anchor the new register {register}")
+        register_spare[register] = nearest(FLOP_KINDS, anchor)
+
+    # Where each point's register lies
+    def register_place(register):
+        if register in register_spare:
+            return places[register_spare[register]]
+        return places[base_registers[register]]
+
+    # Nets of the mapped logic: the module's inputs are base nets or new register outputs, its outputs points
+    point_targets = {fields[0]: fields[1] for fields in points if fields[3] == "patch"}
+    net_place = {}
+    for net in mapped_inputs:
+        if net in registers:
+            net_place[net] = places[register_spare[registers[net]]]
+        else:
+            net_place[net] = place_of_net(net)
+    for net in mapped_outputs:
+        net_place[net] = register_place(point_targets[net])
+
+    # Place the gates where their nets pull them, a few rounds of averaging
+    gate_place = {}
+    for round_number in range(8):
+        for cell, instance, pins in mapped:
+            found = [net_place.get(net) for net in pins.values()]
+            found += [gate_place.get(other) for other_cell, other, other_pins in mapped
+                      if other != instance and set(other_pins.values()) & set(pins.values())]
+            place = centre(found)
+            if place:
+                gate_place[instance] = place
+    gate_spare = {}
+    for cell, instance, pins in sorted(mapped, key=lambda item: gate_place.get(item[1], (0, 0))):
+        if instance not in gate_place:
+            fail(f"no place for the patch gate {instance}")
+        gate_spare[instance] = nearest([KINDS[cell]], gate_place[instance])
+
+    # Refine the choice by moves and swaps that shorten the patch's wire. A base net counts from its nearest cell (a
+    # branch joins its old wire there); the other nets by their half-perimeter.
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def base_places(net):
+        found = [places[inst] for name in alternates.get(net, [net]) for inst in members.get(name, []) if inst in places]
+        return found or [place_of_net(net)]
+
+    fixed_places = {net: base_places(net) for net in mapped_inputs if net not in registers}
+    item_kind = {instance: [KINDS[cell]] for cell, instance, pins in mapped}
+    item_kind.update({register: list(FLOP_KINDS) for register in register_spare})
+    assigned = dict(gate_spare)
+    assigned.update(register_spare)
+
+    def wire():
+        total = 0.0
+        nets = defaultdict(list)
+        for cell, instance, pins in mapped:
+            for pin, net in pins.items():
+                nets[net].append(places[assigned[instance]])
+        for net, found in nets.items():
+            if net in registers:
+                found = found + [places[assigned[registers[net]]]]
+            elif net in mapped_outputs:
+                found = found + [register_place(point_targets[net])]
+            elif net in fixed_places:
+                total += sum(min(distance(place, other) for other in fixed_places[net]) for place in found)
+                continue
+            xs = [place[0] for place in found]
+            ys = [place[1] for place in found]
+            total += max(xs) - min(xs) + max(ys) - min(ys)
+        for fields in points:
+            if fields[1] in register_spare and fields[3] == "base":
+                total += min(distance(places[assigned[fields[1]]], other) for other in base_places(fields[4]))
+        return total
+
+    def register_place(register):
+        if register in assigned:
+            return places[assigned[register]]
+        return places[base_registers[register]]
+
+    before = wire()
+    improved = True
+    while improved:
+        improved = False
+        for item in sorted(assigned):
+            for kind in item_kind[item]:
+                for candidate in spares[kind]:
+                    if candidate == assigned[item]:
+                        continue
+                    holder = next((other for other, spare in assigned.items() if spare == candidate), None)
+                    if holder is not None and set(item_kind[holder]) != set(item_kind[item]):
+                        continue
+                    current = wire()
+                    old_spare = assigned[item]
+                    assigned[item] = candidate
+                    if holder is not None:
+                        assigned[holder] = old_spare
+                    if wire() < current - 1e-6:
+                        improved = True
+                        used.discard(old_spare)
+                        used.add(candidate)
+                        if holder is not None:
+                            used.add(old_spare)
+                    else:
+                        assigned[item] = old_spare
+                        if holder is not None:
+                            assigned[holder] = candidate
+    gate_spare = {instance: assigned[instance] for cell, instance, pins in mapped}
+    register_spare = {register: assigned[register] for register in register_spare}
+    print(f"plan: patch wire estimate {before:.0f} um from the nearest spares, {wire():.0f} um after moves and swaps")
+    for register, spare in sorted(register_spare.items()):
+        print(f"plan: new register {register} on {spare}")
+    for cell, instance, pins in mapped:
+        print(f"plan: {instance} ({cell}) on {gate_spare[instance]}")
+
+    # Choose each base net among those of the same function: the nearest with room for another load
+    added = defaultdict(int)
+
+    def base_net(net, place):
+        choices = alternates.get(net, [net])
+        choices = sorted(choices, key=lambda name: (
+            abs((place_of_net(name) or (1e9, 1e9))[0] - place[0]) + abs((place_of_net(name) or (1e9, 1e9))[1] - place[1]),
+            name))
+        for name in choices:
+            if loads[name] + added[name] < MAX_FANOUT:
+                added[name] += 1
+                return name
+        fail(f"every net of the function of {net} already drives {MAX_FANOUT} loads")
+
+    # Write the connections
+    rows = []
+    internal = {}
+    for cell, instance, pins in mapped:
+        spare = gate_spare[instance]
+        for pin, net in sorted(pins.items()):
+            direction = cells[cell]["pins"][pin]["direction"]
+            if net in mapped_outputs:
+                target = f"patch_{net}"
+            elif net in registers:
+                target = net
+            elif net in mapped_inputs:
+                target = base_net(net, places[spare]) if direction == "input" else fail(f"{instance} drives {net}")
+            else:
+                target = internal.setdefault(net, f"patch_net_{len(internal)}")
+            rows.append(("connect", spare, pin, target))
+    for fields in points:
+        number, register, pin, kind, target = fields
+        inst = register_spare.get(register) or base_registers.get(register)
+        if inst is None:
+            fail(f"no instance for the point {register}/{pin}")
+        if kind == "patch":
+            net = f"patch_{number}"
+        elif kind == "base":
+            if loads.get(target, 0) == 0 and target not in driver_of:
+                fail(f"the point {register}/{pin} takes {target}, which the layout lacks")
+            net = base_net(target, places[inst])
+        elif kind == "new":
+            net = target
+        else:
+            fail(f"the point {register}/{pin} is held at {target}, which the plan does not take")
+        rows.append(("connect", inst, pin, net))
+    for q_net, register in sorted(registers.items(), key=lambda item: item[1]):
+        rows.append(("connect", register_spare[register], "Q", q_net))
+        rows.append(("register", register_spare[register], register, "-"))
+    with open(f"{arguments.out}/plan.tsv", "w") as handle:
+        handle.write("# Generated by scripts/patch_plan.py; do not edit\n")
+        handle.write("# action\tinstance\tpin or register\tnet\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    print(f"plan: {len(gate_spare)} spare gates and {len(register_spare)} spare flops, "
+          f"{len(rows)} rows in {arguments.out}/plan.tsv")
+    for name, count in sorted(added.items()):
+        print(f"plan: {name} takes {count} more load(s), {loads[name] + count} in all")
+
+
+if __name__ == "__main__":
+    main()
