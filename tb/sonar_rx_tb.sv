@@ -603,6 +603,32 @@ module sonar_rx_tb;
                                write ? "write" : "read", address, size));
   endtask
 
+  // Write COMMIT while the model holds a commit pending, which must get ERROR
+  task automatic refused_commit();
+    if (model.request_commit()) miss("model accepts a commit expected to be refused");
+    expect_error(1, COMMIT, 32'h1);
+  endtask
+
+  // Compare the interrupt registers and, once settled, fabric_irq with the model
+  task automatic expect_irq(string when);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+    expect_read(IRQ_ENABLE, model.irq_enable_word());
+    wait_cycles(20);
+    if (fabric_irq !== model.irq_line())
+      miss($sformatf("fabric_irq %b %s, IRQ_STATUS %h and IRQ_ENABLE %h in the model", fabric_irq, when,
+                     model.irq_status_word(), model.irq_enable_word()));
+  endtask
+
+  task automatic write_irq_status(logic [31:0] value);
+    ahb_write(IRQ_STATUS, value);
+    model.write_irq_status(value);
+  endtask
+
+  task automatic write_irq_enable(logic [31:0] value);
+    ahb_write(IRQ_ENABLE, value);
+    model.write_irq_enable(value);
+  endtask
+
   // Register writes mirrored into the model
   task automatic write_gain(int entry, logic [31:0] value);
     ahb_write(GAIN_BASE + 12'(4 * entry), value);
@@ -798,6 +824,7 @@ module sonar_rx_tb;
     model_hold = 1;
     commit_snapshot = model.shadow.copy();
     commit_start = cycle;
+    if (!model.request_commit()) miss("commit requested while the model holds one pending");
     ahb_write(COMMIT, 32'h1);
     commit_end = cycle;
     commit_ping = raw_ping();
@@ -846,6 +873,7 @@ module sonar_rx_tb;
     end
 
     note($sformatf("commit requested in ping %0d applies at ping %0d", commit_ping, target));
+    if (clear) model.commit_applied();
     model.commit(target, commit_snapshot);
     model_hold = 0;
     drain_model();
@@ -1019,7 +1047,7 @@ module sonar_rx_tb;
     expect_error(1, CTRL, 32'h0000_0500);
     expect_error(1, NCO_FREQ, ~frequency);
     expect_error(1, COEF_BASE + 12'd8, 32'h1234_5678);
-    expect_error(1, COMMIT, 32'h1);
+    refused_commit();
     expect_read(CTRL, ctrl_value, 32'h0000_1F01);
     expect_read(NCO_FREQ, frequency);
     expect_read(COEF_BASE + 12'd8, {16'(model.shadow.coef_im[2]), 16'(model.shadow.coef_re[2])});
@@ -1138,6 +1166,7 @@ module sonar_rx_tb;
     expect_read(TILE_COUNT, 32'd128, 32'hFF);
     expect_read(PING_COUNT, 32'h0, 32'hFF);
     expect_read(COMMIT, 32'h0, 32'h1);
+    expect_read(IRQ_STATUS, model.irq_status_word());
 
     // Recover with a fresh ping, writing only the first two taps
     // The other taps must come from the cleared shadow words. The small taps and shift let one stray
@@ -1215,11 +1244,12 @@ module sonar_rx_tb;
     fixed_offset = 50;
     set_up(0, 2, 0, 16, 12000);
     for (int k = 0; k < 12; k++) write_gain(200 + k, 32'(k));
-    ahb_write(IRQ_ENABLE, 32'h4);
+    write_irq_enable(32'h4);
 
     // A long frame in the warm-up sets FRAME_ERROR for the interrupt
     request_commit();
     plan_ping(10, FIXED, '{-1, -1, -1, -1}, '{3, -1, -1, -1});
+    model.irq_cycle(4'b0100);
     plan_ping(2 * 128 + 8, FIXED);
     await_commit(target, 2);
     if (fabric_irq !== 1'b1) miss("fabric_irq low with FRAME_ERROR enabled");
@@ -1267,7 +1297,8 @@ module sonar_rx_tb;
     expect_read(GAIN_BASE + 12'(4 * 220), 32'h0005_5AA5);
 
     // Settings stay and the interrupt comes back
-    expect_read(IRQ_ENABLE, 32'h4, 32'h7);
+    expect_read(IRQ_ENABLE, model.irq_enable_word());
+    expect_read(IRQ_STATUS, model.irq_status_word());
     expect_read(TILE_COUNT, 32'h2, 32'hFF);
     wait_cycles(20);
     if (fabric_irq !== 1'b1) miss("fabric_irq did not return after ahb_hresetn");
@@ -1289,15 +1320,17 @@ module sonar_rx_tb;
     ahb_write(GAIN_SHIFT, 32'h7);
     ahb_write(TILE_FIRST, 32'hFFF);
     ahb_write(TILE_COUNT, 32'd127);
-    ahb_write(IRQ_ENABLE, 32'h7);
+    write_irq_enable(32'hF);
     for (int k = 0; k < MAX_TAPS; k++) ahb_write(COEF_BASE + 12'(4 * k), loaded_coef(k));
     write_gain(255, 32'hFEDC_BA98);
 
     plan_ping(2, FIXED, '{0, 0, 0, 0});
     wait_stream();
     wait_cycles(60);
+    model.irq_cycle(4'b0100);
 
     // Request a commit that no later round serves, so PENDING stays 1
+    if (!model.request_commit()) miss("model refuses the commit of load_registers");
     ahb_write(COMMIT, 32'h1);
   endtask
 
@@ -1307,13 +1340,13 @@ module sonar_rx_tb;
     misses_before = misses;
 
     expect_read(CTRL, loaded ? 32'h0000_1001 : 32'h0000_0F00, 32'h0000_1F01);
-    expect_read(COMMIT, 32'(loaded), 32'h1);
+    expect_read(COMMIT, 32'(model.pending), 32'h1);
     expect_read(NCO_FREQ, loaded ? 32'hFFFF_FFFF : 32'h0);
     expect_read(GAIN_SHIFT, loaded ? 32'h7 : 32'h0, 32'h7);
     expect_read(TILE_FIRST, loaded ? 32'hFFF : 32'h0, 32'hFFF);
     expect_read(TILE_COUNT, loaded ? 32'd127 : 32'h0, 32'hFF);
-    expect_read(IRQ_STATUS, loaded ? 32'h4 : 32'h0, 32'h7);
-    expect_read(IRQ_ENABLE, loaded ? 32'h7 : 32'h0, 32'h7);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+    expect_read(IRQ_ENABLE, model.irq_enable_word());
     expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
     expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
     expect_read(FRAME_ERRORS, loaded ? 32'h0101_0101 : 32'h0);
@@ -1321,7 +1354,7 @@ module sonar_rx_tb;
     for (int k = 0; k < MAX_TAPS; k++) expect_read(COEF_BASE + 12'(4 * k), loaded ? loaded_coef(k) : 32'h0);
 
     if (video_tvalid !== 1'b0) miss($sformatf("video_tvalid %b %s", video_tvalid, when));
-    if (fabric_irq !== loaded) miss($sformatf("fabric_irq %b %s", fabric_irq, when));
+    if (fabric_irq !== model.irq_line()) miss($sformatf("fabric_irq %b %s", fabric_irq, when));
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
       miss($sformatf("hreadyout %b hresp %b %s", ahb_hreadyout, ahb_hresp, when));
     note($sformatf("%s every register read %s", when, misses == misses_before ? "as expected" : "with misses"));
@@ -1467,7 +1500,7 @@ module sonar_rx_tb;
     skew = '{0, 30, 60, 90};
     fixed_offset = 20;
     set_up(0, 5, 2, 16, 12000);
-    ahb_write(IRQ_ENABLE, 32'h1);
+    write_irq_enable(32'h1);
 
     video_tready = 1'b0;
     request_commit();
@@ -1485,6 +1518,8 @@ module sonar_rx_tb;
     ahb_read(IRQ_STATUS, data);
     if (data[0] !== 1'b1) miss("IRQ_STATUS.SKIP not set");
     if (fabric_irq !== 1'b1) miss("fabric_irq low with SKIP enabled");
+    model.irq_cycle(4'b0001);
+    expect_read(IRQ_STATUS, model.irq_status_word());
 
     note("video_tready random from here");
     ready_percent = 60;
@@ -1500,8 +1535,8 @@ module sonar_rx_tb;
     expect_read(TILE_SKIPS, 32'h2, 32'hFFFF);
 
     // Clear the interrupt
-    ahb_write(IRQ_STATUS, 32'h1);
-    expect_read(IRQ_STATUS, 32'h0, 32'h7);
+    write_irq_status(32'h1);
+    expect_read(IRQ_STATUS, model.irq_status_word());
     wait_cycles(20);
     if (fabric_irq !== 1'b0) miss("fabric_irq high after clearing SKIP");
   endtask
@@ -1514,7 +1549,7 @@ module sonar_rx_tb;
     skew = '{0, 43, 87, 130};
     fixed_offset = 70;
     set_up(0, 2, 0, 16, 12000);
-    ahb_write(IRQ_ENABLE, 32'h2);
+    write_irq_enable(32'h2);
 
     // Ping 2 abandons tile 1; ping 3 is one tile with slice 0 leading slice 3 by 130 cycles
     request_commit();
@@ -1535,7 +1570,9 @@ module sonar_rx_tb;
     ahb_read(IRQ_STATUS, data);
     if (data[1] !== 1'b1) miss("IRQ_STATUS.ABANDON not set");
     if (fabric_irq !== 1'b1) miss("fabric_irq low with ABANDON enabled");
-    ahb_write(IRQ_STATUS, 32'h2);
+    model.irq_cycle(4'b0010);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+    write_irq_status(32'h2);
     note("short ping abandoned tile 1 of ping 2");
 
     // Stop at ping 5, requested in ping 3; two small taps for ping 7 go with it
@@ -1570,7 +1607,7 @@ module sonar_rx_tb;
     skew = '{0, 25, 50, 75};
     fixed_offset = 5;
     set_up(0, 1, 0, 16, 12000);
-    ahb_write(IRQ_ENABLE, 32'h4);
+    write_irq_enable(32'h4);
 
     // Stop stream 1 after element 20 in the first dump of the unprocessed ping 1. The FIR skips
     // each entry of that ping as it comes, so the dump of range 2 finds its entries read: no overrun.
@@ -1598,18 +1635,19 @@ module sonar_rx_tb;
     ahb_read(IRQ_STATUS, data);
     if (data[2] !== 1'b1) miss("IRQ_STATUS.FRAME_ERROR not set");
     if (fabric_irq !== 1'b1) miss("fabric_irq low with FRAME_ERROR enabled");
+    model.irq_cycle(4'b0100);
     note("frame errors counted per slice");
 
     // Clear SKIP and ABANDON only
-    ahb_write(IRQ_STATUS, 32'h3);
+    write_irq_status(32'h3);
     ahb_read(IRQ_STATUS, data);
     if (data[2] !== 1'b1) miss("IRQ_STATUS.FRAME_ERROR cleared by a write with bit 2 clear");
     wait_cycles(20);
     if (fabric_irq !== 1'b1) miss("fabric_irq low after clearing SKIP and ABANDON only");
     note("FRAME_ERROR kept through a write of the other bits");
 
-    ahb_write(IRQ_STATUS, 32'h4);
-    expect_read(IRQ_STATUS, 32'h0, 32'h7);
+    write_irq_status(32'h4);
+    expect_read(IRQ_STATUS, model.irq_status_word());
     wait_cycles(20);
     if (fabric_irq !== 1'b0) miss("fabric_irq high after clearing FRAME_ERROR");
 
@@ -1636,8 +1674,8 @@ module sonar_rx_tb;
     expect_read(GAIN_SHIFT, 32'h0, 32'h7);
     expect_read(TILE_FIRST, 32'h0, 32'hFFF);
     expect_read(TILE_COUNT, 32'h0, 32'hFF);
-    expect_read(IRQ_STATUS, 32'h0, 32'h7);
-    expect_read(IRQ_ENABLE, 32'h0, 32'h7);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+    expect_read(IRQ_ENABLE, model.irq_enable_word());
     expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
     expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
     expect_read(FRAME_ERRORS, 32'h0);
@@ -1658,8 +1696,8 @@ module sonar_rx_tb;
       expect_read(TILE_FIRST, value, 32'hFFF);
       ahb_write(TILE_COUNT, pass ? 32'd128 : 32'd85);
       expect_read(TILE_COUNT, pass ? 32'd128 : 32'd85, 32'hFF);
-      ahb_write(IRQ_ENABLE, value);
-      expect_read(IRQ_ENABLE, value, 32'h7);
+      write_irq_enable(value);
+      expect_read(IRQ_ENABLE, model.irq_enable_word());
     end
     for (int k = 0; k < MAX_TAPS; k++) write_coef(k, 32'hC0DE_0000 | 32'(k * 1237));
     for (int k = 0; k < MAX_TAPS; k++) expect_read(COEF_BASE + 12'(4 * k), 32'hC0DE_0000 | 32'(k * 1237));
@@ -1707,6 +1745,7 @@ module sonar_rx_tb;
     expect_pair('{1, 0}, '{TILE_FIRST, TILE_FIRST}, '{32'h0000_0456, 32'h0000_0456});
     expect_pair('{0, 1}, '{TILE_FIRST, TILE_FIRST}, '{32'h0000_0456, 32'h0000_0789});
     expect_pair('{1, 1}, '{TILE_FIRST, IRQ_ENABLE}, '{32'h0000_0ABC, 32'h0000_0002});
+    model.write_irq_enable(32'h2);
     expect_pair('{0, 0}, '{GAIN_BASE + 12'd8, IRQ_ENABLE}, '{32'h1234_0000 ^ 32'(2 * 40503), 32'h2});
     expect_pair('{0, 0}, '{TILE_FIRST, GAIN_BASE + 12'd12}, '{32'h0000_0ABC, 32'h1234_0000 ^ 32'(3 * 40503)});
     note("back-to-back transfers");
@@ -1721,8 +1760,9 @@ module sonar_rx_tb;
     expect_error(1, CTRL, 32'h0);
     expect_error(1, NCO_FREQ, 32'h0);
     expect_error(1, COEF_BASE + 12'h0A4, 32'h0);
-    expect_error(1, COMMIT, 32'h1);
+    refused_commit();
     expect_read(CTRL, 32'h0000_1001, 32'h0000_1F01);
+    expect_read(IRQ_STATUS, model.irq_status_word());
     note("PENDING holds off shadow writes");
 
     plan_ping(10, FIXED);
@@ -1741,9 +1781,12 @@ module sonar_rx_tb;
     note("gain curve rewritten during processing");
 
     // Interrupt enables and counter clear
-    ahb_write(IRQ_ENABLE, 32'h7);
-    ahb_write(IRQ_STATUS, 32'h7);
-    expect_read(IRQ_STATUS, 32'h0, 32'h7);
+    write_irq_enable(32'hFFFF_FFFF);
+    wait_cycles(20);
+    if (fabric_irq !== model.irq_line())
+      miss($sformatf("fabric_irq %b with every cause enabled after a commit", fabric_irq));
+    write_irq_status(32'hFFFF_FFFF);
+    expect_read(IRQ_STATUS, 32'h0);
     if (fabric_irq !== 1'b0) miss("fabric_irq high with IRQ_STATUS clear");
     ahb_write(COUNT_CLEAR, 32'h1);
     expect_read(PING_COUNT, 32'd2, 32'hFF);
