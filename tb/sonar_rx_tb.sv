@@ -151,6 +151,17 @@ module sonar_rx_tb;
     forever #10 fabric_clk = ~fabric_clk;
   end
 
+  // Edge times in ps, to place a bus access in a chosen data path cycle
+  longint sonar_edge_ps;
+  longint sonar_period_ps;
+  longint fabric_edge_ps;
+  longint fabric_edges;
+  longint address_ps;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
   // Reset tracking
   bit sonar_ready;
   bit sonar_was_reset;
@@ -271,6 +282,8 @@ module sonar_rx_tb;
 
   always @(posedge sonar_clk) begin
     cycle++;
+    sonar_period_ps = now_ps() - sonar_edge_ps;
+    sonar_edge_ps = now_ps();
 
     // Track the data path reset
     if (!sonar_rst_n) begin
@@ -455,6 +468,9 @@ module sonar_rx_tb;
   bit prev_reset;
 
   always @(posedge fabric_clk) begin
+    fabric_edges++;
+    fabric_edge_ps = now_ps();
+
     if (!ahb_hresetn) begin
       fabric_low_edges++;
       fabric_ready = 0;
@@ -509,6 +525,7 @@ module sonar_rx_tb;
 
     // Address phase
     do @(posedge fabric_clk); while (ahb_hready !== 1'b1 && ahb_hresetn);
+    address_ps = now_ps();
     #1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -1796,6 +1813,230 @@ module sonar_rx_tb;
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked, expected 1", tiles_checked));
   endtask
 
+  // Bus edges placed against data path cycles
+  localparam longint FABRIC_PERIOD_PS = 20000;
+  localparam int PROBE_READ = 0;
+  localparam int PROBE_CLEAR = 1;
+  localparam int PROBE_COMMIT = 2;
+
+  string probe_pattern;
+  int fall_offset;
+
+  // Value of cycle at a later time
+  function automatic longint cycle_at(longint time_ps);
+    return cycle + (time_ps - sonar_edge_ps) / sonar_period_ps;
+  endfunction
+
+  function automatic longint bus_edge_time(longint bus_edge);
+    return fabric_edge_ps + (bus_edge - fabric_edges) * FABRIC_PERIOD_PS;
+  endfunction
+
+  // The bus edge that falls in data path cycle target, or -1 for none
+  function automatic longint bus_edge_in(longint target);
+    longint start_ps;
+    longint bus_edge;
+    start_ps = sonar_edge_ps + (target - cycle) * sonar_period_ps;
+    bus_edge = fabric_edges + (start_ps - fabric_edge_ps) / FABRIC_PERIOD_PS + 1;
+    return cycle_at(bus_edge_time(bus_edge)) == target ? bus_edge : -1;
+  endfunction
+
+  // Data path edges from a bus edge to each of the next six. Two accesses whose address phases end on bus
+  // edges of the same pattern reach the register file the same number of cycles after those edges.
+  function automatic string edge_pattern(longint bus_edge);
+    string pattern;
+    longint base;
+    pattern = "";
+    base = cycle_at(bus_edge_time(bus_edge));
+    for (int j = 1; j <= 6; j++)
+      pattern = {pattern, $sformatf(" %0d", cycle_at(bus_edge_time(bus_edge + j)) - base)};
+    return pattern;
+  endfunction
+
+  // Request a commit and plan a round of two frames and the ping that applies it. The applying ping is
+  // delayed by a few cycles so that the bus edge offset cycles after its last mark has the probe pattern.
+  task automatic start_trial(int offset, output longint bus_edge, output longint mark, output int ping);
+    int pad;
+    int latest;
+
+    latest = 0;
+    foreach (skew[s]) if (skew[s] > latest) latest = skew[s];
+    request_commit();
+    ping = raw_ping() + 2;
+    plan_ping(2, FIXED);
+    for (pad = 0; pad < 100; pad++) begin
+      mark = plan_slot + pad + latest + fixed_offset;
+      bus_edge = bus_edge_in(mark + offset);
+      if (bus_edge >= 0 && (probe_pattern == "" || edge_pattern(bus_edge) == probe_pattern)) break;
+    end
+    if (pad == 100) miss($sformatf("no bus edge of pattern%s near offset %0d", probe_pattern, offset));
+    if (probe_pattern == "") probe_pattern = edge_pattern(bus_edge);
+    plan_slot += pad;
+    plan_ping(4, FIXED);
+    if (planned_last_marks[$] != mark) miss("applying ping not at its planned cycle");
+  endtask
+
+  // End the address phase of one access on a given bus edge
+  task automatic probe(int kind, longint bus_edge, output logic [31:0] data, output bit error);
+    wait (fabric_edges >= bus_edge - 2);
+    case (kind)
+      PROBE_READ:  ahb_access(0, COMMIT, 32'h0, 3'd2, data, error);
+      PROBE_CLEAR: ahb_access(1, IRQ_STATUS, 32'h8, 3'd2, data, error);
+      default:     ahb_access(1, COMMIT, 32'h1, 3'd2, data, error);
+    endcase
+    if (address_ps != bus_edge_time(bus_edge))
+      miss($sformatf("address phase ended at %0d ps, planned at %0d ps", address_ps, bus_edge_time(bus_edge)));
+  endtask
+
+  // Wait for the commit, compare APPLIED and fabric_irq with the model, then clear APPLIED
+  task automatic finish_trial(int ping, string when);
+    int target;
+    await_commit(target, ping);
+    expect_irq(when);
+    if (model.irq_status[3]) begin
+      write_irq_status(32'h8);
+      expect_irq({when, " and the clear"});
+    end
+  endtask
+
+  // Test: applied
+  task automatic test_applied();
+    longint bus_edge;
+    longint mark;
+    int ping;
+    int target;
+    int offset;
+    int low;
+    int high;
+    logic [31:0] data;
+    bit error;
+
+    skew = '{0, 40, 90, 130};
+    fixed_offset = 20;
+    probe_pattern = "";
+    expect_irq("after reset");
+    write_irq_enable(32'hFFFF_FFFF);
+    expect_read(IRQ_ENABLE, model.irq_enable_word());
+    write_irq_enable(32'h7);
+
+    // Find the first offset from the last mark of the applying ping at which COMMIT reads 0, since the
+    // bridge latency is not fixed. A write at that offset lands in the cycle in which PENDING falls.
+    // Start with reads every 15 bus cycles while the first commit is applied.
+    start_trial(320, bus_edge, mark, ping);
+    low = -1;
+    high = -1;
+    for (int polls = 0; polls < 20 && high < 0; polls++) begin
+      offset = int'(cycle_at(bus_edge_time(bus_edge)) - mark);
+      probe(PROBE_READ, bus_edge, data, error);
+      if (error) miss("read of COMMIT got ERROR");
+      if (data[0]) low = offset;
+      else high = offset;
+      bus_edge += 15;
+      while (edge_pattern(bus_edge) != probe_pattern) bus_edge++;
+    end
+    await_commit(target, ping);
+    expect_irq("with APPLIED set and only bits 2:0 enabled");
+    write_irq_enable(32'h8);
+    expect_irq("with only APPLIED enabled");
+    write_irq_status(32'hFFFF_FFFF);
+    expect_irq("after clearing APPLIED");
+    if (low < 0 || high < 0) begin
+      miss($sformatf("COMMIT read %s at every offset", low < 0 ? "0" : "1"));
+      return;
+    end
+
+    // Narrow the fall of PENDING down to one cycle, one commit for each read
+    while (high - low > 1) begin
+      offset = (low + high) / 2;
+      start_trial(offset, bus_edge, mark, ping);
+      probe(PROBE_READ, bus_edge, data, error);
+      if (data[0]) low = offset;
+      else high = offset;
+      finish_trial(ping, $sformatf("after a commit with COMMIT read at offset %0d", offset));
+    end
+    fall_offset = high;
+    note($sformatf("COMMIT reads 0 from offset %0d after the last mark, bus edge pattern%s", fall_offset,
+                   probe_pattern));
+
+    // Clear APPLIED in the cycle before the fall of PENDING, in the same cycle and in the cycle after
+    for (int delta = -1; delta <= 1; delta++) begin
+      start_trial(fall_offset + delta, bus_edge, mark, ping);
+      probe(PROBE_CLEAR, bus_edge, data, error);
+      if (error) miss("write of IRQ_STATUS got ERROR");
+      if (delta < 0) begin
+        model.write_irq_status(32'h8);
+      end else if (delta == 0) begin
+        model.commit_applied(4'h8);
+      end else begin
+        model.commit_applied();
+        model.write_irq_status(32'h8);
+      end
+      finish_trial(ping, $sformatf("after a clear %0d cycles from the fall of PENDING", delta));
+    end
+    note("APPLIED cleared in the cycles around the fall of PENDING");
+
+    // Write COMMIT while pending, once early and once in the cycle before the fall
+    start_trial(fall_offset - 1, bus_edge, mark, ping);
+    refused_commit();
+    expect_read(COMMIT, 32'h1, 32'h1);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+    probe(PROBE_COMMIT, bus_edge, data, error);
+    if (error == model.request_commit())
+      miss($sformatf("write of COMMIT in the cycle before the fall of PENDING got %s", error ? "ERROR" : "OKAY"));
+    finish_trial(ping, "after a commit with two refused COMMIT writes");
+
+    // No second commit follows
+    plan_ping(2, FIXED);
+    plan_ping(4, FIXED);
+    wait_stream();
+    wait_cycles(100);
+    expect_read(COMMIT, 32'h0, 32'h1);
+    expect_irq("two pings after the refused COMMIT writes");
+    note("refused COMMIT writes start nothing and set nothing");
+
+    // Hold the bus reset from about 30 cycles before the fall until well after it
+    start_trial(fall_offset, bus_edge, mark, ping);
+    while (cycle < mark + fall_offset - 30) @(posedge sonar_clk);
+    @(posedge fabric_clk);
+    #1;
+    ahb_hresetn = 1'b0;
+    repeat (36) @(posedge fabric_clk);
+    #1;
+    ahb_hresetn = 1'b1;
+    ahb_access(0, COMMIT, 32'h0, 3'd2, data, error, 1);
+    if (error || data[0] !== 1'b0)
+      miss($sformatf("first read of COMMIT after ahb_hresetn: %s, %h", error ? "ERROR" : "OKAY", data));
+    model.commit_applied();
+    if (fabric_irq !== model.irq_line())
+      miss($sformatf("fabric_irq %b after ahb_hresetn with APPLIED set during it", fabric_irq));
+    finish_trial(ping, "after ahb_hresetn across the fall of PENDING");
+    note("commit applied during ahb_hresetn, APPLIED and its enable kept");
+
+    // Leave APPLIED of one commit set, then reset the data path about 60 cycles before the fall of the
+    // next, when slices 0 and 1 have applied it
+    start_trial(fall_offset, bus_edge, mark, ping);
+    await_commit(target, ping);
+    expect_irq("before sonar_rst_n");
+    start_trial(fall_offset, bus_edge, mark, ping);
+    while (cycle < mark + fall_offset - 60) @(posedge sonar_clk);
+    #1.1;
+    sonar_rst_n = 1'b0;
+    schedule_reset();
+    #200.0;
+    @(posedge sonar_clk);
+    #1;
+    sonar_rst_n = 1'b1;
+    repeat (8) @(posedge fabric_clk);
+    expect_read(COMMIT, 32'h0, 32'h1);
+    expect_irq("after sonar_rst_n in the middle of a commit");
+    plan_ping(2, FIXED);
+    plan_ping(4, FIXED);
+    wait_stream();
+    wait_cycles(100);
+    expect_read(COMMIT, 32'h0, 32'h1);
+    expect_irq("two pings after sonar_rst_n");
+    note("commit dropped by sonar_rst_n, APPLIED not set");
+  endtask
+
   // Run one test
   initial begin
     realtime limit_us;
@@ -1854,6 +2095,7 @@ module sonar_rx_tb;
       "limits":       test_limits();
       "frame_error":  test_frame_error();
       "registers":    test_registers();
+      "applied":      test_applied();
       default:        miss({"unknown test ", test_name});
     endcase
 
