@@ -158,8 +158,11 @@ module sonar_rx_tb;
   longint fabric_edges;
   longint address_ps;
 
+  // Take $realtime through a variable, since Verilator drops its fraction in this return expression
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   // Reset tracking
@@ -1840,16 +1843,22 @@ module sonar_rx_tb;
     return cycle_at(bus_edge_time(bus_edge)) == target ? bus_edge : -1;
   endfunction
 
-  // Data path edges from a bus edge to each of the next six. Two accesses whose address phases end on bus
-  // edges of the same pattern reach the register file the same number of cycles after those edges.
-  function automatic string edge_pattern(longint bus_edge);
+  // Data path edges from a bus edge, moved by shift_ps, to each of the next four. Two accesses whose address
+  // phases end on bus edges of the same pattern reach the register file the same number of cycles after them.
+  function automatic string edge_pattern(longint bus_edge, longint shift_ps = 0);
     string pattern;
     longint base;
     pattern = "";
-    base = cycle_at(bus_edge_time(bus_edge));
-    for (int j = 1; j <= 6; j++)
-      pattern = {pattern, $sformatf(" %0d", cycle_at(bus_edge_time(bus_edge + j)) - base)};
+    base = cycle_at(bus_edge_time(bus_edge) + shift_ps);
+    for (int j = 1; j <= 4; j++)
+      pattern = {pattern, $sformatf(" %0d", cycle_at(bus_edge_time(bus_edge + j) + shift_ps) - base)};
     return pattern;
+  endfunction
+
+  // The clocks drift by 4 ps in 100 ns, so take as the probe pattern one that holds 0.1 ns either side
+  function automatic bit pattern_fits(longint bus_edge);
+    if (probe_pattern != "") return edge_pattern(bus_edge) == probe_pattern;
+    return edge_pattern(bus_edge, -100) == edge_pattern(bus_edge, 100);
   endfunction
 
   // Request a commit and plan a round of two frames and the ping that applies it. The applying ping is
@@ -1866,7 +1875,7 @@ module sonar_rx_tb;
     for (pad = 0; pad < 100; pad++) begin
       mark = plan_slot + pad + latest + fixed_offset;
       bus_edge = bus_edge_in(mark + offset);
-      if (bus_edge >= 0 && (probe_pattern == "" || edge_pattern(bus_edge) == probe_pattern)) break;
+      if (bus_edge >= 0 && pattern_fits(bus_edge)) break;
     end
     if (pad == 100) miss($sformatf("no bus edge of pattern%s near offset %0d", probe_pattern, offset));
     if (probe_pattern == "") probe_pattern = edge_pattern(bus_edge);
@@ -1931,7 +1940,7 @@ module sonar_rx_tb;
       if (data[0]) low = offset;
       else high = offset;
       bus_edge += 15;
-      while (edge_pattern(bus_edge) != probe_pattern) bus_edge++;
+      while (!pattern_fits(bus_edge)) bus_edge++;
     end
     await_commit(target, ping);
     expect_irq("with APPLIED set and only bits 2:0 enabled");
@@ -1982,6 +1991,12 @@ module sonar_rx_tb;
     probe(PROBE_COMMIT, bus_edge, data, error);
     if (error == model.request_commit())
       miss($sformatf("write of COMMIT in the cycle before the fall of PENDING got %s", error ? "ERROR" : "OKAY"));
+
+    // Let a commit that was wrongly started end
+    if (!error) begin
+      plan_ping(2, FIXED);
+      plan_ping(4, FIXED);
+    end
     finish_trial(ping, "after a commit with two refused COMMIT writes");
 
     // No second commit follows
