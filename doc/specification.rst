@@ -674,13 +674,16 @@ which the writer fills the other set.
 Bench runs
 ~~~~~~~~~~
 
-You select a run with the plusarg ``+test=NAME``. All runs together take about 620 s (616 s in the slice's and 623 s in the top's) in Verilator
-in sign-off's bench check (release run of commit 644b558), since the latch words with a clear are
-kit latch cells. They took 88 s on commit af23ac1, before those cells, and 30 s before the latch
-words. In every run, assertions check that the pass-through takes
-exactly two cycles, that the video port keeps the AXI4-Stream rules and that the AHB-Lite responses
-keep the protocol. An assertion in the crossbar (``queue_free``) checks that a word never reaches a
-queue whose head is still waiting, which the one-word queues rely on. The target
+You select a run with the plusarg ``+test=NAME``. The top's twelve runs together take about 700 s
+in Verilator in sign-off's bench check (699 s in ``signoff run signoff/sonar_rx.toml --only
+lock,design,bench`` on commit 3e3a353), of which ``applied`` takes 26 s. The other eleven took 673 s
+there, against 623 s in the release run of commit 644b558, where the slice's eleven took 616 s. The
+runs are this slow since the latch words with a clear are kit latch cells. They took 88 s on commit
+af23ac1, before those cells, and 30 s before the latch words. In every run, assertions check that
+the pass-through takes exactly two cycles, that the video port keeps the AXI4-Stream rules and
+that the AHB-Lite responses keep the protocol. An assertion in the crossbar (``queue_free``)
+checks that a word never reaches a queue whose head is still waiting, which the one-word queues
+rely on. The target
 ``make queue-free-bad`` runs ``skew`` on a copy of the RTL whose crossbar pushes every word again
 one cycle later, and the assertion must fail there. In the slice, ``output_spacing`` checks that no
 output enters the output stage while another is on its way to the port and that the FIR
@@ -746,6 +749,28 @@ the schedule, and all three must fail there.
      - Every register read and written, reset values, byte and halfword accesses (ERROR),
        unmapped addresses, back-to-back transfers, and the gain curve written and read over AHB
        while the data path uses the gain SRAM.
+   * - ``applied``
+     - The commit interrupt, over eleven applied commits with the slices skewed by 0, 40, 90
+       and 130 cycles, each of which must set ``APPLIED`` once, and one that a reset drops.
+       Reads of ``COMMIT`` placed cycle by cycle find the first cycle in which ``PENDING``
+       reads 0, and a write of 1 to bit 3 of ``IRQ_STATUS`` in the cycle before, in and
+       after it must leave ``APPLIED`` set, set and clear. Writes to ``COMMIT`` while
+       ``PENDING`` is 1, one of them in the cycle before the fall, get ERROR and neither set
+       ``APPLIED`` nor start a commit. ``IRQ_ENABLE`` bit 3 alone raises ``fabric_irq`` and
+       bits 2:0 do not. ``ahb_hresetn`` alone across the fall leaves ``APPLIED`` set once
+       with its enable kept, and ``fabric_irq`` 0 during the reset and 1 after.
+       ``sonar_rst_n`` alone in the middle of a commit clears both bits, and the dropped
+       commit sets nothing afterwards.
+
+The model keeps ``PENDING``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` as the section Commit interrupt
+describes. Every run that reads the two registers compares their whole words with it, so
+``APPLIED`` and bits 31:4 are checked wherever they are read. A bus access can only start at
+a ``fabric_clk`` edge, and the bridge latency is not fixed, so ``applied`` places an access in a
+chosen ``sonar_clk`` cycle from the clock periods. It delays the applying ping by a few cycles
+until the bus edge at the chosen offset from its last mark has the same distances to the next
+four ``sonar_clk`` edges as the first probe had. Accesses from such edges reach the register file
+the same number of cycles after the edge, so a write placed at the offset of the first 0 read of
+``COMMIT`` lands in the cycle in which ``PENDING`` falls.
 
 The bound of four cycles from the bank read address to the ``video_tdata`` register cannot be
 seen at the ports, so three assertions in the RTL hold it in every run: a read loads the bank's
