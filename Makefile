@@ -250,7 +250,7 @@ $(TOP)/8_patch.odb: $(TOP)/patch.stamp
 	LEVEL=sonar_rx $(PNR) $(TOP)/8_patch_route.log flow/patch_route.tcl > /dev/null
 	@grep -E '^patch route: |ANT-000[12]' $(TOP)/8_patch_route.log
 	python3 scripts/patch_routes.py $(TOP)/8_patch_open.def $(TOP)/8_patch_routes.def $(TOP)/reports/patch_nets.txt \
-		$(TOP)/reports/patch_joins.txt $(TOP)/8_patch_spliced.def
+		$(TOP)/8_patch_spliced.def
 	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/8_patch_splice.log flow/patch_splice.tcl > /dev/null
 	@grep -E '^patch|ANT-000[12]' $(TOP)/8_patch_splice.log
 

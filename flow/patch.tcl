@@ -227,32 +227,14 @@ dict for {name members} $before {
     if {![dict exists $after $name]} { error "patch: net $name was removed" }
 }
 puts "patch: [expr {[dict size $after] - [dict size $before]}] nets added, [llength $touched] nets touched"
-# Take the wires off the touched nets that lost a pin, to be routed anew; the nets that only gained pins keep their
-# wires, and the next stage joins the new pins to them
+# Take the wires off the touched nets; the next stage routes them anew on the patch's layers
 set touched_file [open $build/reports/patch_nets.txt w]
-set rewired 0
 foreach name [lsort $touched] {
-    set lost [expr {![dict exists $before $name]}]
-    set gained {}
-    if {!$lost} {
-        foreach member [dict get $before $name] {
-            if {[lsearch -exact [dict get $after $name] $member] < 0} { set lost 1 }
-        }
-        foreach member [dict get $after $name] {
-            if {[lsearch -exact [dict get $before $name] $member] < 0} { lappend gained $member }
-        }
-    }
     set wire [[$block findNet $name] getWire]
-    if {$lost || $wire eq "NULL"} {
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts $touched_file "$name anew"
-        incr rewired
-    } else {
-        puts $touched_file "$name joined [join [lmap member $gained { join $member / }] { }]"
-    }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts $touched_file $name
 }
 close $touched_file
-puts "patch: [llength $touched] nets touched, $rewired routed anew, [expr {[llength $touched] - $rewired}] keep their wires"
 write_db $build/8_patch_open.odb
 write_def $build/8_patch_open.def
 puts "patch: written $build/8_patch_open.odb"

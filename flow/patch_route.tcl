@@ -6,19 +6,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 
-# Read the nets that the patch touched: those routed anew, and those that keep their wires and gained pins
-set touched {}
-set joined {}
+# Read the nets that the patch touched
 set handle [open $build/reports/patch_nets.txt]
-foreach line [split [read $handle] \n] {
-    if {$line eq ""} continue
-    set name [lindex [split $line] 0]
-    set kind [lindex [split $line] 1]
-    if {[$block findNet $name] eq "NULL"} { error "patch route: no net $name" }
-    lappend touched $name
-    if {$kind eq "joined"} { dict set joined $name [lrange [split $line] 2 end] }
-}
+set touched [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle
+foreach name $touched {
+    if {[$block findNet $name] eq "NULL"} { error "patch route: no net $name" }
+}
 
 # Hold every other signal net: its shapes in the window become obstructions, cut at the window's edge, and the net
 # turns special, so that the routers leave it alone
@@ -28,13 +22,6 @@ proc obstruct {layer a b c d} {
     odb::dbObstruction_create $block $layer [expr {max($a, $x1)}] [expr {max($b, $y1)}] [expr {min($c, $x2)}] [expr {min($d, $y2)}]
     return 1
 }
-proc on_anchor {name layer a b c d} {
-    if {![dict exists $::anchors $name]} { return 0 }
-    lassign [dict get $::anchors $name] anchor_layer x1 y1 x2 y2
-    set near $::anchor_reach
-    expr {$layer eq $anchor_layer && $c >= $x1 - $near && $a <= $x2 + $near && $d >= $y1 - $near && $b <= $y2 + $near}
-}
-
 # A net whose pins span a box that misses the window, with room for detours, has no wire in it
 set reach [expr {round(20.0 * $dbu)}]
 proc outside_window {net} {
@@ -48,80 +35,6 @@ proc outside_window {net} {
     set top [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
     expr {$right < $x1 - $reach || $left > $x2 + $reach || $top < $y1 - $reach || $bottom > $y2 + $reach}
 }
-# Move each joined net's new pins to a branch net of their own, anchored on the old wire: the piece of it on the
-# patch's layers nearest the new pins becomes the branch's pin, so that the branch ends on the old wire. That piece,
-# and the old wire's shapes within 1 um of it on its layer, are left out of the obstructions, since the branch may
-# run past the piece's end onto them.
-set patch_layers {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[$tech findLayer $min_layer] getRoutingLevel] &&
-        [$layer getRoutingLevel] <= [[$tech findLayer $patch_max_layer] getRoutingLevel]} {
-        lappend patch_layers [$layer getName]
-    }
-}
-set anchors {}
-set anchor_reach [expr {round(1.0 * $dbu)}]
-set join_count 0
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
-dict for {name members} $joined {
-    set net [$block findNet $name]
-    set pins {}
-    foreach member $members {
-        set slash [string last / $member]
-        set inst [$block findInst [string range $member 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "patch route: no instance for $member" }
-        lappend pins [$inst findITerm [string range $member [expr {$slash + 1}] end]]
-    }
-    set cx 0.0
-    set cy 0.0
-    foreach iterm $pins {
-        set box [[$iterm getInst] getBBox]
-        set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-        set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
-    }
-    set anchor ""
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia] || [lsearch -exact $patch_layers [[$shape getTechLayer] getName]] < 0} continue
-        set dx [expr {max([$shape xMin] - $cx, $cx - [$shape xMax], 0)}]
-        set dy [expr {max([$shape yMin] - $cy, $cy - [$shape yMax], 0)}]
-        if {$anchor eq "" || $dx + $dy < [lindex $anchor 0]} {
-            set anchor [list [expr {$dx + $dy}] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-    }
-    if {$anchor eq ""} { error "patch route: $name has no wire on $patch_layers to join" }
-    lassign $anchor gap layer a b c d
-    dict set anchors $name [list $layer $a $b $c $d]
-    set branch [odb::dbNet_create $block patch_join_$join_count]
-    if {[$net getNonDefaultRule] ne "NULL"} { $branch setNonDefaultRule [$net getNonDefaultRule] }
-    $branch setSigType [$net getSigType]
-    $net setDoNotTouch 0
-    foreach iterm $pins {
-        [$iterm getInst] setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $branch
-    }
-    set bterm [odb::dbBTerm_create $branch patch_anchor_$join_count]
-    $bterm setIoType INOUT
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer] $a $b $c $d
-    $bpin setPlacementStatus FIRM
-    puts [format "patch route: %s joins %d pins by %s at its %s wire %.2f %.2f %.2f %.2f um, %.1f um from them" $name \
-        [llength $pins] [$branch getName] $layer [expr {double($a) / $dbu}] [expr {double($b) / $dbu}] \
-        [expr {double($c) / $dbu}] [expr {double($d) / $dbu}] [expr {$gap / $dbu}]]
-    set index [lsearch -exact $touched $name]
-    set touched [lreplace $touched $index $index [$branch getName]]
-    incr join_count
-}
-set join_file [open $build/reports/patch_joins.txt w]
-set index 0
-dict for {name members} $joined {
-    puts $join_file "patch_join_$index $name"
-    incr index
-}
-close $join_file
-
 # Frame the work: the touched nets' cells and ports, with a margin
 set margin [expr {round($patch_route_margin * $dbu)}]
 set window {}
@@ -166,14 +79,10 @@ foreach net [$block getNets] {
                 set x [expr {[$shape xMin] - $left}]
                 set y [expr {[$shape yMin] - $bottom}]
                 foreach box $boxes {
-                    if {[on_anchor [$net getName] [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] \
-                        [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]} continue
                     incr obstructions [obstruct [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
                         [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
                 }
             } else {
-                if {[on_anchor [$net getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] \
-                    [$shape yMax]]} continue
                 incr obstructions [obstruct [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
@@ -209,6 +118,14 @@ global_route -congestion_report_file $build/reports/patch_congestion.rpt
 detailed_route -output_drc $build/reports/patch_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $patch_max_layer \
     -droute_end_iter $route_iterations -skip_antennas -verbose 1
 check_antennas -report_file $build/reports/patch_antennas.rpt
+
+# Cure antenna violations with metal bridges on the patch's layers alone, since a metal-only patch takes no diode
+if {[file exists $build/reports/patch_antennas.rpt] && [string match *VIOLATED* [read [set handle [open $build/reports/patch_antennas.rpt]]][close $handle]]} {
+    repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 10
+    detailed_route -output_drc $build/reports/patch_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $patch_max_layer \
+        -droute_end_iter $route_iterations -skip_antennas -verbose 1
+    check_antennas -report_file $build/reports/patch_antennas.rpt
+}
 if {[file exists $build/reports/patch_drc.rpt] && [file size $build/reports/patch_drc.rpt] > 0} {
     error "patch route: violations left after $route_iterations iterations, listed in $build/reports/patch_drc.rpt"
 }

@@ -6,7 +6,7 @@ source flow/clock_report.tcl
 read_def $build/8_patch_spliced.def
 set block [ord::get_db_block]
 set handle [open $build/reports/patch_nets.txt]
-set touched [lmap line [lsearch -all -inline -not [split [read $handle] \n] {}] { lindex [split $line] 0 }]
+set touched [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle
 set open 0
 foreach name $touched {

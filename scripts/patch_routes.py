@@ -3,18 +3,9 @@
 
 import sys
 
-# Replace the entries of the nets routed anew with those of the routing session, and add to each joined net the wire
-# of its branch
-layout, routes, touched_file, joins_file, output = sys.argv[1:6]
-touched, joined = set(), {}
-for line in open(touched_file):
-    if line.strip():
-        name, kind = line.split()[:2]
-        (touched.add if kind == "anew" else lambda net: None)(name.replace("\\", ""))
-for line in open(joins_file):
-    if line.strip():
-        branch, name = line.split()
-        joined[name.replace("\\", "")] = branch
+# Replace the entries of the touched nets with those of the routing session
+layout, routes, touched_file, output = sys.argv[1:5]
+touched = {line.strip().replace("\\", "") for line in open(touched_file) if line.strip()}
 
 
 def entries(path):
@@ -40,22 +31,10 @@ def entries(path):
 
 
 routed = entries(routes)
-missing = sorted((touched | set(joined.values())) - set(routed))
+missing = sorted(touched - set(routed))
 if missing:
     print(f"patch routes: {len(missing)} touched nets are missing from {routes}, first {missing[0]}")
     sys.exit(2)
-
-# The old entry with its wire, and the branch's wire as further paths
-def join(name, old, branch):
-    if "+ ROUTED" not in old:
-        print(f"patch routes: the joined net {name} has no wire in the layout")
-        sys.exit(2)
-    if "+ ROUTED" not in branch:
-        print(f"patch routes: the branch of {name} has no wire")
-        sys.exit(2)
-    paths = branch[branch.find("+ ROUTED"):].rstrip().rstrip(";").rstrip().replace("+ ROUTED", "NEW", 1)
-    return old.rstrip().rstrip(";").rstrip() + "\n      " + paths + " ;\n"
-
 
 spliced = 0
 with open(output, "w") as handle:
@@ -68,20 +47,16 @@ with open(output, "w") as handle:
             section = None
         if section == "nets" and text.startswith("- "):
             name = text.split()[1].replace("\\", "")
-            kept = [] if name in touched or name in joined else None
+            kept = [] if name in touched else None
         if kept is None:
             handle.write(line)
             continue
         kept.append(line)
         if text.endswith(";"):
-            if name in touched:
-                handle.write(routed[name])
-            else:
-                handle.write(join(name, "".join(kept), routed[joined[name]]))
+            handle.write(routed[name])
             spliced += 1
             kept = None
-expected = len(touched) + len(joined)
-if spliced != expected:
-    print(f"patch routes: {spliced} of {expected} touched nets found in {layout}")
+if spliced != len(touched):
+    print(f"patch routes: {spliced} of {len(touched)} touched nets found in {layout}")
     sys.exit(2)
-print(f"patch routes: {len(touched)} nets routed anew and {len(joined)} joined nets spliced into {output}")
+print(f"patch routes: {spliced} nets spliced into {output}")
