@@ -11,6 +11,7 @@ include tools/tools.mk
 all: finish-channel_slice finish-sonar_rx
 
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['bench']['files']))")
 
 # Refresh a stamp only when the hash of its inputs changes, so that stages follow content rather than dates
 STAMP = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo "$(STAMP_NOTE)"; } > $@.new && \
@@ -33,13 +34,13 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
 	$$(SYNTH) $(1) $$(@D) constraints/$(1)_func.sdc $$(@D)/files.txt "$(3)" $$(THREADS) $(5) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 	@grep -E '$$(SYNTH_SUMMARY)' $$(@D)/synth.log
 
-$(BUILD)/$(1)/floorplan.stamp: $(6) flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
 		flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/straps.tcl) $(FLOW_COMMON) $(4) FORCE
 	@$$(STAMP)
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	@echo "floorplan: $(1)"
-	LEVEL=$(1) NETLIST=$(6) $$(PNR) $(BUILD)/$(1)/1_floorplan.log flow/floorplan.tcl > /dev/null
+	LEVEL=$(1) $$(PNR) $(BUILD)/$(1)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
 $(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/1_floorplan.odb flow/power_grid.tcl flow/$(1)/grid.tcl \
 		$(wildcard flow/$(1)/grid_additions.tcl flow/$(1)/straps.tcl) $(FLOW_COMMON) FORCE
@@ -85,21 +86,9 @@ SLICE_VIEWS := $(BUILD)/channel_slice/views/channel_slice.lef \
 SLICE_HANDOFF := $(BUILD)/channel_slice/final/channel_slice.lef \
 	$(foreach corner,slow typ fast,$(BUILD)/channel_slice/final/channel_slice_$(corner).lib)
 
-# The top's layout starts from the release 1.3 netlist and is patched in the metal layers (TOP_START = release), or
-# is laid out anew from the synthesis of the RTL (TOP_START = rtl) for the next full layout
-TOP_START ?= release
-BASE_NETLIST := netlists/sonar_rx_release_1.3.v
-ifeq ($(TOP_START),release)
-TOP_START_NETLIST := $(BASE_NETLIST)
-else ifeq ($(TOP_START),rtl)
-TOP_START_NETLIST := $(BUILD)/sonar_rx/synth/sonar_rx.v
-else
-$(error TOP_START must be release or rtl, not $(TOP_START))
-endif
-
 # Neither level takes inferred clock gates, since they saved no area or slack once placed
-$(eval $(call level_rules,channel_slice,,,,plain,$(BUILD)/channel_slice/synth/channel_slice.v))
-$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/final/channel_slice_slow.lib,channel_slice,$(SLICE_HANDOFF),plain,$(TOP_START_NETLIST)))
+$(eval $(call level_rules,channel_slice,,,,plain))
+$(eval $(call level_rules,sonar_rx,$(BUILD)/channel_slice/final/channel_slice_slow.lib,channel_slice,$(SLICE_HANDOFF),plain))
 
 # Slice views, one session a corner
 $(BUILD)/channel_slice/views.stamp: $(BUILD)/channel_slice/3_place.odb flow/views.tcl constraints/channel_slice_func.sdc $(FLOW_COMMON) FORCE
@@ -209,15 +198,54 @@ $(TOP)/7_eco.odb: $(TOP)/eco.stamp
 	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/7_eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco: |Number of violations|ANT-000[12]' $(TOP)/7_eco.log | tail -7
 
-# Metal-only patch of the top's routed layout (TOP_START = release)
-# The start is the routed top as released, written again with its GDS. The patch takes the registers whose next
-# state differs in the synthesis of the RTL, maps their logic onto the spare cells' kinds, places it on the spares,
-# joins the new registers to the clock, reset and a scan chain, and routes the touched nets on the patch's layers
-# beside the held wires of all others.
+# ECO on the top's routed layout
+# The RTL and bench stay as released (release 1.3). Each change is a patch in eco/, applied to a copy of the RTL, bench
+# and design file in $(ECO), whose synthesis the metal-only patch follows and whose sign-off configuration is
+# signoff/sonar_rx_eco.toml. The start is the routed top as released, written again with its GDS. The patch takes the
+# registers whose next state differs in the copy's synthesis, maps their logic onto the spare cells' kinds, places
+# it on the spares, joins the new registers to the clock, reset and a scan chain, and routes the touched nets on the
+# patch's layers beside the held wires of all others. Give ECO_PATCHES= to take the top's hand-off views from its
+# routed layout as released.
+ECO_PATCHES ?= eco/commit_interrupt.patch
+ECO := $(BUILD)/eco
 PATCH := $(TOP)/patch
 PATCH_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_1
 CELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TOP_START_FILES := $(addprefix $(TOP)/start/sonar_rx,.def .v .gds)
+ECO_SOURCES := $(call rtl_files,sonar_rx) $(call bench_files,sonar_rx) designs/sonar_rx.json
+
+# Copy the RTL, bench and design file, apply the ECO's patches and point the design file at the copy
+$(ECO)/copy.stamp: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	@$(STAMP)
+
+$(ECO)/designs/sonar_rx.json: $(ECO)/copy.stamp
+	@echo "eco: copy with $(ECO_PATCHES)"
+	@rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model $(ECO)/designs
+	@mkdir -p $(ECO)
+	@cp -r rtl tb model designs $(ECO)/
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@python3 -c "import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+		design['files'] = ['$(ECO)/' + name for name in design['files']]; \
+		design['bench']['files'] = ['$(ECO)/' + name for name in design['bench']['files']]; \
+		json.dump(design, open(path, 'w'), indent=2)" $@
+
+# Synthesize the copy as the top's own synthesis is run
+$(ECO)/sonar_rx/synth.stamp: $(ECO)/designs/sonar_rx.json tools/synth.tcl constraints/sonar_rx_func.sdc \
+		$(SLICE)/final/channel_slice_slow.lib FORCE
+	@$(STAMP)
+
+$(ECO)/sonar_rx/synth/sonar_rx.v: $(ECO)/sonar_rx/synth.stamp
+	@mkdir -p $(@D)
+	@python3 -c "import json; print('\\n'.join(json.load(open('$(ECO)/designs/sonar_rx.json'))['files']))" > $(@D)/files.txt
+	@echo "synth: sonar_rx with the ECO"
+	@rm -rf $(@D)/stages $(@D)/hints
+	$(SYNTH) sonar_rx $(@D) constraints/sonar_rx_func.sdc $(@D)/files.txt "channel_slice" $(THREADS) plain > $(@D)/synth.log 2>&1 || \
+		(tail -20 $(@D)/synth.log; exit 1)
+	@grep -E '$(SYNTH_SUMMARY)' $(@D)/synth.log
+
+.PHONY: eco-copy synth-eco
+eco-copy: $(ECO)/designs/sonar_rx.json
+synth-eco: $(ECO)/sonar_rx/synth/sonar_rx.v
 
 $(TOP)/start.stamp: $(TOP)/7_eco.odb flow/start.tcl flow/merge_gds.py $(SLICE)/final/channel_slice.gds FORCE
 	@$(STAMP)
@@ -229,14 +257,14 @@ $(TOP_START_FILES) &: $(TOP)/start.stamp
 		$(SLICE)/final/channel_slice.lef $(SLICE)/final/channel_slice.gds
 	@sha256sum $(TOP)/start/sonar_rx.def $(TOP)/start/sonar_rx.gds | sed 's/^/start: /'
 
-$(TOP)/patch.stamp: $(TOP_START_FILES) $(TOP)/synth/sonar_rx.v scripts/patch_logic.py scripts/patch_plan.py \
+$(TOP)/patch.stamp: $(TOP_START_FILES) $(ECO)/sonar_rx/synth/sonar_rx.v scripts/patch_logic.py scripts/patch_plan.py \
 		scripts/patch_routes.py $(PATCH_MAP_SCRIPT) flow/patch.tcl flow/patch_route.tcl flow/patch_splice.tcl $(TOP_BACK_END) FORCE
 	@$(STAMP)
 
 $(TOP)/8_patch.odb: $(TOP)/patch.stamp
 	@echo "patch: sonar_rx"
 	@rm -rf $(PATCH) && mkdir -p $(PATCH)
-	python3 scripts/patch_logic.py --base $(TOP)/start/sonar_rx.v --new $(TOP)/synth/sonar_rx.v \
+	python3 scripts/patch_logic.py --base $(TOP)/start/sonar_rx.v --new $(ECO)/sonar_rx/synth/sonar_rx.v \
 		--liberty $(CELL_SLOW_LIB) --def $(TOP)/start/sonar_rx.def --ignore 'port/scan_out*' --out $(PATCH) \
 		> $(PATCH)/logic.log 2>&1 || { tail -3 $(PATCH)/logic.log; exit 1; }
 	@grep -E '^patch: ' $(PATCH)/logic.log
@@ -251,7 +279,7 @@ $(TOP)/8_patch.odb: $(TOP)/patch.stamp
 	@grep -E '^patch route: |ANT-000[12]' $(TOP)/8_patch_route.log
 	python3 scripts/patch_routes.py $(TOP)/8_patch_open.def $(TOP)/8_patch_routes.def $(TOP)/reports/patch_nets.txt \
 		$(TOP)/8_patch_spliced.def
-	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/8_patch_splice.log flow/patch_splice.tcl > /dev/null
+	LEVEL=sonar_rx PATCH_DIR=$(PATCH) CORNERS="slow fast" $(PNR) $(TOP)/8_patch_splice.log flow/patch_splice.tcl > /dev/null
 	@grep -E '^patch|ANT-000[12]' $(TOP)/8_patch_splice.log
 
 .PHONY: start-sonar_rx patch-sonar_rx
@@ -259,7 +287,7 @@ start-sonar_rx: $(TOP_START_FILES)
 patch-sonar_rx: $(TOP)/8_patch.odb
 
 # The top's last routed stage
-ifeq ($(TOP_START),release)
+ifneq ($(strip $(ECO_PATCHES)),)
 TOP_ROUTED_STAGE := 8_patch
 else
 TOP_ROUTED_STAGE := 7_eco
@@ -372,7 +400,6 @@ equiv-bad: $(SLICE_FINAL) tests/cases/equiv_swapped_gate.py
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v) \
 	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['bench']['files']))")
 QUEUE_BAD := $(BUILD)/own/queue_free_bad
 
 .PHONY: queue-free-bad
@@ -592,12 +619,16 @@ strict-antenna-bad: scripts/strict_antenna.sh tests/cases/antenna_long_wire.py
 	else echo "strict-antenna-bad: the check did not run"; exit 1; fi
 
 # Function checks of the sign-off command: lock, design, bench and coverage, and the mutant check apart
+# The top is judged with the ECO's patches applied, as released.
+signoff_config = signoff/$(if $(and $(filter sonar_rx,$(1)),$(strip $(ECO_PATCHES))),sonar_rx_eco,$(1)).toml
+function-sonar_rx mutants-sonar_rx: $(ECO)/designs/sonar_rx.json
+
 .PHONY: $(foreach level,$(LEVELS),function-$(level) mutants-$(level)) lanes ci
 $(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/function_$*
+	signoff run $(call signoff_config,$*) --only lock,design,bench,coverage --out $(BUILD)/ci/function_$*
 
 $(foreach level,$(LEVELS),mutants-$(level)): mutants-%:
-	signoff run signoff/$*.toml --only mutants --out $(BUILD)/ci/mutants_$*
+	signoff run $(call signoff_config,$*) --only mutants --out $(BUILD)/ci/mutants_$*
 
 # Bench and model at one, two and three MAC lanes
 lanes:
@@ -627,10 +658,11 @@ ci-layout:
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end
 .PHONY: signoff
-signoff: finish-channel_slice finish-sonar_rx
+signoff: finish-channel_slice finish-sonar_rx $(ECO)/sonar_rx/synth/sonar_rx.v
 	@failed=""; \
 	for level in channel_slice sonar_rx; do \
-		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
+		signoff run $$( [ $$level = sonar_rx ] && echo $(call signoff_config,sonar_rx) || echo signoff/$$level.toml ) \
+			--out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
 	for check in check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff setup-margins slice-budgets \

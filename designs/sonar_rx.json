@@ -79,8 +79,7 @@
       "+test=ping",
       "+test=limits",
       "+test=frame_error",
-      "+test=registers",
-      "+test=applied"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,8 +1,7 @@
 # Floorplan stage
 
 source flow/libraries.tcl
-# Read the level's netlist, by default its synthesis of the RTL
-read_verilog [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/synth/$level.v"}]
+read_verilog $build/synth/$level.v
 link_design $level
 read_sdc constraints/${level}_func.sdc
 source flow/wires.tcl

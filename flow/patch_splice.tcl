@@ -74,3 +74,46 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 write_stage_reports patch [memory_instances]
+
+# Report the registers that the patch adds or feeds anew: slack of the paths into and out of each at both corners,
+# its clock's slew (the larger of the corners) and its clock arrival against the other sinks of its leaf net
+set registers {}
+set patch [expr {[info exists ::env(PATCH_DIR)] ? $::env(PATCH_DIR) : "$build/patch"}]
+set handle [open $patch/plan.tsv]
+foreach line [split [read $handle] \n] {
+    lassign [split $line \t] action name pin net
+    if {$action eq "register"} { lappend registers [list $name $pin] }
+    if {$action eq "connect" && $pin eq "D" && ![string match spare_* $name]} { lappend registers [list $name [regsub {\$_.*$} $name {}]] }
+}
+close $handle
+proc path_slack {direction pin scene args} {
+    with_output_to_variable text [list report_checks -path_delay $direction -scenes $scene -group_path_count 1 -format json {*}$args $pin]
+    return [json_worst $text]
+}
+set report [open $build/reports/patch_registers.rpt w]
+puts $report [format "%-22s %-26s %-6s %9s %9s %9s %9s %9s %9s %9s" instance register corner in_setup in_hold out_setup out_hold \
+    clock_ns slew_ns skew_ns]
+foreach entry $registers {
+    lassign $entry name register
+    set inst [$block findInst $name]
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach scene $timing_corners {
+        set clock_pin [get_pins $name/CLK]
+        set arrival [rise_arrival $clock_pin $scene]
+        set slew [get_property $clock_pin slew_max_rise]
+        set others {}
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} continue
+            set other [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set time [rise_arrival $other $scene]
+            if {$time ne ""} { lappend others $time }
+        }
+        set skew [expr {[llength $others] ? $arrival - [tcl::mathop::+ {*}$others] / [llength $others] : 0.0}]
+        set line [format "%-22s %-26s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $register $scene \
+            [path_slack max [get_pins $name/D] $scene -to] [path_slack min [get_pins $name/D] $scene -to] \
+            [path_slack max $clock_pin $scene -from] [path_slack min $clock_pin $scene -from] $arrival $slew $skew]
+        puts $report $line
+        puts "patch register: $line"
+    }
+}
+close $report

@@ -20,5 +20,26 @@ set width 1000
 if {[info exists ::env(WIDTH)]} {
     set width $::env(WIDTH)
 }
-save_image -width $width -display_option {Nets/Power false} $::env(PICTURE)
+# Mark the nets that a file lists, and draw only an area (x1 y1 x2 y2 in um) where one is given
+if {[info exists ::env(NETS)]} {
+    set handle [open $::env(NETS)]
+    set names [lsearch -all -inline -not [split [read $handle] \n] {}]
+    close $handle
+    foreach name $names {
+        select -type Net -name $name -highlight 0
+    }
+    puts "picture: [llength $names] nets marked"
+}
+set area {}
+if {[info exists ::env(AREA)]} {
+    set area [list -area $::env(AREA)]
+}
+# Draw no other signal wires where nets are marked
+if {[info exists ::env(NETS)]} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [lsearch -exact $names [$net getName]] >= 0 || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+save_image -width $width {*}$area -display_option {Nets/Power false} $::env(PICTURE)
 puts "picture: written $::env(PICTURE)"

@@ -13,7 +13,9 @@ import numpy as np
 
 VECTORS = 16384
 DEGENERATE = 24
-CONSTANT_PORTS = {"scan_en": 0, "scan_mode": 0}
+CONSTANT_PORTS = {"scan_en": 0}
+# Half of the vectors run in scan mode, so that nets of equal function are equal with the reset bypass on and off
+MODE_PORTS = {"scan_mode"}
 
 
 def fail(message):
@@ -349,6 +351,8 @@ def make_values(vectors):
         port = key[5:] if key.startswith("port/") else None
         if port in CONSTANT_PORTS:
             return mask if CONSTANT_PORTS[port] else 0
+        if port in MODE_PORTS:
+            return mask ^ ((1 << (vectors // 2)) - 1)
         match = re.fullmatch(r"(.*)\[(\d+)\](/\w+)?", key)
         if match and int(match.group(2)) < 64:
             bits = (bus(match.group(1) + (match.group(3) or "")) >> np.uint64(int(match.group(2)))) & np.uint64(1)
@@ -565,7 +569,7 @@ def main():
     def term(form, literals):
         parts = []
         for origin, net, inverted in literals:
-            text = operand(net) if origin == "new" else port(net)
+            text = operand(net) if origin == "new" else base_text(net)
             if form == "and":
                 inverted = not inverted
             parts.append(("~" if inverted else "") + text)
@@ -605,9 +609,20 @@ def main():
             outputs.append((key, ("patch", net)))
 
     # Write the patch as a module of assignments, with the base nets as inputs
+    # Take one of two base nets of opposite function through an inverter, so that the mapping sees them as one signal
+    # (a load enable and its complement become a multiplexer's select) and loads one driver less
+    complement = {}
+
+    def base_text(net):
+        return "~" + port(complement[net]) if net in complement else port(net)
+
     def operand(source):
         kind, target = cut.get(source, ("patch", source))
-        return "1'b" + str(target) if kind == "const" else port(str(target))
+        if kind == "const":
+            return "1'b" + str(target)
+        if kind == "base" and target in complement:
+            return "~" + port(complement[target])
+        return port(str(target))
 
     def port(net):
         return "\\" + net + " "
@@ -616,6 +631,15 @@ def main():
                     {base_net for form, base_net, literals in rectified.values()} |
                     {net for form, base_net, literals in rectified.values()
                      for origin, net, inverted in literals if origin == "base"})
+    by_signature = {}
+    for net in inputs:
+        opposite = mask ^ base_signature[net]
+        if opposite in by_signature and base_signature[net] not in (0, mask):
+            complement[net] = by_signature[opposite]
+            print(f"patch: {net} is taken as the complement of {by_signature[opposite]}")
+        else:
+            by_signature.setdefault(base_signature[net], net)
+    inputs = [net for net in inputs if net not in complement]
     registers = sorted({target for kind, target in cut.values() if kind == "new"})
     logic_outputs = [(key, target) for key, (kind, target) in outputs if kind == "patch"]
     with open(f"{arguments.out}/patch.v", "w") as handle:
@@ -639,7 +663,7 @@ def main():
         for number, (key, net) in enumerate(logic_outputs):
             if key in rectified:
                 form, base_net, literals = rectified[key]
-                text = f"({port(base_net)} {'|' if form == 'or' else '&'} {term(form, literals)})"
+                text = f"({base_text(base_net)} {'|' if form == 'or' else '&'} {term(form, literals)})"
             else:
                 text = operand(net)
             handle.write(f"  assign {port('point_' + str(number))} = {text};  // {key}\n")

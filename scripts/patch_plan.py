@@ -106,19 +106,26 @@ def main():
             return None
         return (sum(p[0] for p in found) / len(found), sum(p[1] for p in found) / len(found))
 
-    # Put each new register on the free spare flop nearest its siblings, or nearest what feeds it
+    # Put each new register on the free spare flop nearest its siblings (the same name with another index); one without
+    # siblings goes beside the others, whose logic it feeds, or else nearest what feeds it
     register_spare = {}
+    anchors = {}
     for q_net, register in sorted(registers.items(), key=lambda item: item[1]):
         pattern = re.compile(re.escape(re.sub(r"\[\d+\]$", "", register)) + r"\[\d+\]$")
         siblings = [places[base_registers[name]] for name in base_registers
                     if pattern.fullmatch(name) and base_registers[name] in places]
-        if not siblings:
-            siblings = [place_of_net(fields[4]) for fields in points
-                        if fields[1] == register and fields[3] == "base" and fields[2] == "D"]
-        anchor = centre(siblings)
+        if siblings:
+            anchors[register] = centre(siblings)
+    for q_net, register in sorted(registers.items(), key=lambda item: item[1]):
+        if register in anchors:
+            continue
+        anchor = centre(list(anchors.values())) or centre([place_of_net(fields[4]) for fields in points
+                                                           if fields[1] == register and fields[3] == "base"])
         if anchor is None:
             fail(f"no place to anchor the new register {register}")
-        register_spare[register] = nearest(FLOP_KINDS, anchor)
+        anchors[register] = anchor
+    for register in sorted(anchors):
+        register_spare[register] = nearest(FLOP_KINDS, anchors[register])
 
     # Where each point's register lies
     def register_place(register):
@@ -153,8 +160,8 @@ def main():
             fail(f"no place for the patch gate {instance}")
         gate_spare[instance] = nearest([KINDS[cell]], gate_place[instance])
 
-    # Refine the choice by moves and swaps that shorten the patch's wire. A base net counts from its nearest cell (a
-    # branch joins its old wire there); the other nets by their half-perimeter.
+    # Refine the choice by moves and swaps that shorten the patch's wire and, four times as much, the longest path into
+    # each point. A base net counts from its nearest cell; the other nets by their half-perimeter.
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -163,8 +170,8 @@ def main():
         return found or [place_of_net(net)]
 
     fixed_places = {net: base_places(net) for net in mapped_inputs if net not in registers}
+    # The new registers stay beside their siblings, whose timing they share; only the gates move
     item_kind = {instance: [KINDS[cell]] for cell, instance, pins in mapped}
-    item_kind.update({register: list(FLOP_KINDS) for register in register_spare})
     assigned = dict(gate_spare)
     assigned.update(register_spare)
 
@@ -180,7 +187,8 @@ def main():
             elif net in mapped_outputs:
                 found = found + [register_place(point_targets[net])]
             elif net in fixed_places:
-                total += sum(min(distance(place, other) for other in fixed_places[net]) for place in found)
+                # A base net's new branch loads a driver that was sized without it: count it twice
+                total += 2 * sum(min(distance(place, other) for other in fixed_places[net]) for place in found)
                 continue
             xs = [place[0] for place in found]
             ys = [place[1] for place in found]
@@ -195,24 +203,65 @@ def main():
             return places[assigned[register]]
         return places[base_registers[register]]
 
+    # Longest wire path through each cone, from a base net's nearest cell or a register to the point's register, as a
+    # stand-in for its delay: every gate and wire on it adds to a path that starts late in the register file's decode
+    driver_gate = {}
+    for cell, instance, pins in mapped:
+        for pin, net in pins.items():
+            if cells[cell]["pins"][pin]["direction"] == "output":
+                driver_gate[net] = instance
+
+    def paths():
+        reach = {}
+
+        def arrival(instance):
+            if instance in reach:
+                return reach[instance]
+            cell, pins = gate_of[instance]
+            here = places[assigned[instance]]
+            worst = 0.0
+            for pin, net in pins.items():
+                if cells[cell]["pins"][pin]["direction"] != "input":
+                    continue
+                if net in driver_gate:
+                    source = driver_gate[net]
+                    worst = max(worst, arrival(source) + distance(places[assigned[source]], here))
+                elif net in registers:
+                    worst = max(worst, distance(places[assigned[registers[net]]], here))
+                elif net in fixed_places:
+                    worst = max(worst, min(distance(here, other) for other in fixed_places[net]))
+            reach[instance] = worst
+            return worst
+
+        total = 0.0
+        for net in mapped_outputs:
+            source = driver_gate[net]
+            total += arrival(source) + distance(places[assigned[source]], register_place(point_targets[net]))
+        return total
+
+    gate_of = {instance: (cell, pins) for cell, instance, pins in mapped}
+
+    def cost():
+        return 4 * paths() + wire()
+
     before = wire()
     improved = True
     while improved:
         improved = False
-        for item in sorted(assigned):
+        for item in sorted(item_kind):
             for kind in item_kind[item]:
                 for candidate in spares[kind]:
                     if candidate == assigned[item]:
                         continue
                     holder = next((other for other, spare in assigned.items() if spare == candidate), None)
-                    if holder is not None and set(item_kind[holder]) != set(item_kind[item]):
+                    if holder is not None and (holder not in item_kind or set(item_kind[holder]) != set(item_kind[item])):
                         continue
-                    current = wire()
+                    current = cost()
                     old_spare = assigned[item]
                     assigned[item] = candidate
                     if holder is not None:
                         assigned[holder] = old_spare
-                    if wire() < current - 1e-6:
+                    if cost() < current - 1e-6:
                         improved = True
                         used.discard(old_spare)
                         used.add(candidate)
@@ -224,7 +273,8 @@ def main():
                             assigned[holder] = candidate
     gate_spare = {instance: assigned[instance] for cell, instance, pins in mapped}
     register_spare = {register: assigned[register] for register in register_spare}
-    print(f"plan: patch wire estimate {before:.0f} um from the nearest spares, {wire():.0f} um after moves and swaps")
+    print(f"plan: patch wire estimate {before:.0f} um from the nearest spares, {wire():.0f} um after moves and swaps "
+          f"that shorten the longest path into each point ({paths():.0f} um summed over the points)")
     for register, spare in sorted(register_spare.items()):
         print(f"plan: new register {register} on {spare}")
     for cell, instance, pins in mapped:

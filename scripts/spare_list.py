@@ -70,9 +70,24 @@ def main():
     if not rows:
         fail(f"no spare cells in {def_path}")
 
+    # Mark the spares that a change has put to use: a pin on a net other than a spare tie net
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", def_path.read_text(), re.S | re.M)
+    if not nets:
+        fail(f"no nets in {def_path}")
+    used = set()
+    for entry in nets[1].split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        if re.fullmatch(r"spare_\d+_(low|high)_\d+", words[1]):
+            continue
+        for instance in re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", entry.split("+")[0]):
+            used.add(instance)
+
     # Write the list with its totals
     rows.sort(key=lambda row: (row[0], row[2]))
     kinds = Counter(row[1] for row in rows)
+    taken = Counter(row[1] for row in rows if row[2] in used)
     area = sum(sizes[row[3]][0] * sizes[row[3]][1] for row in rows)
     clusters = len({row[0] for row in rows})
     lines = [
@@ -80,12 +95,15 @@ def main():
         f"# {len(rows)} spare cells in {clusters} clusters, {area:.1f} um2, "
         f"{100 * len(rows) / (design_cells + len(rows)):.2f}% of the {design_cells + len(rows)} cells other than fill",
         "# " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())),
-        f"{'cluster':<8} {'kind':<7} {'instance':<20} {'cell':<18} {'x_um':>10} {'y_um':>10} orient",
+        f"# {len(used)} used by a change: " + (", ".join(f"{count} {kind}" for kind, count in sorted(taken.items()))
+                                              or "none"),
+        f"{'cluster':<8} {'kind':<7} {'instance':<20} {'cell':<18} {'x_um':>10} {'y_um':>10} orient use",
     ]
-    lines += [f"{cluster:<8} {kind:<7} {instance:<20} {cell:<18} {x:>10.2f} {y:>10.2f} {orient}"
+    lines += [f"{cluster:<8} {kind:<7} {instance:<20} {cell:<18} {x:>10.2f} {y:>10.2f} {orient:<6} "
+              f"{'used' if instance in used else 'free'}"
               for cluster, kind, instance, cell, x, y, orient, _ in rows]
     output.write_text("\n".join(lines) + "\n")
-    print(f"spares: {len(rows)} cells in {clusters} clusters, {area:.1f} um2, written to {output}")
+    print(f"spares: {len(rows)} cells in {clusters} clusters, {area:.1f} um2, {len(used)} used, written to {output}")
 
 
 if __name__ == "__main__":

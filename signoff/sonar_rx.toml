@@ -1,16 +1,11 @@
 include = "signoff/sonar_rx.limits.toml"
 design = "designs/sonar_rx.json"
 
+# The top as released in 1.3: its routed layout, which the ECO starts from (signoff/sonar_rx_eco.toml)
 [files]
 synth = "build/sonar_rx/synth/sonar_rx.v"
-def = "build/sonar_rx/final/sonar_rx.def"
-gds = "build/sonar_rx/final/sonar_rx.gds"
-
-# Release 1.4 is the release 1.3 layout patched in the metal layers with its spare cells (runs record metal-only change).
-[frozen]
-start = "build/sonar_rx/start/sonar_rx.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"]
+def = "build/sonar_rx/start/sonar_rx.def"
+gds = "build/sonar_rx/start/sonar_rx.gds"
 
 [[mode]]
 name = "func"
