@@ -4,9 +4,10 @@ Design review
 The plan of the sonar receive block was reviewed against the requirements before any design
 work. The reviewers worked concrete cases through it and recomputed its budgets. Rows 1 to 11
 come from the first review, rows 12 to 16 from a second review of the plan, rows 17 to 19 are
-changes that the design made beyond the plan, and rows 20 to 25 are gaps in the partition
+changes that the design made beyond the plan, rows 20 to 25 are gaps in the partition
 boundary and the closure records that were found when the block was read as a hand-off to chip
-integration. A row is serious when its case gives wrong data, a
+integration, and rows 26 to 30 come from the review of the metal-only change of release 1.4 (the
+commit interrupt), held on its plan of spares, nets, layers and clock and scan connections. A row is serious when its case gives wrong data, a
 lost transfer or a missed target, and minor when it leaves behavior unstated or a layout step
 unplanned.
 
@@ -250,3 +251,49 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
        attempts (runs record lane gates).
      - Flow gate item ``route_overflow`` and ``make gate-overflow-bad`` (CI), release run of
        release 1.3 (commit 644b558).
+   * - 26
+     - Every net that the patch touched was routed anew on Metal2 to Metal4. Five of them had
+       wires above Metal4 in release 1.3 (3,018 um of Metal5 and 174 um of TopMetal1, with 40 Via4
+       and 32 TopVia1 cuts), which the new routes no longer have, so the Metal5, Via4, TopVia1 and
+       TopMetal1 masks differ from release 1.3.
+     - serious
+     - Open. Branches anchored on the old wires, which would have kept them, left shorts and
+       notches where they met the old wires in the time given (runs record metal-only change).
+       The shapes above Metal4 are only removed, never added, and the frozen check holds every
+       other net on every layer to release 1.3.
+     - Sign-off item ``frozen`` of the ECO's configuration, runs record metal-only change.
+   * - 27
+     - The change was first made in the RTL and bench themselves, and the top's start was a
+       committed gate netlist. A clean checkout could then no longer rebuild release 1.3 from its
+       RTL, and the ECO had no sign-off configuration of its own.
+     - minor
+     - The RTL, bench and scripts stay as released. The change is ``eco/commit_interrupt.patch``,
+       applied to a copy in ``build/eco`` (``make eco-copy``), with its own configuration
+       ``signoff/sonar_rx_eco.toml``. ``make`` rebuilds the start from the release 1.3 RTL.
+     - CI's layout branch, which builds the start and the patch; the start's checksums in the runs
+       record metal-only change.
+   * - 28
+     - The three new flops all join one chain, which grows to the longest (1,624 flops against
+       1,621 and 1,622), so the shift takes two cycles more than before.
+     - minor
+     - None. One flop in each of chains 16 to 18 would make the longest 1,623, one cycle less.
+       The chain lengths in the specification and the integration notes follow the patch.
+     - Scan shift simulation of the patched top (``make scan-shift-sonar_rx``).
+   * - 29
+     - The base nets of equal function were found with ``scan_mode`` at 0 only. The reset's
+       alternatives then included the synchronizer's output ahead of its scan bypass, so a new flop
+       placed beside it would take a reset that follows a shifting flop in scan mode.
+     - minor
+     - Half of the random vectors now run with ``scan_mode`` at 1, so a net stands in for another
+       only if both modes agree. The plan as built was not affected (its three reset nets lie
+       below the bypass).
+     - The patch's equivalence (sign-off items ``equiv`` and ``rtl``) and the scan shift and
+       four-state simulations of the patched top.
+   * - 30
+     - The mapped patch logic reuses gate and wire names of the base netlist (``_14213_`` is also
+       the old D net of ``irq_level``), so anything that merged it into the layout by name would
+       short two nets.
+     - minor
+     - None needed. The plan names every net that it creates ``patch_*`` and joins the mapped
+       gates to spares by their pins, never by name.
+     - The frozen check's list of changed nets.

@@ -589,8 +589,11 @@ Scan chains
 
 Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan, with its shift enable on
 ``scan_en``, and the chains are stitched by location after a first global placement. The
-lengths below are the placement stage's of commit 4f6e64d. The latches of the latch words are
-in no chain (specification, section Test).
+lengths below are those that the scan shift simulation traced in the patched top of release 1.4
+(``make scan-shift-sonar_rx`` on commit 96c2d1d's layout). The metal-only change stitched its three
+new flops into chain 17, between ``u_regs.nco_freq[12]`` and ``u_regs.count_clear``, which made
+it three flops longer. The latches of the latch words are in no chain (specification, section
+Test).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -601,18 +604,18 @@ in no chain (specification, section Test).
      - Clock
    * - 4s+k (s, k = 0 to 3)
      - chain k of slice s, on the slice's ``scan_in[k]`` and ``scan_out[k]``
-     - 642 (k = 0), 643 (k = 1 to 3)
+     - 534 (k = 0), 535 (k = 1 to 3)
      - ``sonar_clk``
    * - 16, 17, 18
      - the top's ``sonar_clk`` flops
-     - 1,621, 1,621, 1,622
+     - 1,621, 1,624, 1,622
      - ``sonar_clk``
    * - 19
      - the top's ``fabric_clk`` flops
      - 147
      - ``fabric_clk``
 
-The longest chain takes 1,622 shift cycles, 64.9 us at the 25 MHz shift clock. A chain never
+The longest chain takes 1,624 shift cycles, 65.0 us at the 25 MHz shift clock. A chain never
 mixes clocks, and a synchronizer's first stage is moved to the head of a chain that would
 otherwise end on it.
 

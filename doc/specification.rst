@@ -588,12 +588,20 @@ every register shifts.
 
    * - Chain n
      - Registers
+     - Flops
    * - 4s+k (s = 0 to 3, k = 0 to 3)
      - chain k of slice s, on the slice's own scan ports
+     - 534 (k = 0), 535 (k = 1 to 3)
    * - 16, 17, 18
      - the top's ``sonar_clk`` registers
+     - 1,621, 1,624, 1,622
    * - 19
      - the top's ``fabric_clk`` registers
+     - 147
+
+Chain 17 holds the three flops that the metal-only change of release 1.4 added
+(``IRQ_STATUS.APPLIED``, its enable and the copy of ``PENDING``), so the longest shift takes 1,624
+cycles.
 
 No chain mixes clocks or partitions. A synchronizer's first stage must drive nothing but its
 second stage, so the chain passes from each first stage straight into its second stage and never

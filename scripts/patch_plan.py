@@ -47,6 +47,8 @@ def main():
                 members[net].append(instance)
     for port in outputs:
         loads[port] += 1
+    async_nets = {pins[pin] for cell, instance, pins in instances for pin in ("RESET_B", "SET_B")
+                  if pin in pins and cell.startswith("sg13g2_") and not instance.startswith("spare_")}
 
     # Places of the layout's cells, and its spare cells by kind
     places = {}
@@ -283,8 +285,14 @@ def main():
     # Choose each base net among those of the same function: the nearest with room for another load
     added = defaultdict(int)
 
-    def base_net(net, place):
+    # An asynchronous set or reset is taken only from a net that already drives such pins, so that it stays on the
+    # reset tree and under its wire rule, never from a logic net that happens to carry the same function
+    def base_net(net, place, pin=None):
         choices = alternates.get(net, [net])
+        if pin in ("RESET_B", "SET_B"):
+            choices = [name for name in choices if name in async_nets]
+            if not choices:
+                fail(f"no net of the function of {net} drives a set or reset pin")
         choices = sorted(choices, key=lambda name: (
             abs((place_of_net(name) or (1e9, 1e9))[0] - place[0]) + abs((place_of_net(name) or (1e9, 1e9))[1] - place[1]),
             name))
@@ -320,7 +328,7 @@ def main():
         elif kind == "base":
             if loads.get(target, 0) == 0 and target not in driver_of:
                 fail(f"the point {register}/{pin} takes {target}, which the layout lacks")
-            net = base_net(target, places[inst])
+            net = base_net(target, places[inst], pin)
         elif kind == "new":
             net = target
         else:

@@ -93,6 +93,16 @@ if [[ -f "$stitch_log" ]]; then
     FNR != NR && $1 == "chain" && ($2 in stitched) && stitched[$2] != $4 {
       printf "scan: chain %d holds %d flops, the stitching made %d\n", $2, $4, stitched[$2]
     }' "$stitch_log" "$table")
+  # A metal-only patch stitches its new flops into one link of one chain, as its own report lists them
+  patch_chain=build/$level/reports/patch_chain.txt
+  if [[ -n "$differ" && "$top_stage" != "$stage" && -f "$patch_chain" ]]; then
+    added=$(grep -c '^new ' "$patch_chain")
+    grown=$(awk -v added="$added" '$5 - $NF == added' <<< "$differ" | wc -l)
+    if [[ $(wc -l <<< "$differ") -eq 1 && $grown -eq 1 ]]; then
+      echo "$differ, with the $added flops that the patch stitched in ($patch_chain)"
+      differ=""
+    fi
+  fi
   if [[ -n "$differ" ]]; then
     echo "$differ"
     failed=1

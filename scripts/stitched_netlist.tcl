@@ -58,7 +58,7 @@ proc trace_chain {index} {
         set inst [$pin getInst]
         set master [[$inst getMaster] getName]
         set where "[$inst getName] ($master)"
-        if {$master eq "sg13g2_sdfrbpq_1"} {
+        if {[regexp {^sg13g2_sdf} $master]} {
             if {[dict exists $on_chain $inst]} { return [list $length $inversions $slice_flops "loop at $where"] }
             dict set on_chain $inst $index
             incr length
@@ -99,7 +99,7 @@ source scripts/spares.tcl
 set flops 0
 set spares 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
     if {[spare_cell $inst]} {
         incr spares
     } else {

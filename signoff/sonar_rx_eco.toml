@@ -1,4 +1,5 @@
 include = "signoff/sonar_rx.limits.toml"
+name = "sonar_rx"
 design = "build/eco/designs/sonar_rx.json"
 
 # The top of release 1.4: the release 1.3 layout patched in the metal layers with its spare cells, against the RTL and
@@ -8,14 +9,49 @@ synth = "build/eco/sonar_rx/synth/sonar_rx.v"
 def = "build/sonar_rx/final/sonar_rx.def"
 gds = "build/sonar_rx/final/sonar_rx.gds"
 
-# Every layer is held to the release 1.3 layout but for the nets that the patch joins or routes anew. Six of them lost
-# their Metal5 wires, and three their TopMetal1 wires, when they were routed anew on Metal2 to Metal4 (runs record
+# Every layer is held to the release 1.3 layout but for the nets that the patch joins or routes anew. Five of them lost
+# their Metal5 wires, and three of those their TopMetal1 wires, when they were routed anew on Metal2 to Metal4 (runs record
 # metal-only change). No cell is added, moved or removed.
 [frozen]
 start = "build/sonar_rx/start/sonar_rx.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = []
+except = [
+    "patch_*",
+    "_04291_",
+    "_05016_",
+    "_05023_",
+    "_05373_",
+    "_06684_",
+    "_14211_",
+    "_14213_",
+    "clknet_leaf_120_sonar_clk",
+    "clknet_leaf_122_sonar_clk",
+    "net2724",
+    "net2735",
+    "net3869",
+    "net4224",
+    "net4287",
+    "net4452",
+    "spare_01_low_2",
+    "spare_02_low_1",
+    "spare_02_low_2",
+    "spare_02_low_3",
+    "spare_03_high_0",
+    "spare_03_low_0",
+    "spare_03_low_1",
+    "spare_03_low_2",
+    "spare_03_low_3",
+    "spare_04_high_0",
+    "spare_04_low_0",
+    "spare_04_low_1",
+    "spare_04_low_2",
+    "u_bridge.sonar_write",
+    "u_cfg_bus.pending",
+    "u_regs.irq_enable[2]",
+    "u_regs.irq_status[2]",
+    "u_regs.nco_freq[12]",
+]
 reason = "the patch's own nets: spare inputs taken off their tie nets, the nets that feed, clock, reset and stitch the spares, the register inputs that move to them, and the new nets between them"
 
 [[mode]]
