@@ -358,6 +358,9 @@ run-pictures: $(SLICE)/final/channel_slice.def $(TOP)/final/sonar_rx.def scripts
 		PICTURE=runs/channel_slice_final.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/run_pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEVEL=sonar_rx DEF=$(TOP)/final/sonar_rx.def WIDTH=900 \
 		PICTURE=runs/sonar_rx_final.png openroad -exit -no_splash scripts/layout_picture.tcl >> $(BUILD)/run_pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEVEL=sonar_rx DEF=$(TOP)/final/sonar_rx.def NETS=$(TOP)/reports/patch_nets.txt \
+		AREA="40 1440 1720 1900" WIDTH=1400 PICTURE=runs/sonar_rx_patch.png openroad -exit -no_splash \
+		scripts/layout_picture.tcl >> $(BUILD)/run_pictures.log 2>&1
 
 # Constraint and tap checks of the sign-off command on the placed DEF
 $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb

@@ -739,6 +739,11 @@ To use a spare, take ``set_dont_touch`` off the spare and its tie net first, sin
 refuses to disconnect a pin of either. Then move its inputs from the tie net to the logic and
 connect its output.
 
+Release 1.4 uses 18 of the top's spares in clusters 1 to 4 for the commit interrupt (7 ``nand2``,
+3 ``inv``, 2 ``aoi21``, 2 ``oai21``, a ``mux2``, a ``dff`` and 2 ``dffr``), and the spare lists mark
+each spare ``used`` or ``free``. The patch stage does this by script (runs record metal-only
+change). The slice's spares are all free.
+
 Clock tree plan
 ---------------
 
