@@ -30,7 +30,7 @@ except = [
     "net2724",
     "net2735",
     "net3869",
-    "net4224",
+    "net4230",
     "net4287",
     "net4452",
     "spare_01_low_2",
