@@ -1,0 +1,56 @@
+Release 1.4
+===========
+
+Release 1.4 adds the commit interrupt ``IRQ_STATUS.APPLIED`` as a metal-only change of the release
+1.3 top (runs record metal-only change). The RTL, bench and scripts stay as released, and the
+change is ``eco/commit_interrupt.patch`` with its own sign-off configuration,
+``signoff/sonar_rx_eco.toml``.
+
+Release run of commit bf52302
+-----------------------------
+
+``make signoff`` in a fresh clone of commit bf52302 with an empty ``build/``, at the default of 8
+threads, beside a CI dry run of commit 356c360 for its first 45 minutes.
+
+* The slice was laid out again byte for byte as in release 1.3 (GDS sha256 ``7caaff00...``), and
+  the top's start, rebuilt from the release 1.3 RTL, gave the release 1.3 DEF and GDS byte for
+  byte (``0c1511fe...`` and ``0298ef7c...``).
+* ``channel_slice``: SIGNOFF PASS, 29 checks, with the record compared.
+* ``sonar_rx`` (the patched top, ``signoff/sonar_rx_eco.toml``): the frozen check passed (20 of
+  20 items, 0 cells added, removed, resized or moved, 51 nets rerouted), and so did equiv, rtl,
+  routing, drc, lvs and the other layout checks that had ended when this record was written, but
+  slack failed in functional mode at the slow corner:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 94 s
+         setup, func, slow: u_regs.step[1] to u_regs.rdata[27] -0.128 ns, and a second endpoint -0.091 ns
+
+The path is the register file's read of bit 27, which the patch does not change. Timed on the
+same flow with the release 1.3 layout and its own sign-off parasitics, it keeps +0.410 ns. The
+difference lies in one cell: ``_16167_``, a ``buf_1`` copy of the idle access, drives 106 fF in
+the patch against 14 fF in release 1.3 (0.542 ns against 0.197 ns, and 0.55 ns more at the end of
+the path), because the plan took it for two patch gates 300 um away. The flow's own timing of the
+patch did not show it, since the flow reports the worst path only, which latch borrowing holds at
+zero.
+
+Fix, commit FIXCOMMIT
+---------------------
+
+The plan now gives a base net whose driver is of the smallest size a spare buffer beside that
+driver when the patch's pins lie more than 60 um from the net's cells, and it counts such a
+driver three times as far when it chooses among nets of equal function. ``_04291_`` (the
+``buf_1`` copy) and ``_05373_`` (the old D net of ``rdata[3]``, a ``nand3_1``) now reach their far
+patch pins through ``spare_03_buf_1`` and ``spare_03_buf_0``. Other weak nets found no free buffer
+within 60 um of their driver and keep their branch.
+
+FIX_RESULTS
+
+Not run on the fix
+------------------
+
+The release run above is that of commit bf52302. A release run of the fix, ``make signoff`` from a
+clean checkout with every own check, was not made: it takes about 1.5 hours, longer than was left.
+The checks named above were run on the fix in the working build; the rest of the top's sign-off
+(bench, coverage, mutants and gatesim on the patched RTL, power, IR drop, DRC and LVS of the fixed
+GDS) and the own checks on the fixed layout are open.
