@@ -302,9 +302,35 @@ sign-off run reached them.
      - 0 (KLayout deck)
      - 591,239
 
+   * - `release 1.4 <release_1.4.rst>`_, release run
+     - bf52302
+     - ``sonar_rx`` (patched)
+     - sign-off
+     - -0.128 (func, ``rdata[27]``)
+     - 
+     - 
+     - 0 (5 in routing)
+     - 
+     - 591,239
+   * - `metal-only change <metal_change.rst>`_, release 1.4
+     - 36759f2
+     - ``sonar_rx`` (patched)
+     - patch, sign-off checks in the working build
+     - met (slack 48 of 48 items)
+     - 0
+     - +0.114 (fast, flow)
+     - 0 (5 in routing)
+     - 0 (router's check)
+     - 591,239
+
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
 ``sonar_rx_final.png`` are drawn from the final DEFs of commit 644b558 by ``make run-pictures``.
+
+The `metal-only change <metal_change.rst>`_ record gives the ECO of release 1.4 on the release 1.3
+top, and `release 1.4 <release_1.4.rst>`_ its release run. The picture ``sonar_rx_patch.png``
+shows the patch's nets, and the final pictures are drawn from the patched layout of commit
+36759f2.
 
 The `release 1.0 <release_1.0.rst>`_, `release 1.1 <release_1.1.rst>`_,
 `release 1.2 <release_1.2.rst>`_ and `release 1.3 <release_1.3.rst>`_ records give the release

@@ -34,8 +34,8 @@ the path), because the plan took it for two patch gates 300 um away. The flow's 
 patch did not show it, since the flow reports the worst path only, which latch borrowing holds at
 zero.
 
-Fix, commit FIXCOMMIT
----------------------
+Fix, commit 36759f2
+-------------------
 
 The plan now gives a base net whose driver is of the smallest size a spare buffer beside that
 driver when the patch's pins lie more than 60 um from the net's cells, and it counts such a
@@ -44,7 +44,22 @@ driver three times as far when it chooses among nets of equal function. ``_04291
 patch pins through ``spare_03_buf_1`` and ``spare_03_buf_0``. Other weak nets found no free buffer
 within 60 um of their driver and keep their branch.
 
-FIX_RESULTS
+On the fixed layout, in the working build (``signoff run signoff/sonar_rx_eco.toml --only ...``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  frozen       20 of 20 items passed   (0 cells added, removed, resized or moved; 53 nets rerouted)
+   PASS  clocks       16 of 16 items passed
+
+The flow gate (``make gate-sonar_rx``: 0 failed, the routing stage's overflow open as listed in
+``signoff/pending``), the scan shift simulation (20 chains, chain 17 at 1,624 flops) and the
+four-state simulation pass on it too. The start and the slice are those of the release run.
 
 Not run on the fix
 ------------------
