@@ -218,3 +218,18 @@ every shadow write while the commit is pending gets ERROR, so a coefficient writ
 least a whole bridge access before the ``COMMIT`` write and more than 8 frames before the
 working set loads. No legal input shows the mutant. The proof in the mutant check cannot decide
 it, because it cuts the latch words out.
+
+Release 1.4 draw
+----------------
+
+The top's sign-off draws its mutants on the RTL with the ECO's patches applied
+(``signoff/sonar_rx_eco.toml``, files under ``build/eco``). In the CI dry run of commit 356c360 the
+bench caught 27 of 30 (90%) and 16 of 20 control mutants (80%); the slice's own draw on the
+released RTL gave 29 of 30 and 17 of 20, as in release 1.3. The top's survivors are
+``u_store_ctrl.full_pipe_valid`` and ``u_slice1.u_input.count`` never reset, ``u_slice0.u_nco.finish``
+inverted, and among the control mutants ``u_xbar``'s head gate enable held by ``!rst_n``,
+``u_bridge.fabric_idle`` stuck at 1, a constant bit of ``u_cfg_bus.round_open`` and
+``u_slice0.u_output.limit_valid`` inverted. None lies in the register file's new logic, and the
+one mutant drawn there (``u_regs.irq_level`` stuck at 0, in the working build's draw before the
+ECO copy) was caught by the run ``applied``. The new survivors outside the change have no better
+test yet. Line and branch coverage on the patched RTL were 98.62% and 97.86% in the same run.

@@ -10,21 +10,28 @@ Release run of commit bf52302
 -----------------------------
 
 ``make signoff`` in a fresh clone of commit bf52302 with an empty ``build/``, at the default of 8
-threads, beside a CI dry run of commit 356c360 for its first 45 minutes.
+threads, beside a CI dry run of commit 356c360 for its first 45 minutes, which passed in 44
+minutes 16 seconds.
 
 * The slice was laid out again byte for byte as in release 1.3 (GDS sha256 ``7caaff00...``), and
   the top's start, rebuilt from the release 1.3 RTL, gave the release 1.3 DEF and GDS byte for
   byte (``0c1511fe...`` and ``0298ef7c...``).
 * ``channel_slice``: SIGNOFF PASS, 29 checks, with the record compared.
-* ``sonar_rx`` (the patched top, ``signoff/sonar_rx_eco.toml``): the frozen check passed (20 of
-  20 items, 0 cells added, removed, resized or moved, 51 nets rerouted), and so did equiv, rtl,
-  routing, drc, lvs and the other layout checks that had ended when this record was written, but
-  slack failed in functional mode at the slow corner:
+* ``sonar_rx`` (the patched top, ``signoff/sonar_rx_eco.toml``): 26 checks passed, among them
+  frozen (20 of 20 items, 0 cells added, removed, resized or moved, 51 nets rerouted), equiv, rtl,
+  bench (16 of 16 items, the run ``applied`` included), coverage, gatesim (24 of 24), power, IR
+  drop, routing and LVS, but slack failed in functional mode at the slow corner:
 
 .. code-block:: text
 
    FAIL  slack        47 of 48 items passed, 94 s
          setup, func, slow: u_regs.step[1] to u_regs.rdata[27] -0.128 ns, and a second endpoint -0.091 ns
+
+The run was stopped after about 1.5 hours, before the top's DRC, mutant, record and goal checks
+and before the own checks, when a CI dry run beside it and a DRC run of the fix had taken the
+machine's memory (the CI run's slice bench build was killed by the system), so that a CI dry run
+of the release's last commit could run alone. Those checks are open for release 1.4. The
+slice's run had ended with SIGNOFF PASS before.
 
 The path is the register file's read of bit 27, which the patch does not change. Timed on the
 same flow with the release 1.3 layout and its own sign-off parasitics, it keeps +0.410 ns. The
