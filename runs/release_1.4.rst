@@ -63,6 +63,8 @@ On the fixed layout, in the working build (``signoff run signoff/sonar_rx_eco.to
    PASS  placement    3 of 3 items passed
    PASS  frozen       20 of 20 items passed   (0 cells added, removed, resized or moved; 53 nets rerouted)
    PASS  clocks       16 of 16 items passed
+   PASS  lvs          12 of 12 items passed, 1071 s
+   PASS  drc          3 of 3 items passed, 3226 s
 
 The flow gate (``make gate-sonar_rx``: 0 failed, the routing stage's overflow open as listed in
 ``signoff/pending``), the scan shift simulation (20 chains, chain 17 at 1,624 flops) and the
@@ -74,5 +76,7 @@ Not run on the fix
 The release run above is that of commit bf52302. A release run of the fix, ``make signoff`` from a
 clean checkout with every own check, was not made: it takes about 1.5 hours, longer than was left.
 The checks named above were run on the fix in the working build; the rest of the top's sign-off
-(bench, coverage, mutants and gatesim on the patched RTL, power, IR drop, DRC and LVS of the fixed
-GDS) and the own checks on the fixed layout are open.
+(bench, coverage, mutants and gatesim on the patched RTL, power, IR drop, record and goals) and
+the own checks on the fixed layout (flat timing, slice budgets, setup margins, current density and
+the stricter antenna check) are open. The fix changes no RTL, so bench, coverage and mutants are
+those of the release run and of CI.
