@@ -198,100 +198,8 @@ $(TOP)/7_eco.odb: $(TOP)/eco.stamp
 	LEVEL=sonar_rx CORNERS="slow fast" $(PNR) $(TOP)/7_eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco: |Number of violations|ANT-000[12]' $(TOP)/7_eco.log | tail -7
 
-# ECO on the top's routed layout
-# The RTL and bench stay as released (release 1.3). Each change is a patch in eco/, applied to a copy of the RTL, bench
-# and design file in $(ECO), whose synthesis the metal-only patch follows and whose sign-off configuration is
-# signoff/sonar_rx_eco.toml. The start is the routed top as released, written again with its GDS. The patch takes the
-# registers whose next state differs in the copy's synthesis, maps their logic onto the spare cells' kinds, places
-# it on the spares, joins the new registers to the clock, reset and a scan chain, and routes the touched nets on the
-# patch's layers beside the held wires of all others. Give ECO_PATCHES= to take the top's hand-off views from its
-# routed layout as released.
-ECO_PATCHES ?= eco/commit_interrupt.patch
-ECO := $(BUILD)/eco
-PATCH := $(TOP)/patch
-PATCH_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_1
-CELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-TOP_START_FILES := $(addprefix $(TOP)/start/sonar_rx,.def .v .gds)
-ECO_SOURCES := $(call rtl_files,sonar_rx) $(call bench_files,sonar_rx) designs/sonar_rx.json
-
-# Copy the RTL, bench and design file, apply the ECO's patches and point the design file at the copy
-$(ECO)/copy.stamp: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
-	@$(STAMP)
-
-$(ECO)/designs/sonar_rx.json: $(ECO)/copy.stamp
-	@echo "eco: copy with $(ECO_PATCHES)"
-	@rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/model $(ECO)/designs
-	@mkdir -p $(ECO)
-	@cp -r rtl tb model designs $(ECO)/
-	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	@python3 -c "import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
-		design['files'] = ['$(ECO)/' + name for name in design['files']]; \
-		design['bench']['files'] = ['$(ECO)/' + name for name in design['bench']['files']]; \
-		json.dump(design, open(path, 'w'), indent=2)" $@
-
-# Synthesize the copy as the top's own synthesis is run
-$(ECO)/sonar_rx/synth.stamp: $(ECO)/designs/sonar_rx.json tools/synth.tcl constraints/sonar_rx_func.sdc \
-		$(SLICE)/final/channel_slice_slow.lib FORCE
-	@$(STAMP)
-
-$(ECO)/sonar_rx/synth/sonar_rx.v: $(ECO)/sonar_rx/synth.stamp
-	@mkdir -p $(@D)
-	@python3 -c "import json; print('\\n'.join(json.load(open('$(ECO)/designs/sonar_rx.json'))['files']))" > $(@D)/files.txt
-	@echo "synth: sonar_rx with the ECO"
-	@rm -rf $(@D)/stages $(@D)/hints
-	$(SYNTH) sonar_rx $(@D) constraints/sonar_rx_func.sdc $(@D)/files.txt "channel_slice" $(THREADS) plain > $(@D)/synth.log 2>&1 || \
-		(tail -20 $(@D)/synth.log; exit 1)
-	@grep -E '$(SYNTH_SUMMARY)' $(@D)/synth.log
-
-.PHONY: eco-copy synth-eco
-eco-copy: $(ECO)/designs/sonar_rx.json
-synth-eco: $(ECO)/sonar_rx/synth/sonar_rx.v
-
-$(TOP)/start.stamp: $(TOP)/7_eco.odb flow/start.tcl flow/merge_gds.py $(SLICE)/final/channel_slice.gds FORCE
-	@$(STAMP)
-
-$(TOP_START_FILES) &: $(TOP)/start.stamp
-	@echo "start: sonar_rx"
-	LEVEL=sonar_rx $(PNR) $(TOP)/start.log flow/start.tcl > /dev/null
-	python3 flow/merge_gds.py sonar_rx $(TOP)/start/sonar_rx.def $(TOP)/start/sonar_rx.gds \
-		$(SLICE)/final/channel_slice.lef $(SLICE)/final/channel_slice.gds
-	@sha256sum $(TOP)/start/sonar_rx.def $(TOP)/start/sonar_rx.gds | sed 's/^/start: /'
-
-$(TOP)/patch.stamp: $(TOP_START_FILES) $(ECO)/sonar_rx/synth/sonar_rx.v scripts/patch_logic.py scripts/patch_plan.py \
-		scripts/patch_routes.py $(PATCH_MAP_SCRIPT) flow/patch.tcl flow/patch_route.tcl flow/patch_splice.tcl $(TOP_BACK_END) FORCE
-	@$(STAMP)
-
-$(TOP)/8_patch.odb: $(TOP)/patch.stamp
-	@echo "patch: sonar_rx"
-	@rm -rf $(PATCH) && mkdir -p $(PATCH)
-	python3 scripts/patch_logic.py --base $(TOP)/start/sonar_rx.v --new $(ECO)/sonar_rx/synth/sonar_rx.v \
-		--liberty $(CELL_SLOW_LIB) --def $(TOP)/start/sonar_rx.def --ignore 'port/scan_out*' --out $(PATCH) \
-		> $(PATCH)/logic.log 2>&1 || { tail -3 $(PATCH)/logic.log; exit 1; }
-	@grep -E '^patch: ' $(PATCH)/logic.log
-	$(PATCH_MAP) $(PATCH)/patch.v $(PATCH)/mapped.v $(PATCH_CELLS) > $(PATCH)/map.log 2>&1 || { tail -5 $(PATCH)/map.log; exit 1; }
-	python3 scripts/patch_plan.py --patch $(PATCH) --mapped $(PATCH)/mapped.v --base $(TOP)/start/sonar_rx.v \
-		--def $(TOP)/start/sonar_rx.def --liberty $(CELL_SLOW_LIB) --out $(PATCH) > $(PATCH)/plan.log 2>&1 || \
-		{ tail -3 $(PATCH)/plan.log; exit 1; }
-	@grep -E '^plan: ' $(PATCH)/plan.log
-	LEVEL=sonar_rx PATCH_DIR=$(PATCH) $(PNR) $(TOP)/8_patch.log flow/patch.tcl > /dev/null
-	@grep -E '^patch: ' $(TOP)/8_patch.log
-	LEVEL=sonar_rx $(PNR) $(TOP)/8_patch_route.log flow/patch_route.tcl > /dev/null
-	@grep -E '^patch route: |ANT-000[12]' $(TOP)/8_patch_route.log
-	python3 scripts/patch_routes.py $(TOP)/8_patch_open.def $(TOP)/8_patch_routes.def $(TOP)/reports/patch_nets.txt \
-		$(TOP)/8_patch_spliced.def
-	LEVEL=sonar_rx PATCH_DIR=$(PATCH) CORNERS="slow fast" $(PNR) $(TOP)/8_patch_splice.log flow/patch_splice.tcl > /dev/null
-	@grep -E '^patch|ANT-000[12]' $(TOP)/8_patch_splice.log
-
-.PHONY: start-sonar_rx patch-sonar_rx
-start-sonar_rx: $(TOP_START_FILES)
-patch-sonar_rx: $(TOP)/8_patch.odb
-
 # The top's last routed stage
-ifneq ($(strip $(ECO_PATCHES)),)
-TOP_ROUTED_STAGE := 8_patch
-else
 TOP_ROUTED_STAGE := 7_eco
-endif
 TOP_ROUTED := $(TOP)/$(TOP_ROUTED_STAGE).odb
 
 $(TOP)/finish.stamp: $(TOP_ROUTED) flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py constraints/sonar_rx_scan.sdc \
@@ -358,9 +266,6 @@ run-pictures: $(SLICE)/final/channel_slice.def $(TOP)/final/sonar_rx.def scripts
 		PICTURE=runs/channel_slice_final.png openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/run_pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEVEL=sonar_rx DEF=$(TOP)/final/sonar_rx.def WIDTH=900 \
 		PICTURE=runs/sonar_rx_final.png openroad -exit -no_splash scripts/layout_picture.tcl >> $(BUILD)/run_pictures.log 2>&1
-	QT_QPA_PLATFORM=offscreen LEVEL=sonar_rx DEF=$(TOP)/final/sonar_rx.def NETS=$(TOP)/reports/patch_nets.txt \
-		AREA="40 1440 1720 1900" WIDTH=1400 PICTURE=runs/sonar_rx_patch.png openroad -exit -no_splash \
-		scripts/layout_picture.tcl >> $(BUILD)/run_pictures.log 2>&1
 
 # Constraint and tap checks of the sign-off command on the placed DEF
 $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb
@@ -371,11 +276,10 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/3_place.odb
 export SIM_NETLIST_OPTIONS
 scan-shift-channel_slice: $(BUILD)/channel_slice/3_place.odb
 	scripts/scan_shift.sh channel_slice
-# The top is read from its last routed stage, so that a patch's registers are shifted and reset too
-scan-shift-sonar_rx: $(BUILD)/channel_slice/3_place.odb $(TOP_ROUTED)
-	TOP_STAGE=$(TOP_ROUTED_STAGE) scripts/scan_shift.sh sonar_rx
-four-state: $(BUILD)/channel_slice/3_place.odb $(TOP_ROUTED)
-	TOP_STAGE=$(TOP_ROUTED_STAGE) scripts/four_state.sh
+scan-shift-sonar_rx: $(BUILD)/channel_slice/3_place.odb $(BUILD)/sonar_rx/3_place.odb
+	scripts/scan_shift.sh sonar_rx
+four-state: $(BUILD)/channel_slice/3_place.odb $(BUILD)/sonar_rx/3_place.odb
+	scripts/four_state.sh
 
 # Each check must refuse its broken case with exit 1, since 2 means that it could not run
 scan-shift-bad: $(BUILD)/channel_slice/3_place.odb
@@ -442,10 +346,9 @@ output-hold-bad: tests/cases/output_hold_broken.py
 
 # Flow gate on the last routed database: macros, supplies, unrouted nets, router markers, wire rule, slack at both corners
 .PHONY: $(foreach level,$(LEVELS),gate-$(level)) gate-bad gate-rule-bad gate-overflow-bad
-gate-sonar_rx: $(TOP_ROUTED)
 $(foreach level,$(LEVELS),gate-$(level)): gate-%: $(BUILD)/%/7_eco.odb scripts/flow_gate.tcl flow/wire_rule_nets.tcl $(ROUTE_LOG)
 	@for corner in slow fast; do \
-		LEVEL=$* STAGE=$(if $(filter sonar_rx,$*),$(TOP_ROUTED_STAGE),7_eco) CORNER=$$corner $(PNR) $(BUILD)/$*/gate_$$corner.log scripts/flow_gate.tcl > /dev/null; status=$$?; \
+		LEVEL=$* CORNER=$$corner $(PNR) $(BUILD)/$*/gate_$$corner.log scripts/flow_gate.tcl > /dev/null; status=$$?; \
 		grep '^gate:' $(BUILD)/$*/gate_$$corner.log || { echo "gate: $* $$corner did not run"; exit 1; }; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
@@ -622,16 +525,12 @@ strict-antenna-bad: scripts/strict_antenna.sh tests/cases/antenna_long_wire.py
 	else echo "strict-antenna-bad: the check did not run"; exit 1; fi
 
 # Function checks of the sign-off command: lock, design, bench and coverage, and the mutant check apart
-# The top is judged with the ECO's patches applied, as released.
-signoff_config = signoff/$(if $(and $(filter sonar_rx,$(1)),$(strip $(ECO_PATCHES))),sonar_rx_eco,$(1)).toml
-function-sonar_rx mutants-sonar_rx: $(ECO)/designs/sonar_rx.json
-
 .PHONY: $(foreach level,$(LEVELS),function-$(level) mutants-$(level)) lanes ci
 $(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run $(call signoff_config,$*) --only lock,design,bench,coverage --out $(BUILD)/ci/function_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/function_$*
 
 $(foreach level,$(LEVELS),mutants-$(level)): mutants-%:
-	signoff run $(call signoff_config,$*) --only mutants --out $(BUILD)/ci/mutants_$*
+	signoff run signoff/$*.toml --only mutants --out $(BUILD)/ci/mutants_$*
 
 # Bench and model at one, two and three MAC lanes
 lanes:
@@ -661,11 +560,10 @@ ci-layout:
 
 # Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end
 .PHONY: signoff
-signoff: finish-channel_slice finish-sonar_rx $(ECO)/sonar_rx/synth/sonar_rx.v
+signoff: finish-channel_slice finish-sonar_rx
 	@failed=""; \
 	for level in channel_slice sonar_rx; do \
-		signoff run $$( [ $$level = sonar_rx ] && echo $(call signoff_config,sonar_rx) || echo signoff/$$level.toml ) \
-			--out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
+		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
 	for check in check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
 			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff setup-margins slice-budgets \

@@ -79,7 +79,8 @@
       "+test=ping",
       "+test=limits",
       "+test=frame_error",
-      "+test=registers"
+      "+test=registers",
+      "+test=applied"
     ]
   },
   "spec": "doc/specification.rst",

@@ -315,6 +315,12 @@ package sonar_model_pkg;
     tile_model tiles [longint];
     tile_model completed [$];
 
+    // Commit and interrupt registers of the register file
+    bit pending;
+    bit pending_before;
+    logic [3:0] irq_status;
+    logic [3:0] irq_enable;
+
     function new(int mac_lanes);
       this.mac_lanes = mac_lanes;
       foreach (slices[s]) slices[s] = new(s, mac_lanes);
@@ -332,6 +338,52 @@ package sonar_model_pkg;
       tile_count = 0;
       tiles.delete();
       completed.delete();
+      pending = 0;
+      pending_before = 0;
+      irq_status = '0;
+      irq_enable = '0;
+    endfunction
+
+    // One register file cycle. APPLIED is set when PENDING was 1 in the cycle before and is 0 now,
+    // and a cause set in the cycle of a write of 1 stays set.
+    function void irq_cycle(logic [3:0] causes = '0, logic [3:0] clear = '0);
+      if (pending_before && !pending) causes[3] = 1'b1;
+      irq_status = (irq_status & ~clear) | causes;
+      pending_before = pending;
+    endfunction
+
+    // Write of 1 to COMMIT, refused while PENDING is 1
+    function bit request_commit();
+      if (pending) return 0;
+      pending = 1;
+      irq_cycle();
+      return 1;
+    endfunction
+
+    // Fall of PENDING, with the bits that a write of IRQ_STATUS clears in the same cycle
+    function void commit_applied(logic [3:0] clear = '0);
+      pending = 0;
+      irq_cycle('0, clear);
+    endfunction
+
+    function void write_irq_status(logic [31:0] value);
+      irq_cycle('0, value[3:0]);
+    endfunction
+
+    function void write_irq_enable(logic [31:0] value);
+      irq_enable = value[3:0];
+    endfunction
+
+    function logic [31:0] irq_status_word();
+      return {28'h0, irq_status};
+    endfunction
+
+    function logic [31:0] irq_enable_word();
+      return {28'h0, irq_enable};
+    endfunction
+
+    function bit irq_line();
+      return |(irq_status & irq_enable);
     endfunction
 
     function int ping_count();

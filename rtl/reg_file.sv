@@ -75,8 +75,9 @@ module reg_file (
   logic             run;
   logic [4:0]       fir_shift;
   logic [31:0]      nco_freq;
-  logic [2:0]       irq_status;
-  logic [2:0]       irq_enable;
+  logic [3:0]       irq_status;
+  logic [3:0]       irq_enable;
+  logic             pending_last;
   logic [31:0]      coef [COEF_COUNT];
   logic [31:0]      coef_wdata;
   logic [3:0][7:0]  frame_errors;
@@ -123,8 +124,8 @@ module reg_file (
       ADDR_GAIN_SHIFT:    read_value = {29'd0, gain_shift};
       ADDR_TILE_FIRST:    read_value = {20'd0, tile_first};
       ADDR_TILE_COUNT:    read_value = {24'd0, tile_count};
-      ADDR_IRQ_STATUS:    read_value = {29'd0, irq_status};
-      ADDR_IRQ_ENABLE:    read_value = {29'd0, irq_enable};
+      ADDR_IRQ_STATUS:    read_value = {28'd0, irq_status};
+      ADDR_IRQ_ENABLE:    read_value = {28'd0, irq_enable};
       ADDR_TILE_SKIPS:    read_value = {16'd0, tile_skips};
       ADDR_TILE_ABANDONS: read_value = {16'd0, tile_abandons};
       ADDR_FRAME_ERRORS:  read_value = frame_errors;
@@ -190,7 +191,7 @@ module reg_file (
                   gain_shift <= wdata[2:0];
                 end
                 ADDR_IRQ_ENABLE: begin
-                  irq_enable <= wdata[2:0];
+                  irq_enable <= wdata[3:0];
                 end
                 ADDR_COUNT_CLEAR: begin
                   count_clear <= wdata[0];
@@ -372,12 +373,16 @@ module reg_file (
   end
 
   // Collect interrupt causes, set ahead of clear
+  // APPLIED (bit 3) is set in the cycle in which PENDING reads 0 after reading 1 in the cycle before, that is once
+  // all four slices have applied a committed update. The reset clears PENDING and its copy together, so no reset
+  // sets it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= '0;
-      irq_level  <= 1'b0;
+      irq_status   <= '0;
+      irq_level    <= 1'b0;
+      pending_last <= 1'b0;
     end else begin
-      for (int b = 0; b < 3; b++) begin
+      for (int b = 0; b < 4; b++) begin
         if ((step == STEP_IDLE) && access && write && (addr == ADDR_IRQ_STATUS) && wdata[b]) begin
           irq_status[b] <= 1'b0;
         end
@@ -391,7 +396,11 @@ module reg_file (
       if (|frame_error) begin
         irq_status[2] <= 1'b1;
       end
-      irq_level <= |(irq_status & irq_enable);
+      if (pending_last && !commit_pending) begin
+        irq_status[3] <= 1'b1;
+      end
+      pending_last <= commit_pending;
+      irq_level    <= |(irq_status & irq_enable);
     end
   end
 

@@ -1,11 +1,10 @@
 include = "signoff/sonar_rx.limits.toml"
 design = "designs/sonar_rx.json"
 
-# The top as released in 1.3: its routed layout, which the ECO starts from (signoff/sonar_rx_eco.toml)
 [files]
 synth = "build/sonar_rx/synth/sonar_rx.v"
-def = "build/sonar_rx/start/sonar_rx.def"
-gds = "build/sonar_rx/start/sonar_rx.gds"
+def = "build/sonar_rx/final/sonar_rx.def"
+gds = "build/sonar_rx/final/sonar_rx.gds"
 
 [[mode]]
 name = "func"

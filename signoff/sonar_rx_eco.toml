@@ -2,6 +2,7 @@ include = "signoff/sonar_rx.limits.toml"
 name = "sonar_rx"
 design = "build/eco/designs/sonar_rx.json"
 
+# Not in the build since release 1.5, which lays the change out anew; it runs at commit 36759f2.
 # The top of release 1.4: the release 1.3 layout patched in the metal layers with its spare cells, against the RTL and
 # bench with the ECO's patches applied (make eco-copy)
 [files]
