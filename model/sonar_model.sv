@@ -204,7 +204,9 @@ package sonar_model_pkg;
       cordic(phase, nco_c, nco_s);
     endfunction
 
-    function void push_word(logic [15:0] word, commit_table commits);
+    // A mark takes the ping number that the top gives it, which differs from a count of the slice's own marks
+    // once the slice has missed one
+    function void push_word(logic [15:0] word, commit_table commits, int mark_ping);
       int element;
       int mi, mq;
 
@@ -212,7 +214,7 @@ package sonar_model_pkg;
         if (started && words < ELEMENTS) frame_error();
         if (word[14]) begin
           started = 1;
-          ping++;
+          ping = mark_ping;
           frame = 0;
           clear_sums();
           if (commits.by_ping.exists(ping)) applied = commits.by_ping[ping].copy();
@@ -301,9 +303,17 @@ package sonar_model_pkg;
 
   // Whole receive path
 
+  localparam longint ROUND_CYCLES = 512;
+
   class sonar_model;
     int mac_lanes;
     slice_model slices [SLICES];
+
+    // Rounds of marks, as the top counts pings
+    int pings;
+    bit round_open;
+    longint round_start;
+    bit [SLICES-1:0] round_marks;
 
     settings_t shadow;
     commit_table commits;
@@ -331,6 +341,10 @@ package sonar_model_pkg;
     // Clear the sonar domain; the gain curve survives
     function void reset();
       foreach (slices[s]) slices[s].reset();
+      pings = 0;
+      round_open = 0;
+      round_start = 0;
+      round_marks = '0;
       shadow = new();
       commits = new();
       gain_shift = 0;
@@ -387,9 +401,22 @@ package sonar_model_pkg;
     endfunction
 
     function int ping_count();
-      int count = 0;
-      foreach (slices[s]) if (slices[s].ping > count) count = slices[s].ping;
-      return count;
+      return pings;
+    endfunction
+
+    // Count a slice's mark into the rounds and return the ping it begins for that slice. A round that is
+    // still open after ROUND_CYCLES is dropped, and a second mark of one slice begins a new ping.
+    function int note_mark(int s, longint cycle);
+      if (round_open && cycle - round_start >= ROUND_CYCLES) round_open = 0;
+      if (!round_open || round_marks[s]) begin
+        pings++;
+        round_open = 1;
+        round_start = cycle;
+        round_marks = '0;
+      end
+      round_marks[s] = 1'b1;
+      if (&round_marks) round_open = 0;
+      return pings;
     endfunction
 
     // Schedule settings for a ping
@@ -411,8 +438,10 @@ package sonar_model_pkg;
       shadow.frequency = value;
     endfunction
 
-    function void push_word(int s, logic [15:0] word);
-      slices[s].push_word(word, commits);
+    function void push_word(int s, logic [15:0] word, longint cycle);
+      int mark_ping;
+      mark_ping = (word[15] && word[14]) ? note_mark(s, cycle) : 0;
+      slices[s].push_word(word, commits, mark_ping);
       while (slices[s].outputs.size() > 0) place(s, slices[s].outputs.pop_front());
     endfunction
 

@@ -218,6 +218,7 @@ module sonar_rx_tb;
     int kind;
     int index;
     logic [31:0] value;
+    longint cycle;
   } model_event_t;
 
   model_event_t model_queue [$];
@@ -239,7 +240,7 @@ module sonar_rx_tb;
     while (!model_hold && model_queue.size() > 0) begin
       item = model_queue.pop_front();
       case (item.kind)
-        EVENT_WORD:       model.push_word(item.index, item.value[15:0]);
+        EVENT_WORD:       model.push_word(item.index, item.value[15:0], item.cycle);
         EVENT_GAIN:       model.gain[item.index] = item.value;
         EVENT_GAIN_SHIFT: model.gain_shift = int'(item.value[2:0]);
         EVENT_TILE_FIRST: model.tile_first = int'(item.value[11:0]);
@@ -254,6 +255,7 @@ module sonar_rx_tb;
     item.kind = kind;
     item.index = index;
     item.value = value;
+    item.cycle = cycle;
     model_queue.push_back(item);
     drain_model();
   endfunction
