@@ -80,7 +80,8 @@
       "+test=limits",
       "+test=frame_error",
       "+test=registers",
-      "+test=applied"
+      "+test=applied",
+      "+test=tile_turnover"
     ]
   },
   "spec": "doc/specification.rst",

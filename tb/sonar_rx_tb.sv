@@ -204,6 +204,7 @@ module sonar_rx_tb;
   received_tile received [$];
   realtime tile_end_times [$];
   int tiles_checked;
+  longint checked_keys [$];
   int tiles_undefined;
   longint last_tile_key;
 
@@ -453,9 +454,17 @@ module sonar_rx_tb;
       if (wrong > 0) $display("  %0d of %0d beats differ in that tile", wrong, TILE_BEATS);
 
       tiles_checked++;
+      checked_keys.push_back(key);
       model.tiles.delete(key);
       void'(received.pop_front());
     end
+  endfunction
+
+  function automatic void expect_tile(int ping, int number);
+    longint key;
+    key = longint'(ping) * 256 + number;
+    foreach (checked_keys[i]) if (checked_keys[i] == key) return;
+    miss($sformatf("tile %0d of ping %0d not received", number, ping));
   endfunction
 
   // Complete model tiles that were never sent
@@ -2054,6 +2063,59 @@ module sonar_rx_tb;
     note("commit dropped by sonar_rst_n, APPLIED not set");
   endtask
 
+  // Test: tile_turnover
+  task automatic test_tile_turnover();
+    int target;
+    logic [31:0] skips, abandons, errors;
+
+    skew = '{0, 0, 0, 0};
+    fixed_offset = 40;
+    set_up(0, 2, 2, 16, 12000);
+
+    // Ping 2 ends one range sample into tile 1, while tile 0 is still on the video port when ping 3 begins.
+    // Ping 4 ends five range samples into tile 1 while a stalled reader still holds tile 0's set.
+    request_commit();
+    plan_ping(8, FIXED);
+    plan_ping(132, FIXED);
+    plan_ping(128, FIXED);
+    plan_ping(148, FIXED);
+    plan_ping(128, FIXED);
+    await_commit(target, 2);
+    note("ping 2 ends one range sample into tile 1");
+
+    // Check ping 3's tile well before the stalled reader starts on ping 4's
+    wait_mark(4);
+    wait_cycles(30 * FRAME_CYCLES);
+    check_received(0);
+    expect_tile(2, 0);
+    expect_tile(3, 0);
+    read_counters(skips, abandons, errors);
+    if (skips[15:0] != 16'd0 || abandons[15:0] != 16'd1 || errors != 32'h0)
+      miss($sformatf("after ping 3: TILE_SKIPS %0d, TILE_ABANDONS %0d and FRAME_ERRORS %h, expected 0, 1 and 0",
+                     skips[15:0], abandons[15:0], errors));
+    model.irq_cycle(4'b0010);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+    note("tiles and counters checked after ping 3");
+
+    // Read ping 4's tile 0 with video_tready high in 60% of cycles
+    wait_cycles(70 * FRAME_CYCLES);
+    ready_percent = 60;
+    random_ready = 1;
+    note("video_tready random at 60% for ping 4's tile 0");
+    wait_stream();
+    drain_video(80);
+    random_ready = 0;
+    video_tready = 1'b1;
+
+    expect_tile(4, 0);
+    expect_tile(5, 0);
+    if (tiles_checked != 4) miss($sformatf("%0d tiles checked, expected 4", tiles_checked));
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(TILE_ABANDONS, 32'h2, 32'hFFFF);
+    expect_read(FRAME_ERRORS, 32'h0);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+  endtask
+
   // Run one test
   initial begin
     realtime limit_us;
@@ -2113,6 +2175,7 @@ module sonar_rx_tb;
       "frame_error":  test_frame_error();
       "registers":    test_registers();
       "applied":      test_applied();
+      "tile_turnover": test_tile_turnover();
       default:        miss({"unknown test ", test_name});
     endcase
 
