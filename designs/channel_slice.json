@@ -68,7 +68,8 @@
       "+test=ping",
       "+test=limits",
       "+test=frame_error",
-      "+test=registers"
+      "+test=registers",
+      "+test=bank_turnover"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,7 +81,8 @@
       "+test=frame_error",
       "+test=registers",
       "+test=applied",
-      "+test=tile_turnover"
+      "+test=tile_turnover",
+      "+test=bank_turnover"
     ]
   },
   "spec": "doc/specification.rst",

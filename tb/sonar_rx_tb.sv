@@ -2116,6 +2116,35 @@ module sonar_rx_tb;
     expect_read(IRQ_STATUS, model.irq_status_word());
   endtask
 
+  // Test: bank_turnover
+  task automatic test_bank_turnover();
+    int target;
+
+    skew = '{0, 100, 35, 70};
+    fixed_offset = 40;
+    set_up(1, 1, 0, 16, 12000);
+
+    // The last range sample of ping 2 is dumped as late as its frames allow and the first of ping 3 as early
+    request_commit();
+    plan_ping(8, FIXED);
+    plan_ping(131, FIXED);
+    plan_ping(1, LATEST, '{-1, -1, -1, -1}, '{-1, -1, -1, -1}, 0);
+    plan_ping(4, EARLIEST);
+    plan_ping(8, FIXED, '{-1, -1, -1, -1}, '{-1, -1, -1, -1}, 0);
+    await_commit(target, 2);
+    note("frame 131 of ping 2 at cycles 98 to 129, frames 0 to 3 of ping 3 at cycles 0 to 31");
+
+    wait_stream();
+    drain_video(60);
+    expect_tile(2, 0);
+    if (tiles_checked != 1) miss($sformatf("%0d tiles checked, expected 1", tiles_checked));
+    expect_read(FRAME_ERRORS, 32'h0);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(TILE_ABANDONS, 32'h0, 32'hFFFF);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+    expect_read(PING_COUNT, 32'd3, 32'hFF);
+  endtask
+
   // Run one test
   initial begin
     realtime limit_us;
@@ -2176,6 +2205,7 @@ module sonar_rx_tb;
       "registers":    test_registers();
       "applied":      test_applied();
       "tile_turnover": test_tile_turnover();
+      "bank_turnover": test_bank_turnover();
       default:        miss({"unknown test ", test_name});
     endcase
 
