@@ -82,7 +82,9 @@
       "+test=registers",
       "+test=applied",
       "+test=tile_turnover",
-      "+test=bank_turnover"
+      "+test=bank_turnover",
+      "+test=missed_mark",
+      "+test=missed_mark_error"
     ]
   },
   "spec": "doc/specification.rst",

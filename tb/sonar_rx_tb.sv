@@ -2145,6 +2145,45 @@ module sonar_rx_tb;
     expect_read(PING_COUNT, 32'd3, 32'hFF);
   endtask
 
+  // Test: missed_mark and missed_mark_error
+  // Slice 2 misses the mark of ping 3: its first word keeps bit 15 and loses bit 14, so that the slice goes on
+  // with ping 2, or loses bit 15, which also counts a frame error.
+  task automatic test_missed_mark(int lost_bit);
+    int target;
+    int first;
+    logic [31:0] errors;
+
+    skew = '{0, 40, 15, 30};
+    fixed_offset = 50;
+    set_up(0, 1, 1, 16, 12000);
+
+    request_commit();
+    plan_ping(8, FIXED);
+    plan_ping(132, FIXED);
+    first = schedule[2].size();
+    plan_ping(8, FIXED);
+    schedule[2][first].word[lost_bit] = 1'b0;
+    plan_ping(132, FIXED);
+    plan_ping(128, FIXED);
+    await_commit(target, 2);
+    note($sformatf("slice 2 misses the mark of ping 3, its first word without bit %0d", lost_bit));
+
+    wait_stream();
+    drain_video(60);
+    if (lost_bit == 14) expect_tile(2, 0);
+    expect_tile(4, 0);
+    expect_tile(5, 0);
+
+    // Tile 0 of ping 3 lacks slice 2 and is abandoned at ping 4
+    errors = (lost_bit == 15) ? 32'h0001_0000 : 32'h0;
+    expect_read(FRAME_ERRORS, errors);
+    expect_read(TILE_SKIPS, 32'h0, 32'hFFFF);
+    expect_read(TILE_ABANDONS, 32'h1, 32'hFFFF);
+    expect_read(PING_COUNT, 32'd5, 32'hFF);
+    model.irq_cycle((lost_bit == 15) ? 4'b0110 : 4'b0010);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+  endtask
+
   // Run one test
   initial begin
     realtime limit_us;
@@ -2206,6 +2245,8 @@ module sonar_rx_tb;
       "applied":      test_applied();
       "tile_turnover": test_tile_turnover();
       "bank_turnover": test_bank_turnover();
+      "missed_mark":  test_missed_mark(14);
+      "missed_mark_error": test_missed_mark(15);
       default:        miss({"unknown test ", test_name});
     endcase
 
