@@ -84,7 +84,8 @@
       "+test=tile_turnover",
       "+test=bank_turnover",
       "+test=missed_mark",
-      "+test=missed_mark_error"
+      "+test=missed_mark_error",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/specification.rst",

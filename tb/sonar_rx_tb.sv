@@ -518,6 +518,7 @@ module sonar_rx_tb;
 
   // AHB master
   bit ahb_abandoned;
+  event address_taken;
 
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error,
@@ -540,6 +541,7 @@ module sonar_rx_tb;
     // Address phase
     do @(posedge fabric_clk); while (ahb_hready !== 1'b1 && ahb_hresetn);
     address_ps = now_ps();
+    -> address_taken;
     #1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -2184,6 +2186,107 @@ module sonar_rx_tb;
     expect_read(IRQ_STATUS, model.irq_status_word());
   endtask
 
+  // Assert sonar_rst_n for 130 ns at a given time after the address phase of one access
+  task automatic access_across_reset(bit write, int entry, logic [31:0] wdata, realtime delay,
+                                     output logic [31:0] rdata, output bit error);
+    fork
+      ahb_access(write, GAIN_BASE + 12'(4 * entry), wdata, 3'd2, rdata, error);
+      begin
+        @(address_taken);
+        #(delay);
+        sonar_rst_n = 1'b0;
+        #130.0;
+        sonar_rst_n = 1'b1;
+      end
+    join
+
+    // Wait for the domain to leave reset and for the ERROR window to pass
+    repeat (8) @(posedge fabric_clk);
+  endtask
+
+  // Test: reset_read
+  task automatic test_reset_read();
+    localparam int STEPS = 97;
+    localparam logic [31:0] READ_VALUE = 32'h000A_5C3B;
+    logic [31:0] data, old_value, new_value;
+    bit error;
+    int entry;
+    int partner;
+    int error_count;
+    int okay_count;
+    int wrong_count;
+    realtime delay;
+
+    // Known values in every gain entry
+    for (int j = 0; j < 256; j++) write_gain(j, 32'h0030_0000 ^ 32'(j * 40503));
+    write_gain(37, READ_VALUE);
+
+    // Reads of GAIN[37] with sonar_rst_n asserted 20 to 260 ns after the address phase
+    error_count = 0;
+    okay_count = 0;
+    wrong_count = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      delay = 20.0 + 2.5 * step;
+      access_across_reset(0, 37, 32'h0, delay, data, error);
+      if (error) begin
+        error_count++;
+      end else if (data === READ_VALUE) begin
+        okay_count++;
+      end else begin
+        wrong_count++;
+        miss($sformatf("read of GAIN[37] with sonar_rst_n %0.1f ns after its address phase: OKAY with %h, expected %h",
+                       delay, data, READ_VALUE));
+      end
+      expect_read(GAIN_BASE + 12'(4 * 37), READ_VALUE);
+    end
+    note($sformatf("reads of GAIN[37] across sonar_rst_n: %0d ERROR, %0d OKAY with its value, %0d OKAY with other data",
+                   error_count, okay_count, wrong_count));
+
+    // Writes of GAIN[j] at the same offsets, each to its own entry
+    error_count = 0;
+    okay_count = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      delay = 20.0 + 2.5 * step;
+      entry = 100 + step;
+      old_value = model.gain[entry];
+      new_value = 32'hC000_0000 | (32'(step) << 20) | 32'(entry * 613);
+      access_across_reset(1, entry, new_value, delay, data, error);
+      if (error) error_count++;
+      else okay_count++;
+
+      // The entry follows the response, and its neighbours and a partner one address bit away are kept
+      ahb_read(GAIN_BASE + 12'(4 * entry), data);
+      if (data !== (error ? old_value : new_value))
+        miss($sformatf("GAIN[%0d] after a write that ended %s with sonar_rst_n %0.1f ns after its address phase: %h, expected %h",
+                       entry, error ? "ERROR" : "OKAY", delay, data, error ? old_value : new_value));
+      queue_model(EVENT_GAIN, entry, error ? old_value : new_value);
+      partner = entry ^ (1 << (step % 8));
+      expect_read(GAIN_BASE + 12'(4 * (entry - 1)), model.gain[entry - 1]);
+      expect_read(GAIN_BASE + 12'(4 * (entry + 1)), model.gain[entry + 1]);
+      expect_read(GAIN_BASE + 12'(4 * partner), model.gain[partner]);
+    end
+    note($sformatf("writes of GAIN[100] to GAIN[196] across sonar_rst_n: %0d ERROR, %0d OKAY", error_count, okay_count));
+
+    // Every entry once more
+    for (int j = 0; j < 256; j++) expect_read(GAIN_BASE + 12'(4 * j), model.gain[j]);
+    note("gain curve read back whole");
+
+    // Reset the bus half alone while the address and data lines differ from the last request
+    for (int pass = 0; pass < 2; pass++) begin
+      @(posedge fabric_clk);
+      #1;
+      ahb_haddr = pass ? 12'h5A4 : 12'h0A8;
+      ahb_hwdata = pass ? 32'h0F0F_A5A5 : 32'h1234_5678;
+      ahb_hresetn = 1'b0;
+      repeat (4) @(posedge fabric_clk);
+      #1;
+      ahb_hresetn = 1'b1;
+      repeat (2) @(posedge fabric_clk);
+      expect_read(GAIN_BASE + 12'(4 * 37), READ_VALUE);
+    end
+    note("ahb_hresetn alone with the bus lines away from the last request");
+  endtask
+
   // Run one test
   initial begin
     realtime limit_us;
@@ -2247,6 +2350,7 @@ module sonar_rx_tb;
       "bank_turnover": test_bank_turnover();
       "missed_mark":  test_missed_mark(14);
       "missed_mark_error": test_missed_mark(15);
+      "reset_read":   test_reset_read();
       default:        miss({"unknown test ", test_name});
     endcase
 
