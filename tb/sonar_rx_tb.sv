@@ -580,10 +580,14 @@ module sonar_rx_tb;
         $realtime - sonar_edge_time, sonar_rst_n));
   end
 
+  // Fail a check whose word never loaded, since it checked nothing
   function automatic void report_hold_checks();
-    if (hold_checks)
-      note($sformatf("hold checks: request word %0d, response word %0d, gain SRAM inputs %0d changes off their edges",
-                     request_faults, response_faults, sram_faults));
+    if (!hold_checks) return;
+    if (!request_loaded) miss("hold check: the bridge request word never loaded");
+    if (!response_loaded) miss("hold check: the bridge response word never loaded");
+    if (!sram_loaded) miss("hold check: the gain SRAM inputs never changed at an edge");
+    note($sformatf("hold checks: request word %0d, response word %0d, gain SRAM inputs %0d changes off their edges",
+                   request_faults, response_faults, sram_faults));
   endfunction
 
   // AHB master
