@@ -871,8 +871,10 @@ with these rules, and each corner's SPEF is that extraction with its capacitance
 capacitance by that factor. Resistance is the same at every corner, and no temperature
 coefficient of the metal is applied. This is the scaling that sign-off applies to its own
 extraction of the same rules, about 11% from nominal at each extreme. The Liberty views were
-written with the typical capacitance at every corner, so the slow view is slightly optimistic
-and the fast view slightly pessimistic on the slice's internal wires.
+written with the typical capacitance at every corner, so on the slice's internal wires the slow
+view is slightly optimistic. The fast view is slightly pessimistic for setup but slightly
+optimistic for hold, the check that the fast corner is for, since its wires are heavier than
+the fast corner's.
 
 What was run on each view
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,11 +54,20 @@ is cut off, and no further beat of it is sent). The
 pass-through stages have no reset and keep moving data. The AHB slave stays in service: any
 access that is in flight when the sonar domain enters reset, that starts while it is in
 reset, or that starts in the first 4 ``fabric_clk`` cycles after the sonar domain has left
-reset, ends with a two-cycle ERROR response, and a write that ends so is not performed. A
-``GAIN[j]`` write whose word had already reached the gain SRAM when the reset came ends OKAY,
-since the gain curve is kept through the reset. The sonar domain
-leaves reset 2 ``sonar_clk`` cycles after ``sonar_rst_n`` rises, and the slices one cycle later.
-An access that starts 4 or more ``fabric_clk`` cycles after that ends normally.
+reset, ends with a two-cycle ERROR response, and a write that ends so is not performed. An
+access whose acknowledge had already left the sonar domain when the reset came may instead end
+OKAY, with its read data, up to 4 ``fabric_clk`` cycles after the assertion (5 if the assertion
+falls in the setup window of a ``fabric_clk`` edge). A ``GAIN[j]`` write whose word had already
+reached the gain SRAM when the reset came ends OKAY, since the gain curve is kept through the
+reset. An access that starts in the first 9 ``fabric_clk`` cycles after ``ahb_hresetn`` rises
+waits until then and is judged as if it started then.
+
+Counting the ``sonar_clk`` edges after ``sonar_rst_n`` rises, the top's registers run from the
+third edge and the slices' from the fourth, so the first element word taken is the one sampled
+at the fourth edge. Every edge comes one later if the rise falls in the recovery window of the
+synchronizer's first stage. The 4 ``fabric_clk`` cycles count from the second edge. An access
+whose address phase is sampled within 4 ``fabric_clk`` cycles of it ends with ERROR, one sampled
+more than 5 cycles after it ends normally, and one in between may end either way.
 
 ``ahb_hresetn`` alone clears the AHB slave and the fabric half of the bridge. ``ahb_hreadyout``
 is 1 and ``ahb_hresp`` OKAY during reset. A register write that is in flight is either
@@ -66,10 +75,11 @@ completed in the sonar domain or not performed at all, never in part. The data p
 running, and the settings already written stay, ``IRQ_STATUS`` and ``IRQ_ENABLE`` included. A
 commit that is in flight goes on, and ``APPLIED`` is set when all four slices have applied it,
 during the reset or after. ``fabric_irq`` is 0 during reset, and follows the enabled bits of
-``IRQ_STATUS`` again a few cycles after the release. The first
-access after release may be placed in the first cycle after ``ahb_hresetn`` rises: the slave
-holds ``ahb_hreadyout`` low in its data phase until the logic behind the bus-facing registers
-is out of reset, so the access is not lost.
+``IRQ_STATUS`` again from the third ``fabric_clk`` edge after the release. The first access
+after release may be placed in the first cycle after ``ahb_hresetn`` rises: the slave holds
+``ahb_hreadyout`` low in its data phase until the logic behind the bus-facing registers is out
+of reset, so the access is not lost. It waits at most 8 ``fabric_clk`` cycles longer than other
+accesses.
 
 Top level ports (``sonar_rx``)
 ------------------------------
@@ -144,7 +154,9 @@ Top level ports (``sonar_rx``)
      - out
      - fabric
      - west
-     - Level interrupt: OR of the enabled bits of ``IRQ_STATUS``, from a register.
+     - Level interrupt: OR of the enabled bits of ``IRQ_STATUS``, from a register. It follows a
+       change of ``IRQ_STATUS`` or ``IRQ_ENABLE`` within one ``sonar_clk`` cycle and 4
+       ``fabric_clk`` cycles.
    * - ``pt_in_data[127:0]``, ``pt_in_side[15:0]``, ``pt_in_valid``
      - 145
      - in
@@ -349,10 +361,13 @@ Top registers
 
 The AHB-Lite slave decodes a 4 KiB window. Every access must be a 32-bit word access
 (``ahb_hsize`` = 2) on a word address. A byte or halfword access gets an ERROR response and
-writes nothing. An address that no register uses reads 0 and ignores writes. Every access goes
-through the clock-domain bridge to the register file in the sonar domain, so the slave holds
-``ahb_hreadyout`` low for the bridge's round trip, about 4 ``fabric_clk`` cycles plus 5
-``sonar_clk`` cycles. Busy and idle transfers get a zero-wait OKAY.
+writes nothing. An address that no register uses reads 0 and ignores writes. Bits that a row
+does not name read 0 and ignore writes, and ``COUNT_CLEAR`` reads 0. Every access goes through
+the clock-domain bridge to the register file in the sonar domain, so the slave holds
+``ahb_hreadyout`` low for the bridge's round trip. An access ends after 6 to 8 wait states, a
+write to ``NCO_FREQ`` or ``COEF[k]`` after 7 to 9, and an access to ``GAIN[j]`` after 8 to 12. An
+access whose address phase is sampled in the cycle in which the one before ends, or in the
+next, can wait up to 2 cycles more. Busy and idle transfers get a zero-wait OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +465,8 @@ Commit
 
 A write of 1 to ``COMMIT`` sets ``PENDING``. The top sends ``cfg_commit`` to all four slices in the
 same cycle, one cycle after the fourth slice has reported the mark of the current ping on
-``status_mark`` (the cycle in which the fourth mark is seen counts, so a request made in that
-cycle is served by it). Each slice then applies the update at its next ping mark, so all 128
+``status_mark``. Where requests meet gives the time by which a ``COMMIT`` write must come to be
+served by that mark. Each slice then applies the update at its next ping mark, so all 128
 beams change at the same ping. At that mark the slice starts its NCO with the new frequency.
 The new coefficients, FIR shift and run bit take effect when the FIR reaches the first range
 sample of that ping, so every output of the ping before uses the old values. The slice then
@@ -460,8 +475,8 @@ pulses ``status_applied``, and ``PENDING`` clears when all four slices have done
 While ``PENDING`` is 1, a write to ``CTRL``, ``NCO_FREQ``, ``COEF[k]`` or ``COMMIT`` gets an ERROR
 response and changes nothing, so an update that is waiting cannot take later writes, and
 no second commit is started. Reads are
-always served. A write to a read-only register ends OKAY and changes nothing, and
-``ahb_hrdata`` is 0 in the data phase of a write. When hardware sets a bit of ``IRQ_STATUS``
+always served. A write to a read-only register ends OKAY and changes nothing.
+``ahb_hrdata`` is valid only in the last cycle of an OKAY read. When hardware sets a bit of ``IRQ_STATUS``
 in the same cycle in which a write of 1 clears it, the bit stays set.
 
 ``IRQ_STATUS.APPLIED`` is set in the cycle in which ``PENDING`` falls, that is the first
@@ -516,8 +531,11 @@ Where requests meet
        word, never a mix. The order is free.
    * - Slice shadow registers
      - Commit against a ping mark
-     - A request seen in or before the cycle of the fourth mark of ping p is applied at ping
-       p+1 by every slice. A later one waits for the fourth mark of ping p+1.
+     - With no other access in flight, a ``COMMIT`` write whose address phase is sampled 36 ns or more
+       before the ``sonar_clk`` edge that samples the fourth slice's mark word of ping p at its
+       element port is applied at ping p+1 by every slice. One sampled less than 27 ns before
+       that edge, or later, waits for the fourth mark of ping p+1, and one in between may be
+       applied at either ping.
    * - Slice shadow registers
      - Write while a commit is pending
      - ERROR response, nothing changed.

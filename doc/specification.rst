@@ -553,8 +553,13 @@ A slice carries its grid on Metal5 and TopMetal1, with its supply pins on TopMet
 are turned, so their Metal4 supply bars run from east to west, parallel to Metal5. The grid
 therefore connects them with vertical TopMetal1 straps and stacked vias down to Metal4. The VDD
 bars of the periphery are only 38.8 um long, next to the pin edge of each SRAM, so at least one
-strap must lie over that strip of each SRAM. The strap positions are taken from the placed
-SRAMs, because a regular pitch of more than 38.8 um can miss the strip.
+strap must lie over that strip of each SRAM. The TopMetal1 straps stand at a fixed pitch of
+65.6 um from a 16.4 um offset. With the slice's fixed outline and the SRAMs against the core's
+west and east edges, this puts one strap over each strip: at x = 184.1 um over the west SRAM's
+strip (157.8 to 196.6 um) and at x = 643.3 um over the east SRAM's (614.1 to 652.9 um), 6.4 um
+or more from the strips' ends. The macro grid joins that strap to every Metal4 bar under it. A
+change of the outline or of the SRAM positions must keep a strap over each strip, and the
+sign-off macros check fails an SRAM that does not reach the grid.
 
 The top carries TopMetal2 straps, which are used for power only, TopMetal1 straps with gaps
 left for the slice ports that cross the south bank row, and Metal5 straps over its banks, which
@@ -812,15 +817,24 @@ The project's own scripts cover what the sign-off command does not measure.
    * - four-state simulation (``scripts/four_state.sh``)
      - Both resets released at their minimum lengths, then 400 cycles with idle inputs: no
        control output of the top or of a slice is unknown. It runs in CI.
-   * - flat timing (not written yet)
-     - The top with four extracted slices, at the slow and fast corners and in both modes,
-       against every timing target.
+   * - flat timing (``scripts/flat_timing.tcl``)
+     - The top's routed netlist with the four slice netlists in place of their views, each with
+       its own parasitics, timed at the slow and fast corners in both modes against every
+       timing target. ``make flat-timing`` reads the flow's extraction and
+       ``make flat-timing-signoff`` the sign-off run's. Both run in ``make signoff``, and
+       ``make flat-timing-bad`` is its broken case.
    * - slice budgets (``scripts/slice_budgets.tcl``)
      - The slice's port budgets at each of its four positions, from the top's final layout timed
        flat at the slow and fast corners in both modes: the arrival at every budgeted input and
        the required time at every budgeted output, counted from the slice's mean register clock
        arrival. It runs in ``make signoff``, and its broken case in CI.
-   * - clock skew and insertion delay (not written yet)
-     - Across both levels, with the SRAM clock advance reported.
-   * - DC current density (not written yet)
-     - Every supply segment against the technology LEF's limits.
+   * - clock skew and insertion delay
+     - The flat timing run writes the clock arrival at every register and SRAM of both levels
+       (``MODE_CORNER.clocks.rpt`` in ``build/flat_timing``: earliest, mean and latest arrival
+       and skew by level and clock, each slice's gap to the top, and each SRAM's clock advance).
+       The clock tree stage of each level reports its SRAM clock advance, and
+       ``make slice-budgets`` the slice registers against the top registers that face them.
+   * - DC current density (``scripts/current_density.py``)
+     - Every supply wire and via segment of a sign-off run's static drop analysis, with its
+       current from that run, against the technology LEF's limits. It runs in
+       ``make signoff``, and ``make current-density-bad`` is its broken case.
