@@ -183,6 +183,15 @@ filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -droute_end_iter $route_iterations -verbose 1
+
+# Route in detail once more where markers are left
+# The router can stop early with markers where the nets outnumber the tracks. A second pass from the routed state
+# cleared all 73 that a routed-repair round had left beside the north bank row on the top of commit fe9b499.
+if {[file exists $build/reports/eco_drc.rpt] && [file size $build/reports/eco_drc.rpt] > 0} {
+    puts "eco: markers left, routing in detail once more"
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -droute_end_iter $route_iterations -verbose 1
+}
 check_antennas -report_file $build/reports/eco_antennas.rpt
 check_placement
 
@@ -303,6 +312,11 @@ for {set round 1} {$round <= 5} {incr round} {
     global_connect
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
         -droute_end_iter $route_iterations -verbose 1
+    if {[file exists $build/reports/eco_drc.rpt] && [file size $build/reports/eco_drc.rpt] > 0} {
+        puts "eco: round $round: markers left, routing in detail once more"
+        detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $min_layer \
+            -top_routing_layer $max_layer -droute_end_iter $route_iterations -verbose 1
+    }
     check_antennas -report_file $build/reports/eco_antennas.rpt
     check_placement
     if {[file exists $build/reports/eco_drc.rpt] && [file size $build/reports/eco_drc.rpt] > 0} {
