@@ -160,9 +160,11 @@ module cdc_bridge (
   end
 
   // Hold the request word for the sonar half
+  // The word loads only at a start, never in reset, because the sonar half may still copy it in the two cycles
+  // before it sees the bus reset.
   clock_gate u_request_gate (
     .clk       (fabric_clk),
-    .enable    ((fabric_start) || !fabric_rst_n),
+    .enable    (fabric_start),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
@@ -235,10 +237,11 @@ module cdc_bridge (
   end
 
   // Keep the response through a sonar reset, because an acknowledge already on
-  // its way may still be sampled.
+  // its way may still be sampled. It loads only at the end of an access, since
+  // the register file reads 0 in reset.
   clock_gate u_response_gate (
     .clk       (sonar_clk),
-    .enable    ((busy && sonar_done) || !sonar_rst_n),
+    .enable    (busy && sonar_done),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
