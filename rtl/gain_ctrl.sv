@@ -81,7 +81,7 @@ module gain_ctrl (
   // Serve the lowest slice first, the bus last
   always_comb begin
     grant       = '0;
-    grant_index = host_index;
+    grant_index = host_pending ? host_index : 8'd0;
     if (pending[0]) begin
       grant[0]    = 1'b1;
       grant_index = index[0];
@@ -110,20 +110,21 @@ module gain_ctrl (
     end
   end
 
-  // Register the SRAM inputs
+  // Register the SRAM controls
+  // No reset here, since a reset between clock edges at the macro pins could corrupt the gain curve that it keeps.
+  always_ff @(posedge clk) begin
+    sram_enable <= (|grant) || host_grant;
+    sram_write  <= host_grant && host_write;
+    sram_addr   <= grant_index;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_enable <= 1'b0;
-      sram_write  <= 1'b0;
-      sram_addr   <= '0;
-      tag_slice   <= '0;
-      tag_host    <= 1'b0;
+      tag_slice <= '0;
+      tag_host  <= 1'b0;
     end else begin
-      sram_enable <= (|grant) || host_grant;
-      sram_write  <= host_grant && host_write;
-      sram_addr   <= grant_index;
-      tag_slice   <= grant;
-      tag_host    <= host_grant;
+      tag_slice <= grant;
+      tag_host  <= host_grant;
     end
   end
 
