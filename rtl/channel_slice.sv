@@ -77,7 +77,9 @@ module channel_slice #(
   logic        next_first;
   logic        next_apply;
   logic [31:0] next_data;
+  logic        fir_ping;
   logic        head_valid;
+  logic        head_bank;
   logic        head_ping;
   logic        head_run;
   logic        head_first;
@@ -237,7 +239,9 @@ module channel_slice #(
     .next_first  (next_first),
     .next_apply  (next_apply),
     .next_data   (next_data),
+    .fir_ping    (fir_ping),
     .head_valid  (head_valid),
+    .head_bank   (head_bank),
     .head_ping   (head_ping),
     .head_run    (head_run),
     .head_first  (head_first),
@@ -264,7 +268,9 @@ module channel_slice #(
     .next_first    (next_first),
     .next_apply    (next_apply),
     .next_data     (next_data),
+    .ping          (fir_ping),
     .head_valid    (head_valid),
+    .head_bank     (head_bank),
     .head_ping     (head_ping),
     .head_run      (head_run),
     .head_first    (head_first),

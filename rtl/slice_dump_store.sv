@@ -20,7 +20,9 @@ module slice_dump_store (
   output logic        next_first,
   output logic        next_apply,
   output logic [31:0] next_data,
+  input  logic        fir_ping,
   output logic        head_valid,
+  output logic        head_bank,
   output logic        head_ping,
   output logic        head_run,
   output logic        head_first,
@@ -43,6 +45,7 @@ module slice_dump_store (
   logic [5:0]       next_index;
   logic [Width-1:0] next_entry;
   logic [Width-1:0] head_entry;
+  logic [1:0]       head_found;
   logic [Width-1:0] write_entry;
 
   assign write_index = {write_bank, write_elem};
@@ -103,7 +106,7 @@ module slice_dump_store (
     end
   end
 
-  // Read the next entry and the ping's first one
+  // Read the next entry
   assign next_entry = entry[next_index];
   assign next_valid = valid[next_index];
   assign next_data  = next_entry[31:0];
@@ -112,8 +115,13 @@ module slice_dump_store (
   assign next_first = next_entry[34];
   assign next_apply = next_entry[35];
 
-  assign head_entry = entry[0];
-  assign head_valid = valid[0];
+  // Find a ping's first entry at element 0 of either bank, the one of a ping other than the FIR's if both hold one
+  assign head_found[0] = valid[0] && entry[0][34];
+  assign head_found[1] = valid[32] && entry[32][34];
+  assign head_bank     = head_found[1] && (!head_found[0] || (entry[32][32] != fir_ping));
+  assign head_entry    = head_bank ? entry[32] : entry[0];
+  assign head_valid    = |head_found;
+
   assign head_data  = head_entry[31:0];
   assign head_ping  = head_entry[32];
   assign head_run   = head_entry[33];

@@ -13,7 +13,9 @@ module slice_fir_ctrl #(
   input  logic        next_first,
   input  logic        next_apply,
   input  logic [31:0] next_data,
+  output logic        ping,
   input  logic        head_valid,
+  input  logic        head_bank,
   input  logic        head_ping,
   input  logic        head_run,
   input  logic        head_first,
@@ -49,7 +51,6 @@ module slice_fir_ctrl #(
   localparam logic [3:0] WritePhase = 4'd14;
 
   // Position in the dump order
-  logic        ping;
   logic [11:0] range;
 
   // Access stage, the cycle in which the SRAM pins hold the access
@@ -89,7 +90,7 @@ module slice_fir_ctrl #(
   assign take_next = can_take && next_valid && (next_ping == ping) && !next_first;
   assign take_head = can_take && !take_next && head_valid && head_first;
   assign take      = take_next || take_head;
-  assign take_bank = take_next ? next_bank : 1'b0;
+  assign take_bank = take_next ? next_bank : head_bank;
   assign take_elem = take_next ? next_elem : 5'd0;
 
   // Drop what is left of older pings at a new ping

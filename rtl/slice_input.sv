@@ -26,6 +26,7 @@ module slice_input (
   logic [13:0] frame;
   logic        beyond;
   logic        ping;
+  logic        bank;
 
   logic        is_head;
   logic        is_mark;
@@ -36,6 +37,7 @@ module slice_input (
   logic [13:0] frame_next;
   logic        beyond_next;
   logic        ping_next;
+  logic        bank_next;
   logic [4:0]  elem;
 
   // Register the ports
@@ -63,6 +65,7 @@ module slice_input (
     frame_next  = frame;
     beyond_next = beyond;
     ping_next   = ping;
+    bank_next   = bank;
     elem        = count[4:0];
     if (in_valid) begin
       if (is_mark) begin
@@ -84,6 +87,10 @@ module slice_input (
         frame_next  = frame + 14'd1;
         beyond_next = beyond | (&frame);
         elem        = 5'd0;
+        // Give each dumped range sample the other bank, across pings
+        if ((frame_next[1:0] == 2'd3) && !beyond_next) begin
+          bank_next = ~bank;
+        end
       end else if (count < 6'd32) begin
         accept     = 1'b1;
         count_next = count + 6'd1;
@@ -101,6 +108,7 @@ module slice_input (
       frame       <= 14'd0;
       beyond      <= 1'b0;
       ping        <= 1'b0;
+      bank        <= 1'b1;
       word_valid  <= 1'b0;
       frame_error <= 1'b0;
     end else begin
@@ -111,6 +119,7 @@ module slice_input (
       frame       <= frame_next;
       beyond      <= beyond_next;
       ping        <= ping_next;
+      bank        <= bank_next;
       word_valid  <= accept;
       frame_error <= error;
     end
@@ -132,7 +141,7 @@ module slice_input (
     word_sample     <= in_data[13:0];
     word_first      <= frame_next[1:0] == 2'd0;
     word_dump       <= (frame_next[1:0] == 2'd3) & ~beyond_next;
-    word_bank       <= frame_next[2];
+    word_bank       <= bank_next;
     word_range_zero <= frame_next[13:2] == 12'd0;
     word_ping       <= ping_next;
   end
