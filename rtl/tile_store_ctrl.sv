@@ -65,6 +65,9 @@ module tile_store_ctrl (
   logic [3:0]       pos_valid;
   logic [3:0][7:0]  pos_ping;
   logic [3:0][7:0]  pos_index;
+  logic [3:0]       front_valid;
+  logic [3:0][7:0]  front_ping;
+  logic [3:0][7:0]  front_index;
 
   // Set state
   logic [1:0][1:0]  set_state;
@@ -82,11 +85,14 @@ module tile_store_ctrl (
   logic [3:0]       same_cur;
   logic [3:0][1:0]  match_set;
   logic [3:0]       match_skip;
+  logic [3:0]       lost;
   logic [3:0]       need_alloc;
   logic [3:0]       take;
   logic [3:0]       alloc_go;
   logic             alloc_any;
   logic [1:0]       alloc_ping_sel;
+  logic [1:0]       set_open;
+  logic             alloc_set;
   logic             alloc_free;
   logic [7:0]       alloc_ping;
   logic [6:0]       alloc_tile;
@@ -151,6 +157,14 @@ module tile_store_ctrl (
     assign a_data[s]    = data;
   end
 
+  // Take each slice's position from the output in stage A while there is one
+  // Outputs come in order, so a waiting output already shows how far its slice has got.
+  for (genvar s = 0; s < 4; s++) begin : g_front
+    assign front_valid[s] = a_valid[s] || pos_valid[s];
+    assign front_ping[s]  = a_valid[s] ? a_ping[s] : pos_ping[s];
+    assign front_index[s] = a_valid[s] ? a_index[s] : pos_index[s];
+  end
+
   // Compare each output with the slice's tile, the sets and the skipped tile
   for (genvar s = 0; s < 4; s++) begin : g_match
     assign same_cur[s] = cur_valid[s] && (cur_ping[s] == a_ping[s]) && (cur_tile[s] == a_tile[s]);
@@ -160,7 +174,27 @@ module tile_store_ctrl (
     end
     assign match_skip[s] = skip_valid && (skip_ping == a_ping[s]) && (skip_tile == a_tile[s]);
     assign need_alloc[s] = a_valid[s] && a_in_tile[s] && !same_cur[s] && !(|match_set[s])
-                           && !match_skip[s];
+                           && !match_skip[s] && !lost[s];
+  end
+
+  // Find outputs whose tile another slice has passed
+  // Such a tile can no longer complete, so its outputs are dropped without asking for a set.
+  for (genvar s = 0; s < 4; s++) begin : g_lost
+    logic [3:0] ahead;
+
+    for (genvar q = 0; q < 4; q++) begin : g_other
+      if (q == s) begin : g_self
+        assign ahead[q] = 1'b0;
+      end else begin : g_compare
+        logic [7:0] ping_ahead;
+
+        assign ping_ahead = front_ping[q] - a_ping[s];
+        assign ahead[q]   = front_valid[q]
+                            && ((ping_ahead != 8'd0) ? !ping_ahead[7] : (front_index[q] > a_index[s]));
+      end
+    end
+
+    assign lost[s] = |ahead;
   end
 
   // Let one slice a cycle start a tile, the lowest first
@@ -170,7 +204,15 @@ module tile_store_ctrl (
   assign alloc_go[3] = need_alloc[3] && !(|need_alloc[2:0]);
   assign alloc_any   = |need_alloc;
   assign take        = a_valid & ~(need_alloc & ~alloc_go);
-  assign alloc_free  = (set_state[next_set] == SET_FREE);
+
+  // Start the tile in the next set in turn, else in the other one
+  // A set abandoned in this cycle is free for it.
+  for (genvar x = 0; x < 2; x++) begin : g_open
+    assign set_open[x] = (set_state[x] == SET_FREE) || abandon_now[x];
+  end
+
+  assign alloc_set  = set_open[next_set] ? next_set : !next_set;
+  assign alloc_free = |set_open;
 
   always_comb begin
     alloc_ping_sel = 2'd0;
@@ -190,8 +232,8 @@ module tile_store_ctrl (
   // Pick the set each taken output is written to
   for (genvar s = 0; s < 4; s++) begin : g_join
     assign joins[s]    = take[s] && a_in_tile[s]
-                         && ((|match_set[s]) || (alloc_go[s] && alloc_free));
-    assign join_set[s] = alloc_go[s] ? next_set : match_set[s][1];
+                         && ((|(match_set[s] & ~abandon_now)) || (alloc_go[s] && alloc_free));
+    assign join_set[s] = alloc_go[s] ? alloc_set : match_set[s][1];
   end
 
   // Track each slice's tile and position
@@ -275,18 +317,18 @@ module tile_store_ctrl (
   end
 
   // Decide whether each filling set is complete or lost
+  // A tile is lost as soon as one slice has passed it without delivering its last output.
   for (genvar x = 0; x < 2; x++) begin : g_set_check
     for (genvar s = 0; s < 4; s++) begin : g_passed
       logic [7:0] ping_ahead;
 
-      assign ping_ahead = pos_ping[s] - set_ping[x];
-      assign passed[x][s] = pos_valid[s]
+      assign ping_ahead = front_ping[s] - set_ping[x];
+      assign passed[x][s] = front_valid[s]
                             && ((ping_ahead != 8'd0) ? !ping_ahead[7]
-                                                     : (pos_index[s] > ({1'b0, set_tile[x]} + 8'd1)));
+                                                     : (front_index[s] > ({1'b0, set_tile[x]} + 8'd1)));
     end
     assign full_ready[x]  = (set_state[x] == SET_FILLING) && (&delivered[x]);
-    assign abandon_now[x] = (set_state[x] == SET_FILLING) && !(&delivered[x])
-                            && (&(delivered[x] | passed[x]));
+    assign abandon_now[x] = (set_state[x] == SET_FILLING) && (|(passed[x] & ~delivered[x]));
   end
 
   // Send one full set a cycle, set A first
@@ -316,9 +358,9 @@ module tile_store_ctrl (
       end
 
       if (alloc_any && alloc_free) begin
-        set_state[next_set] <= SET_FILLING;
-        delivered[next_set] <= '0;
-        next_set            <= !next_set;
+        set_state[alloc_set] <= SET_FILLING;
+        delivered[alloc_set] <= '0;
+        next_set             <= !alloc_set;
       end
     end
   end
@@ -331,7 +373,7 @@ module tile_store_ctrl (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    ((alloc_any && alloc_free && (next_set == 1'(x))) || !rst_n),
+      .enable    ((alloc_any && alloc_free && (alloc_set == 1'(x))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (name_clk)
     );
