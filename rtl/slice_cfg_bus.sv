@@ -12,6 +12,7 @@ module slice_cfg_bus (
   input  logic        commit_request,
   output logic        pending,
   output logic [7:0]  ping_count,
+  output logic [7:0]  mark_ping,
 
   // Status of the four slices, as registered by their links
   input  logic [3:0]  status_mark,
@@ -39,6 +40,7 @@ module slice_cfg_bus (
   logic [3:0]            applied_seen;
   logic                  commit_fire;
   logic                  count_clk;
+  logic [7:0]            count_next;
 
   // Register the write bus
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,6 +90,8 @@ module slice_cfg_bus (
   end
 
   // Count the pings
+  assign count_next = ping_count + 8'd1;
+
   clock_gate u_count_gate (
     .clk       (clk),
     .enable    ((new_round) || !rst_n),
@@ -99,9 +103,12 @@ module slice_cfg_bus (
     if (!rst_n) begin
       ping_count <= '0;
     end else begin
-      ping_count <= ping_count + 8'd1;
+      ping_count <= count_next;
     end
   end
+
+  // Name the ping that this cycle's marks open or join
+  assign mark_ping = new_round ? count_next : ping_count;
 
   // Release the commit with the fourth mark
   assign commit_fire = round_complete && ((pending && !commit_sent) || commit_request);

@@ -97,6 +97,7 @@ module sonar_rx (
   logic             commit_request;
   logic             commit_pending;
   logic [7:0]       ping_count;
+  logic [7:0]       mark_ping;
 
   // Bridge
   logic             bridge_ready;
@@ -443,6 +444,7 @@ module sonar_rx (
     .commit_request(commit_request),
     .pending       (commit_pending),
     .ping_count    (ping_count),
+    .mark_ping     (mark_ping),
     .status_mark   (link_mark),
     .status_applied(link_applied),
     .cfg_valid     (bus_cfg_valid),
@@ -645,8 +647,9 @@ module sonar_rx (
     .scan_en      (scan_en),
     .tile_first   (tile_first),
     .tile_count   (tile_count),
-    .ping_count   (ping_count),
     .count_clear  (count_clear),
+    .in_mark      (link_mark),
+    .mark_ping    (mark_ping),
     .in_valid     (gained_valid),
     .in_ping      (gained_ping),
     .in_range     (gained_range),

@@ -8,8 +8,11 @@ module tile_store_ctrl (
   // Settings
   input  logic [11:0]      tile_first,
   input  logic [7:0]       tile_count,
-  input  logic [7:0]       ping_count,
   input  logic             count_clear,
+
+  // Slice marks and the ping that they open or join
+  input  logic [3:0]       in_mark,
+  input  logic [7:0]       mark_ping,
 
   // Gained slice outputs
   input  logic [3:0]       in_valid,
@@ -47,6 +50,9 @@ module tile_store_ctrl (
   // Writes land in the banks within seven cycles of a delivery, so the reader
   // hears of a full set only after this many cycles.
   localparam int FULL_DELAY = 8;
+
+  // Ping numbers by slice and ping bit
+  logic [3:0][1:0][7:0] ping_number;
 
   // Stage A positions
   logic [3:0]       a_valid;
@@ -105,6 +111,40 @@ module tile_store_ctrl (
   logic [FULL_DELAY-1:0] full_pipe_valid;
   logic [FULL_DELAY-1:0] full_pipe_set;
 
+  // Record the ping that each mark of a slice opened or joined, under the slice's new ping bit
+  // A mark reaches this record two cycles after it leaves the slice, while the slice's first output of that ping
+  // leaves at least two frames after the mark, once range sample 0 has been dumped.
+  for (genvar s = 0; s < 4; s++) begin : g_ping_number
+    logic            parity;
+    logic            number_clk;
+    logic [1:0][7:0] number;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        parity <= 1'b0;
+      end else if (in_mark[s]) begin
+        parity <= !parity;
+      end
+    end
+
+    clock_gate u_number_gate (
+      .clk       (clk),
+      .enable    ((in_mark[s]) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (number_clk)
+    );
+
+    always_ff @(posedge number_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        number <= '0;
+      end else begin
+        number[!parity] <= mark_ping;
+      end
+    end
+
+    assign ping_number[s] = number;
+  end
+
   // Locate each output within the tiles
   for (genvar s = 0; s < 4; s++) begin : g_stage_a
     logic signed [12:0] offset;
@@ -140,7 +180,7 @@ module tile_store_ctrl (
 
     always_ff @(posedge position_clk) begin
       in_tile <= !early && ({1'b0, offset[11:5]} < tile_count);
-      ping    <= (ping_count[0] == in_ping[s]) ? ping_count : ping_count - 8'd1;
+      ping    <= ping_number[s][in_ping[s]];
       index   <= early ? 8'd0 : {1'b0, offset[11:5]} + 8'd1;
       tile    <= offset[11:5];
       sample  <= offset[4:0];
