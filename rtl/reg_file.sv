@@ -247,23 +247,19 @@ module reg_file (
     access && (step == STEP_IDLE) && $past(1'b1, 2) |-> $stable(addr));
 
   // Hold the gain curve request
+  // The word has no reset, so that a sonar reset at the edge of a write can change only the SRAM's enable and write
+  // bit, never the address or data that the SRAM may still take.
   clock_gate u_request_gate (
     .clk       (clk),
-    .enable    ((idle_access && is_gain) || !rst_n),
+    .enable    (idle_access && is_gain),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_write <= 1'b0;
-      gain_index <= '0;
-      gain_wdata <= '0;
-    end else begin
-      gain_write <= write;
-      gain_index <= addr[7:0];
-      gain_wdata <= wdata;
-    end
+  always_ff @(posedge request_clk) begin
+    gain_write <= write;
+    gain_index <= addr[7:0];
+    gain_wdata <= wdata;
   end
 
   // Drive the configuration write
