@@ -358,7 +358,12 @@ module tile_store_ctrl (
 
   // Decide whether each filling set is complete or lost
   // A tile is lost as soon as one slice has passed it without delivering its last output.
+  // A slice that is still in an earlier ping while another has passed the tile's ping has missed a mark, so it goes on
+  // with the earlier ping and never delivers the tile either.
   for (genvar x = 0; x < 2; x++) begin : g_set_check
+    logic [3:0] later_ping;
+    logic [3:0] earlier_ping;
+
     for (genvar s = 0; s < 4; s++) begin : g_passed
       logic [7:0] ping_ahead;
 
@@ -366,9 +371,12 @@ module tile_store_ctrl (
       assign passed[x][s] = front_valid[s]
                             && ((ping_ahead != 8'd0) ? !ping_ahead[7]
                                                      : (front_index[s] > ({1'b0, set_tile[x]} + 8'd1)));
+      assign later_ping[s]   = front_valid[s] && (ping_ahead != 8'd0) && !ping_ahead[7];
+      assign earlier_ping[s] = front_valid[s] && ping_ahead[7];
     end
     assign full_ready[x]  = (set_state[x] == SET_FILLING) && (&delivered[x]);
-    assign abandon_now[x] = (set_state[x] == SET_FILLING) && (|(passed[x] & ~delivered[x]));
+    assign abandon_now[x] = (set_state[x] == SET_FILLING) && !(&delivered[x])
+                            && ((|(passed[x] & ~delivered[x])) || ((|later_ping) && (|earlier_ping)));
   end
 
   // Send one full set a cycle, set A first
