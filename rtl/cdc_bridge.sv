@@ -251,4 +251,11 @@ module cdc_bridge (
     response_rdata <= sonar_rdata;
   end
 
+  // Check that each word changes only at its own handshake, in reset too, since the other domain may read it then
+  // The checks start at the third cycle of their clock ($past of a constant is 0 before that).
+  request_held : assert property (@(posedge fabric_clk)
+    $past(1'b1, 2) && $changed({request_addr, request_write, request_wdata}) |-> $past(fabric_start));
+  response_held : assert property (@(posedge sonar_clk)
+    $past(1'b1, 2) && $changed({response_rdata, response_error}) |-> $past(busy && sonar_done));
+
 endmodule

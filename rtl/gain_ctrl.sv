@@ -173,4 +173,11 @@ module gain_ctrl (
 
   assign host_rdata = lookup_entry;
 
+  // Check that the macro's controls follow their inputs of the cycle before, in reset too, so that no asynchronous
+  // clear reaches them between clock edges
+  // The check starts at the third cycle ($past of a constant is 0 before that).
+  controls_held : assert property (@(posedge clk)
+    $past(1'b1, 2) |-> ({sram_enable, sram_write, sram_addr} == $past({(|grant) || host_grant, host_grant && host_write,
+                                                                       grant_index})));
+
 endmodule
