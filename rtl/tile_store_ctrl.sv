@@ -8,8 +8,11 @@ module tile_store_ctrl (
   // Settings
   input  logic [11:0]      tile_first,
   input  logic [7:0]       tile_count,
-  input  logic [7:0]       ping_count,
   input  logic             count_clear,
+
+  // Slice marks and the ping that they open or join
+  input  logic [3:0]       in_mark,
+  input  logic [7:0]       mark_ping,
 
   // Gained slice outputs
   input  logic [3:0]       in_valid,
@@ -48,6 +51,9 @@ module tile_store_ctrl (
   // hears of a full set only after this many cycles.
   localparam int FULL_DELAY = 8;
 
+  // Ping numbers by slice and ping bit
+  logic [3:0][1:0][7:0] ping_number;
+
   // Stage A positions
   logic [3:0]       a_valid;
   logic [3:0]       a_in_tile;
@@ -65,6 +71,9 @@ module tile_store_ctrl (
   logic [3:0]       pos_valid;
   logic [3:0][7:0]  pos_ping;
   logic [3:0][7:0]  pos_index;
+  logic [3:0]       front_valid;
+  logic [3:0][7:0]  front_ping;
+  logic [3:0][7:0]  front_index;
 
   // Set state
   logic [1:0][1:0]  set_state;
@@ -82,11 +91,14 @@ module tile_store_ctrl (
   logic [3:0]       same_cur;
   logic [3:0][1:0]  match_set;
   logic [3:0]       match_skip;
+  logic [3:0]       lost;
   logic [3:0]       need_alloc;
   logic [3:0]       take;
   logic [3:0]       alloc_go;
   logic             alloc_any;
   logic [1:0]       alloc_ping_sel;
+  logic [1:0]       set_open;
+  logic             alloc_set;
   logic             alloc_free;
   logic [7:0]       alloc_ping;
   logic [6:0]       alloc_tile;
@@ -98,6 +110,40 @@ module tile_store_ctrl (
   logic [1:0]       abandon_now;
   logic [FULL_DELAY-1:0] full_pipe_valid;
   logic [FULL_DELAY-1:0] full_pipe_set;
+
+  // Record the ping that each mark of a slice opened or joined, under the slice's new ping bit
+  // A mark reaches this record two cycles after it leaves the slice, while the slice's first output of that ping
+  // leaves at least two frames after the mark, once range sample 0 has been dumped.
+  for (genvar s = 0; s < 4; s++) begin : g_ping_number
+    logic            parity;
+    logic            number_clk;
+    logic [1:0][7:0] number;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        parity <= 1'b0;
+      end else if (in_mark[s]) begin
+        parity <= !parity;
+      end
+    end
+
+    clock_gate u_number_gate (
+      .clk       (clk),
+      .enable    ((in_mark[s]) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (number_clk)
+    );
+
+    always_ff @(posedge number_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        number <= '0;
+      end else begin
+        number[!parity] <= mark_ping;
+      end
+    end
+
+    assign ping_number[s] = number;
+  end
 
   // Locate each output within the tiles
   for (genvar s = 0; s < 4; s++) begin : g_stage_a
@@ -134,7 +180,7 @@ module tile_store_ctrl (
 
     always_ff @(posedge position_clk) begin
       in_tile <= !early && ({1'b0, offset[11:5]} < tile_count);
-      ping    <= (ping_count[0] == in_ping[s]) ? ping_count : ping_count - 8'd1;
+      ping    <= ping_number[s][in_ping[s]];
       index   <= early ? 8'd0 : {1'b0, offset[11:5]} + 8'd1;
       tile    <= offset[11:5];
       sample  <= offset[4:0];
@@ -151,6 +197,14 @@ module tile_store_ctrl (
     assign a_data[s]    = data;
   end
 
+  // Take each slice's position from the output in stage A while there is one
+  // Outputs come in order, so a waiting output already shows how far its slice has got.
+  for (genvar s = 0; s < 4; s++) begin : g_front
+    assign front_valid[s] = a_valid[s] || pos_valid[s];
+    assign front_ping[s]  = a_valid[s] ? a_ping[s] : pos_ping[s];
+    assign front_index[s] = a_valid[s] ? a_index[s] : pos_index[s];
+  end
+
   // Compare each output with the slice's tile, the sets and the skipped tile
   for (genvar s = 0; s < 4; s++) begin : g_match
     assign same_cur[s] = cur_valid[s] && (cur_ping[s] == a_ping[s]) && (cur_tile[s] == a_tile[s]);
@@ -160,7 +214,27 @@ module tile_store_ctrl (
     end
     assign match_skip[s] = skip_valid && (skip_ping == a_ping[s]) && (skip_tile == a_tile[s]);
     assign need_alloc[s] = a_valid[s] && a_in_tile[s] && !same_cur[s] && !(|match_set[s])
-                           && !match_skip[s];
+                           && !match_skip[s] && !lost[s];
+  end
+
+  // Find outputs whose tile another slice has passed
+  // Such a tile can no longer complete, so its outputs are dropped without asking for a set.
+  for (genvar s = 0; s < 4; s++) begin : g_lost
+    logic [3:0] ahead;
+
+    for (genvar q = 0; q < 4; q++) begin : g_other
+      if (q == s) begin : g_self
+        assign ahead[q] = 1'b0;
+      end else begin : g_compare
+        logic [7:0] ping_ahead;
+
+        assign ping_ahead = front_ping[q] - a_ping[s];
+        assign ahead[q]   = front_valid[q]
+                            && ((ping_ahead != 8'd0) ? !ping_ahead[7] : (front_index[q] > a_index[s]));
+      end
+    end
+
+    assign lost[s] = |ahead;
   end
 
   // Let one slice a cycle start a tile, the lowest first
@@ -170,7 +244,15 @@ module tile_store_ctrl (
   assign alloc_go[3] = need_alloc[3] && !(|need_alloc[2:0]);
   assign alloc_any   = |need_alloc;
   assign take        = a_valid & ~(need_alloc & ~alloc_go);
-  assign alloc_free  = (set_state[next_set] == SET_FREE);
+
+  // Start the tile in the next set in turn, else in the other one
+  // A set abandoned in this cycle is free for it.
+  for (genvar x = 0; x < 2; x++) begin : g_open
+    assign set_open[x] = (set_state[x] == SET_FREE) || abandon_now[x];
+  end
+
+  assign alloc_set  = set_open[next_set] ? next_set : !next_set;
+  assign alloc_free = |set_open;
 
   always_comb begin
     alloc_ping_sel = 2'd0;
@@ -190,8 +272,8 @@ module tile_store_ctrl (
   // Pick the set each taken output is written to
   for (genvar s = 0; s < 4; s++) begin : g_join
     assign joins[s]    = take[s] && a_in_tile[s]
-                         && ((|match_set[s]) || (alloc_go[s] && alloc_free));
-    assign join_set[s] = alloc_go[s] ? next_set : match_set[s][1];
+                         && ((|(match_set[s] & ~abandon_now)) || (alloc_go[s] && alloc_free));
+    assign join_set[s] = alloc_go[s] ? alloc_set : match_set[s][1];
   end
 
   // Track each slice's tile and position
@@ -275,18 +357,26 @@ module tile_store_ctrl (
   end
 
   // Decide whether each filling set is complete or lost
+  // A tile is lost as soon as one slice has passed it without delivering its last output.
+  // A slice that is still in an earlier ping while another has passed the tile's ping has missed a mark, so it goes on
+  // with the earlier ping and never delivers the tile either.
   for (genvar x = 0; x < 2; x++) begin : g_set_check
+    logic [3:0] later_ping;
+    logic [3:0] earlier_ping;
+
     for (genvar s = 0; s < 4; s++) begin : g_passed
       logic [7:0] ping_ahead;
 
-      assign ping_ahead = pos_ping[s] - set_ping[x];
-      assign passed[x][s] = pos_valid[s]
+      assign ping_ahead = front_ping[s] - set_ping[x];
+      assign passed[x][s] = front_valid[s]
                             && ((ping_ahead != 8'd0) ? !ping_ahead[7]
-                                                     : (pos_index[s] > ({1'b0, set_tile[x]} + 8'd1)));
+                                                     : (front_index[s] > ({1'b0, set_tile[x]} + 8'd1)));
+      assign later_ping[s]   = front_valid[s] && (ping_ahead != 8'd0) && !ping_ahead[7];
+      assign earlier_ping[s] = front_valid[s] && ping_ahead[7];
     end
     assign full_ready[x]  = (set_state[x] == SET_FILLING) && (&delivered[x]);
     assign abandon_now[x] = (set_state[x] == SET_FILLING) && !(&delivered[x])
-                            && (&(delivered[x] | passed[x]));
+                            && ((|(passed[x] & ~delivered[x])) || ((|later_ping) && (|earlier_ping)));
   end
 
   // Send one full set a cycle, set A first
@@ -316,9 +406,9 @@ module tile_store_ctrl (
       end
 
       if (alloc_any && alloc_free) begin
-        set_state[next_set] <= SET_FILLING;
-        delivered[next_set] <= '0;
-        next_set            <= !next_set;
+        set_state[alloc_set] <= SET_FILLING;
+        delivered[alloc_set] <= '0;
+        next_set             <= !alloc_set;
       end
     end
   end
@@ -331,7 +421,7 @@ module tile_store_ctrl (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    ((alloc_any && alloc_free && (next_set == 1'(x))) || !rst_n),
+      .enable    ((alloc_any && alloc_free && (alloc_set == 1'(x))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (name_clk)
     );
