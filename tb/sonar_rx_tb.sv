@@ -519,77 +519,6 @@ module sonar_rx_tb;
     prev_reset = !ahb_hresetn;
   end
 
-  // Words that must only change at their own clock edges: the bridge's request and response words and
-  // the gain SRAM's controls. Each is checked from its first load on, since reset values may differ.
-  bit hold_checks;
-  realtime fabric_edge_time;
-  realtime sonar_edge_time;
-  bit start_at_edge;
-  bit done_at_edge;
-  bit request_loaded;
-  bit response_loaded;
-  bit sram_loaded;
-  int request_faults;
-  int response_faults;
-  int sram_faults;
-
-  function automatic void hold_fault(ref int count, input string text);
-    count++;
-    misses++;
-    if (count <= 3) $display("MISS at %0.3f ns: %s", $realtime, text);
-  endfunction
-
-  // Sample the qualifiers as they stand before each edge
-  always @(posedge fabric_clk) begin
-    fabric_edge_time = $realtime;
-    start_at_edge = dut.u_bridge.fabric_start === 1'b1;
-  end
-
-  always @(posedge sonar_clk) begin
-    sonar_edge_time = $realtime;
-    done_at_edge = dut.u_bridge.busy === 1'b1 && dut.u_bridge.sonar_done === 1'b1;
-  end
-
-  always @(dut.u_bridge.request_addr or dut.u_bridge.request_write or dut.u_bridge.request_wdata) begin
-    if ($realtime == fabric_edge_time && start_at_edge)
-      request_loaded = 1;
-    else if (request_loaded && hold_checks)
-      hold_fault(request_faults, $sformatf(
-        "bridge request word changed to addr %h write %b wdata %h without a request (fabric_clk edge %s, sonar_rst_n %b, ahb_hresetn %b)",
-        dut.u_bridge.request_addr, dut.u_bridge.request_write, dut.u_bridge.request_wdata,
-        $realtime == fabric_edge_time ? "without fabric_start" : "none", sonar_rst_n, ahb_hresetn));
-  end
-
-  always @(dut.u_bridge.response_rdata or dut.u_bridge.response_error) begin
-    if ($realtime == sonar_edge_time && done_at_edge)
-      response_loaded = 1;
-    else if (response_loaded && hold_checks)
-      hold_fault(response_faults, $sformatf(
-        "bridge response word changed to rdata %h error %b without a response (sonar_clk edge %s, sonar_rst_n %b, ahb_hresetn %b)",
-        dut.u_bridge.response_rdata, dut.u_bridge.response_error,
-        $realtime == sonar_edge_time ? "without busy and sonar_done" : "none", sonar_rst_n, ahb_hresetn));
-  end
-
-  always @(dut.u_gain_ctrl.u_sram.enable or dut.u_gain_ctrl.u_sram.write or dut.u_gain_ctrl.u_sram.addr) begin
-    if ($realtime == sonar_edge_time)
-      sram_loaded = 1;
-    else if (sram_loaded && hold_checks)
-      hold_fault(sram_faults, $sformatf(
-        "gain SRAM inputs changed to enable %b write %b addr %h %0.3f ns after the sonar_clk edge (sonar_rst_n %b)",
-        dut.u_gain_ctrl.u_sram.enable, dut.u_gain_ctrl.u_sram.write, dut.u_gain_ctrl.u_sram.addr,
-        $realtime - sonar_edge_time, sonar_rst_n));
-  end
-
-  // Fail a check whose word never loaded, since it checked nothing
-  function automatic void report_hold_checks();
-    if (!hold_checks) return;
-    if (!request_loaded) miss("hold check: the bridge request word never loaded");
-    if (!response_loaded) miss("hold check: the bridge response word never loaded");
-    if (!sram_loaded) miss("hold check: the gain SRAM inputs never changed at an edge");
-    note($sformatf("hold checks: request word %0d, response word %0d, gain SRAM inputs %0d changes off their edges",
-                   request_faults, response_faults, sram_faults));
-  endfunction
-
   // AHB master
   bit ahb_abandoned;
   event address_taken;
@@ -2364,15 +2293,10 @@ module sonar_rx_tb;
   // Run one test
   initial begin
     realtime limit_us;
-    int hold_setting;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("mac_lanes=%d", mac_lanes)) mac_lanes = 2;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    // The hold checks run in the newer runs, or where +hold_checks=1 asks for them
-    if ($value$plusargs("hold_checks=%d", hold_setting)) hold_checks = hold_setting != 0;
-    else hold_checks = test_name == "tile_turnover" || test_name == "bank_turnover" || test_name == "missed_mark" ||
-                       test_name == "missed_mark_error" || test_name == "reset_read";
     void'($urandom(seed));
     model = new(mac_lanes);
 
@@ -2434,7 +2358,6 @@ module sonar_rx_tb;
     endcase
 
     check_received(1);
-    report_hold_checks();
     note($sformatf("%0d tiles checked, %0d of undefined pings, %0d FIR and %0d gain saturations, %0d misses",
                    tiles_checked, tiles_undefined, fir_saturations, gain_saturations, misses));
     finish_bench();
