@@ -68,8 +68,7 @@
       "+test=ping",
       "+test=limits",
       "+test=frame_error",
-      "+test=registers",
-      "+test=bank_turnover"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,12 +80,7 @@
       "+test=limits",
       "+test=frame_error",
       "+test=registers",
-      "+test=applied",
-      "+test=tile_turnover",
-      "+test=bank_turnover",
-      "+test=missed_mark",
-      "+test=missed_mark_error",
-      "+test=reset_read"
+      "+test=applied"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1269,6 +1269,19 @@ module sonar_rx_tb;
     plan_slot = 0;
   endfunction
 
+  // Start the next phase of a run from both resets, so that the phase before cannot hide a fault in this one
+  task automatic next_phase(string name);
+    note($sformatf("phase %s, %0d misses so far", name, misses));
+    schedule_reset();
+    random_ready = 0;
+    video_tready = 1'b1;
+    pinned_frame = -1;
+    extreme_percent = 0;
+    reset_both();
+    tiles_checked = 0;
+    checked_keys.delete();
+  endtask
+
   // Test: fabric_reset
   task automatic test_fabric_reset();
     int target;
@@ -2068,7 +2081,7 @@ module sonar_rx_tb;
     note("commit dropped by sonar_rst_n, APPLIED not set");
   endtask
 
-  // Test: tile_turnover
+  // Phase of ping: tile_turnover
   task automatic test_tile_turnover();
     int target;
     logic [31:0] skips, abandons, errors;
@@ -2121,7 +2134,7 @@ module sonar_rx_tb;
     expect_read(IRQ_STATUS, model.irq_status_word());
   endtask
 
-  // Test: bank_turnover
+  // Phase of ping: bank_turnover
   task automatic test_bank_turnover();
     int target;
 
@@ -2150,7 +2163,7 @@ module sonar_rx_tb;
     expect_read(PING_COUNT, 32'd3, 32'hFF);
   endtask
 
-  // Test: missed_mark and missed_mark_error
+  // Phases of frame_error: missed_mark and missed_mark_error
   // Slice 2 misses the mark of ping 3: its first word keeps bit 15 and loses bit 14, so that the slice goes on
   // with ping 2, or loses bit 15, which also counts a frame error.
   task automatic test_missed_mark(int lost_bit);
@@ -2207,7 +2220,7 @@ module sonar_rx_tb;
     repeat (8) @(posedge fabric_clk);
   endtask
 
-  // Test: reset_read
+  // Phase of sonar_reset: reset_read
   task automatic test_reset_read();
     localparam int STEPS = 97;
     localparam logic [31:0] READ_VALUE = 32'h000A_5C3B;
@@ -2340,20 +2353,31 @@ module sonar_rx_tb;
       "workload":     test_workload();
       "skew":         test_skew();
       "commit":       test_commit();
-      "sonar_reset":  test_sonar_reset();
+      "sonar_reset": begin
+        test_sonar_reset();
+        next_phase("reset_read");
+        test_reset_read();
+      end
       "fabric_reset": test_fabric_reset();
       "reset_min":    test_reset_min();
       "backpressure": test_backpressure();
-      "ping":         test_ping();
+      "ping": begin
+        test_ping();
+        next_phase("tile_turnover");
+        test_tile_turnover();
+        next_phase("bank_turnover");
+        test_bank_turnover();
+      end
       "limits":       test_limits();
-      "frame_error":  test_frame_error();
+      "frame_error": begin
+        test_frame_error();
+        next_phase("missed_mark");
+        test_missed_mark(14);
+        next_phase("missed_mark_error");
+        test_missed_mark(15);
+      end
       "registers":    test_registers();
       "applied":      test_applied();
-      "tile_turnover": test_tile_turnover();
-      "bank_turnover": test_bank_turnover();
-      "missed_mark":  test_missed_mark(14);
-      "missed_mark_error": test_missed_mark(15);
-      "reset_read":   test_reset_read();
       default:        miss({"unknown test ", test_name});
     endcase
 
