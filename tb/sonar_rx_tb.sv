@@ -2202,6 +2202,46 @@ module sonar_rx_tb;
     expect_read(IRQ_STATUS, model.irq_status_word());
   endtask
 
+  // Phase of frame_error: missed_mark_sets
+  // Slice 1, the latest, misses the mark of ping 3 and goes on with ping 2, while the other slices fill both
+  // sets with tiles 0 and 1 of ping 3. Both sets must be abandoned at the first output of ping 4, since slice 1
+  // gives its own only some cycles later and tile 0 of ping 4 would find no free set.
+  task automatic test_missed_mark_sets();
+    int target;
+    int first;
+    logic [31:0] skips, abandons, errors;
+
+    skew = '{0, 40, 20, 10};
+    fixed_offset = 50;
+    set_up(0, 2, 1, 16, 12000);
+
+    request_commit();
+    plan_ping(8, FIXED);
+    plan_ping(132, FIXED);
+    first = schedule[1].size();
+    plan_ping(256, FIXED);
+    schedule[1][first].word[14] = 1'b0;
+    plan_ping(256, FIXED);
+    await_commit(target, 2);
+    note("slice 1 misses the mark of ping 3, ping 3 fills both sets from the other slices");
+
+    wait_stream();
+    drain_video(60);
+    expect_tile(2, 0);
+    expect_tile(4, 0);
+    expect_tile(4, 1);
+    if (tiles_checked != 3) miss($sformatf("%0d tiles checked, expected 3", tiles_checked));
+
+    // Tile 1 of ping 2 and both tiles of ping 3 are abandoned, and nothing is skipped
+    read_counters(skips, abandons, errors);
+    if (skips[15:0] != 16'd0 || abandons[15:0] != 16'd3 || errors != 32'h0)
+      miss($sformatf("TILE_SKIPS %0d, TILE_ABANDONS %0d and FRAME_ERRORS %h, expected 0, 3 and 0",
+                     skips[15:0], abandons[15:0], errors));
+    expect_read(PING_COUNT, 32'd4, 32'hFF);
+    model.irq_cycle(4'b0010);
+    expect_read(IRQ_STATUS, model.irq_status_word());
+  endtask
+
   // Assert sonar_rst_n for 130 ns at a given time after the address phase of one access
   task automatic access_across_reset(bit write, int entry, logic [31:0] wdata, realtime delay,
                                      output logic [31:0] rdata, output bit error);
@@ -2375,6 +2415,8 @@ module sonar_rx_tb;
         test_missed_mark(14);
         next_phase("missed_mark_error");
         test_missed_mark(15);
+        next_phase("missed_mark_sets");
+        test_missed_mark_sets();
       end
       "registers":    test_registers();
       "applied":      test_applied();
