@@ -6,8 +6,10 @@ work. The reviewers worked concrete cases through it and recomputed its budgets.
 come from the first review, rows 12 to 16 from a second review of the plan, rows 17 to 19 are
 changes that the design made beyond the plan, rows 20 to 25 are gaps in the partition
 boundary and the closure records that were found when the block was read as a hand-off to chip
-integration, and rows 26 to 30 come from the review of the metal-only change of release 1.4 (the
-commit interrupt), held on its plan of spares, nets, layers and clock and scan connections. A row is serious when its case gives wrong data, a
+integration, rows 26 to 30 come from the review of the metal-only change of release 1.4 (the
+commit interrupt), held on its plan of spares, nets, layers and clock and scan connections, and
+rows 31 to 36 from the review of release 1.5's changes to the tile store, the dump store, the
+naming of an output's ping, the bus bridge and the gain SRAM's controls. A row is serious when its case gives wrong data, a
 lost transfer or a missed target, and minor when it leaves behavior unstated or a layout step
 unplanned.
 
@@ -260,7 +262,8 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
      - Open. Branches anchored on the old wires, which would have kept them, left shorts and
        notches where they met the old wires in the time given (runs record metal-only change).
        The shapes above Metal4 are only removed, never added, and the frozen check holds every
-       other net on every layer to release 1.3.
+       other net on every layer to release 1.3. Release 1.5 lays the change out anew with the
+       rest of the design, so this stays open for release 1.4 only.
      - Sign-off item ``frozen`` of the ECO's configuration, runs record metal-only change.
    * - 27
      - The change was first made in the RTL and bench themselves, and the top's start was a
@@ -270,14 +273,15 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
      - The RTL, bench and scripts stay as released. The change is ``eco/commit_interrupt.patch``,
        applied to a copy in ``build/eco`` (``make eco-copy``), with its own configuration
        ``signoff/sonar_rx_eco.toml``. ``make`` rebuilds the start from the release 1.3 RTL.
-     - CI's layout branch, which builds the start and the patch; the start's checksums in the runs
-       record metal-only change.
+     - CI's layout branch at commit 36759f2, which builds the start and the patch; the start's
+       checksums in the runs record metal-only change. From release 1.5 the RTL holds the change
+       and the patch runs at that commit only.
    * - 28
      - The three new flops all join one chain, which grows to the longest (1,624 flops against
        1,621 and 1,622), so the shift takes two cycles more than before.
      - minor
-     - None. One flop in each of chains 16 to 18 would make the longest 1,623, one cycle less.
-       The chain lengths in the specification and the integration notes follow the patch.
+     - None for release 1.4. One flop in each of chains 16 to 18 would make the longest 1,623,
+       one cycle less. Release 1.5 stitches every flop anew into three chains of 1,645.
      - Scan shift simulation of the patched top (``make scan-shift-sonar_rx``).
    * - 29
      - The base nets of equal function were found with ``scan_mode`` at 0 only. The reset's
@@ -297,3 +301,54 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
      - None needed. The plan names every net that it creates ``patch_*`` and joins the mapped
        gates to spares by their pins, never by name.
      - The frozen check's list of changed nets.
+   * - 31
+     - A slice misses the mark of a ping whose tiles lie inside it. The other three slices deliver
+       those tiles whole, and the slice that missed the mark continues the earlier ping outside
+       the tiles, so neither set completes and neither is passed by a slice that owes it an
+       output. The next ping's first output finds both sets filling and its tile is skipped with
+       ``video_tready`` high.
+     - serious
+     - A filling set is also abandoned as soon as one slice has passed its ping while another is
+       still in an earlier ping, which happens only after a missed mark.
+     - Bench run ``frame_error`` (its missed-mark phases).
+   * - 32
+     - Tiles are named by 8-bit ping numbers. A plain compare takes ping 0 after ping 255 as
+       earlier and drops every later output, and an inequality compare takes a lagging slice's
+       intact tile as passed.
+     - minor
+     - Ping numbers are compared modulo 256, a difference of 1 to 127 being later, as the tile
+       store already did. The specification now says so.
+     - Bench runs ``workload`` and ``ping``, and the specification, section Tile store.
+   * - 33
+     - The rule for the FIR's start of a ping named a bank by the parity of its first entry.
+       After a burst of one-word frames overwrites a ping's first entry, the next ping's first
+       entry has the FIR's own parity and would never start it.
+     - minor
+     - The FIR starts a ping at any unread entry flagged first of a ping at element 0 of either
+       bank, and uses the parity only to choose when both banks hold one. The RTL already did
+       this, and the specification now says so.
+     - Bench runs ``frame_error`` and ``ping`` (its bank turnover phase).
+   * - 34
+     - A ``GAIN[j]`` write whose word reaches the SRAM's input registers one edge before a sonar
+       reset is written by the SRAM at the next edge, while the acknowledge is cleared, so the
+       bus would get ERROR for a performed write.
+     - minor
+     - None needed. The bridge's write toggle takes the bus reset only and toggles at the edge at
+       which the SRAM takes the write, and the fabric half answers a cut access by that toggle.
+     - Bench run ``sonar_reset`` (its ``GAIN[j]`` write sweep).
+   * - 35
+     - With the SRAM's control registers free of reset, the gain request word (index, data and
+       write bit) still took the sonar reset, so a reset in the setup window of the write's edge
+       could leave the write bit set while the address bits resolve to a mix of j and 0.
+     - serious
+     - The gain request word has no reset and loads only at a ``GAIN[j]`` access, so only the
+       enable and the write bit can change at that edge, and a write goes to entry j or nowhere.
+     - None in simulation, which cannot show a register resolving late. The assertion
+       ``controls_held`` in the gain control covers the asynchronous clear itself.
+   * - 36
+     - The dump store text gave the old reuse figure (3 frames) and kept one first-of-ping flag
+       per bank, and did not say that the FIR moves to the other bank after element 31.
+     - minor
+     - The specification, section Dump store, gives the 7 frames (910 cycles) between writes to
+       one bank and keeps the flag on each entry.
+     - Bench run ``ping`` (its bank turnover phase).

@@ -493,8 +493,10 @@ A ping begins when the first slice reports its mark while no round of marks is o
 a slice reports a second mark before the open round is complete. ``PING_COUNT`` counts these,
 and the first ping after reset is ping 1. A round that is not complete 512 cycles after its
 first mark is dropped, so a slice that misses a mark stops commits only until the next complete
-round. An output's ping number is ``PING_COUNT`` if its ``out_ping`` equals the count's lowest
-bit, else ``PING_COUNT`` - 1.
+round. When a slice reports a mark, the top records the number of the ping that the mark began
+or joined against the slice's new ``out_ping``. An output's ping number is the number recorded
+for its slice and its ``out_ping``, so a slice that misses a mark gives outputs of the right ping
+again from its next mark.
 
 Because a commit waits for a complete round, the first commit after reset is applied at ping 2,
 and ping 1 always runs with the reset settings (``RUN`` = 0).
@@ -542,7 +544,7 @@ Where requests meet
    * - Tile set
      - Writer needs a set that the reader still holds
      - The writer skips the whole tile. A set that the reader releases in the same cycle is
-       still taken as held.
+       still taken as held, and a set that is abandoned in the same cycle is taken as free.
    * - Tile bank
      - Writes of several slices in one cycle
      - Each slice has a queue of one word for each bank. A bank takes one write a cycle, the

@@ -102,20 +102,25 @@ e's word of frame 4r+3 arrives. Range samples are counted from 0 to 4095 within 
 Dump store
 ~~~~~~~~~~
 
-The dump store has two banks of 32 complex entries, chosen by the parity of r. Each bank keeps
-the range sample, the ping parity, the run bit of the ping and a first-of-ping flag. The FIR
-takes entries in the order (r, e). Because a frame's words can lie anywhere in its microsecond,
-range r+1 can be dumped while the FIR still works on range r. The store tolerates every
-placement of frames within their microseconds: the FIR needs 480 cycles for one range sample
-and range r+2 starts at least 3 frames (390 cycles) after range r's last word plus the 130
-cycles of frame 4r+7, so a bank is always free again before it is written. A write to an entry
-that the FIR has not yet read, and does not read in the same cycle, is an overrun: it is
-counted as a frame error, and the entry is overwritten.
+The dump store has two banks of 32 complex entries. The range samples take the banks in turn,
+across ping marks too: each range sample that is dumped goes to the other bank than the one
+dumped before it. Each entry keeps the range sample, the ping parity, the run bit of the ping
+and a first-of-ping flag. The FIR takes entries in the order (r, e), and moves to the other bank
+after element 31. Because a frame's words can lie anywhere in its microsecond, range r+1 can be
+dumped while the FIR still works on range r. The store tolerates every placement of frames
+within their microseconds. Dumps are at least 4 frames apart, across ping marks too, so the
+next write into a bank comes at least 7 frames (910 cycles) after the last word of the range
+sample that it holds. The FIR needs 480 cycles for one range sample and starts it at most about
+60 cycles after its first word (when the words of the range sample before came last in their
+microsecond), so a bank is always free again before it is written. A write to an entry that
+the FIR has not yet read, and does not read in the same cycle, is an overrun: it is counted as
+a frame error, and the entry is overwritten.
 
-The FIR takes entry (r mod 2, e) when it is unread, belongs to the current ping and is not the
-first of a ping. Otherwise it starts the next ping at bank 0, element 0, if that entry is
-flagged first of a ping, and drops every unread entry of the ping before without counting an
-overrun. An entry of a ping that is not processed takes one cycle and no SRAM access. The first
+The FIR takes the next entry of its range sample's bank when it is unread, belongs to the
+current ping and is not the first of a ping. Otherwise it starts the next ping at element 0 of
+a bank whose entry there is unread and flagged first of a ping, the one with another ping parity
+than the current one if both banks hold such an entry, and drops every unread entry of the ping
+before without counting an overrun. An entry of a ping that is not processed takes one cycle and no SRAM access. The first
 output of an entry leaves the slice 25 cycles after the FIR takes it.
 
 FIR
@@ -213,21 +218,26 @@ so its writes to one queue are at least 4 cycles apart even at one output a cycl
 waits at most 3 cycles behind the lower slices. A slice gives at most one output in 15 cycles,
 which leaves a wide margin.
 
-A tile is identified by its ping parity and tile number. Each set is free, filling or full.
+A tile is identified by its ping number and tile number. Each set is free, filling or full.
 Each slice keeps the tile that it is currently writing. When a slice's output belongs to
 another tile than its current one, the slice has passed its current tile, and it joins the new
-tile: in the set that is already filling with that tile, else in the next set in turn, which
-then starts filling. If that set is not free, the tile is skipped: the outputs of every slice for
-that tile are dropped, and ``TILE_SKIPS`` counts the tile once. The next set in turn
-alternates with every set that starts filling. A slice has passed a tile when any of its
-outputs, inside the tiles or not, carries a later range sample or a later ping; only outputs
-inside the tiles start or join a tile. The queues serve a bank position (bank k of either set),
+tile: in the set that is already filling with that tile, else in a free set, which then starts
+filling. The set next in turn is taken if it is free, else the other one, and the next set in
+turn alternates with every set that starts filling. If neither set is free, the tile is
+skipped: the outputs of every slice for that tile are dropped, and ``TILE_SKIPS`` counts the
+tile once. A slice has passed a tile when any of its outputs, inside the tiles or not, carries
+a later range sample or a later ping; only outputs inside the tiles start or join a tile. Ping
+numbers are compared modulo 256, a difference of 1 to 127 being later. An output of a tile that
+a slice has already passed starts no tile and is dropped. The queues serve a bank position (bank k of either set),
 since a slice fills one set at a time.
 
 A filling set becomes full when every slice has delivered the tile's last range sample
-(t = 31, e = 31). It is abandoned, freed and counted in ``TILE_ABANDONS`` when every slice has
-either delivered that sample or passed the tile, and at least one has passed it without
-delivering it. A new ping therefore abandons a tile only when a slice moves to the new ping
+(t = 31, e = 31). It is abandoned, freed and counted in ``TILE_ABANDONS`` as soon as one slice
+has passed the tile without delivering that sample, or as soon as one slice has passed the
+tile's ping while another is still in an earlier ping, since the tile can then no longer
+complete. A slice falls a ping behind only when it misses a mark, and it then continues the
+earlier ping and never delivers the tile. The output with which the slice passes counts in its own cycle, so the set that it
+abandons is free for that output's own tile. A new ping therefore abandons a tile only when a slice moves to the new ping
 before it has delivered the tile's last range sample, and a tile whose input was complete is
 sent intact even while a leading slice already writes the next ping.
 
@@ -596,17 +606,15 @@ every register shifts.
      - Flops
    * - 4s+k (s = 0 to 3, k = 0 to 3)
      - chain k of slice s, on the slice's own scan ports
-     - 534 (k = 0), 535 (k = 1 to 3)
+     - 535
    * - 16, 17, 18
      - the top's ``sonar_clk`` registers
-     - 1,621, 1,624, 1,622
+     - 1,645 each
    * - 19
      - the top's ``fabric_clk`` registers
      - 147
 
-Chain 17 holds the three flops that the metal-only change of release 1.4 added
-(``IRQ_STATUS.APPLIED``, its enable and the copy of ``PENDING``), so the longest shift takes 1,624
-cycles.
+The longest shift takes 1,645 cycles.
 
 No chain mixes clocks or partitions. A synchronizer's first stage must drive nothing but its
 second stage, so the chain passes from each first stage straight into its second stage and never
@@ -704,7 +712,11 @@ controller's tags and shift hold meanwhile, and ``newest_held`` and ``write_held
 newest and oldest taps are unchanged since the cycle before lane 0's first tap and the history
 write, which take them without registers of their own. The target ``make output-hold-bad`` runs
 ``workload`` on a copy whose lanes report every output twice and whose newest tap steps during
-the schedule, and all three must fail there.
+the schedule, and all three must fail there. In the bridge, ``request_held`` and ``response_held``
+check that its request and response words change only at their own handshakes, in reset too,
+and in the gain control ``controls_held`` checks that the gain SRAM's enable, write and address
+equal their inputs of the cycle before, so that no asynchronous clear reaches them. All three
+failed on the bridge, gain control and register file of release 1.4 (runs record release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -731,7 +743,12 @@ the schedule, and all three must fail there.
    * - ``sonar_reset``
      - ``sonar_rst_n`` alone in mid-traffic, with video, pass-through and an AHB access in
        flight that must get ERROR. An AHB access and a pass-through word in the first cycle
-       after the reset ends, and the ERROR window after release.
+       after the reset ends, and the ERROR window after release. Then reads of ``GAIN[37]``
+       with ``sonar_rst_n`` asserted for 130 ns from 20 to 260 ns after the address phase in
+       steps of 2.5 ns, each ending ERROR or OKAY with the entry's word, and writes of
+       ``GAIN[100]`` to ``GAIN[196]`` swept the same way, each entry holding the new word exactly
+       when its write ended OKAY, with its neighbours unchanged, and ``ahb_hresetn`` alone while
+       the bus lines differ from the last request.
    * - ``fabric_reset``
      - ``ahb_hresetn`` alone in mid-traffic and in each cycle of an access, and an access in the
        first cycle after it ends. The data path must keep running.
@@ -748,7 +765,11 @@ the schedule, and all three must fail there.
    * - ``ping``
      - Ping and run changes, a short ping that abandons a tile, a ping of exactly one tile with
        slice 0 leading slice 3 by 130 cycles (the tile must be sent intact), and the settings of
-       tiles per ping and r0.
+       tiles per ping and r0. Then pings of 8, 132 and 128 frames with two tiles per ping, where
+       the next ping's first tile must take the set of the abandoned partial tile while the
+       reader holds the other, also with ``video_tready`` high in 60% of cycles. Then a ping of
+       132 frames whose last frame comes back to back at the end of its microsecond, followed by
+       a ping whose first frames come back to back at the start of theirs, with no overrun.
    * - ``limits``
      - Every sample -8192 in frames 168 to 171 on all 128 elements, at phase 0 in ping 2 and near
        three quarters of a turn in ping 4, so that the I sums and then the Q sums of range 42 reach
@@ -757,7 +778,10 @@ the schedule, and all three must fail there.
    * - ``frame_error``
      - Frames with too few and too many words on each stream (a word after the 33rd is dropped
        without a second count), counted per slice, the interrupt, and recovery at the next
-       frame.
+       frame. Then one slice misses a ping mark, its first word lacking bit 14 or bit 15, and the
+       tiles of the next pings must be sent. Last, a slice misses the mark of a ping whose two
+       tiles the other slices deliver whole, and the next ping's tiles must be sent with no
+       skip.
    * - ``registers``
      - Every register read and written, reset values, byte and halfword accesses (ERROR),
        unmapped addresses, back-to-back transfers, and the gain curve written and read over AHB
