@@ -589,11 +589,9 @@ Scan chains
 
 Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan, with its shift enable on
 ``scan_en``, and the chains are stitched by location after a first global placement. The
-lengths below are those that the scan shift simulation traced in the patched top of release 1.4
-(``make scan-shift-sonar_rx`` on commit 96c2d1d's layout). The metal-only change stitched its three
-new flops into chain 17, between ``u_regs.nco_freq[12]`` and ``u_regs.count_clear``, which made
-it three flops longer. The latches of the latch words are in no chain (specification, section
-Test).
+lengths below are those of release 1.5, which the scan shift simulation traced
+(``make scan-shift-sonar_rx``). The latches of the latch words are in no chain (specification,
+section Test).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -604,18 +602,18 @@ Test).
      - Clock
    * - 4s+k (s, k = 0 to 3)
      - chain k of slice s, on the slice's ``scan_in[k]`` and ``scan_out[k]``
-     - 534 (k = 0), 535 (k = 1 to 3)
+     - 535
      - ``sonar_clk``
    * - 16, 17, 18
      - the top's ``sonar_clk`` flops
-     - 1,621, 1,624, 1,622
+     - 1,645 each
      - ``sonar_clk``
    * - 19
      - the top's ``fabric_clk`` flops
      - 147
      - ``fabric_clk``
 
-The longest chain takes 1,624 shift cycles, 65.0 us at the 25 MHz shift clock. A chain never
+The longest chain takes 1,645 shift cycles, 65.8 us at the 25 MHz shift clock. A chain never
 mixes clocks, and a synchronizer's first stage is moved to the head of a chain that would
 otherwise end on it.
 
@@ -739,10 +737,10 @@ To use a spare, take ``set_dont_touch`` off the spare and its tie net first, sin
 refuses to disconnect a pin of either. Then move its inputs from the tie net to the logic and
 connect its output.
 
-Release 1.4 uses 18 of the top's spares in clusters 1 to 4 for the commit interrupt (7 ``nand2``,
-3 ``inv``, 2 ``aoi21``, 2 ``oai21``, a ``mux2``, a ``dff`` and 2 ``dffr``), and the spare lists mark
-each spare ``used`` or ``free``. The patch stage does this by script (runs record metal-only
-change). The slice's spares are all free.
+The spare lists mark each spare ``used`` or ``free``. Release 1.5 lays both levels out anew, and
+every spare of both levels is free. The metal-only change of release 1.4 used 20 of the top's
+spares, and its patch stage, which runs at commit 36759f2, is described in runs record
+metal-only change.
 
 Clock tree plan
 ---------------
