@@ -373,10 +373,10 @@ gate-rule-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl flow/wire_
 
 # The gate must refuse a routing log whose global route ended over capacity (an excerpt of such a log)
 gate-overflow-bad: $(BUILD)/channel_slice/7_eco.odb scripts/flow_gate.tcl $(ROUTE_LOG) $(ROUTE_OVERFLOW_EXCERPT)
-	@if LEVEL=channel_slice CORNER=slow ROUTE_LOG_FILE=$(ROUTE_OVERFLOW_EXCERPT) $(PNR) $(BUILD)/channel_slice/gate_overflow_bad.log \
-		scripts/flow_gate.tcl > /dev/null; then \
+	@if LEVEL=channel_slice CORNER=slow ROUTE_LOG_FILE=$(ROUTE_OVERFLOW_EXCERPT) PENDING_FILE=/dev/null $(PNR) \
+		$(BUILD)/channel_slice/gate_overflow_bad.log scripts/flow_gate.tcl > /dev/null; then \
 		grep '^gate:' $(BUILD)/channel_slice/gate_overflow_bad.log; echo "gate-overflow-bad: the broken case passed"; exit 1; \
-	elif grep -q '^gate: FAIL flow_gate.channel_slice.route_overflow ' $(BUILD)/channel_slice/gate_overflow_bad.log; then \
+	elif grep -q '^gate: FAIL flow_gate.channel_slice.route_overflow  *4 gcell edges ' $(BUILD)/channel_slice/gate_overflow_bad.log; then \
 		grep '^gate:.*route_overflow' $(BUILD)/channel_slice/gate_overflow_bad.log; echo "gate-overflow-bad: refused as it should be"; \
 	else tail -3 $(BUILD)/channel_slice/gate_overflow_bad.log; echo "gate-overflow-bad: the check did not run"; exit 1; fi
 

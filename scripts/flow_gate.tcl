@@ -14,9 +14,11 @@ set failed 0
 set open 0
 
 # Read the pending list: rows whose key starts with flow_gate.LEVEL.
+# A broken case names an empty list, so that an item that is pending for the real layout is judged there.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
 set pending {}
-if {[file exists signoff/pending]} {
-    set handle [open signoff/pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
     foreach line [split [read $handle] \n] {
         if {[regexp {^(flow_gate\.\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
     }
