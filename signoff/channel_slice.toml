@@ -1,6 +1,10 @@
 include = "signoff/channel_slice.limits.toml"
 design = "designs/channel_slice.json"
 
+# The bench runs take up to about two minutes each alone, and up to ten when the sign-off checks share the machine,
+# which the default time-out of ten minutes a run did not allow (the slice's run ping, beside the gate-level runs).
+patience = 4
+
 [files]
 synth = "build/channel_slice/synth/channel_slice.v"
 def = "build/channel_slice/final/channel_slice.def"

@@ -1,6 +1,10 @@
 include = "signoff/sonar_rx.limits.toml"
 design = "designs/sonar_rx.json"
 
+# The bench runs take up to about two minutes each alone, and up to ten when the sign-off checks share the machine,
+# which the default time-out of ten minutes a run did not allow (the slice's run ping, beside the gate-level runs).
+patience = 4
+
 [files]
 synth = "build/sonar_rx/synth/sonar_rx.v"
 def = "build/sonar_rx/final/sonar_rx.def"
