@@ -1,30 +1,30 @@
 name,figure,value
 channel_slice,bench_video_msps,32.001
-channel_slice,cell_area_um2,555489
+channel_slice,cell_area_um2,554406
 channel_slice,core_area_um2,1.10701e+06
 channel_slice,die_area_um2,1.13387e+06
 channel_slice,excepted_endpoints,0
 channel_slice,exceptions,4
-channel_slice,hold_slack_ns,0.124545
+channel_slice,hold_slack_ns,0.096191
 channel_slice,period_ns,7.692
-channel_slice,power_mw,44.9289
+channel_slice,power_mw,45.4139
 channel_slice,setup_slack_ns,0
-channel_slice,synth_cells,30250
-channel_slice,timed_endpoints,22698
-channel_slice,wire_length_um,1.34262e+06
+channel_slice,synth_cells,30316
+channel_slice,timed_endpoints,22706
+channel_slice,wire_length_um,1.38212e+06
 sonar_rx,bench_video_msps,32.001
-sonar_rx,cell_area_um2,591239
+sonar_rx,cell_area_um2,608880
 sonar_rx,core_area_um2,6.91763e+06
 sonar_rx,die_area_um2,6.95875e+06
 sonar_rx,die_aspect,1.57543
-sonar_rx,excepted_endpoints,5478
+sonar_rx,excepted_endpoints,5526
 sonar_rx,exceptions,19
-sonar_rx,hold_slack_ns,0.113626
+sonar_rx,hold_slack_ns,0.101838
 sonar_rx,max_delays_ns,42.692
 sonar_rx,multicycles,3
 sonar_rx,period_ns,7.692
-sonar_rx,power_mw,211.58
+sonar_rx,power_mw,31.9988
 sonar_rx,setup_slack_ns,0
-sonar_rx,synth_cells,18482
-sonar_rx,timed_endpoints,31181
-sonar_rx,wire_length_um,3.49312e+06
+sonar_rx,synth_cells,19522
+sonar_rx,timed_endpoints,31513
+sonar_rx,wire_length_um,3.53929e+06
