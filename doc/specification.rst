@@ -695,12 +695,12 @@ which the writer fills the other set.
 Bench runs
 ~~~~~~~~~~
 
-You select a run with the plusarg ``+test=NAME``. The top's twelve runs together take about 700 s
-in Verilator in sign-off's bench check (699 s in ``signoff run signoff/sonar_rx.toml --only
-lock,design,bench`` on commit 3e3a353), of which ``applied`` takes 26 s. The other eleven took 673 s
-there, against 623 s in the release run of commit 644b558, where the slice's eleven took 616 s. The
-runs are this slow since the latch words with a clear are kit latch cells. They took 88 s on commit
-af23ac1, before those cells, and 30 s before the latch words. In every run, assertions check that
+You select a run with the plusarg ``+test=NAME``. Eleven of the top's twelve runs (all but
+``registers``) took 1,077 s together in Verilator in sign-off's bench check on release 1.5, with
+other sign-off checks sharing the machine, and ``ping`` and ``frame_error``, which hold the phases of
+release 1.5, take about two and three minutes alone. The runs are this slow since the latch words
+with a clear are kit latch cells. They took 88 s on commit af23ac1, before those cells, and 30 s
+before the latch words. In every run, assertions check that
 the pass-through takes exactly two cycles, that the video port keeps the AXI4-Stream rules and
 that the AHB-Lite responses keep the protocol. An assertion in the crossbar (``queue_free``)
 checks that a word never reaches a queue whose head is still waiting, which the one-word queues

@@ -1,0 +1,263 @@
+Release 1.5
+===========
+
+Release 1.5 mends five faults that lost or corrupted data in release 1.4: a complete tile skipped
+after a ping that ends just inside a tile, a dump store overrun at a ping change, a slice that
+misses a ping mark stopping the video until a reset, a register read cut by a sonar reset ending
+OKAY with data 0 (with the bus bridge's request word reloaded in a bus reset), and the gain SRAM's
+controls cleared asynchronously by the sonar reset that the gain curve must survive. It also
+carries the commit interrupt of release 1.4 in the RTL itself, and both levels are laid out anew.
+
+Faults, causes and mends
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend (commit)
+   * - A complete tile is skipped with ``video_tready`` high after a ping that ends just inside a
+       tile (pings of 8, 132 and 128 frames, ``TILE_COUNT`` 2: tile 0 of ping 3 lost,
+       ``TILE_SKIPS`` 1).
+     - A new tile could take only the set next in turn, and a set holding a tile that could no
+       longer complete stayed filling until every slice had passed it, so the first output of the
+       next ping found the reader in one set and the dead tile in the other.
+     - A new tile takes either free set. A set is abandoned as soon as one slice passes its tile
+       without delivering its last output, with the passing output counted in its own cycle, and
+       an output of a tile that a slice has already passed starts no tile (1268b85).
+   * - The next ping's range 0 overwrites the last range sample of element 31 before the FIR has
+       read it, when a ping has an odd number of range samples (``FRAME_ERRORS`` 0x01010101, tile
+       lost).
+     - The dump bank was the parity of the range sample counted from each ping mark, and the FIR
+       started every ping at bank 0, so bank 0 was written again four frames after its last write.
+     - Range samples take the banks in turn across ping marks, and the FIR starts a ping at
+       element 0 of the bank that holds its first entry (48112c3).
+   * - A slice that misses one ping mark stops the video until a reset.
+     - A slice toggles its ping bit only at a mark that it accepts, and the top named an output's
+       ping from that bit against ``PING_COUNT``, so after one missed mark the slice's outputs were
+       filed under the wrong ping for good.
+     - The top records, at each slice's mark, the number of the ping that the mark began or
+       joined under the slice's new ping bit, and names each output from that record (3addcc8).
+   * - A register read cut by ``sonar_rst_n`` ends OKAY with data 0, and a bus reset reloads the
+       request word that the sonar half may still copy.
+     - The clock gates of the bridge's response and request words were open in their own domain's
+       reset, so the response took the register file's reset value and the request the bus lines.
+     - Each word loads only at its own handshake (b56b626).
+   * - The gain SRAM's enable, write and address are cleared asynchronously by the sonar reset.
+     - Their registers had the sonar domain's asynchronous clear, which could reach the macro's
+       pins at any time relative to its clock.
+     - The three registers have no reset and fall at the first clock edge of a reset (9c92fec), and
+       the gain request word behind them is held through the reset, so a reset at a write's edge
+       can change only the enable and the write bit (414cf5d).
+
+A review of the changed rules, held on the plan alone, found six more faults (design review rows
+31 to 36). The serious one: a slice that misses the mark of a ping whose tiles lie inside it
+leaves both sets filling with tiles that it will never deliver, so the next ping's first tile was
+still skipped. A set is now also abandoned when one slice has passed its tile's ping while
+another is still in an earlier ping (3abb58d). The held gain request word (414cf5d) answers
+another; the rest changed the specification's text only.
+
+Tests
+-----
+
+Each case has a phase in a bench run, written from the specification and the case by another
+author than the RTL's, and each phase failed on the RTL before its mend. The five cases were
+first separate runs; the sign-off command allows twelve runs a level, so they became phases of
+``ping`` (cases 1 and 2), ``frame_error`` (case 3 and the review's case) and ``sonar_reset``
+(case 4), each phase starting from both resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - On the RTL before the mend
+   * - ``ping``: pings of 8, 132 and 128 frames, ``TILE_COUNT`` 2, then the same with
+       ``video_tready`` high in 60% of cycles
+     - tile 0 of pings 3 and 5 not received, ``TILE_SKIPS`` 1 and then 2
+   * - ``ping``: ping 2's last frame back to back at the end of its microsecond, ping 3's first
+       frames at the start
+     - tile 0 of ping 2 not received, ``FRAME_ERRORS`` 0x01010101, ``TILE_ABANDONS`` 1
+   * - ``frame_error``: one slice's first word of ping 3 without bit 14, or without bit 15
+     - tiles 0 of pings 4 and 5 not received, ``TILE_SKIPS`` 1
+   * - ``frame_error``: a slice misses the mark of a ping of two whole tiles (pings of 8, 132,
+       256 and 256 frames)
+     - on the first mend, without the second abandon rule: tile 0 of ping 4 not received,
+       ``TILE_SKIPS`` 1
+   * - ``sonar_reset``: 97 reads of ``GAIN[37]`` with ``sonar_rst_n`` asserted 20 to 260 ns
+       after the address phase, and 97 writes swept the same way
+     - 18 reads ended OKAY with data other than the entry's (37 ERROR, 42 OKAY and right);
+       after the mend 37 ERROR and 60 OKAY and right, writes 20 ERROR and 77 OKAY, each
+       matching the entry
+
+Zero-delay simulation cannot show the second half of case 4 (a copy of the request word meeting
+its reload) or case 5 (a clear reaching the SRAM's pins between edges), so the RTL asserts the
+rules that those hazards break: ``request_held`` and ``response_held`` in the bridge and
+``controls_held`` in the gain control. On a copy of the RTL with the bridge, gain control and
+register file of release 1.4 and these assertions added, the sweep of ``sonar_reset`` (then the
+run ``reset_read``) failed 2 times on ``request_held``, 193 on ``response_held`` and 194 on
+``controls_held``, and ``fabric_reset`` and ``sonar_reset`` each stopped at their first breach.
+On the mended RTL no run breaks them. The bridge's two qualified crossings in the sign-off
+configuration, whose reasons say that the words are held, pass the crossings check.
+
+Layout
+------
+
+The commit interrupt of release 1.4, until then the patch ``eco/commit_interrupt.patch``, is now in
+the RTL, bench and model themselves (fe9b499), and both levels go through the normal flow again.
+The patch stage and its configuration stay in the tree and run at commit 36759f2.
+
+The first layout of the top with the folded RTL (commit fe9b499) stopped in the routed repair:
+its first round resized four flops and rerouted 33 nets, and the router stopped after four
+iterations with 73 markers beside the north bank row, where the nets outnumbered the tracks. A
+second detailed route from that state cleared them all, so the routed repair now routes once more
+where markers are left (f60a2ae). On the release's layout neither level needed it: each settled
+in its first round with no driver over its load or slew limit.
+
+.. code-block:: text
+
+   eco: round 1 on the slow corner's capacitance: 4 drivers over their load or slew limit, worst setup -0.175 ns
+   eco: round 1: 0 cells added, 33 nets routed again
+   eco: round 1: markers left, routing in detail once more
+   eco: round 3 on the slow corner's capacitance: 0 drivers over their load or slew limit, worst setup 0.000 ns
+
+The slice's new dump-bank logic moved its placement, and its routing stage's global route now ends
+3 edges over the tracks kept back (one track each, every edge with free tracks, where clock nets
+under the double-spacing rule cross the logic), where release 1.3 had none. The global route's 50
+rounds without an early end stop at the same 3 edges, since each has free tracks. The top ends 5
+edges over, as before, at new places. Both stand in ``signoff/pending``, and the detailed routes
+are clean. Listing the slice's row made the flow gate's broken case, which feeds the gate an
+overflowing log, read as open rather than failed, so that case now runs with an empty pending
+list and must be refused with the log's own figure (7e03302).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (644b558)
+     - Release 1.5 (d266ef1)
+   * - Slice cells after synthesis
+     - 30,250
+     - 30,316
+   * - Top cells after synthesis
+     - 18,482
+     - 19,522
+   * - Cell area, slice / top (um2)
+     - 555,489 / 591,239
+     - 554,406 / 608,880
+   * - Wire, slice / top (m)
+     - 1.343 / 3.493
+     - 1.382 / 3.539
+   * - Hold at the fast corner, slice / top (ns)
+     - +0.125 / +0.114
+     - +0.096 / +0.102
+   * - Flat hold at the fast corner, flow extraction (ns)
+     - +0.104
+     - +0.055
+   * - Setup without latch data pins, slice / top / flat (ns)
+     - 0.075 / 0.293 / 0.148
+     - 0.050 / 0.171 / 0.050
+   * - Slice budget margins, late / early (ns)
+     - 0.230 / 0.076
+     - 0.234 / 0.123
+   * - Top scan chains (flops)
+     - 1,621, 1,621, 1,622
+     - 1,645, 1,645, 1,645
+   * - Routing-stage overflow, slice / top (edges)
+     - 0 / 5
+     - 3 / 5
+
+A clean clone of commit 7e03302 with an empty ``build/`` (a CI dry run) laid both levels out byte
+for byte as the working build (top DEF ``d09647e8...``, top GDS ``ece3d28c...``, slice GDS
+``829cadd8...``), and its layout branch passed every own check, broken cases included.
+
+Sign-off
+--------
+
+The sign-off runs were made in the working build, on the layout that the code of commit 4964fe4
+and later gives (later commits change the bench, the configurations' time-outs, documents and
+records, not the layout), and which the clean clone rebuilt byte for byte. They were not one
+``make signoff`` from a clean checkout, for want of time, and not all of them ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks that ended
+     - Did not end or failed
+   * - ``channel_slice``, ``--record`` with the earlier bench and partial checks (commit 4964fe4)
+     - 22 passed (design, size, placement, structure, grid, equiv, antenna, macros, crossings,
+       electrical, parasitics, corners, slack, exceptions, constrained, clocks, SDC, routing, RTL,
+       bench, power, IR drop)
+     - not run: lock, coverage, mutants, gate-level runs, DRC, LVS
+   * - ``sonar_rx``, the same
+     - 23 passed, goals included
+     - not run: as above
+   * - ``channel_slice``, full run (commit d31a26d, bench as released, beside a CI dry run)
+     - LVS (2,296 s), RTL, DRC (4,257 s), power, IR drop and the checks above passed
+     - bench failed: ``ping`` had no verdict after 10 minutes; stopped before coverage, mutants
+       and gate-level runs ended
+   * - ``channel_slice``, full run with ``patience = 4`` (commit d266ef1), beside the top's run
+     - the checks above to LVS passed
+     - bench failed: its build was killed for memory (the machine peaked at 46 of 47 GB);
+       stopped
+   * - ``sonar_rx``, every check but power, IR drop, levels, goals and record (commit d266ef1)
+     - lock, design, size, placement, grid, antenna, structure, crossings, equiv, parasitics,
+       electrical, corners, slack (48 of 48 items), RTL, routing, clocks, constrained,
+       exceptions, SDC, coverage (3 of 3) passed; bench 11 of 12 runs passed
+     - still running at the landing: bench (``registers``), mutants, gate-level runs, DRC, LVS,
+       macros
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 247 s
+   PASS  coverage     3 of 3 items passed, 5985 s
+   FAIL  bench        13 of 14 items passed, 4442 s
+         fail run/test=ping: no verdict after 10 minutes
+         note: the runs took 1777 s in all; over 40 s makes gatesim and mutants slow
+
+The top's bench runs, in its sign-off run with the other checks beside them, took 16 s
+(``applied``) to 258 s (``frame_error``), ``ping`` 194 s.
+
+The top's power in ``runs/signoff.csv`` (32.0 mW) was written by a run of the power check with no
+passing slice run beside it, so it counts the top's own cells and SRAMs and leaves out the four
+slices. With the slice's 45.4 mW four times it would be about 213.7 mW. A release run, whose
+slice run passes before the top's, would therefore miss the record check on this figure, so the
+record must be written again with a passing slice run first.
+
+Two failures on the way were the machine's, not the design's. The first full run of the slice
+failed its bench check on a time-out: the run ``ping``, which takes about two minutes alone, had no
+verdict after the default ten minutes while the gate-level runs, the mutants and a CI dry run
+shared the machine. Both configurations now set ``patience = 4`` (d266ef1). The second, with the
+slice and top runs and the stricter antenna check side by side, lost the slice's bench build to
+the system's memory limit (peak 46 of 47 GB); the slice's function checks were then run apart
+with three cores.
+
+Own checks on the same build:
+
+.. code-block:: text
+
+   flat_timing: func slow WNS -0.000 ns, TNS 0.000 ns, worst hold 0.305 ns, violating endpoints 0 setup 0 hold
+   flat_timing: func fast WNS -0.000 ns, TNS 0.000 ns, worst hold 0.055 ns, violating endpoints 0 setup 0 hold
+   flat_timing: scan fast WNS -0.000 ns, TNS 0.000 ns, worst hold 0.055 ns, violating endpoints 0 setup 0 hold
+   setup_margins: flat func slow: worst 0.050 ns at u_slice2/u_lane0.product_rr_low[23]$_DFF_P_/D (sonar_clk), largest borrow 2.028 of 3.643 ns in u_slice0/u_config.u_working.*
+   slice_budgets: func slow 840 budgets compared, 0 groups missed and not listed
+   strict_antenna: PASS no marker in 31 categories
+   SCAN SHIFT PASS 20 chains, 960 bits checked
+   FOUR STATE PASS every control output known after reset
+   gate: 0 failed, 1 open    (both levels: the routing-stage overflow, pending)
+
+Flat timing on sign-off's parasitics (``make flat-timing-signoff``, on the top's and the slice's
+sign-off extractions) meets setup in both modes, with hold +0.312 ns slow and +0.045 ns fast.
+Current density on the record runs' currents is 0.182 of the limit in the slice and 0.488 at the
+top (Metal1, the top's own cells' currents only, as its power run had no slice run beside it).
+The stricter antenna reading of the top's merged GDS found no marker in 31 categories (1,972 s).
+
+Not run or open
+---------------
+
+* One ``make signoff`` from a clean checkout of the release commit, with the top's power recorded
+  again after a passing slice run.
+* The routing-stage overflow at both levels (pending).
+* No crosstalk analysis. The top's routed repair leaves two long reset branches that its estimate
+  says neighbours could flip, worst ``net4829`` at 0.71 of the supply.
