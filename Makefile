@@ -558,17 +558,47 @@ ci-layout:
 		equiv-channel_slice equiv-bad finish-sonar_rx gate-sonar_rx slice-budgets-bad slice-budgets slice-constraints-check \
 		slice-constraints-bad setup-margins-bad strict-antenna-bad
 
-# Every level from synthesis to GDS, the sign-off command on each, then the own checks; failures are listed at the end
-.PHONY: signoff
+# Every level from synthesis to GDS, the sign-off command on each, and the own checks; failures are listed at the end
+# The own checks that read no sign-off output run beside the levels' runs, into own_checks.log, to save their hour.
+# Each chain writes the list of its failures last, so a chain that stops early leaves none and fails.
+# A level named in RECORD_LEVELS writes its figures to runs/signoff.csv instead of comparing them.
+SIGNOFF_LEVELS ?= $(LEVELS)
+RECORD_LEVELS ?=
+OWN_CHECKS := strict-antenna check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice \
+	scan-shift-sonar_rx four-state gate-channel_slice gate-sonar_rx flat-timing setup-margins slice-budgets \
+	current-density-channel_slice current-density-sonar_rx
+
+.PHONY: signoff signoff-levels signoff-own
 signoff: finish-channel_slice finish-sonar_rx
-	@failed=""; \
-	for level in channel_slice sonar_rx; do \
-		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
-	done; \
-	for check in check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice scan-shift-sonar_rx \
-			four-state gate-channel_slice gate-sonar_rx flat-timing flat-timing-signoff setup-margins slice-budgets \
-			current-density-channel_slice current-density-sonar_rx strict-antenna; do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/levels.failed $(SIGNOFF_OUT)/own.failed $(SIGNOFF_OUT)/own_checks.log
+	@$(MAKE) --no-print-directory -j2 signoff-levels signoff-own; \
+	echo "signoff: own checks ($(SIGNOFF_OUT)/own_checks.log)"; \
+	grep '^own: ' $(SIGNOFF_OUT)/own_checks.log; \
+	failed=""; \
+	for chain in levels own; do \
+		if [ -f $(SIGNOFF_OUT)/$$chain.failed ]; then failed="$$failed$$(cat $(SIGNOFF_OUT)/$$chain.failed)"; \
+		else failed="$$failed signoff-$$chain-unfinished"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
+
+signoff-levels:
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+		record=""; \
+		case " $(RECORD_LEVELS) " in *" $$level "*) record=--record;; esac; \
+		signoff run signoff/$$level.toml $$record --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing-signoff || failed="$$failed flat-timing-signoff"; \
+	printf '%s' "$$failed" > $(SIGNOFF_OUT)/levels.failed
+
+signoff-own:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "own: $$check" >> $(SIGNOFF_OUT)/own_checks.log; \
+		if $(MAKE) --no-print-directory $$check >> $(SIGNOFF_OUT)/own_checks.log 2>&1; then \
+			echo "own: $$check passed" >> $(SIGNOFF_OUT)/own_checks.log; \
+		else echo "own: $$check failed" >> $(SIGNOFF_OUT)/own_checks.log; failed="$$failed $$check"; fi; \
+	done; \
+	printf '%s' "$$failed" > $(SIGNOFF_OUT)/own.failed
