@@ -959,9 +959,12 @@ module sonar_rx_tb;
     write_geometry(first, count, gain_shift);
   endtask
 
-  task automatic warm_up(int layout);
-    plan_ping(10, layout);
+  task automatic warm_up(int layout, int frames = 10);
+    plan_ping(frames, layout);
   endtask
+
+  // Ping 1 only serves the first commit, and two frames are enough for its round
+  localparam int ROUND_FRAMES = 2;
 
   task automatic read_counters(output logic [31:0] skips, output logic [31:0] abandons,
                                output logic [31:0] errors);
@@ -1033,7 +1036,7 @@ module sonar_rx_tb;
     note("range 50 at the positive limit of the integrator's Q sum");
 
     request_commit();
-    warm_up(ALTERNATE);
+    warm_up(ALTERNATE, ROUND_FRAMES);
     plan_ping((5 + 64) * 4 + 4, ALTERNATE);
     await_commit(target, 2);
     note("streams skewed by 0, 130, 65 and 100 cycles, frames at latest and earliest placement");
@@ -1167,7 +1170,7 @@ module sonar_rx_tb;
     old_gain = 32'h0001_2345;
 
     request_commit();
-    warm_up(FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
     plan_ping(2 * 128 + 8, FIXED);
     await_commit(target, 2);
 
@@ -1212,7 +1215,7 @@ module sonar_rx_tb;
     schedule_reset();
     set_up(3, 1, 0, 8, 64, 2);
     request_commit();
-    warm_up(FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
     plan_ping((3 + 32) * 4 + 4, FIXED);
     await_commit(target, 2);
     wait_stream();
@@ -1298,7 +1301,7 @@ module sonar_rx_tb;
 
     // A long frame in the warm-up sets FRAME_ERROR for the interrupt
     request_commit();
-    plan_ping(10, FIXED, '{-1, -1, -1, -1}, '{3, -1, -1, -1});
+    plan_ping(4, FIXED, '{-1, -1, -1, -1}, '{3, -1, -1, -1});
     model.irq_cycle(4'b0100);
     plan_ping(2 * 128 + 8, FIXED);
     await_commit(target, 2);
@@ -1533,7 +1536,7 @@ module sonar_rx_tb;
     fixed_offset = 30;
     set_up(0, 1, 0, 16, 12000);
     request_commit();
-    warm_up(FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
     plan_ping(128 + 4, FIXED);
     await_commit(target, 2);
     wait_stream();
@@ -1554,7 +1557,7 @@ module sonar_rx_tb;
 
     video_tready = 1'b0;
     request_commit();
-    warm_up(FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
     plan_ping(5 * 128 + 8, FIXED);
     await_commit(target, 2);
     note("video_tready low until tiles 2 and 3 have been skipped");
@@ -1815,7 +1818,7 @@ module sonar_rx_tb;
     expect_read(IRQ_STATUS, model.irq_status_word());
     note("PENDING holds off shadow writes");
 
-    plan_ping(10, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(128 + 4, FIXED);
     await_commit(target, 2);
 
@@ -2094,7 +2097,7 @@ module sonar_rx_tb;
     // Ping 2 ends one range sample into tile 1, while tile 0 is still on the video port when ping 3 begins.
     // Ping 4 ends five range samples into tile 1 while a stalled reader still holds tile 0's set.
     request_commit();
-    plan_ping(8, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(132, FIXED);
     plan_ping(128, FIXED);
     plan_ping(148, FIXED);
@@ -2145,7 +2148,7 @@ module sonar_rx_tb;
 
     // The last range sample of ping 2 is dumped as late as its frames allow and the first of ping 3 as early
     request_commit();
-    plan_ping(8, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(131, FIXED);
     plan_ping(1, LATEST, '{-1, -1, -1, -1}, '{-1, -1, -1, -1}, 0);
     plan_ping(4, EARLIEST);
@@ -2177,7 +2180,7 @@ module sonar_rx_tb;
     set_up(0, 1, 1, 16, 12000);
 
     request_commit();
-    plan_ping(8, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(132, FIXED);
     first = schedule[2].size();
     plan_ping(8, FIXED);
@@ -2217,7 +2220,7 @@ module sonar_rx_tb;
     set_up(0, 2, 1, 16, 12000);
 
     request_commit();
-    plan_ping(8, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(132, FIXED);
     first = schedule[1].size();
     plan_ping(256, FIXED);
