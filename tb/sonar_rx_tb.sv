@@ -948,11 +948,11 @@ module sonar_rx_tb;
 
   // Common set-up: a run of processed pings after one warm-up ping
   task automatic set_up(int first, int count, int gain_shift, int fir_shift, int tap_scale,
-                        int written_taps = MAX_TAPS);
+                        int written_taps = MAX_TAPS, bit gain_curve = 1);
     int last_entry;
     last_entry = (first + 32 * count) >> gain_shift;
     if (last_entry > 255) last_entry = 255;
-    load_gain(0, last_entry);
+    if (gain_curve) load_gain(0, last_entry);
     load_taps(tap_scale, MAX_TAPS, written_taps);
     write_frequency($urandom);
     write_ctrl(1, fir_shift);
@@ -1022,7 +1022,7 @@ module sonar_rx_tb;
     int target;
     skew = '{0, 130, 65, 100};
     extreme_percent = 25;
-    set_up(5, 2, 0, 15, 12000);
+    set_up(5, 2, 0, 15, 12000, MAX_TAPS, 0);
 
     // Make every gain entry distinct so a wrong entry shows. Left shifts up to 11 with the
     // mantissa scaled down bring the low bits of the product into the rounding.
