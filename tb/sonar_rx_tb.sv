@@ -1061,16 +1061,17 @@ module sonar_rx_tb;
     // rounding constant decides about half of ping 3's outputs.
     set_up(0, 1, 0, 27, 32767);
 
-    // Pings 3 and 6 end on the last range sample of their tile
+    // Pings 3 and 6 end on the last range sample of their tile. Ping 2 leaves time for the next settings, and
+    // ping 5 only carries the commit at its last mark, whose settings are written during ping 4.
     request_commit();
-    warm_up(SPREAD);
-    plan_ping(28, SPREAD);
+    warm_up(SPREAD, ROUND_FRAMES);
+    plan_ping(20, SPREAD);
     plan_ping(128, SPREAD);
     plan_ping(128, SPREAD);
-    plan_ping(28, SPREAD);
+    plan_ping(8, SPREAD);
     plan_ping(128, SPREAD);
     plan_ping(128, SPREAD);
-    plan_ping(12, SPREAD);
+    plan_ping(4, SPREAD);
     await_commit(target, 2);
     note("pings 2 and 3 run at FIR shift 27");
 
