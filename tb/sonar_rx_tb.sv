@@ -1125,7 +1125,7 @@ module sonar_rx_tb;
     skew = '{0, 50, 100, 130};
     fixed_offset = 30;
     extreme_percent = 25;
-    set_up(20, 1, 0, 15, 12000);
+    set_up(13, 1, 0, 15, 12000);
 
     // Hold the phase at 0 for ping 2, where the cosine is 32767. With every sample -8192 in frames
     // 168 to 171, the I sums of range 42 reach -32768 through negative partial sums.
@@ -1133,12 +1133,13 @@ module sonar_rx_tb;
     pinned_frame = 168;
     note("range 42 at the negative limit of the integrator's I sum");
 
-    // Ping 3 only carries the next commit
+    // The tile starts at range 13, so that range 42 shows in its last three outputs. Ping 3 only carries
+    // the next commit.
     request_commit();
-    warm_up(FIXED);
-    plan_ping(4 * (20 + 32) + 4, FIXED);
-    plan_ping(8, FIXED);
-    plan_ping(4 * (20 + 32) + 4, FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
+    plan_ping(4 * (13 + 32) + 4, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
+    plan_ping(4 * (13 + 32) + 4, FIXED);
     await_commit(target, 2);
 
     // Step the phase back by 6334760 a frame for ping 4, so that frames 168 to 171 lie near three
