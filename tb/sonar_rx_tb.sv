@@ -1606,16 +1606,17 @@ module sonar_rx_tb;
     set_up(0, 2, 0, 16, 12000);
     write_irq_enable(32'h2);
 
-    // Ping 2 abandons tile 1; ping 3 is one tile with slice 0 leading slice 3 by 130 cycles
+    // Ping 2 abandons tile 1 after its first range sample; ping 3 is one tile with slice 0 leading slice 3
+    // by 130 cycles
     request_commit();
-    warm_up(FIXED);
-    plan_ping(4 * 42, FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
+    plan_ping(4 * 33, FIXED);
     plan_ping(128, FIXED);
     plan_ping(12, FIXED);
     plan_ping(16, FIXED);
     plan_ping(12, FIXED);
     plan_ping(4 * (7 + 32) + 4, FIXED);
-    plan_ping(12, FIXED);
+    plan_ping(4, FIXED);
     await_commit(target, 2);
 
     wait_round(3);
