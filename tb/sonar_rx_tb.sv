@@ -1042,7 +1042,7 @@ module sonar_rx_tb;
     note("streams skewed by 0, 130, 65 and 100 cycles, frames at latest and earliest placement");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
     expect_read(FRAME_ERRORS, 32'h0);
     expect_read(TILE_ABANDONS, 32'h0);
@@ -1114,7 +1114,7 @@ module sonar_rx_tb;
     end
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 4) miss($sformatf("%0d tiles checked, expected 4", tiles_checked));
     expect_read(TILE_ABANDONS, 32'h2, 32'hFFFF);
   endtask
@@ -1151,7 +1151,7 @@ module sonar_rx_tb;
     note("range 42 at the negative limit of the integrator's Q sum");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
     expect_read(FRAME_ERRORS, 32'h0);
   endtask
@@ -1221,7 +1221,7 @@ module sonar_rx_tb;
     plan_ping((3 + 32) * 4 + 4, FIXED);
     await_commit(target, 2);
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked after reset, expected 1", tiles_checked));
 
     // Check for stray tiles
@@ -1359,7 +1359,7 @@ module sonar_rx_tb;
     if (fabric_irq !== 1'b1) miss("fabric_irq did not return after ahb_hresetn");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
   endtask
 
@@ -1542,7 +1542,7 @@ module sonar_rx_tb;
     plan_ping(128 + 4, FIXED);
     await_commit(target, 2);
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked, expected 1", tiles_checked));
   endtask
 
@@ -1646,7 +1646,7 @@ module sonar_rx_tb;
     note("pings 5 and 6 not processed, ping 7 with r0 7, one tile and FIR shift 0");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
 
     if (tiles_checked != 3) miss($sformatf("%0d tiles checked, expected 3", tiles_checked));
     expect_read(TILE_ABANDONS, 32'h2, 32'hFFFF);
@@ -1708,7 +1708,7 @@ module sonar_rx_tb;
     if (fabric_irq !== 1'b0) miss("fabric_irq high after clearing FRAME_ERROR");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked after recovery, expected 1", tiles_checked));
     expect_read(FRAME_ERRORS, errors);
 
@@ -1848,7 +1848,7 @@ module sonar_rx_tb;
     expect_read(PING_COUNT, 32'd2, 32'hFF);
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked, expected 1", tiles_checked));
   endtask
 
