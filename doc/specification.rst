@@ -695,13 +695,15 @@ which the writer fills the other set.
 Bench runs
 ~~~~~~~~~~
 
-You select a run with the plusarg ``+test=NAME``. Eleven of the top's twelve runs (all but
-``registers``) took 1,077 s together in Verilator in sign-off's bench check on release 1.5, with
-other sign-off checks sharing the machine, and ``ping`` and ``frame_error``, which hold the phases of
-release 1.5, take about two and three minutes alone. The runs are this slow since the latch words
-with a clear are kit latch cells. They took 88 s on commit af23ac1, before those cells, and 30 s
-before the latch words. In every run, assertions check that
-the pass-through takes exactly two cycles, that the video port keeps the AXI4-Stream rules and
+You select a run with the plusarg ``+test=NAME``. At ``MAC_LANES`` 2 the top's twelve runs took
+626 s together (7.4 ms of simulated time) on commit a5297d0, one after the other in
+``scripts/run_lanes.sh`` while the other two lane counts ran beside them. ``workload`` took 48 s
+of that, and ``ping`` and ``frame_error``, which hold the phases of release 1.5, took 110 s and
+146 s. A run spends most of its time filling the tiles that it checks, at 128 us a tile, so every
+ping is only as long as its case needs and a ping that only serves a commit has two frames. The
+runs are this slow since the latch words with a clear are kit latch cells. They took 88 s on
+commit af23ac1, before those cells, and 30 s before the latch words. In every run, assertions
+check that the pass-through takes exactly two cycles, that the video port keeps the AXI4-Stream rules and
 that the AHB-Lite responses keep the protocol. An assertion in the crossbar (``queue_free``)
 checks that a word never reaches a queue whose head is still waiting, which the one-word queues
 rely on. The target
@@ -765,7 +767,7 @@ failed on the bridge, gain control and register file of release 1.4 (runs record
    * - ``ping``
      - Ping and run changes, a short ping that abandons a tile, a ping of exactly one tile with
        slice 0 leading slice 3 by 130 cycles (the tile must be sent intact), and the settings of
-       tiles per ping and r0. Then pings of 8, 132 and 128 frames with two tiles per ping, where
+       tiles per ping and r0. Then pings of 2, 132 and 128 frames with two tiles per ping, where
        the next ping's first tile must take the set of the abandoned partial tile while the
        reader holds the other, also with ``video_tready`` high in 60% of cycles. Then a ping of
        132 frames whose last frame comes back to back at the end of its microsecond, followed by
@@ -774,7 +776,8 @@ failed on the bridge, gain control and register file of release 1.4 (runs record
      - Every sample -8192 in frames 168 to 171 on all 128 elements, at phase 0 in ping 2 and near
        three quarters of a turn in ping 4, so that the I sums and then the Q sums of range 42 reach
        -32768 through negative partial sums. The integrator passes -32768 unchanged, so a stored
-       sum that loses its sign bit shows in the tile.
+       sum that loses its sign bit shows in the last three outputs of the tile, which covers
+       ranges 13 to 44.
    * - ``frame_error``
      - Frames with too few and too many words on each stream (a word after the 33rd is dropped
        without a second count), counted per slice, the interrupt, and recovery at the next
