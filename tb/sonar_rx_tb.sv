@@ -835,14 +835,15 @@ module sonar_rx_tb;
     if (receiving == null) miss("no tile on the video port");
   endtask
 
-  // Wait until the video port has sent every tile the model completed
-  task automatic drain_video(int timeout_us = 200);
+  // Wait until the video port has sent every tile the model completed, but for the given number that the
+  // writer skipped
+  task automatic drain_video(int timeout_us = 200, int skipped = 0);
     realtime limit;
     limit = $realtime + timeout_us * 1000.0;
     wait_cycles(700);
     while ($realtime < limit) begin
       check_received(0);
-      if (unsent_tiles() == 0 && receiving == null && received.size() == 0) break;
+      if (unsent_tiles() <= skipped && receiving == null && received.size() == 0) break;
       wait_cycles(64);
     end
     check_received(1);
@@ -947,20 +948,23 @@ module sonar_rx_tb;
 
   // Common set-up: a run of processed pings after one warm-up ping
   task automatic set_up(int first, int count, int gain_shift, int fir_shift, int tap_scale,
-                        int written_taps = MAX_TAPS);
+                        int written_taps = MAX_TAPS, bit gain_curve = 1);
     int last_entry;
     last_entry = (first + 32 * count) >> gain_shift;
     if (last_entry > 255) last_entry = 255;
-    load_gain(0, last_entry);
+    if (gain_curve) load_gain(0, last_entry);
     load_taps(tap_scale, MAX_TAPS, written_taps);
     write_frequency($urandom);
     write_ctrl(1, fir_shift);
     write_geometry(first, count, gain_shift);
   endtask
 
-  task automatic warm_up(int layout);
-    plan_ping(10, layout);
+  task automatic warm_up(int layout, int frames = 10);
+    plan_ping(frames, layout);
   endtask
+
+  // Ping 1 only serves the first commit, and two frames are enough for its round
+  localparam int ROUND_FRAMES = 2;
 
   task automatic read_counters(output logic [31:0] skips, output logic [31:0] abandons,
                                output logic [31:0] errors);
@@ -1018,7 +1022,7 @@ module sonar_rx_tb;
     int target;
     skew = '{0, 130, 65, 100};
     extreme_percent = 25;
-    set_up(5, 2, 0, 15, 12000);
+    set_up(5, 2, 0, 15, 12000, MAX_TAPS, 0);
 
     // Make every gain entry distinct so a wrong entry shows. Left shifts up to 11 with the
     // mantissa scaled down bring the low bits of the product into the rounding.
@@ -1032,13 +1036,13 @@ module sonar_rx_tb;
     note("range 50 at the positive limit of the integrator's Q sum");
 
     request_commit();
-    warm_up(ALTERNATE);
+    warm_up(ALTERNATE, ROUND_FRAMES);
     plan_ping((5 + 64) * 4 + 4, ALTERNATE);
     await_commit(target, 2);
     note("streams skewed by 0, 130, 65 and 100 cycles, frames at latest and earliest placement");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
     expect_read(FRAME_ERRORS, 32'h0);
     expect_read(TILE_ABANDONS, 32'h0);
@@ -1057,16 +1061,17 @@ module sonar_rx_tb;
     // rounding constant decides about half of ping 3's outputs.
     set_up(0, 1, 0, 27, 32767);
 
-    // Pings 3 and 6 end on the last range sample of their tile
+    // Pings 3 and 6 end on the last range sample of their tile. Ping 2 leaves time for the next settings, and
+    // ping 5 only carries the commit at its last mark, whose settings are written during ping 4.
     request_commit();
-    warm_up(SPREAD);
-    plan_ping(28, SPREAD);
+    warm_up(SPREAD, ROUND_FRAMES);
+    plan_ping(20, SPREAD);
     plan_ping(128, SPREAD);
     plan_ping(128, SPREAD);
-    plan_ping(28, SPREAD);
+    plan_ping(8, SPREAD);
     plan_ping(128, SPREAD);
     plan_ping(128, SPREAD);
-    plan_ping(12, SPREAD);
+    plan_ping(4, SPREAD);
     await_commit(target, 2);
     note("pings 2 and 3 run at FIR shift 27");
 
@@ -1109,7 +1114,7 @@ module sonar_rx_tb;
     end
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 4) miss($sformatf("%0d tiles checked, expected 4", tiles_checked));
     expect_read(TILE_ABANDONS, 32'h2, 32'hFFFF);
   endtask
@@ -1120,7 +1125,7 @@ module sonar_rx_tb;
     skew = '{0, 50, 100, 130};
     fixed_offset = 30;
     extreme_percent = 25;
-    set_up(20, 1, 0, 15, 12000);
+    set_up(13, 1, 0, 15, 12000);
 
     // Hold the phase at 0 for ping 2, where the cosine is 32767. With every sample -8192 in frames
     // 168 to 171, the I sums of range 42 reach -32768 through negative partial sums.
@@ -1128,12 +1133,13 @@ module sonar_rx_tb;
     pinned_frame = 168;
     note("range 42 at the negative limit of the integrator's I sum");
 
-    // Ping 3 only carries the next commit
+    // The tile starts at range 13, so that range 42 shows in its last three outputs. Ping 3 only carries
+    // the next commit.
     request_commit();
-    warm_up(FIXED);
-    plan_ping(4 * (20 + 32) + 4, FIXED);
-    plan_ping(8, FIXED);
-    plan_ping(4 * (20 + 32) + 4, FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
+    plan_ping(4 * (13 + 32) + 4, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
+    plan_ping(4 * (13 + 32) + 4, FIXED);
     await_commit(target, 2);
 
     // Step the phase back by 6334760 a frame for ping 4, so that frames 168 to 171 lie near three
@@ -1145,7 +1151,7 @@ module sonar_rx_tb;
     note("range 42 at the negative limit of the integrator's Q sum");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
     expect_read(FRAME_ERRORS, 32'h0);
   endtask
@@ -1166,7 +1172,7 @@ module sonar_rx_tb;
     old_gain = 32'h0001_2345;
 
     request_commit();
-    warm_up(FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
     plan_ping(2 * 128 + 8, FIXED);
     await_commit(target, 2);
 
@@ -1211,11 +1217,11 @@ module sonar_rx_tb;
     schedule_reset();
     set_up(3, 1, 0, 8, 64, 2);
     request_commit();
-    warm_up(FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
     plan_ping((3 + 32) * 4 + 4, FIXED);
     await_commit(target, 2);
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked after reset, expected 1", tiles_checked));
 
     // Check for stray tiles
@@ -1297,7 +1303,7 @@ module sonar_rx_tb;
 
     // A long frame in the warm-up sets FRAME_ERROR for the interrupt
     request_commit();
-    plan_ping(10, FIXED, '{-1, -1, -1, -1}, '{3, -1, -1, -1});
+    plan_ping(4, FIXED, '{-1, -1, -1, -1}, '{3, -1, -1, -1});
     model.irq_cycle(4'b0100);
     plan_ping(2 * 128 + 8, FIXED);
     await_commit(target, 2);
@@ -1353,7 +1359,7 @@ module sonar_rx_tb;
     if (fabric_irq !== 1'b1) miss("fabric_irq did not return after ahb_hresetn");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
   endtask
 
@@ -1532,11 +1538,11 @@ module sonar_rx_tb;
     fixed_offset = 30;
     set_up(0, 1, 0, 16, 12000);
     request_commit();
-    warm_up(FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
     plan_ping(128 + 4, FIXED);
     await_commit(target, 2);
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked, expected 1", tiles_checked));
   endtask
 
@@ -1553,7 +1559,7 @@ module sonar_rx_tb;
 
     video_tready = 1'b0;
     request_commit();
-    warm_up(FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
     plan_ping(5 * 128 + 8, FIXED);
     await_commit(target, 2);
     note("video_tready low until tiles 2 and 3 have been skipped");
@@ -1574,7 +1580,7 @@ module sonar_rx_tb;
     ready_percent = 60;
     random_ready = 1;
     wait_stream();
-    drain_video(400);
+    drain_video(100, 2);
     random_ready = 0;
     video_tready = 1'b1;
 
@@ -1600,16 +1606,17 @@ module sonar_rx_tb;
     set_up(0, 2, 0, 16, 12000);
     write_irq_enable(32'h2);
 
-    // Ping 2 abandons tile 1; ping 3 is one tile with slice 0 leading slice 3 by 130 cycles
+    // Ping 2 abandons tile 1 after its first range sample; ping 3 is one tile with slice 0 leading slice 3
+    // by 130 cycles
     request_commit();
-    warm_up(FIXED);
-    plan_ping(4 * 42, FIXED);
+    warm_up(FIXED, ROUND_FRAMES);
+    plan_ping(4 * 33, FIXED);
     plan_ping(128, FIXED);
     plan_ping(12, FIXED);
     plan_ping(16, FIXED);
     plan_ping(12, FIXED);
     plan_ping(4 * (7 + 32) + 4, FIXED);
-    plan_ping(12, FIXED);
+    plan_ping(4, FIXED);
     await_commit(target, 2);
 
     wait_round(3);
@@ -1639,7 +1646,7 @@ module sonar_rx_tb;
     note("pings 5 and 6 not processed, ping 7 with r0 7, one tile and FIR shift 0");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
 
     if (tiles_checked != 3) miss($sformatf("%0d tiles checked, expected 3", tiles_checked));
     expect_read(TILE_ABANDONS, 32'h2, 32'hFFFF);
@@ -1701,7 +1708,7 @@ module sonar_rx_tb;
     if (fabric_irq !== 1'b0) miss("fabric_irq high after clearing FRAME_ERROR");
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked after recovery, expected 1", tiles_checked));
     expect_read(FRAME_ERRORS, errors);
 
@@ -1814,7 +1821,7 @@ module sonar_rx_tb;
     expect_read(IRQ_STATUS, model.irq_status_word());
     note("PENDING holds off shadow writes");
 
-    plan_ping(10, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(128 + 4, FIXED);
     await_commit(target, 2);
 
@@ -1841,7 +1848,7 @@ module sonar_rx_tb;
     expect_read(PING_COUNT, 32'd2, 32'hFF);
 
     wait_stream();
-    drain_video();
+    drain_video(60);
     if (tiles_checked != 1) miss($sformatf("%0d tiles checked, expected 1", tiles_checked));
   endtask
 
@@ -2093,7 +2100,7 @@ module sonar_rx_tb;
     // Ping 2 ends one range sample into tile 1, while tile 0 is still on the video port when ping 3 begins.
     // Ping 4 ends five range samples into tile 1 while a stalled reader still holds tile 0's set.
     request_commit();
-    plan_ping(8, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(132, FIXED);
     plan_ping(128, FIXED);
     plan_ping(148, FIXED);
@@ -2144,7 +2151,7 @@ module sonar_rx_tb;
 
     // The last range sample of ping 2 is dumped as late as its frames allow and the first of ping 3 as early
     request_commit();
-    plan_ping(8, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(131, FIXED);
     plan_ping(1, LATEST, '{-1, -1, -1, -1}, '{-1, -1, -1, -1}, 0);
     plan_ping(4, EARLIEST);
@@ -2176,7 +2183,7 @@ module sonar_rx_tb;
     set_up(0, 1, 1, 16, 12000);
 
     request_commit();
-    plan_ping(8, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(132, FIXED);
     first = schedule[2].size();
     plan_ping(8, FIXED);
@@ -2216,7 +2223,7 @@ module sonar_rx_tb;
     set_up(0, 2, 1, 16, 12000);
 
     request_commit();
-    plan_ping(8, FIXED);
+    plan_ping(ROUND_FRAMES, FIXED);
     plan_ping(132, FIXED);
     first = schedule[1].size();
     plan_ping(256, FIXED);
