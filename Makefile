@@ -560,13 +560,13 @@ ci-layout:
 
 # Every level from synthesis to GDS, the sign-off command on each, and the own checks; failures are listed at the end
 # The own checks that read no sign-off output run beside the levels' runs, into own_checks.log, to save their hour.
+# Flat timing on sign-off's parasitics and current density read the runs' outputs, so they follow the runs.
 # Each chain writes the list of its failures last, so a chain that stops early leaves none and fails.
 # A level named in RECORD_LEVELS writes its figures to runs/signoff.csv instead of comparing them.
 SIGNOFF_LEVELS ?= $(LEVELS)
 RECORD_LEVELS ?=
 OWN_CHECKS := strict-antenna check-floorplan-channel_slice check-floorplan-sonar_rx scan-shift-channel_slice \
-	scan-shift-sonar_rx four-state gate-channel_slice gate-sonar_rx flat-timing setup-margins slice-budgets \
-	current-density-channel_slice current-density-sonar_rx
+	scan-shift-sonar_rx four-state gate-channel_slice gate-sonar_rx flat-timing setup-margins slice-budgets
 
 .PHONY: signoff signoff-levels signoff-own
 signoff: finish-channel_slice finish-sonar_rx
@@ -590,7 +590,9 @@ signoff-levels:
 		case " $(RECORD_LEVELS) " in *" $$level "*) record=--record;; esac; \
 		signoff run signoff/$$level.toml $$record --out $(SIGNOFF_OUT)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
-	$(MAKE) --no-print-directory flat-timing-signoff || failed="$$failed flat-timing-signoff"; \
+	for check in flat-timing-signoff $(foreach level,$(LEVELS),current-density-$(level)); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	printf '%s' "$$failed" > $(SIGNOFF_OUT)/levels.failed
 
 signoff-own:
