@@ -699,14 +699,13 @@ You select a run with the plusarg ``+test=NAME``. At ``MAC_LANES`` 2 the top's t
 626 s together (7.4 ms of simulated time) on commit a5297d0, one after the other in
 ``scripts/run_lanes.sh`` while the other two lane counts ran beside them. ``workload`` took 48 s
 of that, and ``ping`` and ``frame_error``, which hold the phases of release 1.5, took 110 s and
-146 s. A run spends most of its time filling the tiles that it checks, at 128 us a tile, so every
-ping is only as long as its case needs and a ping that only serves a commit has two frames. The
-runs are this slow since the latch words with a clear are kit latch cells. They took 88 s on
-commit af23ac1, before those cells, and 30 s before the latch words. In every run, assertions
-check that the pass-through takes exactly two cycles, that the video port keeps the AXI4-Stream rules and
-that the AHB-Lite responses keep the protocol. An assertion in the crossbar (``queue_free``)
-checks that a word never reaches a queue whose head is still waiting, which the one-word queues
-rely on. The target
+146 s. A run spends most of its time filling the tiles that it checks, at 128 us a tile, and a
+ping that only serves a commit has two frames. The runs are this slow since the latch words with
+a clear are kit latch cells. They took 88 s on commit af23ac1, before those cells, and 30 s before
+the latch words. In every run, assertions check that the pass-through takes exactly two cycles,
+that the video port keeps the AXI4-Stream rules and that the AHB-Lite responses keep the
+protocol. An assertion in the crossbar (``queue_free``) checks that a word never reaches a queue
+whose head is still waiting, which the one-word queues rely on. The target
 ``make queue-free-bad`` runs ``skew`` on a copy of the RTL whose crossbar pushes every word again
 one cycle later, and the assertion must fail there. In the slice, ``output_spacing`` checks that no
 output enters the output stage while another is on its way to the port and that the FIR
