@@ -23,7 +23,7 @@ sonar_rx,hold_slack_ns,0.101838
 sonar_rx,max_delays_ns,42.692
 sonar_rx,multicycles,3
 sonar_rx,period_ns,7.692
-sonar_rx,power_mw,31.9988
+sonar_rx,power_mw,213.655
 sonar_rx,setup_slack_ns,0
 sonar_rx,synth_cells,19522
 sonar_rx,timed_endpoints,31513
