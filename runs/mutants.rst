@@ -233,3 +233,27 @@ inverted, and among the control mutants ``u_xbar``'s head gate enable held by ``
 one mutant drawn there (``u_regs.irq_level`` stuck at 0, in the working build's draw before the
 ECO copy) was caught by the run ``applied``. The new survivors outside the change have no better
 test yet. Line and branch coverage on the patched RTL were 98.62% and 97.86% in the same run.
+
+Release 1.5 draw
+----------------
+
+In the release run of commit 3309741 the bench caught 28 of 30 (93%) and 16 of 20 control mutants
+(80%) at the top, and 29 of 30 and 17 of 20 in the slice, whose survivors are those of the slice
+draw above. Five of the top's six survivors are those of the release 1.4 draw:
+``u_store_ctrl.full_pipe_valid`` never reset, ``u_slice0.u_nco.finish`` inverted, ``u_xbar``'s
+head gate enable held by ``!rst_n``, ``u_bridge.fabric_idle`` stuck at 1 and
+``u_slice0.u_output.limit_valid`` inverted.
+
+The sixth is new, in the tile store's release 1.5 logic: mutant 92 holds
+``cur_valid[s] && (cur_ping[s] == a_ping[s])`` at 0 in ``same_cur``
+(``rtl/tile_store_ctrl.sv:210``), so an output of the tile that its slice is already filling no
+longer counts as such. It then asks for a set only where no filling set holds its tile
+(``match_set``), the skipped tile is not its own (``match_skip``) and no other slice is ahead of
+it (``lost``). Either abandon rule needs a slice that has passed the tile or its ping, and that
+slice is then ahead of every slice still delivering the tile, so by this reasoning the output is
+dropped with or without the mutant. The clock gate of the slice's tile registers then also opens
+at outputs of the same tile, which loads the same values. The reasoning was not checked against
+the cycle in which a set is abandoned and the positions that ``lost`` reads, and the proof in the
+mutant check did not decide it, so whether an input shows this mutant is open. No better test was
+written for it in this release.
+

@@ -100,6 +100,25 @@ run ``reset_read``) failed 2 times on ``request_held``, 193 on ``response_held``
 On the mended RTL no run breaks them. The bridge's two qualified crossings in the sign-off
 configuration, whose reasons say that the words are held, pass the crossings check.
 
+The phases made the top's twelve runs 8.2 ms of simulated time together, and a sign-off run then
+did not end, since its gate-level check repeats every run eight times and its mutant check about
+fifty. Commits 0a5c5ed to a5297d0 cut the time that no check needs: the drain of
+``backpressure`` now ends once only the two tiles that the writer skips by design are left
+(385 us less), a ping that only serves the first commit has two frames instead of eight or ten,
+``commit``, ``limits`` and the first phase of ``ping`` have shorter pings, ``skew`` no longer
+loads a gain curve that it overwrites at once, and the drain gives up after 60 us instead of
+200 us outside ``workload``. ``workload``, whose activity gives the power figure, is unchanged.
+The runs now take 7.4 ms (626 s at ``MAC_LANES`` 2 in ``scripts/run_lanes.sh`` with the other two
+lane counts beside it, against 639 s before in the same setting). A tile takes 128 us to fill and
+the eleven other runs still check about 39 tiles, so most of the time is spent filling them.
+With the shortened bench, on the RTL before the mends (commit 7f7e80d) at ``MAC_LANES`` 2 and 3,
+every phase of the table above still reports its misses (the first phase of ``ping`` now fails
+there too, since its short ping has become a tile turnover case), ``missed_mark_sets`` fails on
+the first mend (commit 1268b85) and passes on main's RTL, and the sweep of ``sonar_reset`` fails
+``request_held`` 2 times, ``response_held`` 195 and ``controls_held`` 194 on the release 1.4
+bridge, gain control and register file (195 counts one breach at the reset that starts the
+phase). Every run passes at ``MAC_LANES`` 1, 2 and 3 on the mended RTL.
+
 Layout
 ------
 
@@ -174,90 +193,106 @@ for byte as the working build (top DEF ``d09647e8...``, top GDS ``ece3d28c...``,
 Sign-off
 --------
 
-The sign-off runs were made in the working build, on the layout that the code of commit 4964fe4
-and later gives (later commits change the bench, the configurations' time-outs, documents and
-records, not the layout), and which the clean clone rebuilt byte for byte. They were not one
-``make signoff`` from a clean checkout, for want of time, and not all of them ended:
+The release run was ``make signoff RECORD_LEVELS=sonar_rx`` in a clean clone of commit 3309741
+with an empty ``build/``, from 00:25 to 02:51 (2 hours 26 minutes). It built both levels from
+synthesis to GDS in about five minutes, byte for byte as the working build (top GDS MD5
+``5ec9bc8a...``, slice GDS ``a5f943af...``), then ran the slice's sign-off (70 minutes) and the
+top's (72 minutes), with the own checks that read no sign-off output beside them. Both levels
+ended SIGNOFF PASS.
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 2089 s
+   PASS  coverage     3 of 3 items passed, 2694 s
+   PASS  drc          3 of 3 items passed, 2727 s
+   PASS  bench        14 of 14 items passed, 2888 s
+         note: the runs took 1289 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      22 of 22 items passed, 3369 s
+   PASS  mutants      2 of 2 items passed, 4184 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS channel_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+   PASS  slack        48 of 48 items passed, 157 s
+   PASS  lvs          12 of 12 items passed, 2138 s
+         note: black boxes, not checked inside: channel_slice (passed in .../signoff/channel_slice/report.json)
+   PASS  power        4 of 4 items passed, 2218 s
+         note: each channel_slice counts with the 45.41 mW of its own run
+   PASS  gatesim      24 of 24 items passed, 3072 s
+   PASS  drc          3 of 3 items passed, 3462 s
+   PASS  mutants      2 of 2 items passed, 4298 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sonar_rx: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's power counts each slice copy with the power of the slice's own run only when that run
+has passed. The record in ``runs/signoff.csv`` had been written by a power run with no passing
+slice run, so it held 32.0 mW for the top, its own cells and SRAMs alone. The top's run of the
+release therefore wrote its figures instead of comparing them (``RECORD_LEVELS=sonar_rx``), and
+its record is committed as written (93818ca): 213.7 mW, of which 186.2 mW is the four slices and
+the SRAMs. Every other figure it wrote equals the earlier record. The slice's run compared its
+figures with the record and passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Checks that ended
-     - Did not end or failed
-   * - ``channel_slice``, ``--record`` with the earlier bench and partial checks (commit 4964fe4)
-     - 22 passed (design, size, placement, structure, grid, equiv, antenna, macros, crossings,
-       electrical, parasitics, corners, slack, exceptions, constrained, clocks, SDC, routing, RTL,
-       bench, power, IR drop)
-     - not run: lock, coverage, mutants, gate-level runs, DRC, LVS
-   * - ``sonar_rx``, the same
-     - 23 passed, goals included
-     - not run: as above
-   * - ``channel_slice``, full run (commit d31a26d, bench as released, beside a CI dry run)
-     - LVS (2,296 s), RTL, DRC (4,257 s), power, IR drop and the checks above passed
-     - bench failed: ``ping`` had no verdict after 10 minutes; stopped before coverage, mutants
-       and gate-level runs ended
-   * - ``channel_slice``, full run with ``patience = 4`` (commit d266ef1), beside the top's run
-     - the checks above to LVS passed
-     - bench failed: its build was killed for memory (the machine peaked at 46 of 47 GB);
-       stopped
-   * - ``sonar_rx``, every check but power, IR drop, levels, goals and record (commit d266ef1)
-     - lock, design, size, placement, grid, antenna, structure, crossings, equiv, parasitics,
-       electrical, corners, slack (48 of 48 items), RTL, routing, clocks, constrained,
-       exceptions, SDC, coverage (3 of 3) passed; bench 11 of 12 runs passed
-     - still running at the landing: bench (``registers``), mutants, gate-level runs, DRC, LVS,
-       macros
+   * - Figure
+     - ``channel_slice``
+     - ``sonar_rx``
+   * - Power, typical corner, ``workload``
+     - 45.41 mW
+     - 213.65 mW
+   * - Static drop, VDD
+     - 0.051%
+     - 0.167%
+   * - Clock slew at register pins, typical corner
+     - 101.8 ps
+     - 87.0 ps
+   * - Hold slack, fast corner
+     - +0.096 ns
+     - +0.102 ns
+   * - Line and branch coverage
+     - 99.6%, 99.1%
+     - 98.9%, 98.1%
+   * - Mutants caught, all and control
+     - 29 of 30, 17 of 20
+     - 28 of 30, 16 of 20
+   * - Bench runs, simulator time in the bench check
+     - 1,289 s
+     - 1,346 s
+
+The own checks of the same run:
 
 .. code-block:: text
 
-   PASS  slack        48 of 48 items passed, 247 s
-   PASS  coverage     3 of 3 items passed, 5985 s
-   FAIL  bench        13 of 14 items passed, 4442 s
-         fail run/test=ping: no verdict after 10 minutes
-         note: the runs took 1777 s in all; over 40 s makes gatesim and mutants slow
-
-The top's bench runs, in its sign-off run with the other checks beside them, took 16 s
-(``applied``) to 258 s (``frame_error``), ``ping`` 194 s.
-
-The top's power in ``runs/signoff.csv`` (32.0 mW) was written by a run of the power check with no
-passing slice run beside it, so it counts the top's own cells and SRAMs and leaves out the four
-slices. With the slice's 45.4 mW four times it would be about 213.7 mW. A release run, whose
-slice run passes before the top's, would therefore miss the record check on this figure, so the
-record must be written again with a passing slice run first.
-
-Two failures on the way were the machine's, not the design's. The first full run of the slice
-failed its bench check on a time-out: the run ``ping``, which takes about two minutes alone, had no
-verdict after the default ten minutes while the gate-level runs, the mutants and a CI dry run
-shared the machine. Both configurations now set ``patience = 4`` (d266ef1). The second, with the
-slice and top runs and the stricter antenna check side by side, lost the slice's bench build to
-the system's memory limit (peak 46 of 47 GB); the slice's function checks were then run apart
-with three cores.
-
-Own checks on the same build:
-
-.. code-block:: text
-
-   flat_timing: func slow WNS -0.000 ns, TNS 0.000 ns, worst hold 0.305 ns, violating endpoints 0 setup 0 hold
-   flat_timing: func fast WNS -0.000 ns, TNS 0.000 ns, worst hold 0.055 ns, violating endpoints 0 setup 0 hold
-   flat_timing: scan fast WNS -0.000 ns, TNS 0.000 ns, worst hold 0.055 ns, violating endpoints 0 setup 0 hold
-   setup_margins: flat func slow: worst 0.050 ns at u_slice2/u_lane0.product_rr_low[23]$_DFF_P_/D (sonar_clk), largest borrow 2.028 of 3.643 ns in u_slice0/u_config.u_working.*
-   slice_budgets: func slow 840 budgets compared, 0 groups missed and not listed
-   strict_antenna: PASS no marker in 31 categories
-   SCAN SHIFT PASS 20 chains, 960 bits checked
+   strict_antenna: PASS no marker in 31 categories           (1,929 s)
+   SCAN SHIFT PASS 4 chains, 192 bits checked               (slice)
+   SCAN SHIFT PASS 20 chains, 960 bits checked              (top)
    FOUR STATE PASS every control output known after reset
-   gate: 0 failed, 1 open    (both levels: the routing-stage overflow, pending)
+   gate: 0 failed, 1 open                                   (each level and corner: route_overflow, pending)
+   flat_timing: func fast WNS -0.000 ns, TNS 0.000 ns, worst hold 0.055 ns, violating endpoints 0 setup 0 hold
+   setup_margins: flat func slow: worst 0.050 ns at u_slice2/u_lane0.product_rr_low[23]$_DFF_P_/D (sonar_clk)
+   slice_budgets: func slow 840 budgets compared, 0 groups missed and not listed
+   flat_timing: func fast WNS -0.000 ns, TNS 0.000 ns, worst hold 0.045 ns   (sign-off's parasitics)
 
-Flat timing on sign-off's parasitics (``make flat-timing-signoff``, on the top's and the slice's
-sign-off extractions) meets setup in both modes, with hold +0.312 ns slow and +0.045 ns fast.
-Current density on the record runs' currents is 0.182 of the limit in the slice and 0.488 at the
-top (Metal1, the top's own cells' currents only, as its power run had no slice run beside it).
-The stricter antenna reading of the top's merged GDS found no marker in 31 categories (1,972 s).
+The floorplan checks of both levels passed. Current density failed in the run as it could not
+run: ``make signoff`` started it beside the sign-off runs, before their current files existed
+(``no ir/*.current.csv``). Run in the same clone after the sign-off runs, it passed at 0.182 of
+the Metal1 limit in the slice and 0.488 at the top, and commit 9b5a316 moves it after the runs.
+The run's own verdict line was therefore ``signoff: failed: current-density-channel_slice
+current-density-sonar_rx``.
+
+Before the release run, the checks were run in the working build on the same layout, in several
+runs, and not all of them ended: the slice's bench check failed once on a time-out of ``ping`` and
+once on a build that the system killed for memory (peak 46 of 47 GB), with other runs beside it,
+and the top's mutant, gate-level, DRC and LVS checks did not end beside the slice's run. Every
+check that ended passed. Both configurations set ``patience = 4`` since then (d266ef1).
 
 Not run or open
 ---------------
 
-* One ``make signoff`` from a clean checkout of the release commit, with the top's power recorded
-  again after a passing slice run.
 * The routing-stage overflow at both levels (pending).
 * No crosstalk analysis. The top's routed repair leaves two long reset branches that its estimate
   says neighbours could flip, worst ``net4829`` at 0.71 of the supply.
+* The top's mutant 92, ``'cur_valid[s] && (cur_ping[s] == a_ping[s])'`` stuck at 0 in
+  ``u_store_ctrl.same_cur``, survives, and no better test was written (runs record mutants).
