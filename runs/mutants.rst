@@ -249,11 +249,13 @@ The sixth is new, in the tile store's release 1.5 logic: mutant 92 holds
 (``rtl/tile_store_ctrl.sv:210``), so an output of the tile that its slice is already filling no
 longer counts as such. It then asks for a set only where no filling set holds its tile
 (``match_set``), the skipped tile is not its own (``match_skip``) and no other slice is ahead of
-it (``lost``). Either abandon rule needs a slice that has passed the tile or its ping, and that
-slice is then ahead of every slice still delivering the tile, so by this reasoning the output is
-dropped with or without the mutant. The clock gate of the slice's tile registers then also opens
-at outputs of the same tile, which loads the same values. The reasoning was not checked against
-the cycle in which a set is abandoned and the positions that ``lost`` reads, and the proof in the
-mutant check did not decide it, so whether an input shows this mutant is open. No better test was
-written for it in this release.
+it (``lost``). Either abandon rule needs a slice that has passed the tile or its ping. In the
+cycle of the abandon the set still matches, and from the next cycle that slice is ahead of every
+slice still delivering the tile, and stays ahead, since a slice's position only advances and
+clears only at reset, so ``lost`` holds. A tile skipped for want of a set is in ``match_skip``
+until a slice ahead of it skips the next one. By this reasoning the output is dropped with or
+without the mutant, and the clock gate of the slice's tile registers, which the mutant also opens
+at outputs of the same tile, loads the same values. This is reasoning, not a proof: the proof in
+the mutant check did not decide it, and whether an input shows this mutant stays open. No better
+test was written for it in this release.
 
