@@ -288,6 +288,9 @@ once on a build that the system killed for memory (peak 46 of 47 GB), with other
 and the top's mutant, gate-level, DRC and LVS checks did not end beside the slice's run. Every
 check that ended passed. Both configurations set ``patience = 4`` since then (d266ef1).
 
+A CI dry run (``.ci/run`` with an empty ``HOME``) in a clean clone of commit cdb4bfe, after the
+release run, passed in 66 minutes: ``ci: every check passed or is listed in signoff/pending``.
+
 Not run or open
 ---------------
 
