@@ -50,7 +50,8 @@ module gain_ctrl (
     logic        index_clk;
     logic [7:0]  stored;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A synchronous clear, so that a reset between clock edges cannot change which entry the SRAM's address takes
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending[s] <= 1'b0;
       end else if (in_valid[s]) begin
@@ -60,28 +61,28 @@ module gain_ctrl (
       end
     end
 
+    // No reset, since the index reaches the SRAM's address only behind its pending bit
     clock_gate u_index_gate (
       .clk       (clk),
-      .enable    ((in_valid[s]) || !rst_n),
+      .enable    (in_valid[s]),
       .scan_en   (scan_en),
       .gated_clk (index_clk)
     );
 
-    always_ff @(posedge index_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= (|shifted[11:8]) ? 8'hff : shifted[7:0];
-      end
+    always_ff @(posedge index_clk) begin
+      stored <= (|shifted[11:8]) ? 8'hff : shifted[7:0];
     end
 
     assign index[s] = stored;
   end
 
   // Serve the lowest slice first, the bus last
+  // The address comes only from registers that no reset clears between clock edges: the pending bits, the slices'
+  // indexes and the bus request's index. The bus request's own pending bit takes the reset asynchronously, so a
+  // reset between edges can only withdraw the enable and the write bit of a bus access.
   always_comb begin
     grant       = '0;
-    grant_index = host_pending ? host_index : 8'd0;
+    grant_index = host_index;
     if (pending[0]) begin
       grant[0]    = 1'b1;
       grant_index = index[0];
@@ -179,5 +180,14 @@ module gain_ctrl (
   controls_held : assert property (@(posedge clk)
     $past(1'b1, 2) |-> ({sram_enable, sram_write, sram_addr} == $past({(|grant) || host_grant, host_grant && host_write,
                                                                        grant_index})));
+
+  // Check that the next state of the SRAM's address and data registers holds while the clock is low, in reset too,
+  // and that the next state of its enable and write registers does not rise then, so that a reset in the half period
+  // before the edge that takes them can only withdraw an access
+  // The check ticks at both clock edges and at each rising edge compares with the falling edge before. It starts at the
+  // fifth tick ($past of a constant is 0 before that).
+  inputs_steady : assert property (@(edge clk)
+    $past(1'b1, 4) && !clk |-> $stable({grant_index, host_wdata}) && !$rose((|grant) || host_grant)
+                               && !$rose(host_grant && host_write));
 
 endmodule

@@ -111,6 +111,22 @@ module tile_store_ctrl (
   logic [FULL_DELAY-1:0] full_pipe_valid;
   logic [FULL_DELAY-1:0] full_pipe_set;
 
+  // Ping whose kept positions, tiles and sets expire
+  logic             expire;
+  logic [7:0]       expire_ping;
+  logic [3:0]       pos_expire;
+  logic [3:0]       cur_expire;
+  logic [1:0]       set_expire;
+  logic             skip_expire;
+
+  // Name the ping 64 before the one that each mark opens or joins
+  // Ping numbers are compared modulo 256, so no ping number that is compared may be kept for 128 pings or more. The
+  // marks name every ping number in turn, and a slice's outputs carry its latest ping number or the one before, so
+  // what is kept of the ping 64 back is dropped: a slice's position and current tile, the skipped tile, and a filling
+  // set, which is abandoned.
+  assign expire      = |in_mark;
+  assign expire_ping = mark_ping - 8'd64;
+
   // Record the ping that each mark of a slice opened or joined, under the slice's new ping bit
   // A mark reaches this record two cycles after it leaves the slice, while the slice's first output of that ping
   // leaves at least two frames after the mark, once range sample 0 has been dumped.
@@ -287,9 +303,11 @@ module tile_store_ctrl (
     logic [7:0] cur_ping_word;
     logic [6:0] cur_tile_word;
 
+    assign pos_expire[s] = expire && pos_seen && (pos_ping_word == expire_ping);
+
     clock_gate u_pos_gate (
       .clk       (clk),
-      .enable    ((take[s]) || !rst_n),
+      .enable    ((take[s] || pos_expire[s]) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (pos_clk)
     );
@@ -299,10 +317,12 @@ module tile_store_ctrl (
         pos_seen       <= 1'b0;
         pos_ping_word  <= '0;
         pos_index_word <= '0;
-      end else begin
+      end else if (take[s]) begin
         pos_seen       <= 1'b1;
         pos_ping_word  <= a_ping[s];
         pos_index_word <= a_index[s];
+      end else begin
+        pos_seen       <= 1'b0;
       end
     end
 
@@ -310,9 +330,11 @@ module tile_store_ctrl (
     assign pos_ping[s]  = pos_ping_word;
     assign pos_index[s] = pos_index_word;
 
+    assign cur_expire[s] = expire && cur_seen && (cur_ping_word == expire_ping);
+
     clock_gate u_cur_gate (
       .clk       (clk),
-      .enable    ((take[s] && a_in_tile[s] && !same_cur[s]) || !rst_n),
+      .enable    ((take[s] && a_in_tile[s] && !same_cur[s]) || cur_expire[s] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (cur_clk)
     );
@@ -322,10 +344,12 @@ module tile_store_ctrl (
         cur_seen      <= 1'b0;
         cur_ping_word <= '0;
         cur_tile_word <= '0;
-      end else begin
+      end else if (take[s] && a_in_tile[s] && !same_cur[s]) begin
         cur_seen      <= 1'b1;
         cur_ping_word <= a_ping[s];
         cur_tile_word <= a_tile[s];
+      end else begin
+        cur_seen      <= 1'b0;
       end
     end
 
@@ -374,9 +398,10 @@ module tile_store_ctrl (
       assign later_ping[s]   = front_valid[s] && (ping_ahead != 8'd0) && !ping_ahead[7];
       assign earlier_ping[s] = front_valid[s] && ping_ahead[7];
     end
+    assign set_expire[x]  = expire && (set_ping[x] == expire_ping);
     assign full_ready[x]  = (set_state[x] == SET_FILLING) && (&delivered[x]);
     assign abandon_now[x] = (set_state[x] == SET_FILLING) && !(&delivered[x])
-                            && ((|(passed[x] & ~delivered[x])) || ((|later_ping) && (|earlier_ping)));
+                            && ((|(passed[x] & ~delivered[x])) || ((|later_ping) && (|earlier_ping)) || set_expire[x]);
   end
 
   // Send one full set a cycle, set A first
@@ -441,9 +466,11 @@ module tile_store_ctrl (
   end
 
   // Note the tile that found no free set
+  assign skip_expire = expire && skip_valid && (skip_ping == expire_ping);
+
   clock_gate u_skip_gate (
     .clk       (clk),
-    .enable    ((alloc_any && !alloc_free) || !rst_n),
+    .enable    ((alloc_any && !alloc_free) || skip_expire || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (skip_clk)
   );
@@ -453,10 +480,12 @@ module tile_store_ctrl (
       skip_valid <= 1'b0;
       skip_ping  <= '0;
       skip_tile  <= '0;
-    end else begin
+    end else if (alloc_any && !alloc_free) begin
       skip_valid <= 1'b1;
       skip_ping  <= alloc_ping;
       skip_tile  <= alloc_tile;
+    end else begin
+      skip_valid <= 1'b0;
     end
   end
 
