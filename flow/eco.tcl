@@ -254,6 +254,16 @@ proc size_up {name} {
     }
     error "eco: $name ($master) has no larger drive strength"
 }
+proc scale_spef_unit {file scale} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> unit]} { error "eco: no *C_UNIT line in $file" }
+    regsub {\*C_UNIT [0-9.]+ PF} $text "*C_UNIT [expr {$unit * $scale}] PF" text
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}
 set slow_corner [lindex $timing_corners 0]
 set scaled_setup_margin [expr {[info exists eco_scaled_setup_margin] ? $eco_scaled_setup_margin : 0.0}]
 for {set round 1} {$round <= 5} {incr round} {
@@ -267,7 +277,18 @@ for {set round 1} {$round <= 5} {incr round} {
         read_spef $build/7_eco_round_$slow_corner.spef
     }
     set report $build/reports/eco_loads_$round.rpt
-    report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
+    if {[info exists eco_load_scale]} {
+        # Check loads and slews on the slow corner's capacitance scaled up once more, for the level's margin
+        set check_spef $build/7_eco_round_loads.spef
+        write_corner_spef $build/7_eco_round.spef $check_spef $slow_corner
+        scale_spef_unit $check_spef $eco_load_scale
+        read_spef {*}[expr {[llength $timing_corners] > 1 ? [list -corner $slow_corner] : {}}] $check_spef
+        report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
+        read_spef {*}[expr {[llength $timing_corners] > 1 ? [list -corner $slow_corner] : {}}] \
+            $build/7_eco_round_$slow_corner.spef
+    } else {
+        report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
+    }
     set drivers [load_violators $report]
     with_output_to_variable paths [list report_checks -path_delay max -scenes $slow_corner -group_path_count 1 -format json]
     set setup [json_worst $paths]

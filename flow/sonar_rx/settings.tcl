@@ -127,6 +127,10 @@ set eco_design_margin 15
 # At 0.2 each round's repair moved so many nets that the next extraction undid it (-0.40, -0.08, -0.28 ns); at 0.1
 # and up to five rounds it settles in the fourth.
 set eco_scaled_setup_margin 0.1
+# Scale on the slow corner's capacitance for the rounds' load and slew check, for the gap between the flow's extraction
+# and sign-off's. On the top of commit 74a5c6f a buf_1 driving a 1.6 mm scan net read 294.3 fF in the rounds and
+# 306.8 fF in sign-off's electrical check, against the 300 fF of its Liberty.
+set eco_load_scale 1.06
 # Sign-off allows 150 ps at register clock pins at the typical corner, about 195 ps at the slow corner that routed
 # repair times. The repair aims at 150 ps there, since the routing after it moved one latch word's branch from under
 # 180 ps to 270 ps.
