@@ -2088,6 +2088,72 @@ module sonar_rx_tb;
     note("commit dropped by sonar_rst_n, APPLIED not set");
   endtask
 
+  // Phase of applied: idle_pings
+  // Pings 2 and 3 leave a partial tile each, and pings 4 to 136 carry no output. The 133 pings without output
+  // take the partial tile of ping 3 past 128 pings, where a ping number compared modulo 256 reads as later again,
+  // so the tiles of ping 137 check that the store forgets that tile in time.
+  task automatic test_idle_pings();
+    int target;
+    int fir_shift;
+    logic [31:0] skips, abandons, errors;
+
+    skew = '{119, 34, 47, 101};
+    write_geometry(0, 2, 1);
+    for (int j = 0; j <= 32; j++) write_gain(j, 32'h0000_8000);
+    write_irq_enable(32'h6);
+
+    // Process pings 2 and 3 with random settings
+    fir_shift = $urandom_range(18, 14);
+    load_taps(12000);
+    write_frequency($urandom);
+    write_ctrl(1, fir_shift);
+    request_commit();
+    for (int ping = 1; ping <= 136; ping++) plan_ping(8, SPREAD);
+    plan_ping(4 * 65, SPREAD);
+    await_commit(target, 2);
+
+    // Stop processing from ping 4
+    wait_round(2);
+    write_ctrl(0, fir_shift);
+    request_commit();
+    await_commit(target, 4);
+    note("pings 2 and 3 processed, each ending two range samples into tile 0");
+
+    // Ping 3's partial tile stays filling until the marks of ping 67 abandon it
+    wait_round(66);
+    read_counters(skips, abandons, errors);
+    if (skips[15:0] != 16'd0 || abandons[15:0] != 16'd1 || errors != 32'h0)
+      miss($sformatf("in ping 66: TILE_SKIPS %0d, TILE_ABANDONS %0d and FRAME_ERRORS %h, expected 0, 1 and 0",
+                     skips[15:0], abandons[15:0], errors));
+    wait_round(67);
+    ahb_read(TILE_ABANDONS, abandons);
+    if (abandons[15:0] != 16'd2)
+      miss($sformatf("TILE_ABANDONS %0d after the marks of ping 67, expected 2", abandons[15:0]));
+    note("partial tile of ping 3 abandoned at ping 67");
+
+    // Process ping 137 again
+    wait_round(135);
+    write_ctrl(1, fir_shift);
+    request_commit();
+    await_commit(target, 137);
+    note("ping 137 processed after 133 pings without output");
+
+    wait_stream();
+    drain_video(60);
+    expect_tile(137, 0);
+    expect_tile(137, 1);
+    if (tiles_checked != 2) miss($sformatf("%0d tiles checked, expected 2", tiles_checked));
+
+    // Both partial tiles are abandoned, and nothing is skipped
+    read_counters(skips, abandons, errors);
+    if (skips[15:0] != 16'd0 || abandons[15:0] != 16'd2 || errors != 32'h0)
+      miss($sformatf("TILE_SKIPS %0d, TILE_ABANDONS %0d and FRAME_ERRORS %h, expected 0, 2 and 0",
+                     skips[15:0], abandons[15:0], errors));
+    expect_read(PING_COUNT, 32'd137, 32'hFF);
+    model.irq_cycle(4'b0010);
+    expect_irq("after ping 137");
+  endtask
+
   // Phase of ping: tile_turnover
   task automatic test_tile_turnover();
     int target;
@@ -2426,7 +2492,11 @@ module sonar_rx_tb;
         test_missed_mark_sets();
       end
       "registers":    test_registers();
-      "applied":      test_applied();
+      "applied": begin
+        test_applied();
+        next_phase("idle_pings");
+        test_idle_pings();
+      end
       default:        miss({"unknown test ", test_name});
     endcase
 
