@@ -696,11 +696,14 @@ Bench runs
 ~~~~~~~~~~
 
 You select a run with the plusarg ``+test=NAME``. At ``MAC_LANES`` 2 the top's twelve runs took
-626 s together (7.4 ms of simulated time) on commit a5297d0, one after the other in
-``scripts/run_lanes.sh`` while the other two lane counts ran beside them. ``workload`` took 48 s
-of that, and ``ping`` and ``frame_error``, which hold the phases of release 1.5, took 110 s and
-146 s. A run spends most of its time filling the tiles that it checks, at 128 us a tile, and a
-ping that only serves a commit has two frames. The runs are this slow since the latch words with
+736 s together (8.8 ms of simulated time) on commit 29a3e01, one after the other in
+``scripts/run_lanes.sh`` while the other two lane counts and a sign-off run of the bench and
+coverage ran beside them. ``workload`` took 44 s of that, ``ping`` and ``frame_error``, which hold
+the phases of release 1.5, took 92 s and 154 s, and ``applied`` took 121 s, of which its phase
+``idle_pings`` (1.4 ms of simulated time) takes about 110 s. A run spends most of its time
+filling the tiles that it checks, at 128 us a tile, and a ping that only serves a commit has two
+frames, except in ``idle_pings``, whose pings without output have the 8 frames that the
+interface requires. The runs are this slow since the latch words with
 a clear are kit latch cells. They took 88 s on commit af23ac1, before those cells, and 30 s before
 the latch words. In every run, assertions check that the pass-through takes exactly two cycles,
 that the video port keeps the AXI4-Stream rules and that the AHB-Lite responses keep the
@@ -799,7 +802,18 @@ failed on the bridge, gain control and register file of release 1.4 (runs record
        bits 2:0 do not. ``ahb_hresetn`` alone across the fall leaves ``APPLIED`` set once
        with its enable kept, and ``fabric_irq`` 0 during the reset and 1 after.
        ``sonar_rst_n`` alone in the middle of a commit clears both bits, and the dropped
-       commit sets nothing afterwards.
+       commit sets nothing afterwards. Then, after both resets, the phase ``idle_pings``
+       runs 137 pings with the streams skewed by 119, 34, 47 and 101 cycles and randomly
+       placed frames, at ``TILE_COUNT`` 2 and unity gain. Pings 2 and 3 are processed and
+       end two range samples into tile 0, pings 4 to 136 of 8 frames carry no output, and
+       ping 137 of 260 frames is processed again. The 133 pings without output take the
+       partial tile of ping 3 past the 128 pings after which its number, compared modulo
+       256, reads as later than the newest ping. ``TILE_ABANDONS`` must read 1 in ping 66
+       and 2 after the marks of ping 67, both tiles of ping 137 must be sent with the
+       model's data, ``TILE_SKIPS`` must stay 0, and ``IRQ_STATUS`` must match the model.
+       On the RTL of commit 1ad6fde the phase fails at ``MAC_LANES`` 2 and 3: 13 or 14 beats
+       of tile 0 of ping 137 hold an older tile's samples, tile 1 is skipped and
+       ``TILE_ABANDONS`` stays 1.
 
 The model keeps ``PENDING``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` as the section Commit interrupt
 describes. Every run that reads the two registers compares their whole words with it, so
