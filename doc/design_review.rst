@@ -316,9 +316,12 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
        earlier and drops every later output, and an inequality compare takes a lagging slice's
        intact tile as passed.
      - minor
-     - Ping numbers are compared modulo 256, a difference of 1 to 127 being later, as the tile
-       store already did. The specification now says so.
-     - Bench runs ``workload`` and ``ping``, and the specification, section Tile store.
+     - Ping numbers are compared modulo 256, a difference of 1 to 127 being later, and the tile
+       store drops what it keeps of a ping when a mark names the ping 64 later, so every ping
+       number that it compares is within 64 of the newest. The specification, section Tile
+       store, gives both rules.
+     - Bench runs ``workload`` and ``ping``, and ``applied`` (its phase ``idle_pings``, 133 pings
+       without output).
    * - 33
      - The rule for the FIR's start of a ping named a bank by the parity of its first entry.
        After a burst of one-word frames overwrites a ping's first entry, the next ping's first
@@ -341,10 +344,14 @@ the layout of commit 4f6e64d and the flat timing of both levels (run record Clos
        write bit) still took the sonar reset, so a reset in the setup window of the write's edge
        could leave the write bit set while the address bits resolve to a mix of j and 0.
      - serious
-     - The gain request word has no reset and loads only at a ``GAIN[j]`` access, so only the
-       enable and the write bit can change at that edge, and a write goes to entry j or nowhere.
-     - None in simulation, which cannot show a register resolving late. The assertion
-       ``controls_held`` in the gain control covers the asynchronous clear itself.
+     - The SRAM's address and data inputs come only from registers that no reset clears between
+       clock edges: the gain request word, which has no reset and loads only at a ``GAIN[j]``
+       access, the slices' pending bits, which clear synchronously, and their stored indexes,
+       which have no reset. Only the bus request's pending bit clears asynchronously, and it can
+       only withdraw the enable and the write bit, so a write goes to entry j or nowhere.
+     - The assertions ``controls_held`` and ``inputs_steady`` in the gain control, in every
+       bench run. Simulation without delays cannot show a register resolving late, and
+       ``inputs_steady`` sees a change of the inputs only while the clock is low.
    * - 36
      - The dump store text gave the old reuse figure (3 frames) and kept one first-of-ping flag
        per bank, and did not say that the FIR moves to the other bank after element 31.

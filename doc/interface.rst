@@ -225,7 +225,9 @@ Tiles are sent in the order in which they complete. A tile whose set is still he
 reader when the writer needs that set is skipped whole: none of it is sent, ``TILE_SKIPS``
 counts it and ``IRQ_STATUS.SKIP`` is set. A tile that cannot be completed because a slice
 moved on to the next ping before it delivered the tile's last range sample is abandoned: none
-of it is sent, ``TILE_ABANDONS`` counts it and ``IRQ_STATUS.ABANDON`` is set. Because every tile
+of it is sent, ``TILE_ABANDONS`` counts it and ``IRQ_STATUS.ABANDON`` is set. It is abandoned
+when a slice's next output shows that it moved on, and at the latest when the ping 64 after the
+tile's starts, which matters only where the slices give no output in between. Because every tile
 carries its tile and ping number in ``video_tuser[15:1]``, the image processor can place every
 tile after any gap.
 

@@ -227,15 +227,17 @@ turn alternates with every set that starts filling. If neither set is free, the 
 skipped: the outputs of every slice for that tile are dropped, and ``TILE_SKIPS`` counts the
 tile once. A slice has passed a tile when any of its outputs, inside the tiles or not, carries
 a later range sample or a later ping; only outputs inside the tiles start or join a tile. Ping
-numbers are compared modulo 256, a difference of 1 to 127 being later. An output of a tile that
-a slice has already passed starts no tile and is dropped. The queues serve a bank position (bank k of either set),
+numbers are compared modulo 256, a difference of 1 to 127 being later. The store keeps no ping
+number that long: when a mark names ping n, each slice's last position and current tile and the
+skipped tile of ping n - 64 are dropped, and a filling set of that ping is abandoned as below.
+An output of a tile that a slice has already passed starts no tile and is dropped. The queues serve a bank position (bank k of either set),
 since a slice fills one set at a time.
 
 A filling set becomes full when every slice has delivered the tile's last range sample
 (t = 31, e = 31). It is abandoned, freed and counted in ``TILE_ABANDONS`` as soon as one slice
-has passed the tile without delivering that sample, or as soon as one slice has passed the
-tile's ping while another is still in an earlier ping, since the tile can then no longer
-complete. A slice falls a ping behind only when it misses a mark, and it then continues the
+has passed the tile without delivering that sample, as soon as one slice has passed the tile's
+ping while another is still in an earlier ping, or when a mark names the ping 64 after the
+tile's, since the tile can then no longer complete. A slice falls a ping behind only when it misses a mark, and it then continues the
 earlier ping and never delivers the tile. The output with which the slice passes counts in its own cycle, so the set that it
 abandons is free for that output's own tile. A new ping therefore abandons a tile only when a slice moves to the new ping
 before it has delivered the tile's last range sample, and a tile whose input was complete is
@@ -721,6 +723,11 @@ check that its request and response words change only at their own handshakes, i
 and in the gain control ``controls_held`` checks that the gain SRAM's enable, write and address
 equal their inputs of the cycle before, so that no asynchronous clear reaches them. All three
 failed on the bridge, gain control and register file of release 1.4 (runs record release 1.5).
+In the gain control ``inputs_steady`` checks at each rising clock edge that the address and
+data inputs of those registers have not changed since the falling edge before and that the
+enable and write inputs have not risen, so that a sonar reset between edges can only withdraw
+an access. It failed in the ``sonar_reset`` run on the gain control of release 1.5 (runs record
+release 1.6).
 
 .. list-table::
    :header-rows: 1

@@ -49,7 +49,9 @@ Faults, causes and mends
        pins at any time relative to its clock.
      - The three registers have no reset and fall at the first clock edge of a reset (9c92fec), and
        the gain request word behind them is held through the reset, so a reset at a write's edge
-       can change only the enable and the write bit (414cf5d).
+       can change only the enable and the write bit (414cf5d). That last claim was not true of the
+       RTL: the address register's input still followed the bus request's pending bit, which the
+       reset clears asynchronously (runs record release 1.6).
 
 A review of the changed rules, held on the plan alone, found six more faults (design review rows
 31 to 36). The serious one: a slice that misses the mark of a ping whose tiles lie inside it
