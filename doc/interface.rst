@@ -367,9 +367,9 @@ writes nothing. An address that no register uses reads 0 and ignores writes. Bit
 does not name read 0 and ignore writes, and ``COUNT_CLEAR`` reads 0. Every access goes through
 the clock-domain bridge to the register file in the sonar domain, so the slave holds
 ``ahb_hreadyout`` low for the bridge's round trip. An access ends after 6 to 8 wait states, a
-write to ``NCO_FREQ`` or ``COEF[k]`` after 7 to 9, and an access to ``GAIN[j]`` after 8 to 12. An
-access whose address phase is sampled in the cycle in which the one before ends, or in the
-next, can wait up to 2 cycles more. Busy and idle transfers get a zero-wait OKAY.
+performed write to ``NCO_FREQ`` or ``COEF[k]`` after 7 to 9, and an access to ``GAIN[j]`` after 8
+to 12. An access whose address phase is sampled in the cycle in which the one before ends, or in
+the next, can wait up to 2 cycles more. Busy and idle transfers get a zero-wait OKAY.
 
 .. list-table::
    :header-rows: 1
