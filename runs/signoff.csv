@@ -13,18 +13,18 @@ channel_slice,synth_cells,30316
 channel_slice,timed_endpoints,22706
 channel_slice,wire_length_um,1.38212e+06
 sonar_rx,bench_video_msps,32.001
-sonar_rx,cell_area_um2,608880
+sonar_rx,cell_area_um2,621911
 sonar_rx,core_area_um2,6.91763e+06
 sonar_rx,die_area_um2,6.95875e+06
 sonar_rx,die_aspect,1.57543
-sonar_rx,excepted_endpoints,5526
+sonar_rx,excepted_endpoints,5446
 sonar_rx,exceptions,19
-sonar_rx,hold_slack_ns,0.101838
+sonar_rx,hold_slack_ns,0.073471
 sonar_rx,max_delays_ns,42.692
 sonar_rx,multicycles,3
 sonar_rx,period_ns,7.692
-sonar_rx,power_mw,213.655
+sonar_rx,power_mw,213.513
 sonar_rx,setup_slack_ns,0
-sonar_rx,synth_cells,19522
-sonar_rx,timed_endpoints,31513
-sonar_rx,wire_length_um,3.53929e+06
+sonar_rx,synth_cells,19849
+sonar_rx,timed_endpoints,31459
+sonar_rx,wire_length_um,3.71023e+06
