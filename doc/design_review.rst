@@ -14,7 +14,7 @@ lost transfer or a missed target, and minor when it leaves behavior unstated or 
 unplanned.
 
 The bench runs are listed in the specification, section Verification. Every bench run named
-in rows 1 to 30 passes on commit 2ba96e9, and every run named below passes on release 1.5. The scan shift simulation and the floorplan check pass on the
+in rows 1 to 30 passes on commit 2ba96e9, and every run named below passes on release 1.6. The scan shift simulation and the floorplan check pass on the
 placed layouts (run record Trial placement). Rows 9 and 10 are covered by the sign-off runs on
 the layout of commit 4f6e64d and the flat timing of both levels (run record Closure).
 

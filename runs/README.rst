@@ -342,16 +342,38 @@ sign-off run reached them.
      - 0 (5 in routing)
      - 0 (KLayout deck)
      - 608,880
+   * - `release 1.6 <release_1.6.rst>`_, release run
+     - 1292de4
+     - ``channel_slice``
+     - sign-off (SIGNOFF PASS)
+     - met
+     - 0
+     - +0.096 (fast)
+     - 0 (3 in routing)
+     - 0 (KLayout deck)
+     - 554,406
+   * - `release 1.6 <release_1.6.rst>`_, release run
+     - 1292de4
+     - ``sonar_rx``
+     - sign-off (SIGNOFF PASS)
+     - met
+     - 0
+     - +0.073 (fast)
+     - 0 (7 in routing)
+     - 0 (KLayout deck)
+     - 621,911
 
 Cell area counts standard cells with scan flops and without macros, except for the trial
 synthesis, which is before the scan flop swap. The pictures ``channel_slice_final.png`` and
-``sonar_rx_final.png`` are drawn from the final DEFs of release 1.5 by ``make run-pictures``.
+``sonar_rx_final.png`` are drawn from the final DEFs of release 1.6 by ``make run-pictures``.
 
 The `metal-only change <metal_change.rst>`_ record gives the ECO of release 1.4 on the release 1.3
 top, and `release 1.4 <release_1.4.rst>`_ its release run. The picture ``sonar_rx_patch.png``
 shows the patch's nets on the patched layout of commit 36759f2. The `release 1.5 <release_1.5.rst>`_
 record gives the mends of five faults, the new layout of both levels and the release run of
-``make signoff`` from a clean checkout of commit 3309741.
+``make signoff`` from a clean checkout of commit 3309741. The `release 1.6 <release_1.6.rst>`_ record gives the mends of
+two faults of release 1.5, the new layout of the top and the release run from a clean checkout of
+commit 1292de4.
 
 The `release 1.0 <release_1.0.rst>`_, `release 1.1 <release_1.1.rst>`_,
 `release 1.2 <release_1.2.rst>`_ and `release 1.3 <release_1.3.rst>`_ records give the release

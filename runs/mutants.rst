@@ -259,3 +259,14 @@ at outputs of the same tile, loads the same values. This is reasoning, not a pro
 the mutant check did not decide it, and whether an input shows this mutant stays open. No better
 test was written for it in this release.
 
+Release 1.6 draw
+----------------
+
+In the release run of commit 1292de4 the bench caught 28 of 30 and 16 of 20 control mutants at
+the top, and 29 of 30 and 17 of 20 in the slice. The survivors are the same mutants, by number and
+site, as in the release 1.5 draw at both levels; the top's mutant 92 now stands at
+``rtl/tile_store_ctrl.sv:226``. The reasoning on mutant 92 above takes a slice's position to clear
+only at reset. It now also clears when a mark names the ping 64 after the position's, and by then
+no slice gives outputs of that ping, since a slice's outputs carry its latest ping number or the
+one before, so the slice ahead stays ahead for as long as the dropped output's ping can occur. This
+is still reasoning, not a proof, and no better test was written for it.
