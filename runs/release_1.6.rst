@@ -241,6 +241,10 @@ their worst path out keeps 0.767 ns. The top's clock slew at register pins rose 
 141.9 ps at the typical corner, inside sign-off's 150 ps. These were read, not mended: each meets
 its limit, and the release asks for no other work.
 
+A CI dry run (``.ci/run`` with an empty ``HOME``) in a clean clone of commit 95ddfcb, after the
+release run, passed in 67 minutes: ``ci: every check passed or is listed in signoff/pending``. Its
+mutant checks counted more mutants as hung than the release run did, with the same survivors.
+
 Not run or open
 ---------------
 
